@@ -1,0 +1,18 @@
+// Clock gate
+
+module clock_gate (
+    input  logic clk,
+    input  logic enable,
+    input  logic test_enable,
+    output logic gated_clk
+);
+
+    // Latch-based gate from the kit, so that timing sees a clock gating check
+    ICGx1_ASAP7_75t_L u_icg (
+        .CLK  (clk),
+        .ENA  (enable),
+        .SE   (test_enable),
+        .GCLK (gated_clk)
+    );
+
+endmodule

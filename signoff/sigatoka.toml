@@ -1,0 +1,23 @@
+include = "signoff/sigatoka.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/sigatoka/base/1_synth.v"
+odb = "build/flow/results/asap7/sigatoka/base/6_final.odb"
+gds = "build/flow/results/asap7/sigatoka/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
