@@ -305,6 +305,10 @@ package sigatoka_reference;
     m2s_header_t write_header;
     line_t write_line;
 
+    // Requests issued so far, by tag and address, to tell a repeat from a stranger
+    int issued_before[logic [61:0]];
+    int committed_before[logic [61:0]];
+
     // Totals for progress lines
     int requests_committed;
     int requests_issued;
@@ -402,6 +406,13 @@ package sigatoka_reference;
       end
     endfunction
 
+    function void note_commit(m2s_header_t header);
+      if (committed_before.exists({header.tag, header.address}))
+        committed_before[{header.tag, header.address}]++;
+      else
+        committed_before[{header.tag, header.address}] = 1;
+    endfunction
+
     function void decode_slot(int slot, slot_t bits);
       m2s_header_t header;
       request_t request;
@@ -419,6 +430,7 @@ package sigatoka_reference;
             request.data = '0;
             request.sof_edge = flit_sof_edge;
             expected_requests[header.ld_id].push_back(request);
+            note_commit(header);
             charged_headers[header.ld_id]++;
             requests_committed++;
           end
@@ -445,6 +457,7 @@ package sigatoka_reference;
             request.data = write_line;
             request.sof_edge = flit_sof_edge;
             expected_requests[write_header.ld_id].push_back(request);
+            note_commit(write_header);
             charged_headers[write_header.ld_id]++;
             charged_lines[write_header.ld_id]++;
             requests_committed++;
@@ -476,7 +489,11 @@ package sigatoka_reference;
           port_outstanding[ld]++;
           return;
         end
-        problem($sformatf("request that was never sent or was sent twice: %s", describe_request(actual)));
+        problem($sformatf("request that the model does not hold (committed %0d times, issued %0d times before): %s",
+                          committed_before.exists({actual.header.tag, actual.header.address}) ?
+                          committed_before[{actual.header.tag, actual.header.address}] : 0,
+                          issued_before.exists({actual.header.tag, actual.header.address}) ?
+                          issued_before[{actual.header.tag, actual.header.address}] : 0, describe_request(actual)));
         return;
       end
 
@@ -492,6 +509,10 @@ package sigatoka_reference;
         charged_lines[ld] = (charged_lines[ld] > 0) ? charged_lines[ld] - 1 : 0;
       port_outstanding[ld]++;
       requests_issued++;
+      if (issued_before.exists({actual.header.tag, actual.header.address}))
+        issued_before[{actual.header.tag, actual.header.address}]++;
+      else
+        issued_before[{actual.header.tag, actual.header.address}] = 1;
     endfunction
 
     // One NDR or DRS handshake; quiet means that the block discards it
@@ -624,21 +645,30 @@ package sigatoka_reference;
     endfunction
 
     // Credits held by the host may never exceed what every LD and the staging FIFO can still take
+    bit bound_exceeded;
+
     function void check_credit_bound(int held_headers, int held_lines);
+      string found[$];
       if (held_headers > INITIAL_HEADER_CREDITS)
-        problem($sformatf("host holds %0d header credits, more than the %0d staging entries", held_headers,
-                          STAGING_ENTRIES));
+        found.push_back($sformatf("host holds %0d header credits, more than the %0d staging entries", held_headers,
+                                  STAGING_ENTRIES));
       if (held_lines > INITIAL_DATA_CREDITS)
-        problem($sformatf("host holds %0d data credits, more than the %0d lines of an LD", held_lines,
-                          LINES_PER_LD));
+        found.push_back($sformatf("host holds %0d data credits, more than the %0d lines of an LD", held_lines,
+                                  LINES_PER_LD));
       for (int k = 0; k < LD_COUNT; k++) begin
         if (held_headers + transit_headers + charged_headers[k] > HEADER_ENTRIES + OUTPUT_QUEUE_ENTRIES)
-          problem($sformatf("header credits over the bound for LD %0d: host %0d, in transit %0d, queued %0d", k,
-                            held_headers, transit_headers, charged_headers[k]));
+          found.push_back($sformatf("header credits over the bound for LD %0d: host %0d, in transit %0d, queued %0d",
+                                    k, held_headers, transit_headers, charged_headers[k]));
         if (held_lines + transit_lines + charged_lines[k] > LINES_PER_LD + OUTPUT_QUEUE_ENTRIES)
-          problem($sformatf("data credits over the bound for LD %0d: host %0d, in transit %0d, queued %0d", k,
-                            held_lines, transit_lines, charged_lines[k]));
+          found.push_back($sformatf("data credits over the bound for LD %0d: host %0d, in transit %0d, queued %0d",
+                                    k, held_lines, transit_lines, charged_lines[k]));
       end
+
+      // Report a violation once, when it starts
+      if (found.size() > 0 && !bound_exceeded)
+        foreach (found[i])
+          problem(found[i]);
+      bound_exceeded = found.size() > 0;
     endfunction
 
     // Core reset pin falls: requests already in the block may still leave before the ports are gated

@@ -60,6 +60,7 @@ module credit_pool #(
 
     // Sample the link and the controller
     logic link_up_previous;
+    logic link_sampled;
     logic mc_idle_seen;
     logic link_fell;
 
@@ -67,10 +68,12 @@ module credit_pool #(
         if (reset) begin
             link_up_seen <= 1'b0;
             link_up_previous <= 1'b0;
+            link_sampled <= 1'b0;
             mc_idle_seen <= 1'b0;
         end else begin
             link_up_seen <= link_up;
             link_up_previous <= link_up_seen;
+            link_sampled <= 1'b1;
             mc_idle_seen <= mc_idle;
         end
     end
@@ -139,7 +142,8 @@ module credit_pool #(
             flush <= 1'b0;
         end else begin
             quiet <= quiet_next;
-            low_seen <= quiet_next && (low_seen || !link_up_seen);
+            // Count a low link only once the pin has been sampled, not the sample's reset value
+            low_seen <= quiet_next && (low_seen || (link_sampled && !link_up_seen));
             flush <= link_fell;
         end
     end

@@ -1,4 +1,4 @@
-include = "signoff/sigatoka.limits.toml"
+include = ["signoff/sigatoka.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
 [files]
@@ -21,3 +21,9 @@ model = ["macros/fakeregfile_128x64.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]
+
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
