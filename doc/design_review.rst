@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it. Each finding below has its failing case, its severity, the fix that was
+made or the reason for none, and the test or run that covers it. Rows R1 to
+R12 come from the review of the first plan, and rows R13 to R18 from a second
+review of the plan against the requirements. The status of each test or run
+is in :doc:`verification` and in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 26 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - R1
+     - Slot 0 carries all fifteen codes, so every DRS of a flit must be held
+       when beat 0 leaves. Two staging lines allow two DRS a flit, 0.5 a
+       cycle against the 0.75 needed.
+     - serious
+     - Four DRS staging lines. ``mc_drs_ready`` rises as a line's last slot
+       leaves.
+     - bench ``workload``: ``tx_cycles_per_flit`` at most 4.0 with three DRS
+       and the NDRs in each flit
+   * - R2
+     - Eight headers in slots 8 to 15 and then eight in slots 1 to 8 bring
+       4, 4, 3 and 4 headers on consecutive edges against two writes a
+       cycle, and ``link_rx_`` has no ready. Bank waits add more.
+     - serious
+     - 32-entry staging FIFO counted in the header credit rule, so it cannot
+       overflow whatever the bank waits (see R13).
+     - bench ``staging``; model ``header_write``; model ``credit_loop``
+   * - R3
+     - At 16 LDs each LD has 8 lines, too few for a loop of about 12 cycles
+       inside the block at 0.75 lines a cycle. At 8 LDs the outside may add
+       only 9 cycles.
+     - serious
+     - ``LD_COUNT`` is 4 (see R15). The loop budget and the round trip are
+       stated in :doc:`interface`.
+     - bench ``workload``: ``rx_cycles_per_flit`` with the host model's
+       26-cycle round trip
+   * - R4
+     - An LD with an in-flight limit of 0 is never picked, fills its share,
+       and the min-free rule then stops credits to every LD.
+     - serious
+     - Limits run from 1 to 255, and a write of 0 reads back as 1.
+     - bench ``limit1`` and ``axi``
+   * - R5
+     - Eight-header flits bring two headers a cycle, but the east port issues
+       one a cycle, so such flits cannot be taken at the flit rate for long.
+     - serious
+     - The east port's rate is the stated bound: the flit rate while credits
+       last, then one request a cycle or the credit loop's rate, whichever
+       is lower.
+     - bench ``headers8``: accept and east-port rates
+   * - R6
+     - The host keeps 10 data credits through a core reset and the pool
+       grants its full 16 again, so 26 lines can reach a share of 16.
+     - serious
+     - ``link_up`` input. No credit is granted until ``link_up`` has been
+       seen low and then high.
+     - bench ``link``, with and without a ``link_up`` cycle; model
+       ``credit_loop``
+   * - R7
+     - A ready from a synchronously reset flop stays high one edge into reset
+       and retires a message that is then lost. With both resets asserted a
+       divider that stops leaves AXI outputs unknown.
+     - serious
+     - Every ready and valid output is gated by its domain's synchronized
+       reset in the same cycle as the logic behind it. The AXI divider
+       follows ``axi_phase`` and never stops (see R17, R18).
+     - bench ``resets`` with its handshake assertion; four-state reset
+       simulation
+   * - R8
+     - The fakeregfile Liberty charges 1.345 pJ on every clock edge, so
+       sign-off would add the required macro power on top of it.
+     - serious
+     - The flow and sign-off read run-time Liberty copies without power
+       tables, made by ``macros/liberty_copy``.
+     - sign-off power report; the IR report states the figures used
+   * - R9
+     - Bump sites started at a die corner left the east edge without a
+       footprint and the top row off the die.
+     - serious
+     - One checkerboard array centred on the die; only footprints wholly on
+       the die count. Strap widths derived from the power and the bump map.
+     - IR estimate at the floorplan; sign-off ``ir``
+   * - R10
+     - M4 is under the macros' obstruction and M5 and M7 run north-south,
+       so east-west buses cross a column on M6 only.
+     - minor
+     - M6 is the crossing layer and each crossing is budgeted in tracks in
+       :doc:`floorplan`.
+     - global-route congestion over the columns
+   * - R11
+     - Columns of four macros with halos need 138.4 um, more than three
+       quarters of a 180 um core.
+     - minor
+     - Bands in um and a core at least 175 um tall, or more columns. The
+       64x64 pair sits outside the columns' x span.
+     - ``scripts/check_placed``: macro positions and band heights
+   * - R12
+     - A soft blockage over a whole channel pushes the 512 read registers
+       out of it, so the hop after the macro crosses a column.
+     - minor
+     - Read registers are fenced into the channel, and the blockage keeps
+       out other logic only.
+     - placed-design check of register positions; read path slack at
+       placement
+   * - R13
+     - With the emptier-bank rule LD 0 gets h0 in A and h1 in B, h0 issues,
+       h2 and h3 go to A, h1 issues: A holds 2 and B none. The host then
+       sends 30 headers, two a cycle, always split, and the 17th header of A
+       overwrites a queued one while B has room.
+     - serious
+     - Strict alternation of each LD's headers between the banks, and the
+       staging FIFO counted in the header credits (R2).
+     - bench ``staging`` (drift pattern); model ``header_write`` shows the
+       old rule's counterexample
+   * - R14
+     - A line freed at the pick counts as free before its macro read. A
+       stall of ``mc_req_ready`` then lets the host refill it, and the
+       request reads the new data.
+     - serious
+     - No stall between pick and output queue: a pick reserves one of five
+       output queue entries, and entries and lines are released at their
+       macro read.
+     - bench ``backpressure`` (full LD, ``mc_req_ready`` falls, host
+       refills)
+   * - R15
+     - At ``LD_COUNT`` = 8 the loop leaves one cycle for both PHYs, FEC,
+       both link layers and the host once the two flit times are counted,
+       so the write rate cannot be met, while the bench passes with the 9
+       cycles that the plan allowed.
+     - serious
+     - ``LD_COUNT`` = 4 regardless of the cell count, allowing 30 cycles
+       outside. The bench's host answers in a stated 26 cycles. The real
+       round trip of the link and host is not known to this project and is
+       an integration item.
+     - bench ``workload``; :doc:`plan` LD count
+   * - R16
+     - After ``rst_n`` alone the controller still holds old reads. Their
+       responses can reach the restarted host and answer new reads that
+       reuse the tags.
+     - serious
+     - ``mc_idle`` input and a quiet state after reset and after every fall
+       of ``link_up``: responses are discarded and no credit is granted until
+       the queues are empty, ``mc_idle`` is high and ``link_up`` has cycled.
+     - bench ``link``; model ``credit_loop``
+   * - R17
+     - No port carries the AXI clock or its phase, and a divider that
+       restarts at reset release can come up a core cycle away from the
+       master's, so AXI paths get 1 ns instead of 2.
+     - serious
+     - ``axi_phase`` input on the south edge, timed to ``clk``, which the
+       divider follows. The master's divider is driven from the same net.
+     - bench: every run's AXI master follows ``axi_phase``; run ``resets``
+       releases the resets at random phases
+   * - R18
+     - An asynchronously asserted reset of one domain drops a valid inside
+       a running neighbour's setup window, and reaches D pins of registers
+       read by the running other domain.
+     - serious
+     - Both edges of each reset are synchronized before they reach port
+       gating or any register, and there is no asynchronous forcing.
+     - bench ``resets``: each reset alone mid-traffic; sign-off
+       ``crossings``

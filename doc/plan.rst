@@ -1,0 +1,192 @@
+Sigatoka-MUX design plan
+========================
+
+Sigatoka-MUX is the LD-ID flit demultiplexer and response merger of a CXL
+memory expander with one x8 port at 64 GT/s. It takes 256-byte M2S flits from
+the link layer on the west edge, sorts their requests and write lines into
+per-LD queues, schedules them to the memory controller on the east edge, and
+packs the controller's NDR and DRS responses into S2M flits that leave by the
+west edge. It is one flat block in ASAP7, clocked at 1.0 GHz, with 14 SRAM
+macros. What you can see at its ports and registers is in
+:doc:`interface`. The pipeline and the unit boundaries are in :doc:`units`.
+The floorplan, pins and power grid are in :doc:`floorplan`.
+
+.. list-table:: Level and names
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - level, top module, sign-off configuration
+     - ``sigatoka`` (``signoff/sigatoka.toml``)
+   * - modes
+     - ``func``, ``shift``
+   * - clocks
+     - ``core_clk`` on ``clk``, 1.0 ns; ``axi_clk``, generated, ``clk``
+       divided by 2; ``scan_clk``, 10 ns, shift mode only
+   * - resets
+     - ``rst_n`` (core), ``axi_rst_n`` (AXI), active low
+   * - LD count
+     - ``LD_COUNT`` = 4
+
+LD count
+--------
+
+The queues are split evenly between the LDs, so the host may hold no more
+credits than the emptiest share can take. Each LD owns ``128 / LD_COUNT``
+lines. A three-line flit every four cycles is 0.75 lines a cycle, so the
+credit loop (from a credit's return to the write that spends it) may take at
+most ``lines per LD / 0.75`` cycles.
+
+.. list-table:: Credit loop budget
+   :header-rows: 1
+
+   * - ``LD_COUNT``
+     - Lines per LD
+     - Loop allowed
+     - Outside the block
+   * - 4
+     - 32
+     - 42 cycles
+     - 30 cycles
+   * - 8
+     - 16
+     - 21 cycles
+     - 9 cycles
+   * - 16
+     - 8
+     - 10 cycles
+     - none
+
+About 12 cycles of the loop are inside the block. At 64 bytes a nanosecond a
+256-byte flit takes 4 ns on the link, and CRC needs the whole flit, so the
+outbound flit that returns a credit and the inbound flit that spends it take
+8 of the outside cycles before any PHY, FEC, link layer or host delay. At
+``LD_COUNT`` = 8 one cycle would remain for all of those, so the full write
+rate could not be held. ``LD_COUNT`` is therefore 4, whatever the cell count.
+The cell counts at 4 and 8 are recorded under Size. The testbench's host
+model answers in 26 cycles outside the block.
+
+Size
+----
+
+The macros take 12 x 280.9 + 2 x 234.1 = 3,839 um2. The core is computed
+from the synthesized cell area and the macro area at 48% utilization, 1.5
+times as tall as wide, by ``scripts/outline.py``.
+
+.. list-table:: Synthesized cells
+   :header-rows: 1
+
+   * - ``LD_COUNT``
+     - Cells
+     - Cell area
+     - Run
+   * - 4
+     - see runs/
+     -
+     -
+   * - 8
+     - see runs/
+     -
+     -
+
+Clocks and resets
+-----------------
+
+The core tree starts at ``clk`` and passes the clock mux (``clock_mux``),
+which selects ``scan_clk`` when ``test_mode`` is high. The AXI clock comes
+from ``clock_divider``, a register that loads ``axi_phase`` on every core
+edge, followed by a mux that selects ``scan_clk`` in test mode. The SDC
+creates ``axi_clk`` on the output of that mux as ``clk`` divided by two. The
+AXI master must clock its own divider from the same ``axi_phase`` net, so the
+two AXI clocks cannot come up a core cycle apart after a reset, which a
+divider that restarts on its own reset release could do. Paths between
+``core_clk`` and ``axi_clk`` are timed as synchronous paths.
+
+Each reset passes a two-flop synchronizer in its own domain
+(``reset_synchronizer``), for assertion and release alike, and the
+synchronizer is bypassed in test mode. Every other register resets
+synchronously, because no ASAP7 scan flop has an asynchronous reset. A reset
+of one domain therefore reaches the port gating and the register D pins of
+that domain only at a clock edge, and it never reaches running logic of the
+other domain at an arbitrary time. Ready and valid outputs are gated by the
+synchronized reset. The minimum reset lengths are derived in
+:doc:`interface`.
+
+Queues and their depths
+-----------------------
+
+The header staging FIFO takes up to four headers a beat and writes two a
+cycle into the banks. A pair of eight-header flits back to back (slots 8 to
+15, then 1 to 8) brings 4, 4, 3 and 4 headers on consecutive edges, and
+headers of different LDs whose alternation names the same bank are written
+one a cycle. Under the worst alternation the FIFO drains at one header a
+cycle while it fills at two, for as long as the host holds header credits, so
+no fixed depth covers every pattern unless the credits cover the FIFO. The
+credit rule therefore counts the staging FIFO as a third share: header
+credits outstanding plus FIFO occupancy never exceed its 32 entries. At 32,
+the three-line workload needs 0.75 headers a cycle over a loop of at most 42
+cycles, 31.5 credits, so the FIFO term costs it nothing. Eight-header flits
+are taken at the flit rate while credits last (four flits) and then at 32
+headers a loop, which at the bench's loop of about 40 cycles is 0.8 requests
+a cycle against the east port's one.
+
+Each LD's headers alternate strictly between the banks. The read side
+alternates in the same way, so the two banks of an LD never differ by more
+than one entry and a header with a valid credit always has a place in its
+bank. The rule of keeping the banks within one entry by writing to the
+emptier one fails when the read side drains one bank first (the bank-drift
+case in :doc:`design_review`).
+
+The read path from pick to the ``mc_req_`` output queue never stalls. A pick
+reserves an output queue entry, which is returned at the handshake that takes
+it, four cycles after the pick at the earliest. Five entries therefore keep
+picks going at one a cycle. Entries and lines are released at their macro
+read, one cycle after the pick, so the data of a freed entry has always been
+read before its credit can return.
+
+The DRS staging holds four lines: three for the flit being sent, whose codes
+are all in beat 0, and one being taken. A line frees as its last slot leaves,
+in beats 1, 2 and 3, so the next flit again finds three complete lines. The
+NDR queue has 128 entries in two banks and feeds a flop window, from which a
+flit takes up to six NDR.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at SS, 0.63 V, 100 C
+   * - ``link_`` input to the beat register
+     - 1000 - 350 - 30 ps, less the 5% derate, about 570 ps
+   * - ``mc_`` input to its register
+     - 1000 - 500 - 30 ps, less the derate, about 420 ps
+   * - ``s_axi_`` input to its register
+     - 2000 - 900 - 30 ps, less the derate, about 970 ps
+   * - macro clock to output (218 ps, 10% derated) to the read register
+     - one short hop in the channel beside the macro
+   * - scheduler pick
+     - one cycle, with no macro or port on the path
+   * - ``mc_req_ready``, ``link_tx_ready``
+     - into the output queue and skid only
+
+SLVT cells stay at or below 28% of all cells. LVT is the primary flavour for
+registers and the clock tree.
+
+Test
+----
+
+Every register but the reset synchronizers becomes a scan flop, in one of 16
+chains stitched by placement. Registers on ``axi_clk`` are kept in chains of
+their own, and no chain ends on a synchronizer stage. Clock gates take
+``scan_en`` on their test enable. A scan-shift simulation of the routed
+netlist flushes every chain.
+
+Verification
+------------
+
+The protocol rules were model-checked before the queue and credit RTL was
+written (:doc:`models`). A reference model in ``model/`` gives the expected
+behaviour at the ports, and the testbench in ``tb/`` was written from
+:doc:`interface` alone. Its runs are listed in :doc:`verification`.

@@ -1,0 +1,98 @@
+Verification
+============
+
+The testbench (``tb/sigatoka_tb.sv``) drives the block at its ports only and
+checks it against the reference model (``model/sigatoka_reference.sv``). Both
+were written from :doc:`interface`. The bench's host holds the credits that
+the outbound flit headers return and makes them usable 26 cycles after the
+outbound beat 0 that carried them. Its memory-controller model answers reads
+with DRS and writes with NDR from its own memory, and drives ``mc_idle``. Its
+AXI master is clocked by its own divider, which follows ``axi_phase`` as the
+integration notes require.
+
+You run the bench with ``make bench``, which calls
+``signoff run signoff/sigatoka.toml --only lock,design,bench``. Each run is
+selected by ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 60 26
+
+   * - Run
+     - What it checks
+     - Covers
+   * - ``workload``
+     - 960 reads are held at the controller, then back-to-back flits of three
+       writes over all LDs while the DRS are released at full rate, with
+       random data without 0x00 or 0xFF bytes. The 1,200-cycle window starts
+       60 cycles after the release. Prints ``rx_cycles_per_flit`` and
+       ``tx_cycles_per_flit`` and gives the activity for power.
+     - R1, R3, R15
+   * - ``latency``
+     - Single Req and RwD for every LD in early and late slots. Prints the
+       worst ``request_latency_cycles``.
+     - latency limit
+   * - ``headers8``
+     - 100 back-to-back eight-header flits. Reports the accept and east-port
+       rates and requires at least 0.653 requests a cycle.
+     - R5
+   * - ``staging``
+     - The worst staging pair (slots 8 to 15, then 1 to 8), LDs whose bank
+       alternation collides, and the bank-drift pattern with one LD at limit
+       1 and 58 headers queued.
+     - R2, R13
+   * - ``errors``
+     - Each malformed-flit rule, truncation after beats 0, 1 and 2, beats
+       without a flit, out-of-range LD-IDs (four in one beat), unexpected
+       NDR and DRS (two in one cycle), counters read and cleared.
+     - error handling
+   * - ``limit1``
+     - One LD at limit 1 with 60-cycle responses while the others run.
+     - R4
+   * - ``backpressure``
+     - Random ``link_tx_ready``, ``mc_req_ready``, response stalls and beat
+       gaps, then an LD with all lines full while ``mc_req_ready`` toggles
+       and the host refills.
+     - R14
+   * - ``axi``
+     - Reset values, weights and limits (a write of 0 reads 1), unmapped
+       addresses, counter clear, a read and write in one cycle, and 22 picks
+       checked against weighted round robin.
+     - R4, registers
+   * - ``resets``
+     - Each reset alone at its minimum length mid-traffic, both together
+       from random starts, ``rst_n`` at each core cycle of an AXI write and
+       read, and an access in the first cycle after each release.
+     - R7, R17, R18
+   * - ``link``
+     - ``rst_n`` with and without a ``link_up`` cycle, a fall of ``link_up``
+       with 31 reads held at the controller, reused tags, and a fall in the
+       middle of an outbound flit.
+     - R6, R16
+   * - ``random``
+     - Two seeded mixes with random weights, limits, ready patterns and
+       latencies, and a few errors.
+     - general
+
+Every run checks per-LD order and exactly-once delivery, bit for bit, the
+outbound flit layout, that no handshake completes while a domain's
+synchronized reset can be asserted, that no flit leaves while the core must
+be quiet, and that the credits granted never exceed the bound that the ports
+can show (32 of each kind at the host, and for each LD at most 64 headers and
+32 lines plus the five entries of the output queue). At the end of every run
+the block must be drained, the host must hold 32 credits of each kind again,
+and the counters must match the model.
+
+Not checked by the bench: counter saturation at 0xFFFF (about 65,000
+cycles), a counter clear in the same cycle as an increment, error returns
+larger than the credits that the host held, and flits that are both
+malformed and truncated.
+
+Protocol models
+---------------
+
+Two Murphi models check the credit loop and the two-bank header write
+(:doc:`models`). You run them with ``make model``, outside CI.
