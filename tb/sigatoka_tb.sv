@@ -1529,6 +1529,16 @@ module sigatoka_tb;
     inject(1, 3);
     drain(2000, "unexpected responses");
     expect_counters("after unexpected responses");
+
+    // Drive ERR_UNEXPECTED into saturation with out-of-range responses
+    watchdog_cycles = 120000;
+    for (int i = 0; i < 38000; i++)
+      inject(0, 15);
+    for (int i = 0; i < 28000; i++)
+      inject(1, 15);
+    drain(50000, "saturating responses");
+    expect_counters("after saturation");
+    note($sformatf("ERR_UNEXPECTED saturated at %0d", model.error_unexpected));
     note("counters match, clearing them");
 
     // Clear every counter
