@@ -27,3 +27,20 @@ mode = "func"
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# Port budgets that the specification leaves to the design
+[[timing.port]]
+name = "axi_phase"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
