@@ -4,28 +4,35 @@ SHELL := /bin/bash
 CONFIG := signoff/sigatoka.toml
 THREADS ?= 8
 
-.PHONY: all bench mutants model ci signoff clean
+.PHONY: all bench verify model ci signoff clean
 
 all: signoff
+
+include flow/flow.mk
+include flow/backend.mk
+-include scripts/checks.mk
 
 # Check the RTL and the testbench
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
-# Run the bench against drawn mutants
-mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
+# Run the bench, its coverage and the drawn mutants
+verify:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/verify
 
 # Check the protocol models (outside CI)
 model:
 	$(MAKE) -f model/model.mk model
 
 # Run everything that CI runs
-ci: mutants ci-flow
+ci:
+	$(MAKE) verify
+	$(MAKE) ci-flow
 
-# Rebuild every level and run the full sign-off
-signoff: final
+# Rebuild every result to GDS and the views, then run the full sign-off and the project's checks
+signoff: backend
 	signoff run $(CONFIG) -j $(THREADS)
+	$(MAKE) checks
 
 clean:
 	rm -rf build/*

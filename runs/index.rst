@@ -1,0 +1,49 @@
+Runs
+====
+
+Each row is a run that reached the stage named. Slacks are in ps at the
+slow corner for setup and the fast corner for hold, on ``core_clk`` unless
+named. A dash means that the stage does not give the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - :doc:`01-synthesis-size`
+     - ``afe967a``
+     - synthesis (LD_COUNT 4 and 8)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 6,942.8 and 7,320.2
+   * - :doc:`04-placement-timing`
+     - ``d8130e2`` work tree
+     - global placement
+     - +12.1
+     - 0
+     - \-
+     - \-
+     - \-
+     - 6,935.9 synthesized
+   * - :doc:`05-floorplan-ir`
+     - ``afe967a``
+     - floorplan with grid
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+
+Records of runs that checked the function are :doc:`02-first-bench` and
+:doc:`03-mutants`.
