@@ -9,7 +9,7 @@ THREADS ?= 8
 all: signoff
 
 include flow/flow.mk
-include flow/backend.mk
+-include flow/backend.mk
 -include scripts/checks.mk
 
 # Check the RTL and the testbench
