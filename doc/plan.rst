@@ -78,16 +78,22 @@ times as tall as wide, by ``scripts/outline.py``.
 
    * - ``LD_COUNT``
      - Cells
-     - Cell area
+     - Cell area (um2)
      - Run
    * - 4
-     - see runs/
-     -
-     -
+     - 46,632
+     - 6,942.8
+     - ``runs/01-synthesis-size.rst``
    * - 8
-     - see runs/
-     -
-     -
+     - 49,894
+     - 7,320.2
+     - ``runs/01-synthesis-size.rst``
+
+Both counts lie within 4% of the planned 48,000, and 4 is also the nearer.
+With about 6,940 um2 of cells and 3,839 um2 of macros, 48% utilization
+gives a core of about 22,500 um2. At 1.5 times as tall as wide that is
+122.7 um by 185.8 um, taller than the 180.2 um that three macro columns of
+four and a 40 um south band need (see :doc:`floorplan`).
 
 Clocks and resets
 -----------------

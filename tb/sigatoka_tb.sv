@@ -1539,6 +1539,18 @@ module sigatoka_tb;
     drain(50000, "saturating responses");
     expect_counters("after saturation");
     note($sformatf("ERR_UNEXPECTED saturated at %0d", model.error_unexpected));
+
+    // Drive ERR_LD_RANGE into saturation with eight out-of-range requests a flit
+    watchdog_cycles = 260000;
+    for (int i = 0; i < 8200; i++) begin
+      builder = new(random);
+      for (int slot = 1; slot <= 8; slot++)
+        builder.put_request(slot, random.header(4 + random.below(12)));
+      send(builder);
+    end
+    drain(150000, "saturating LD-ID errors");
+    expect_counters("after LD-ID saturation");
+    note($sformatf("ERR_LD_RANGE saturated at %0d", model.error_ld_range));
     note("counters match, clearing them");
 
     // Clear every counter
