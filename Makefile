@@ -10,7 +10,7 @@ all: signoff
 
 include flow/flow.mk
 -include flow/backend.mk
--include scripts/checks.mk
+include scripts/checks.mk
 
 # Check the RTL and the testbench
 bench:
