@@ -47,7 +47,8 @@ Runs
    * - ``errors``
      - Each malformed-flit rule, truncation after beats 0, 1 and 2, beats
        without a flit, out-of-range LD-IDs (four in one beat), unexpected
-       NDR and DRS (two in one cycle), counters read and cleared.
+       NDR and DRS (two in one cycle), counters read and cleared, and
+       ``ERR_UNEXPECTED`` and ``ERR_LD_RANGE`` driven into saturation.
      - error handling
    * - ``limit1``
      - One LD at limit 1 with 60-cycle responses while the others run.
@@ -86,10 +87,27 @@ can show (32 of each kind at the host, and for each LD at most 64 headers and
 the block must be drained, the host must hold 32 credits of each kind again,
 and the counters must match the model.
 
-Not checked by the bench: counter saturation at 0xFFFF (about 65,000
-cycles), a counter clear in the same cycle as an increment, error returns
-larger than the credits that the host held, and flits that are both
+Not checked by the bench: saturation of ``ERR_MALFORMED`` and
+``ERR_TRUNCATED``, a counter clear in the same cycle as an increment, error
+returns larger than the credits that the host held, and flits that are both
 malformed and truncated.
+
+Coverage and mutants
+--------------------
+
+``make verify`` adds line and branch coverage and the drawn mutants. On
+the bench of commit ``b339152`` the runs covered 99.8% of the lines and 98.3% of the branches. The branches not reached are the
+test-mode arms of ``clock_mux``, ``clock_divider`` and
+``reset_synchronizer``, which the bench never selects because it runs in
+functional mode, and one arm of the NDR window count in
+``response_merger``.
+
+The mutant check caught 28 of 30 mutants over all modules and 20 of 20 in
+control logic (``runs/03-mutants.rst``). One survivor loads a staging FIFO
+entry on the falling clock edge, which no zero-delay simulation can tell
+apart, because the entry is never read in the cycle in which it is written.
+The other was the saturation value of ``ERR_LD_RANGE``, which the errors run
+now reaches.
 
 Protocol models
 ---------------
