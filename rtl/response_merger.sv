@@ -491,7 +491,7 @@ module response_merger #(
     logic         spare_clk;
 
     assign link_tx_valid = head_valid & ~reset;
-    assign link_tx_sof = head_sof;
+    assign link_tx_sof = head_sof & link_tx_valid;
     assign link_tx_data = head_data;
 
     assign head_open = ~head_valid | link_tx_ready;
