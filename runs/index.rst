@@ -45,5 +45,15 @@ named. A dash means that the stage does not give the figure.
      - \-
      - \-
 
-Records of runs that checked the function are :doc:`02-first-bench` and
-:doc:`03-mutants`.
+   * - CI on a clean clone
+     - ``2c19a8c``
+     - global placement
+     - +12.1
+     - 0
+     - \-
+     - \-
+     - \-
+     - 6,935.9 synthesized
+
+Records of runs that checked the function are :doc:`02-first-bench`,
+:doc:`03-mutants` and :doc:`06-reset-xcheck`.
