@@ -95,12 +95,12 @@ malformed and truncated.
 Coverage and mutants
 --------------------
 
-``make verify`` adds line and branch coverage and the drawn mutants. On
-the bench of commit ``b339152`` the runs covered 99.8% of the lines and 98.3% of the branches. The branches not reached are the
-test-mode arms of ``clock_mux``, ``clock_divider`` and
-``reset_synchronizer``, which the bench never selects because it runs in
-functional mode, and one arm of the NDR window count in
-``response_merger``.
+``make verify`` adds line and branch coverage and the drawn mutants. On the
+bench of commit ``b339152`` the runs covered 99.8% of the lines and 98.3% of
+the branches. The branches not reached are the test-mode arms of
+``clock_mux``, ``clock_divider`` and ``reset_synchronizer``, which the bench
+never selects because it runs in functional mode, and one arm of the NDR
+window count in ``response_merger``.
 
 The mutant check caught 28 of 30 mutants over all modules and 20 of 20 in
 control logic (``runs/03-mutants.rst``). One survivor loads a staging FIFO
