@@ -95,19 +95,16 @@ malformed and truncated.
 Coverage and mutants
 --------------------
 
-``make verify`` adds line and branch coverage and the drawn mutants. On the
-bench of commit ``b339152`` the runs covered 99.8% of the lines and 98.3% of
-the branches. The branches not reached are the test-mode arms of
+``make verify`` adds line and branch coverage and the drawn mutants. The
+runs cover 100% of the lines and 98.6% of the branches. The branches not reached are the test-mode arms of
 ``clock_mux``, ``clock_divider`` and ``reset_synchronizer``, which the bench
-never selects because it runs in functional mode, and one arm of the NDR
-window count in ``response_merger``.
+never selects because it runs in functional mode,.
 
-The mutant check caught 28 of 30 mutants over all modules and 20 of 20 in
-control logic (``runs/03-mutants.rst``). One survivor loads a staging FIFO
+The mutant check catches 29 of 30 mutants over all modules and 20 of 20 in
+control logic (``runs/03-mutants.rst``). The survivor loads a staging FIFO
 entry on the falling clock edge, which no zero-delay simulation can tell
 apart, because the entry is never read in the cycle in which it is written.
-The other was the saturation value of ``ERR_LD_RANGE``, which the errors run
-now reaches.
+It stays listed.
 
 Protocol models
 ---------------

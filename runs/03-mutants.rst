@@ -28,7 +28,40 @@ half a cycle earlier, and no output can differ, because the FIFO never reads
 an entry in the cycle in which it is written. No bench run can catch it,
 and it stays listed as a survivor.
 
-Survivor 28 is most likely the saturation value of the error counters
-(0xFFFF read as 0xFFFE). The bench does not reach saturation, which takes
-about 37,000 cycles of errors. It stays listed until a run drives a counter
-into saturation.
+Survivor 28 is the saturation value of ``ERR_LD_RANGE`` (counter 2 of the
+error counter array), found from the mutated netlist::
+
+    \u_axi_registers.error_count [2'h2] <= { 15'h7fff, _1834_ };
+
+A first better test drove ``ERR_UNEXPECTED`` into saturation and did not
+catch it, because it was the wrong counter. A second drove ``ERR_LD_RANGE``
+to 65,535 and still did not, because a saturated counter with the mutant
+alternates between 0xFFFE and 0xFFFF on single increments, and the run read
+it after an even number of them. The errors run now adds two single errors
+to the saturated counter and reads it after each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - All modules
+     - Control logic
+     - Survivors
+   * - ``b339152``
+     - 28 of 30
+     - 20 of 20
+     - 7, 28
+   * - ``d8130e2`` (``ERR_UNEXPECTED`` saturated)
+     - 28 of 30
+     - 20 of 20
+     - 7, 28
+   * - ``effe20c`` (``ERR_LD_RANGE`` saturated)
+     - 28 of 30
+     - 20 of 20
+     - 7, 28
+   * - with single errors after saturation
+     - 29 of 30
+     - 20 of 20
+     - 7
+
+The same run covered 100% of the RTL lines and 98.6% of its branches.

@@ -1551,6 +1551,15 @@ module sigatoka_tb;
     drain(150000, "saturating LD-ID errors");
     expect_counters("after LD-ID saturation");
     note($sformatf("ERR_LD_RANGE saturated at %0d", model.error_ld_range));
+
+    // Add single errors to the saturated counter, reading it after each
+    for (int i = 0; i < 2; i++) begin
+      builder = new(random);
+      builder.put_request(1, random.header(4 + random.below(12)));
+      send(builder);
+      drain(2000, "one more LD-ID error");
+      expect_counters("after one more LD-ID error");
+    end
     note("counters match, clearing them");
 
     // Clear every counter
