@@ -96,9 +96,10 @@ Coverage and mutants
 --------------------
 
 ``make verify`` adds line and branch coverage and the drawn mutants. The
-runs cover 100% of the lines and 98.6% of the branches. The branches not reached are the test-mode arms of
-``clock_mux``, ``clock_divider`` and ``reset_synchronizer``, which the bench
-never selects because it runs in functional mode,.
+runs cover 100% of the lines and 98.6% of the branches. The branches not
+reached are the test-mode arms of ``clock_mux``, ``clock_divider`` and
+``reset_synchronizer``, which the bench never selects because it runs in
+functional mode.
 
 The mutant check catches 29 of 30 mutants over all modules and 20 of 20 in
 control logic (``runs/03-mutants.rst``). The survivor loads a staging FIFO

@@ -36,7 +36,7 @@ routing, GDS and the full sign-off run are open.
 | SLVT share | at most 28% | 8.6% at synthesis | [04](runs/04-placement-timing.rst) |
 | Static IR drop at 1.25 times the workload power | 3% (2.4% at the workload power) | 1.50% (VSS) estimated at the floorplan, 50 mW spread | [05](runs/05-floorplan-ir.rst) |
 | Cells | about 48,000 (ceiling 96,000) | 46,644 synthesized | [01](runs/01-synthesis-size.rst), [04](runs/04-placement-timing.rst) |
-| Mutants caught | 85% of 30, 70% of 20 | 93.3%, 100% | [03](runs/03-mutants.rst) |
+| Mutants caught | 85% of 30, 70% of 20 | 96.7% (29 of 30), 100% | [03](runs/03-mutants.rst) |
 
 Figures from global placement use estimated parasitics and ideal clocks, and
 the IR figure is an estimate with the specification's macro power (the
