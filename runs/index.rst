@@ -54,6 +54,33 @@ named. A dash means that the stage does not give the figure.
      - \-
      - \-
      - 6,935.9 synthesized
+   * - :doc:`07-scan-chains`
+     - ``7fd0c6a`` work tree
+     - scan chains, legalized
+     - +0.1
+     - 0
+     - -9.9
+     - \-
+     - \-
+     - 8,061.2
+   * - :doc:`08-clock-tree`
+     - ``7fd0c6a`` work tree
+     - clock tree with repair
+     - +5.9
+     - 0
+     - -89.2
+     - \-
+     - \-
+     - 9,703.2
+   * - :doc:`09-global-route`
+     - ``7fd0c6a`` work tree
+     - global route with repair
+     - -36.0
+     - -179.3
+     - -28.8
+     - 0
+     - \-
+     - 9,932.8
 
 Records of runs that checked the function are :doc:`02-first-bench`,
 :doc:`03-mutants` and :doc:`06-reset-xcheck`.

@@ -1,0 +1,127 @@
+# Sigatoka-MUX back end, placed database to GDS and views
+
+BACKEND_BUILD ?= $(FLOW_ROOT)/build/backend
+BACKEND_THREADS ?= 6
+BACKEND_CPUS ?= 0-5
+BACKEND_PLACED ?= $(FLOW_DB)/3_place.odb
+
+BACKEND_DB := $(BACKEND_BUILD)/db
+BACKEND_LOGS := $(BACKEND_BUILD)/logs
+BACKEND_REPORTS := $(BACKEND_BUILD)/reports
+BACKEND_STAMPS := $(BACKEND_BUILD)/stamps
+BACKEND_RESULTS := $(BACKEND_BUILD)/results/asap7/sigatoka/base
+BACKEND_VIEWS := $(BACKEND_BUILD)/views
+
+# Clock tree and repair, margins in ps
+BACKEND_SETUP_MARGIN ?= 10
+BACKEND_HOLD_MARGIN ?= 15
+
+# Global route capacity adjustments
+BACKEND_LAYER_ADJUSTMENT ?= M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+
+# Detailed route iterations
+BACKEND_ROUTE_ITERATIONS ?= 30
+
+# The HB delay cells are freed again in the stages that repair hold
+BACKEND_DONT_USE := $(FLOW_DONT_USE)
+
+BACKEND_ORFS = taskset -c $(BACKEND_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(BACKEND_BUILD) \
+	NUM_CORES=$(BACKEND_THREADS) DONT_USE_CELLS="$(BACKEND_DONT_USE)"
+
+BACKEND_SETTINGS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/load.tcl $(FLOW_DIR)/backend_procs.tcl \
+	$(FLOW_ROOT)/constraints/func.sdc $(FLOW_MACRO_LIBS)
+
+.PHONY: backend-columns backend-chains backend-cts backend-grt backend-route backend-final backend-gds backend-views backend FORCE_BACKEND
+
+FORCE_BACKEND:
+
+# Own copy of the placed database
+$(BACKEND_STAMPS)/3_place.inputs: $(BACKEND_PLACED) FORCE_BACKEND
+	$(call flow_stamp,$(BACKEND_PLACED))
+
+$(BACKEND_DB)/3_place.odb: $(BACKEND_STAMPS)/3_place.inputs
+	@mkdir -p $(BACKEND_DB)
+	cp $(BACKEND_PLACED) $@.tmp && mv $@.tmp $@
+
+# Stages, each an openroad session on the previous database
+BACKEND_STAGES := 3_chains 4_cts 5_grt 5_route 6_final
+
+backend_input_3_chains := $(BACKEND_DB)/3_place.odb
+backend_script_3_chains := $(FLOW_DIR)/stage_chains.tcl
+backend_input_4_cts := $(BACKEND_DB)/3_chains.odb
+backend_script_4_cts := $(FLOW_DIR)/stage_cts.tcl
+backend_input_5_grt := $(BACKEND_DB)/4_cts.odb
+backend_script_5_grt := $(FLOW_DIR)/stage_grt.tcl
+backend_input_5_route := $(BACKEND_DB)/5_grt.odb
+backend_script_5_route := $(FLOW_DIR)/stage_drt.tcl
+backend_input_6_final := $(BACKEND_DB)/5_route.odb
+backend_script_6_final := $(FLOW_DIR)/stage_final.tcl
+
+BACKEND_STAGE_VARS = FLOW_DIR=$(FLOW_DIR) FLOW_DB=$(BACKEND_DB) FLOW_SDC=$(FLOW_ROOT)/constraints/func.sdc \
+	FLOW_MACRO_LIBS="$(FLOW_MACRO_LIBS)" BACKEND_REPORTS=$(BACKEND_REPORTS) BACKEND_RESULTS=$(BACKEND_RESULTS) \
+	BACKEND_PORT_BUFFER=BUFx2_ASAP7_75t_L BACKEND_CLOCK_BUFFER=BUFx12f_ASAP7_75t_L \
+	BACKEND_SETUP_MARGIN=$(BACKEND_SETUP_MARGIN) BACKEND_HOLD_MARGIN=$(BACKEND_HOLD_MARGIN) \
+	BACKEND_LAYER_ADJUSTMENT="$(BACKEND_LAYER_ADJUSTMENT)" BACKEND_ROUTE_ITERATIONS=$(BACKEND_ROUTE_ITERATIONS)
+
+define backend_stage
+$(BACKEND_STAMPS)/$(1).inputs: $(backend_input_$(1)) FORCE_BACKEND
+	$$(call flow_stamp,$(backend_input_$(1)) $(backend_script_$(1)) $(BACKEND_SETTINGS),$(BACKEND_THREADS) $(BACKEND_STAGE_VARS))
+
+$(BACKEND_DB)/$(1).odb: $(BACKEND_STAMPS)/$(1).inputs
+	@echo "backend: stage $(1)"
+	@mkdir -p $(BACKEND_DB) $(BACKEND_LOGS) $(BACKEND_REPORTS)
+	@rm -f $$@
+	@/usr/bin/time -f "backend: $(1) took %e s" $$(BACKEND_ORFS) run RUN_SCRIPT=$(backend_script_$(1)) \
+		RUN_LOG_NAME_STEM=$(1) $(BACKEND_STAGE_VARS) > $(BACKEND_LOGS)/$(1).log 2>&1 \
+		|| { tail -30 $(BACKEND_LOGS)/$(1).log; echo "backend: FAIL stage $(1), see $(BACKEND_LOGS)/$(1).log"; exit 1; }
+	@tail -1 $(BACKEND_LOGS)/$(1).log
+	@grep '^summary: ' $(BACKEND_LOGS)/$(1).log | tail -3 || true
+	@test -s $$@ || { echo "backend: FAIL stage $(1) wrote no database"; exit 1; }
+endef
+
+$(foreach stage,$(BACKEND_STAGES),$(eval $(call backend_stage,$(stage))))
+
+# M6 use over the macro columns, from the global route
+$(BACKEND_REPORTS)/5_grt_m6_columns.txt: $(BACKEND_DB)/5_grt.odb $(FLOW_DIR)/report_columns.tcl
+	@echo "backend: M6 crossings over the macro columns"
+	@$(BACKEND_ORFS) NUM_CORES=1 run RUN_SCRIPT=$(FLOW_DIR)/report_columns.tcl RUN_LOG_NAME_STEM=5_grt_columns \
+		$(BACKEND_STAGE_VARS) > $(BACKEND_LOGS)/5_grt_columns.log 2>&1 \
+		|| { tail -30 $(BACKEND_LOGS)/5_grt_columns.log; echo "backend: FAIL column report"; exit 1; }
+	@grep '^columns: [^0-9]' $(BACKEND_LOGS)/5_grt_columns.log
+
+backend-columns: $(BACKEND_REPORTS)/5_grt_m6_columns.txt
+
+backend-chains: $(BACKEND_DB)/3_chains.odb
+backend-cts: $(BACKEND_DB)/4_cts.odb
+backend-grt: $(BACKEND_DB)/5_grt.odb
+backend-route: $(BACKEND_DB)/5_route.odb
+backend-final: $(BACKEND_DB)/6_final.odb
+
+# GDS, streamed by the platform's def2stream from the final DEF in the results folder
+$(BACKEND_RESULTS)/6_final.gds: $(BACKEND_DB)/6_final.odb
+	@echo "backend: streaming GDS, log in $(BACKEND_LOGS)/6_gds.log"
+	@$(BACKEND_ORFS) do-gds > $(BACKEND_LOGS)/6_gds.log 2>&1 \
+		|| { tail -30 $(BACKEND_LOGS)/6_gds.log; echo "backend: FAIL GDS"; exit 1; }
+	@$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_gds.py --gds $@ --def $(BACKEND_RESULTS)/6_final.def \
+		--log $(BACKEND_LOGS)/6_gds.log | tee $(BACKEND_REPORTS)/6_gds_check.txt
+
+backend-gds: $(BACKEND_RESULTS)/6_final.gds
+
+# Hand-off views, one openroad session for each corner
+BACKEND_VIEW_CORNERS := slow fast
+
+$(BACKEND_VIEWS)/sigatoka.lef: $(BACKEND_DB)/6_final.odb $(FLOW_DIR)/stage_views.tcl
+	@mkdir -p $(BACKEND_VIEWS)
+	@for corner in $(BACKEND_VIEW_CORNERS); do \
+		echo "backend: views at $$corner"; \
+		$(BACKEND_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/stage_views.tcl RUN_LOG_NAME_STEM=6_views_$$corner \
+			$(BACKEND_STAGE_VARS) CORNERS=$$corner BACKEND_VIEWS=$(BACKEND_VIEWS) BACKEND_VIEW_CORNERS="$(BACKEND_VIEW_CORNERS)" \
+			> $(BACKEND_LOGS)/6_views_$$corner.log 2>&1 \
+			|| { tail -30 $(BACKEND_LOGS)/6_views_$$corner.log; echo "backend: FAIL views at $$corner"; exit 1; }; \
+		tail -1 $(BACKEND_LOGS)/6_views_$$corner.log; \
+	done
+
+backend-views: $(BACKEND_VIEWS)/sigatoka.lef
+
+backend: backend-gds backend-views

@@ -1,0 +1,45 @@
+# Final stage
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/backend_procs.tcl
+
+load_stage 5_route
+set ::clock_tree_built 1
+load_constraints
+set reports $::env(BACKEND_REPORTS)
+set results $::env(BACKEND_RESULTS)
+file mkdir $results
+
+# Fill the rows and connect the fill to the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Count the router's markers again on the final database
+set markers 0
+set channel [open [file join $reports 5_route_drc.rpt] r]
+foreach line [split [read $channel] "\n"] {
+    if {[string match "violation type:*" $line]} {
+        incr markers
+    }
+}
+close $channel
+
+# Write the database, DEF and netlist before extraction, which drops the router's patches
+save_stage 6_final
+write_def [file join $results 6_final.def]
+write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL_NAME)] [file join $results 6_final.v]
+write_sdc [file join $results 6_final.sdc]
+
+# Extract and report with the routed parasitics
+# ASAP7 has one set of extraction rules, so one SPEF serves both corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef [file join $results 6_final.spef]
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner [file join $results 6_final.spef]
+}
+report_insertion 6_final
+stage_summary 6_final [list router_violations $markers]
+report_checks -corner slow -path_delay max -group_path_count 5 -digits 1 > [file join $reports 6_final_setup.rpt]
+report_checks -corner fast -path_delay min -group_path_count 5 -digits 1 > [file join $reports 6_final_hold.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports 6_final_electrical.rpt]

@@ -1,0 +1,78 @@
+# Global route stage
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/backend_procs.tcl
+
+load_stage 4_cts
+set ::clock_tree_built 1
+load_constraints
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE_CELLS)
+
+set reports $::env(BACKEND_REPORTS)
+set block [ord::get_db_block]
+
+# Set layers and their capacity adjustments
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(BACKEND_LAYER_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route
+set overflow [route_and_count_overflow -congestion_report_file [file join $reports 5_grt_congestion.rpt] -verbose]
+puts "grt: total overflow $overflow after the first route"
+if {$overflow > 0} {
+    save_stage 5_grt_overflow
+    error "grt: $overflow overflow, see [file join $reports 5_grt_congestion.rpt]"
+}
+estimate_parasitics -global_routing
+stage_summary 5_grt_first [list overflow $overflow]
+
+# Repair setup on the routed parasitics
+repair_design
+repair_timing -setup -setup_margin $::env(BACKEND_SETUP_MARGIN)
+
+# Repair hold on placement parasitics. On routed parasitics every buffer
+# is routed again at once, and hold repair of 2,764 endpoints gave no
+# progress line in 16 minutes, with or without incremental routing.
+estimate_parasitics -placement
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $::env(BACKEND_HOLD_MARGIN)
+set_dont_use $::env(DONT_USE_CELLS)
+global_connect
+adopt_channel_cells
+
+# Hold the clock buffers in place while the repairs are legalized, so that
+# the skew that hold repair was computed against stays
+set held {}
+foreach inst [$block getInsts] {
+    set output [$inst findITerm Y]
+    if {$output != "NULL" && [$output getNet] != "NULL" && [[$output getNet] getSigType] == "CLOCK"
+            && [$inst getPlacementStatus] == "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+    }
+}
+puts "grt: [llength $held] clock buffers held during legalization"
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Route again from scratch with the repairs
+set overflow [route_and_count_overflow -congestion_report_file [file join $reports 5_grt_congestion.rpt] -verbose]
+puts "grt: total overflow $overflow"
+
+# Repair antennas and route the diodes
+# check_antennas is left to sign-off. The kit's LEF has no antenna rules,
+# and on the global route it ran for over 8 minutes.
+repair_antennas
+if {$overflow > 0} {
+    save_stage 5_grt_overflow
+    error "grt: $overflow overflow after repair, see [file join $reports 5_grt_congestion.rpt]"
+}
+
+estimate_parasitics -global_routing
+stage_summary 5_grt [list overflow $overflow]
+save_stage 5_grt
