@@ -55,7 +55,7 @@ named. A dash means that the stage does not give the figure.
      - \-
      - 6,935.9 synthesized
    * - :doc:`07-scan-chains`
-     - ``7fd0c6a`` work tree
+     - ``b339152``
      - scan chains, legalized
      - +0.1
      - 0
@@ -64,7 +64,7 @@ named. A dash means that the stage does not give the figure.
      - \-
      - 8,061.2
    * - :doc:`08-clock-tree`
-     - ``7fd0c6a`` work tree
+     - ``b339152``
      - clock tree with repair
      - +5.9
      - 0
@@ -73,7 +73,7 @@ named. A dash means that the stage does not give the figure.
      - \-
      - 9,703.2
    * - :doc:`09-global-route`
-     - ``7fd0c6a`` work tree
+     - ``b339152``
      - global route with repair
      - -36.0
      - -179.3
