@@ -12,11 +12,14 @@ clocked at 1.0 GHz, with four LDs (`LD_COUNT` = 4).
 <img src="doc/images/placed.png" width="240" alt="Placed layout: three columns of four macros against the north edge with fenced read-register channels west of each, the two NDR macros against the south edge">
 
 The picture is the placed design (cells in red, macros in light blue, the
-read-register channels in green), from the placement of run 04.
+read-register channels in green), from the placed database of commit
+`b339152`, drawn by `scripts/layout_picture.py`.
 
 The design is **not signed off**. It has been taken through global
-placement with its power grid, scan flops and constraints; the clock tree,
-routing, GDS and the full sign-off run are open.
+placement with its power grid, scan flops and constraints, which CI
+repeats, and on through scan chains, a first clock tree and global
+routing. The clock tree misses its targets, and detailed routing, GDS, the
+hand-off views and the full sign-off run are open.
 
 ## Targets
 
@@ -25,15 +28,15 @@ routing, GDS and the full sign-off run are open.
 | Inbound rate (`bench_rx_cycles_per_flit`) | at most 4.0 | 4.000 | bench, commit `d8130e2` ([02](runs/02-first-bench.rst)) |
 | Outbound rate (`bench_tx_cycles_per_flit`) | at most 4.0 | 4.000 | bench, commit `d8130e2` |
 | Request latency, uncontended (`bench_request_latency_cycles`) | at most 10 | 8 | bench, commit `d8130e2` |
-| Core clock 1.0 GHz at SS, 5% OCV | slack at least 0 | +12.1 ps at global placement, ideal clocks | [04](runs/04-placement-timing.rst) |
+| Core clock 1.0 GHz at SS, 5% OCV | slack at least 0 | +12.1 ps at global placement, ideal clocks; -36.0 ps at global route | [04](runs/04-placement-timing.rst), [09](runs/09-global-route.rst) |
 | AXI clock 500 MHz | slack at least 0 | +503.5 ps at global placement | [04](runs/04-placement-timing.rst) |
-| Hold at FF | slack at least 0 | not measured (no clock tree yet) | |
+| Hold at FF | slack at least 0 | -28.8 ps at global route | [09](runs/09-global-route.rst) |
 | Scan shift 100 MHz | slack at least 0 | SDC written, not timed on a tree | |
-| Insertion delay, core / AXI | 350 / 420 ps | not measured (no clock tree yet) | |
-| Clock skew | at most 80 ps | not measured | |
-| Outline | 1.5 times as tall as wide, 48% | core 122.688 x 185.760 um, 47.5% | [04](runs/04-placement-timing.rst) |
+| Insertion delay, core / AXI | 350 / 420 ps | 599.6 / 428.2 ps at SS, first tree, placement parasitics | [08](runs/08-clock-tree.rst) |
+| Clock skew | at most 80 ps | 378.9 ps at SS, first tree | [08](runs/08-clock-tree.rst) |
+| Outline | 1.5 times as tall as wide, 48% | core 122.688 x 185.760 um, 48.2% with taps | [04](runs/04-placement-timing.rst), `make check-utilization-floorplan` |
 | Signal layers | M1 to M7 | M2 to M7 in the flow settings | `flow/config.mk` |
-| SLVT share | at most 28% | 8.6% at synthesis | [04](runs/04-placement-timing.rst) |
+| SLVT share | at most 28% | 8.6% at synthesis, 4.3% placed | [04](runs/04-placement-timing.rst), `make check-slvt` |
 | Static IR drop at 1.25 times the workload power | 3% (2.4% at the workload power) | 1.50% (VSS) estimated at the floorplan, 50 mW spread | [05](runs/05-floorplan-ir.rst) |
 | Cells | about 48,000 (ceiling 96,000) | 46,644 synthesized | [01](runs/01-synthesis-size.rst), [04](runs/04-placement-timing.rst) |
 | Mutants caught | 85% of 30, 70% of 20 | 96.7% (29 of 30), 100% | [03](runs/03-mutants.rst) |
@@ -57,6 +60,8 @@ also needs Debian's `rumur`.
 | `make bench` | The testbench under `signoff` |
 | `make model` | The two Murphi models (outside CI) |
 | `make flow-place` | Synthesis through global placement |
+| `make backend` | Scan chains, clock tree, routing, GDS and views (`flow/backend.mk`) |
+| `make checks` | The project's own checks: SLVT share, utilization, four-state reset, clock tree, clock slew, scan flush |
 
 `build/` holds every result and is not committed; `make` rebuilds it from the
 committed files.
@@ -74,6 +79,10 @@ committed files.
 
 ## Open items
 
-Every miss stands in `signoff/pending`. The clock tree, routing, GDS,
-hand-off views and a full sign-off run have not been made. The RTL is not
+Every miss stands in `signoff/pending`, and the project's own checks run
+with `make checks` (`scripts/checks.mk`). The clock tree misses insertion
+and skew, timing at global route is still negative, and detailed routing,
+GDS, the hand-off views and a full sign-off run have not been completed.
+The four-state reset check passes on the current synthesis, but `scan_out`
+is unknown in functional mode once the chains are stitched. The RTL is not
 frozen.
