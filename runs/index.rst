@@ -81,6 +81,15 @@ named. A dash means that the stage does not give the figure.
      - 0
      - \-
      - 9,932.8
+   * - :doc:`10-detailed-route`
+     - ``b339152``
+     - detailed route, stopped in iteration 3
+     - \-
+     - \-
+     - \-
+     - 0
+     - 2,844 after iteration 2
+     - 9,932.8
 
 Records of runs that checked the function are :doc:`02-first-bench`,
 :doc:`03-mutants` and :doc:`06-reset-xcheck`.

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/results/asap7/sigatoka/base/1_synth.v"
-odb = "build/flow/results/asap7/sigatoka/base/6_final.odb"
-gds = "build/flow/results/asap7/sigatoka/base/6_final.gds"
+odb = "build/backend/db/6_final.odb"
+gds = "build/backend/results/asap7/sigatoka/base/6_final.gds"
 
 [[mode]]
 name = "func"
