@@ -78,6 +78,14 @@ Runs
        latencies, and a few errors.
      - general
 
+The workload's data has no 0x00 or 0xFF byte, so no byte of it is a zero
+or a sign extension of its neighbour, the two cases that zero and
+significance compression remove (Canal, González and Smith, "Value
+Compression for Efficient Computation", section 2). Data that cannot be
+compressed in this way gives no reduction of peak power (section 4.3 of the
+same paper), so the workload's activity sets the peak power for the IR
+analysis.
+
 Every run checks per-LD order and exactly-once delivery, bit for bit, the
 outbound flit layout, that no handshake completes while a domain's
 synchronized reset can be asserted, that no flit leaves while the core must
