@@ -29,6 +29,10 @@ none.
      - 1.50%
      - 16.8 mV (2.4%)
 
+The same script runs in the grid stage of the flow. In the CI run on a
+clean clone of commit ``2c19a8c``, after the tap stage had been moved ahead
+of the grid, it read 8.44 mV (1.21%) on VDD and 11.03 mV (1.58%) on VSS.
+
 The script was seen to fail once: at ``IR_BLOCK_MW=150`` it reported 35.7 mV
 and failed.
 

@@ -25,9 +25,9 @@ hand-off views and the full sign-off run are open.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Inbound rate (`bench_rx_cycles_per_flit`) | at most 4.0 | 4.000 | bench, commit `d8130e2` ([02](runs/02-first-bench.rst)) |
-| Outbound rate (`bench_tx_cycles_per_flit`) | at most 4.0 | 4.000 | bench, commit `d8130e2` |
-| Request latency, uncontended (`bench_request_latency_cycles`) | at most 10 | 8 | bench, commit `d8130e2` |
+| Inbound rate (`bench_rx_cycles_per_flit`) | at most 4.0 | 4.000 | bench at commit `759be68` ([02](runs/02-first-bench.rst)) |
+| Outbound rate (`bench_tx_cycles_per_flit`) | at most 4.0 | 4.000 | bench at commit `759be68` |
+| Request latency, uncontended (`bench_request_latency_cycles`) | at most 10 | 8 | bench at commit `759be68` |
 | Core clock 1.0 GHz at SS, 5% OCV | slack at least 0 | +12.1 ps at global placement, ideal clocks; -36.0 ps at global route | [04](runs/04-placement-timing.rst), [09](runs/09-global-route.rst) |
 | AXI clock 500 MHz | slack at least 0 | +503.5 ps at global placement | [04](runs/04-placement-timing.rst) |
 | Hold at FF | slack at least 0 | -28.8 ps at global route | [09](runs/09-global-route.rst) |
@@ -37,7 +37,7 @@ hand-off views and the full sign-off run are open.
 | Outline | 1.5 times as tall as wide, 48% | core 122.688 x 185.760 um, 48.2% with taps | [04](runs/04-placement-timing.rst), `make check-utilization-floorplan` |
 | Signal layers | M1 to M7 | M2 to M7 in the flow settings | `flow/config.mk` |
 | SLVT share | at most 28% | 8.6% at synthesis, 4.3% placed | [04](runs/04-placement-timing.rst), `make check-slvt` |
-| Static IR drop at 1.25 times the workload power | 3% (2.4% at the workload power) | 1.50% (VSS) estimated at the floorplan, 50 mW spread | [05](runs/05-floorplan-ir.rst) |
+| Static IR drop at 1.25 times the workload power | 3% (2.4% at the workload power) | 1.58% (VSS, 11.03 mV) estimated at the floorplan, 50 mW spread | [05](runs/05-floorplan-ir.rst) |
 | Cells | about 48,000 (ceiling 96,000) | 46,644 synthesized | [01](runs/01-synthesis-size.rst), [04](runs/04-placement-timing.rst) |
 | Mutants caught | 85% of 30, 70% of 20 | 96.7% (29 of 30), 100% | [03](runs/03-mutants.rst) |
 
