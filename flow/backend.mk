@@ -1,8 +1,8 @@
 # Sigatoka-MUX back end, placed database to GDS and views
 
 BACKEND_BUILD ?= $(FLOW_ROOT)/build/backend
-BACKEND_THREADS ?= 6
-BACKEND_CPUS ?= 0-5
+BACKEND_THREADS ?= 12
+BACKEND_CPUS ?= 0-11
 BACKEND_PLACED ?= $(FLOW_DB)/3_place.odb
 
 BACKEND_DB := $(BACKEND_BUILD)/db
@@ -12,9 +12,27 @@ BACKEND_STAMPS := $(BACKEND_BUILD)/stamps
 BACKEND_RESULTS := $(BACKEND_BUILD)/results/asap7/sigatoka/base
 BACKEND_VIEWS := $(BACKEND_BUILD)/views
 
-# Clock tree and repair, margins in ps
+# Clock tree and repair, margins in ps. A hold margin of 15 ps put 6,466
+# hold buffers on shift paths between flops of one clock leaf, which have
+# no skew and no clock variation; 5 ps put 1,633 (runs/12-hold-margin.rst).
 BACKEND_SETUP_MARGIN ?= 10
-BACKEND_HOLD_MARGIN ?= 15
+BACKEND_HOLD_MARGIN ?= 5
+
+# Margins of the timing ECO on the routed database, in ps
+BACKEND_ECO_SETUP_MARGIN ?= 0
+BACKEND_ECO_HOLD_MARGIN ?= 2
+
+# Clock tree: clock gates cloned to at most this many registers a copy, the
+# hand-built core tree's group sizes from the leaves up, and its buffers
+BACKEND_GATE_SINKS ?= 20
+BACKEND_GATE_MASTER ?= ICGx5_ASAP7_75t_SL
+BACKEND_TREE_FANOUTS ?= 20 16 8
+BACKEND_CLOCK_BUFFER ?= BUFx16f_ASAP7_75t_SL
+BACKEND_ROOT_BUFFER ?= BUFx24_ASAP7_75t_SL
+BACKEND_CTS_ARGS ?= -sink_clustering_enable
+
+# Layers of the clock nets in global routing
+BACKEND_CLOCK_LAYERS ?= M4-M7
 
 # Global route capacity adjustments
 BACKEND_LAYER_ADJUSTMENT ?= M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
@@ -32,7 +50,7 @@ BACKEND_ORFS = taskset -c $(BACKEND_CPUS) $(MAKE) --no-print-directory -C $(FLOW
 BACKEND_SETTINGS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/load.tcl $(FLOW_DIR)/backend_procs.tcl \
 	$(FLOW_ROOT)/constraints/func.sdc $(FLOW_MACRO_LIBS)
 
-.PHONY: backend-columns backend-chains backend-cts backend-grt backend-route backend-final backend-gds backend-views backend FORCE_BACKEND
+.PHONY: backend-columns backend-chains backend-cts backend-grt backend-route backend-eco backend-final backend-gds backend-views backend FORCE_BACKEND
 
 FORCE_BACKEND:
 
@@ -45,7 +63,7 @@ $(BACKEND_DB)/3_place.odb: $(BACKEND_STAMPS)/3_place.inputs
 	cp $(BACKEND_PLACED) $@.tmp && mv $@.tmp $@
 
 # Stages, each an openroad session on the previous database
-BACKEND_STAGES := 3_chains 4_cts 5_grt 5_route 6_final
+BACKEND_STAGES := 3_chains 4_cts 5_grt 5_route 5_eco 6_final
 
 backend_input_3_chains := $(BACKEND_DB)/3_place.odb
 backend_script_3_chains := $(FLOW_DIR)/stage_chains.tcl
@@ -55,25 +73,31 @@ backend_input_5_grt := $(BACKEND_DB)/4_cts.odb
 backend_script_5_grt := $(FLOW_DIR)/stage_grt.tcl
 backend_input_5_route := $(BACKEND_DB)/5_grt.odb
 backend_script_5_route := $(FLOW_DIR)/stage_drt.tcl
-backend_input_6_final := $(BACKEND_DB)/5_route.odb
+backend_input_5_eco := $(BACKEND_DB)/5_route.odb
+backend_script_5_eco := $(FLOW_DIR)/stage_eco.tcl
+backend_vars_5_eco := BACKEND_ECO_SETUP_MARGIN=$(BACKEND_ECO_SETUP_MARGIN) BACKEND_ECO_HOLD_MARGIN=$(BACKEND_ECO_HOLD_MARGIN)
+backend_input_6_final := $(BACKEND_DB)/5_eco.odb
 backend_script_6_final := $(FLOW_DIR)/stage_final.tcl
 
 BACKEND_STAGE_VARS = FLOW_DIR=$(FLOW_DIR) FLOW_DB=$(BACKEND_DB) FLOW_SDC=$(FLOW_ROOT)/constraints/func.sdc \
 	FLOW_MACRO_LIBS="$(FLOW_MACRO_LIBS)" BACKEND_REPORTS=$(BACKEND_REPORTS) BACKEND_RESULTS=$(BACKEND_RESULTS) \
-	BACKEND_PORT_BUFFER=BUFx2_ASAP7_75t_L BACKEND_CLOCK_BUFFER=BUFx12f_ASAP7_75t_L \
+	BACKEND_PORT_BUFFER=BUFx2_ASAP7_75t_L BACKEND_CLOCK_BUFFER=$(BACKEND_CLOCK_BUFFER) \
+	BACKEND_ROOT_BUFFER=$(BACKEND_ROOT_BUFFER) BACKEND_GATE_SINKS=$(BACKEND_GATE_SINKS) \
+	BACKEND_GATE_MASTER=$(BACKEND_GATE_MASTER) BACKEND_TREE_FANOUTS="$(BACKEND_TREE_FANOUTS)" \
+	BACKEND_CTS_ARGS="$(BACKEND_CTS_ARGS)" BACKEND_CLOCK_LAYERS=$(BACKEND_CLOCK_LAYERS) \
 	BACKEND_SETUP_MARGIN=$(BACKEND_SETUP_MARGIN) BACKEND_HOLD_MARGIN=$(BACKEND_HOLD_MARGIN) \
 	BACKEND_LAYER_ADJUSTMENT="$(BACKEND_LAYER_ADJUSTMENT)" BACKEND_ROUTE_ITERATIONS=$(BACKEND_ROUTE_ITERATIONS)
 
 define backend_stage
 $(BACKEND_STAMPS)/$(1).inputs: $(backend_input_$(1)) FORCE_BACKEND
-	$$(call flow_stamp,$(backend_input_$(1)) $(backend_script_$(1)) $(BACKEND_SETTINGS),$(BACKEND_THREADS) $(BACKEND_STAGE_VARS))
+	$$(call flow_stamp,$(backend_input_$(1)) $(backend_script_$(1)) $(BACKEND_SETTINGS),$(BACKEND_THREADS) $(BACKEND_STAGE_VARS)$(if $(backend_vars_$(1)), $(backend_vars_$(1))))
 
 $(BACKEND_DB)/$(1).odb: $(BACKEND_STAMPS)/$(1).inputs
 	@echo "backend: stage $(1)"
 	@mkdir -p $(BACKEND_DB) $(BACKEND_LOGS) $(BACKEND_REPORTS)
 	@rm -f $$@
 	@/usr/bin/time -f "backend: $(1) took %e s" $$(BACKEND_ORFS) run RUN_SCRIPT=$(backend_script_$(1)) \
-		RUN_LOG_NAME_STEM=$(1) $(BACKEND_STAGE_VARS) > $(BACKEND_LOGS)/$(1).log 2>&1 \
+		RUN_LOG_NAME_STEM=$(1) $(BACKEND_STAGE_VARS) $(backend_vars_$(1)) > $(BACKEND_LOGS)/$(1).log 2>&1 \
 		|| { tail -30 $(BACKEND_LOGS)/$(1).log; echo "backend: FAIL stage $(1), see $(BACKEND_LOGS)/$(1).log"; exit 1; }
 	@tail -1 $(BACKEND_LOGS)/$(1).log
 	@grep '^summary: ' $(BACKEND_LOGS)/$(1).log | tail -3 || true
@@ -96,6 +120,7 @@ backend-chains: $(BACKEND_DB)/3_chains.odb
 backend-cts: $(BACKEND_DB)/4_cts.odb
 backend-grt: $(BACKEND_DB)/5_grt.odb
 backend-route: $(BACKEND_DB)/5_route.odb
+backend-eco: $(BACKEND_DB)/5_eco.odb
 backend-final: $(BACKEND_DB)/6_final.odb
 
 # GDS, streamed by the platform's def2stream from the final DEF in the results folder
@@ -109,14 +134,17 @@ $(BACKEND_RESULTS)/6_final.gds: $(BACKEND_DB)/6_final.odb
 backend-gds: $(BACKEND_RESULTS)/6_final.gds
 
 # Hand-off views, one openroad session for each corner
-BACKEND_VIEW_CORNERS := slow fast
+BACKEND_VIEW_CORNERS := slow typ fast
+
+# The typical corner's cells, which the flow's own configuration leaves out
+BACKEND_TYP_LIBS = TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(FLOW_MACRO_LIBS)'
 
 $(BACKEND_VIEWS)/sigatoka.lef: $(BACKEND_DB)/6_final.odb $(FLOW_DIR)/stage_views.tcl
 	@mkdir -p $(BACKEND_VIEWS)
 	@for corner in $(BACKEND_VIEW_CORNERS); do \
 		echo "backend: views at $$corner"; \
 		$(BACKEND_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/stage_views.tcl RUN_LOG_NAME_STEM=6_views_$$corner \
-			$(BACKEND_STAGE_VARS) CORNERS=$$corner BACKEND_VIEWS=$(BACKEND_VIEWS) BACKEND_VIEW_CORNERS="$(BACKEND_VIEW_CORNERS)" \
+			$(BACKEND_STAGE_VARS) $(BACKEND_TYP_LIBS) CORNERS=$$corner BACKEND_VIEWS=$(BACKEND_VIEWS) BACKEND_VIEW_CORNERS="$(BACKEND_VIEW_CORNERS)" \
 			> $(BACKEND_LOGS)/6_views_$$corner.log 2>&1 \
 			|| { tail -30 $(BACKEND_LOGS)/6_views_$$corner.log; echo "backend: FAIL views at $$corner"; exit 1; }; \
 		tail -1 $(BACKEND_LOGS)/6_views_$$corner.log; \

@@ -322,3 +322,427 @@ proc mean_register_arrival {clock {except ""}} {
     }
     return [expr {$sum / $count}]
 }
+
+# Split a list of instances into groups of at most max_sinks by cutting the
+# longer side of their bounding box at the median, again and again
+proc split_by_location {insts max_sinks} {
+    if {[llength $insts] <= $max_sinks} {
+        return [list $insts]
+    }
+    set xs {}
+    set ys {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$dx >= $dy ? 0 : 1}]
+    set keyed {}
+    foreach inst $insts {
+        lappend keyed [list [lindex [$inst getLocation] $axis] $inst]
+    }
+    set sorted {}
+    foreach entry [lsort -integer -index 0 $keyed] {
+        lappend sorted [lindex $entry 1]
+    }
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $max_sinks] \
+        [split_by_location [lrange $sorted $half end] $max_sinks]]
+}
+
+# Clone every clock gate that clocks more than max_sinks registers, so that
+# each copy clocks one compact group of them and sits at its centre. The
+# copies share the gate's clock, enable and test enable. A gate placed at one
+# point with 500 registers across the core put a deep tree of its own under
+# every gated branch (runs/08-clock-tree.rst).
+proc clone_clock_gates {max_sinks master_name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master == "NULL"} {
+        error "clone_clock_gates: no master $master_name"
+    }
+    set gates 0
+    set clones 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated == "NULL"} {
+            error "clone_clock_gates: [$inst getName] drives nothing"
+        }
+        set sinks {}
+        foreach iterm [$gated getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend sinks $iterm
+            }
+        }
+        set sink_insts {}
+        foreach iterm $sinks {
+            lappend sink_insts [$iterm getInst]
+            set pin_of([[$iterm getInst] getName]) $iterm
+        }
+        $inst swapMaster $master
+        incr gates
+        if {[llength $sinks] <= $max_sinks} {
+            continue
+        }
+        set groups [split_by_location $sink_insts $max_sinks]
+        set index 0
+        foreach group $groups {
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach sink $group {
+                lassign [$sink getLocation] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            set centre_x [expr {int($sum_x / [llength $group])}]
+            set centre_y [expr {int($sum_y / [llength $group])}]
+            if {$index == 0} {
+                # The gate itself keeps the first group
+                $inst setLocation $centre_x $centre_y
+                $inst setPlacementStatus PLACED
+            } else {
+                set clone [odb::dbInst_create $block $master [$inst getName]_clone_$index]
+                set net [odb::dbNet_create $block [$gated getName]_clone_$index]
+                $net setSigType CLOCK
+                foreach pin {CLK ENA SE} {
+                    [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+                }
+                [$clone findITerm GCLK] connect $net
+                foreach sink $group {
+                    set iterm $pin_of([$sink getName])
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+                $clone setLocation $centre_x $centre_y
+                $clone setPlacementStatus PLACED
+                incr clones
+            }
+            incr index
+        }
+    }
+    puts "clone_clock_gates: $gates clock gates, $clones copies added, at most $max_sinks registers a gate"
+    return $clones
+}
+
+# Split points {x y payload} into groups of at most max_size by cutting the
+# longer side of their bounding box at the median, again and again
+proc split_points {points max_size} {
+    if {[llength $points] <= $max_size} {
+        return [list $points]
+    }
+    set xs {}
+    set ys {}
+    foreach point $points {
+        lappend xs [lindex $point 0]
+        lappend ys [lindex $point 1]
+    }
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $points]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_points [lrange $sorted 0 [expr {$half - 1}]] $max_size] \
+        [split_points [lrange $sorted $half end] $max_size]]
+}
+
+# Return the centre of a group of points
+proc group_centre {group} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $group {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    return [list [expr {int($sum_x / [llength $group])}] [expr {int($sum_y / [llength $group])}]]
+}
+
+# Put one clock buffer of a master at a place, driving a new clock net, and
+# return it
+proc place_clock_buffer {name master x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# Build the core clock tree by hand, with the clock gates at the depth of
+# the leaf buffers. sizes is the largest group at each level from the
+# bottom: the first is the leaf group of ungated registers, the second the
+# group of leaf buffers and clock gates under one buffer, and so on; one root
+# buffer drives the last level, and a source buffer beside the root gate
+# drives the root buffer. Levels from the third up get the root buffer's
+# master. Each register file gets a leaf buffer of its
+# own beside its clock pins. Every buffer sits at the centre of what it
+# drives. The pins of the instances named in keep stay on the root net.
+proc build_core_tree {root_name sizes buffer_name root_buffer_name keep} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set buffer_master [$db findMaster $buffer_name]
+    set root_master [$db findMaster $root_buffer_name]
+    if {$buffer_master == "NULL" || $root_master == "NULL"} {
+        error "build_core_tree: no $buffer_name or $root_buffer_name"
+    }
+    set root [$block findNet $root_name]
+    set ungated {}
+    set drivers {}
+    set macro_pins [dict create]
+    foreach iterm [$root getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[lsearch -exact $keep [$inst getName]] >= 0} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [$inst getLocation] x y
+        }
+        if {[[$inst getMaster] isBlock]} {
+            dict lappend macro_pins [$inst getName] [list $x $y $iterm]
+        } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend drivers [list $x $y $iterm]
+        } else {
+            lappend ungated [list $x $y $iterm]
+        }
+    }
+    set gates [llength $drivers]
+
+    # Leaf buffers for the ungated registers, and one for each register file
+    set groups [split_points $ungated [lindex $sizes 0]]
+    dict for {name pins} $macro_pins {
+        lappend groups $pins
+    }
+    set index 0
+    foreach group $groups {
+        lassign [group_centre $group] x y
+        set buffer [place_clock_buffer core_clock_leaf_$index $buffer_master $x $y]
+        set net [[$buffer findITerm Y] getNet]
+        foreach point $group {
+            set iterm [lindex $point 2]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lappend drivers [list $x $y [$buffer findITerm A]]
+        incr index
+    }
+    set counts [list leaf $index]
+
+    # Upper levels, then the root buffer
+    set level_inputs $drivers
+    set level 1
+    foreach size [lrange $sizes 1 end] {
+        set next {}
+        set index 0
+        foreach group [split_points $level_inputs $size] {
+            lassign [group_centre $group] x y
+            set master [expr {$level >= 2 ? $root_master : $buffer_master}]
+            set buffer [place_clock_buffer core_clock_level${level}_$index $master $x $y]
+            set net [[$buffer findITerm Y] getNet]
+            foreach point $group {
+                set iterm [lindex $point 2]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            lappend next [list $x $y [$buffer findITerm A]]
+            incr index
+        }
+        lappend counts level$level $index
+        set level_inputs $next
+        incr level
+    }
+    lassign [group_centre $level_inputs] x y
+    set buffer [place_clock_buffer core_clock_root $root_master $x $y]
+    set net [[$buffer findITerm Y] getNet]
+    foreach point $level_inputs {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $net
+    }
+
+    # A source buffer beside the root gate drives the wire from the clock
+    # pin's edge to the root buffer. The kept pins stay on the root gate.
+    set root_driver [$root getFirstOutput]
+    lassign [$root_driver getAvgXY] found x y
+    set source [place_clock_buffer core_clock_source $root_master $x $y]
+    [$source findITerm A] connect $root
+    [$buffer findITerm A] connect [[$source findITerm Y] getNet]
+    puts "build_core_tree: $root_name: [llength $ungated] ungated registers, [dict size $macro_pins] register files,\
+        $gates clock gates; buffers $counts, one root buffer and one source buffer"
+}
+
+# Map a point of a 2^order grid to its distance along a Hilbert curve
+proc hilbert_index {order x y} {
+    set index 0
+    set last [expr {(1 << $order) - 1}]
+    for {set size [expr {1 << ($order - 1)}]} {$size > 0} {set size [expr {$size >> 1}]} {
+        set rx [expr {($x & $size) > 0}]
+        set ry [expr {($y & $size) > 0}]
+        incr index [expr {$size * $size * ((3 * $rx) ^ $ry)}]
+        if {!$ry} {
+            if {$rx} {
+                set x [expr {$last - $x}]
+                set y [expr {$last - $y}]
+            }
+            lassign [list $y $x] x y
+        }
+    }
+    return $index
+}
+
+# Return the Hilbert index of a location in the core, on a 2^10 grid
+proc core_hilbert {x y} {
+    set box [[ord::get_db_block] getCoreArea]
+    set span [expr {max([$box dx], [$box dy])}]
+    set gx [expr {min(1023, max(0, int(double($x - [$box xMin]) / $span * 1024)))}]
+    set gy [expr {min(1023, max(0, int(double($y - [$box yMin]) / $span * 1024)))}]
+    return [hilbert_index 10 $gx $gy]
+}
+
+# Return each scan chain as {index flops}, read from the netlist: from the
+# scan_in buffer's net through each flop's SI and QN to the scan_out gate
+proc read_scan_chains {chain_count} {
+    set block [ord::get_db_block]
+    set chains {}
+    for {set index 0} {$index < $chain_count} {incr index} {
+        set net [$block findNet scan_in_buffered_$index]
+        if {$net == "NULL"} {
+            error "read_scan_chains: no net scan_in_buffered_$index"
+        }
+        set flops {}
+        while 1 {
+            set next ""
+            set ends 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] == "SI"} {
+                    if {$next != ""} {
+                        error "read_scan_chains: [$net getName] feeds two SI pins"
+                    }
+                    set next [$iterm getInst]
+                } elseif {[[$iterm getInst] getName] == "scan_out_gate_$index"} {
+                    set ends 1
+                }
+            }
+            if {$next == ""} {
+                if {!$ends} {
+                    error "read_scan_chains: chain $index ends at [$net getName] without its scan_out gate"
+                }
+                break
+            }
+            lappend flops $next
+            if {[llength $flops] > 100000} {
+                error "read_scan_chains: chain $index loops"
+            }
+            set net [[$next findITerm QN] getNet]
+        }
+        lappend chains [list $index $flops]
+    }
+    return $chains
+}
+
+# Order each chain's flops by their clock leaf (the clock gate or leaf buffer
+# that drives their clock pin), leaves along the Hilbert curve and flops
+# along it within a leaf, and stitch them again in that order. A shift path
+# between two flops of one leaf has no clock skew and no on-chip variation
+# on the clock; across leaves it has both. The chains keep their flops and
+# their ports. The report lists the new order.
+proc restitch_by_leaf {chain_count report_path} {
+    set block [ord::get_db_block]
+
+    # Read each chain's clock from the stitching stage's report
+    set clocks [dict create]
+    set channel [open $report_path r]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^chain (\d+) (\S+) } $line -> index clock]} {
+            dict set clocks $index $clock
+        }
+    }
+    close $channel
+    if {[dict size $clocks] != $chain_count} {
+        error "restitch: $report_path names [dict size $clocks] chains, not $chain_count"
+    }
+
+    set report [open $report_path w]
+    puts $report "# chain clock scan_in scan_out length inversions, then the flops from scan_in to scan_out"
+    set same 0
+    set total 0
+    foreach chain [read_scan_chains $chain_count] {
+        lassign $chain index flops
+
+        # Group by leaf and key each group by its centre
+        set groups [dict create]
+        foreach inst $flops {
+            set leaf [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+            dict lappend groups [$leaf getName] $inst
+        }
+        set keyed_groups {}
+        dict for {leaf members} $groups {
+            set sum_x 0.0
+            set sum_y 0.0
+            set keyed {}
+            foreach inst $members {
+                lassign [$inst getLocation] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                lappend keyed [list [core_hilbert $x $y] $inst]
+            }
+            set ordered {}
+            foreach entry [lsort -integer -index 0 $keyed] {
+                lappend ordered [lindex $entry 1]
+            }
+            set count [llength $members]
+            lappend keyed_groups [list [core_hilbert [expr {$sum_x / $count}] [expr {$sum_y / $count}]] $ordered]
+        }
+        set order {}
+        foreach entry [lsort -integer -index 0 $keyed_groups] {
+            set order [concat $order [lindex $entry 1]]
+        }
+
+        # Start at the end nearest the scan_in pin
+        set pin [lindex [[$block findBTerm scan_in\[$index\]] getBPins] 0]
+        set box [$pin getBBox]
+        set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lassign [[lindex $order 0] getLocation] head_x head_y
+        lassign [[lindex $order end] getLocation] tail_x tail_y
+        if {abs($tail_x - $port_x) + abs($tail_y - $port_y) < abs($head_x - $port_x) + abs($head_y - $port_y)} {
+            set order [lreverse $order]
+        }
+
+        # Stitch again
+        set net [$block findNet scan_in_buffered_$index]
+        set previous_leaf ""
+        foreach inst $order {
+            set scan_input [$inst findITerm SI]
+            $scan_input disconnect
+            $scan_input connect $net
+            set net [[$inst findITerm QN] getNet]
+            set leaf [[[$inst findITerm CLK] getNet] getName]
+            if {$leaf == $previous_leaf} {
+                incr same
+            }
+            set previous_leaf $leaf
+            incr total
+        }
+        set gate [$block findInst scan_out_gate_$index]
+        [$gate findITerm B] disconnect
+        [$gate findITerm B] connect $net
+
+        set clock [dict get $clocks $index]
+        set length [llength $order]
+        puts $report "chain $index $clock scan_in\[$index\] scan_out\[$index\] $length $length"
+        foreach inst $order {
+            puts $report "  [$inst getName]"
+        }
+    }
+    close $report
+    puts "restitch: $same of $total shift paths within one clock leaf"
+}

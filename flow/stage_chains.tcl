@@ -9,6 +9,11 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count 16
 set port_buffer [$db findMaster $::env(BACKEND_PORT_BUFFER)]
+set scan_out_gate [$db findMaster AND2x2_ASAP7_75t_L]
+set test_mode_net [[$block findBTerm test_mode] getNet]
+if {$test_mode_net == "NULL"} {
+    error "chains: test_mode drives no net"
+}
 
 # Split the scan flops by clock
 set axi_flops {}
@@ -48,25 +53,6 @@ foreach inst $core_flops {
 # Give the AXI domain its share of the chains, at least one
 set axi_chains [expr {max(1, round(double($chain_count) * [llength $axi_flops] / $total))}]
 set core_chains [expr {$chain_count - $axi_chains}]
-
-# Map a point of a 2^order grid to its distance along a Hilbert curve
-proc hilbert_index {order x y} {
-    set index 0
-    set last [expr {(1 << $order) - 1}]
-    for {set size [expr {1 << ($order - 1)}]} {$size > 0} {set size [expr {$size >> 1}]} {
-        set rx [expr {($x & $size) > 0}]
-        set ry [expr {($y & $size) > 0}]
-        incr index [expr {$size * $size * ((3 * $rx) ^ $ry)}]
-        if {!$ry} {
-            if {$rx} {
-                set x [expr {$last - $x}]
-                set y [expr {$last - $y}]
-            }
-            lassign [list $y $x] x y
-        }
-    }
-    return $index
-}
 
 # Order the flops along the curve and cut the order into equal chains
 set core_box [$block getCoreArea]
@@ -126,7 +112,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
 }
 set ports [lsort -integer -index 0 $ports]
 
-# Stitch each chain from its scan_in buffer to its scan_out buffer
+# Stitch each chain from its scan_in buffer to its scan_out gate
 set report [open [file join $::env(BACKEND_REPORTS) chains.txt] w]
 puts $report "# chain clock scan_in scan_out length inversions, then the flops from scan_in to scan_out"
 set summary {}
@@ -162,7 +148,7 @@ foreach entry $by_centre port $ports {
         }
     }
 
-    # Replace the tie on scan_out with a buffer from the last flop
+    # Replace the tie on scan_out with a gate from the last flop
     set out_net [[$block findBTerm scan_out\[$index\]] getNet]
     foreach iterm [$out_net getITerms] {
         set tie [$iterm getInst]
@@ -171,8 +157,11 @@ foreach entry $by_centre port $ports {
         }
         odb::dbInst_destroy $tie
     }
-    set out_buffer [odb::dbInst_create $block $port_buffer scan_out_buffer_$index]
-    [$out_buffer findITerm A] connect $shift_net
+    # The last flop reaches scan_out through an AND with test_mode, so that
+    # scan_out is 0, not the flop's unknown start value, in functional mode
+    set out_buffer [odb::dbInst_create $block $scan_out_gate scan_out_gate_$index]
+    [$out_buffer findITerm A] connect $test_mode_net
+    [$out_buffer findITerm B] connect $shift_net
     [$out_buffer findITerm Y] connect $out_net
     lassign [port_location $block scan_out\[$index\]] out_x out_y
     $out_buffer setLocation $out_x $out_y

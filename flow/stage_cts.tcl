@@ -13,25 +13,14 @@ set block [ord::get_db_block]
 estimate_parasitics -placement
 stage_summary 3_chains
 
-# Take the register files off the clock before the tree is built. The tree
-# builder would give them a macro tree of their own, clocked well ahead of
-# the flops, so they are hung on the register tree afterwards.
-set macro_clock_pins {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    foreach pin {wclk rclk} {
-        set iterm [$inst findITerm $pin]
-        set net [$iterm getNet]
-        if {$net == "NULL"} {
-            error "cts: [$inst getName]/$pin has no clock"
-        }
-        lappend macro_clock_pins [list $iterm [$net getName]]
-        $iterm disconnect
-    }
-}
-puts "cts: [llength $macro_clock_pins] macro clock pins disconnected"
+# The core tree is built by hand (build_core_tree in backend_procs.tcl).
+# The tree builder put the clock gates on a tree of their own and delayed
+# the ungated registers to match, 100 ps apart and up to 630 ps deep
+# (runs/08-clock-tree.rst, runs/11-clock-tree.rst). Here each clock gate is
+# cloned so that each copy clocks one compact group of registers, and the
+# copies stand at the depth of the leaf buffers: root, level 2, mid, then a
+# leaf buffer or a clock gate, then the registers. The register files' clock
+# pins are leaf sinks like the registers.
 
 # Size up the gates that drive the two clock roots. Synthesis left the
 # core clock mux as an AO21x1 in RVT, which took 180 ps to drive the root.
@@ -49,96 +38,25 @@ foreach root_name {core_clk axi_clk} {
     puts "cts: [$driver getName] on $root_name sized from $master_name to $strong_name"
 }
 
-# Build both trees
-clock_tree_synthesis -buf_list $::env(BACKEND_CLOCK_BUFFER) -root_buf $::env(BACKEND_CLOCK_BUFFER) \
-    -sink_clustering_enable -repair_clock_nets -apply_ndr none
+# Clone the clock gates so that each copy clocks one compact group
+clone_clock_gates $::env(BACKEND_GATE_SINKS) $::env(BACKEND_GATE_MASTER)
 
-# Hang the register files on a small tree of their own, tapped two levels
-# above the nearest ungated leaf of the register tree: one buffer for each
-# macro column and one for each macro. Hanging them straight on a leaf, or
-# twelve buffers on one net, put the macros 150 to 700 ps after the flops.
-set units [expr {double([$block getDbUnitsPerMicron])}]
-set clock_master [[ord::get_db] findMaster $::env(BACKEND_CLOCK_BUFFER)]
-set columns [dict create]
-foreach entry $macro_clock_pins {
-    lassign $entry iterm root_name
-    dict lappend columns [[[$iterm getInst] getBBox] xMin] $entry
-}
-
-proc clock_buffer {name input x y} {
-    global block clock_master
-    set buffer [odb::dbInst_create $block $clock_master ${name}_buffer]
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    return $net
-}
-
-set column_index 0
-dict for {column_x entries} $columns {
-    lassign [lindex $entries 0] first_iterm root_name
-    lassign [leaf_nets $root_name] leaves
-    if {![llength $leaves]} {
-        error "cts: no ungated leaf under $root_name"
-    }
-    set sum_y 0.0
-    foreach entry $entries {
-        lassign [[lindex $entry 0] getAvgXY] found pin_x pin_y
-        set sum_y [expr {$sum_y + $pin_y}]
-    }
-    set centre_y [expr {$sum_y / [llength $entries]}]
-    set best ""
-    foreach leaf $leaves {
-        lassign [[lindex $leaf 0] getLocation] x y
-        set distance [expr {abs($x - $column_x) + abs($y - $centre_y)}]
-        if {$best == "" || $distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
-        }
-    }
-
-    # Climb two levels from the leaf
-    set tap [[[lindex $best 0] findITerm A] getNet]
-    for {set level 0} {$level < 2} {incr level} {
-        set driver [[$tap getFirstOutput] getInst]
-        if {![string match BUF* [[$driver getMaster] getName]]} {
-            break
-        }
-        set tap [[$driver findITerm A] getNet]
-    }
-
-    set column_net [clock_buffer macro_column_clock_$column_index $tap [expr {$column_x - 3.0 * $units}] $centre_y]
-    set macro_index 0
-    foreach entry $entries {
-        set iterm [lindex $entry 0]
-        set macro [$iterm getInst]
-        if {![info exists macro_nets([$macro getName])]} {
-            lassign [$iterm getAvgXY] found pin_x pin_y
-            set macro_nets([$macro getName]) [clock_buffer macro_clock_${column_index}_$macro_index $column_net \
-                [expr {$pin_x - 2.0 * $units}] $pin_y]
-            incr macro_index
-        }
-        $iterm connect $macro_nets([$macro getName])
-    }
-    puts [format "cts: %d macros at x %.1f tapped from %s" $macro_index [expr {$column_x / $units}] [$tap getName]]
-    incr column_index
-}
-
-# Clock the AXI divider register from the root of the core tree. The AXI
-# tree starts at that register, so on a core leaf it put every AXI flop
-# 200 ps after the core flops and far over the AXI insertion target.
+# The AXI divider register stays on the root gate's net, beside the clock pin
 set divider [lindex [get_cells -filter "ref_name =~ SDFH*" u_clock_divider.*] 0]
 if {$divider == ""} {
     error "cts: no divider register u_clock_divider.*"
 }
 set divider_clock [[sta::sta_to_db_inst $divider] findITerm CLK]
-set core_root [$block findNet [lindex [lindex $macro_clock_pins 0] 1]]
-$divider_clock disconnect
-$divider_clock connect $core_root
-puts "cts: [get_full_name $divider] clocked from [$core_root getName]"
+set core_root [$divider_clock getNet]
+if {[$core_root getName] != "core_clk"} {
+    error "cts: the divider register is clocked by [$core_root getName], not core_clk"
+}
+
+# Build the core tree, then the AXI tree with the tree builder
+build_core_tree core_clk $::env(BACKEND_TREE_FANOUTS) $::env(BACKEND_CLOCK_BUFFER) $::env(BACKEND_ROOT_BUFFER) \
+    [list [get_full_name $divider]]
+clock_tree_synthesis -clk_nets axi_clk -buf_list $::env(BACKEND_CLOCK_BUFFER) -root_buf $::env(BACKEND_CLOCK_BUFFER) \
+    -repair_clock_nets -apply_ndr none {*}$::env(BACKEND_CTS_ARGS)
 
 # Legalize the tree
 global_connect
@@ -155,8 +73,10 @@ report_insertion 4_cts_tree
 save_stage 4_cts_tree
 
 # Move the divider register down the core tree until the AXI flops arrive
-# with the core flops. On the root they came about 100 ps early, which
-# left AXI to core hold misses that repair could not mend.
+# with the core flops, onto a buffer within 20 um of it. On the root gate
+# they came about 100 ps early with the tree builder's tree, which left AXI
+# to core hold misses that repair could not mend; a far buffer puts a long
+# wire on a tree net.
 set divider_pattern [get_full_name $divider]
 set core_arrival [mean_register_arrival core_clk $divider_pattern]
 set axi_arrival [mean_register_arrival axi_clk]
@@ -180,7 +100,10 @@ while {[llength $pending]} {
             continue
         }
         set arrival [get_property $output_pin arrival_max_rise]
-        if {$arrival != "" && ($best == "" || abs($arrival - $target) < abs($best_arrival - $target))} {
+        lassign [$inst getLocation] buffer_x buffer_y
+        lassign [[$divider_clock getInst] getLocation] divider_x divider_y
+        set near [expr {abs($buffer_x - $divider_x) + abs($buffer_y - $divider_y) <= 20 * [$block getDbUnitsPerMicron]}]
+        if {$arrival != "" && $near && ($best == "" || abs($arrival - $target) < abs($best_arrival - $target))} {
             set best $output
             set best_arrival $arrival
         }
@@ -193,6 +116,17 @@ if {$best != "" && abs($best_arrival - $target) < abs($divider_arrival - $target
     estimate_parasitics -placement
     puts [format "cts: divider moved to %s (%.0f ps), AXI flops now at %.0f ps" [$best getName] $best_arrival \
         [mean_register_arrival axi_clk]]
+}
+
+# Stitch each chain again in the order of its flops' clock leaves
+restitch_by_leaf 16 [file join $::env(BACKEND_REPORTS) chains.txt]
+estimate_parasitics -placement
+
+set insertion [report_insertion 4_cts_moved]
+puts "cts: tree $insertion"
+if {[info exists ::env(BACKEND_TREE_ONLY)] && $::env(BACKEND_TREE_ONLY)} {
+    save_stage 4_cts_moved
+    exit
 }
 
 # Repair setup, then hold with a margin

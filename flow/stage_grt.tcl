@@ -11,9 +11,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 set reports $::env(BACKEND_REPORTS)
 set block [ord::get_db_block]
 
-# Set layers and their capacity adjustments
+# Set layers and their capacity adjustments. Clock nets go on the layers
+# that the tree was timed with (set_wire_rc -clock -layer M5).
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    -clock $::env(BACKEND_CLOCK_LAYERS)
 foreach {layer adjustment} $::env(BACKEND_LAYER_ADJUSTMENT) {
     set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -1,6 +1,7 @@
 # Clock insertion delay and skew check
 
 import argparse
+import fnmatch
 import os
 import shutil
 import subprocess
@@ -76,6 +77,9 @@ def main():
     parser.add_argument("--clock-layer", help="layer for estimated clock wires (set_wire_rc -clock -layer)")
     parser.add_argument("--max-sinks", type=int, default=64,
                         help="most clock sinks on one net of a built tree")
+    parser.add_argument("--generator", nargs="*", default=["u_clock_divider.*"],
+                        help="instances whose register starts a generated clock: the tree feeds them early on "
+                             "purpose, so their clock pins are reported but not counted as sinks")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each corner")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "checks", "clock_tree"))
@@ -105,6 +109,15 @@ def main():
         if largest > args.max_sinks:
             fail(f"no clock tree built: net {net} drives {largest} of the {len(rows)} clock sinks "
                  f"(a built tree has at most {args.max_sinks} on a net)")
+
+        # Report the clock generators' registers and leave them out
+        generators = [row for row in rows
+                      if any(fnmatch.fnmatchcase(row[0].rsplit("/", 1)[0], pattern) for pattern in args.generator)]
+        if args.generator and not generators:
+            fail(f"no clock pin matches the generator patterns {args.generator} at {corner}")
+        for pin, kind, clocks, net, arrival in generators:
+            say(f"{corner} {clocks}: generator register {pin} at {arrival:.1f} ps, not counted as a sink")
+        rows = [row for row in rows if row not in generators]
 
         # Group the arrivals by clock
         by_clock = defaultdict(list)
