@@ -32,7 +32,7 @@ ci:
 # Rebuild every result to GDS and the views, then run the full sign-off and the project's checks
 signoff: backend
 	signoff run $(CONFIG) -j $(THREADS)
-	$(MAKE) checks
+	$(MAKE) checks-final
 
 clean:
 	rm -rf build/*

@@ -32,7 +32,7 @@ CHECK_PARASITICS = $(if $(CHECK_SPEF),--spef $(CHECK_SPEF),--clock-layer $(CHECK
 CHECK_TARGETS := check-slvt check-utilization-floorplan check-utilization check-reset-xcheck \
 	check-clock-tree check-clock-slew check-scan-flush
 
-.PHONY: checks check-faults $(CHECK_TARGETS)
+.PHONY: checks checks-final check-faults $(CHECK_TARGETS)
 
 # SLVT share of the synthesized netlist and the placed database
 check-slvt:
@@ -64,6 +64,15 @@ check-clock-slew:
 check-scan-flush:
 	$(CHECKS_RUN) $(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/scan_flush.py --odb $(CHECK_CHAINS_DB) --chains $(CHECK_CHAINS) \
 		--threads $(CHECKS_THREADS) --out $(CHECKS_BUILD)/scan_flush
+
+# The same checks on the final database, its netlist and its parasitics
+CHECK_FINAL_RESULTS ?= $(CHECKS_ROOT)/build/backend/results/asap7/sigatoka/base
+CHECK_FINAL_VARS = CHECK_CTS_DB=$(CHECKS_ROOT)/build/backend/db/6_final.odb \
+	CHECK_CHAINS_DB=$(CHECKS_ROOT)/build/backend/db/6_final.odb \
+	CHECK_SPEF=$(CHECK_FINAL_RESULTS)/6_final.spef CHECK_NETLIST=$(CHECK_FINAL_RESULTS)/6_final.v
+
+checks-final:
+	$(MAKE) --no-print-directory checks $(CHECK_FINAL_VARS)
 
 # Run every check and list the ones that failed
 checks:

@@ -22,6 +22,54 @@ model = ["macros/fakeregfile_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]
 
+# The scan chains are stitched after placement (flow/stage_chains.tcl), so
+# the synthesized netlist has scan flops shifting from their own D and tied
+# scan outputs. Functional mode holds scan_en at 0.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the layout; each scan_out is the last flop ANDed with test_mode"
+
+# AXI4-Lite fields that the register map does not use (doc/interface.rst,
+# Registers): the slave decodes address bits 11:2, ignores s_axi_wstrb, and
+# no writable register is wider than 8 bits
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[8]",
+         "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]",
+         "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]",
+         "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]",
+         "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]",
+         "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb"]
+reason = "word addresses, strobes ignored and registers of at most 8 writable bits, as the register map states"
+
+# Responses are OKAY or SLVERR, so bit 0 of each is 0, and no register has a
+# bit at 16 to 31 but bit 21 (CONFIG's lines per LD, 0x20)
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]", "s_axi_rdata[16]", "s_axi_rdata[17]", "s_axi_rdata[18]",
+         "s_axi_rdata[19]", "s_axi_rdata[20]", "s_axi_rdata[22]", "s_axi_rdata[23]", "s_axi_rdata[24]",
+         "s_axi_rdata[25]", "s_axi_rdata[26]", "s_axi_rdata[27]", "s_axi_rdata[28]", "s_axi_rdata[29]",
+         "s_axi_rdata[30]", "s_axi_rdata[31]"]
+reason = "responses are OKAY or SLVERR, and the register map has no other bit from 16 to 31"
+
+# Each reset is sampled on both edges by a two-stage synchronizer of its
+# own domain (rtl/reset_synchronizer.sv); nothing else reads the raw reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "two-stage synchronizers u_core_reset and u_axi_reset, both edges synchronized"
+
+# In test mode the synchronizers are bypassed, so that the tester controls
+# reset directly; it holds both resets inactive while it shifts
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers; the tester holds the resets during shift"
+
 [power]
 mode = "func"
 workload = "test=workload"
