@@ -420,3 +420,38 @@ pdngen's default cut pitch, and the 1.6 um M8 and M9 straps rely on widths
 that have passed on this kit before. The M6 budget is an estimate until the
 global-route congestion map over the columns is read. The fences hold the
 read registers only, because hold buffers do not exist until timing repair.
+
+Clock tree and scan chains
+--------------------------
+
+The tree stage (``flow/stage_cts.tcl``) builds the trees that the back end
+signs off; :doc:`../runs/11-clock-tree` gives the trials that led to them.
+
+``clk`` enters on the south edge at x = 63.5 um and passes the clock mux.
+A ``BUFx24_ASAP7_75t_SL`` source buffer beside the mux drives the wire to
+the root buffer at the centre of the core. Below the root there are three
+levels: eight level-2 buffers, 64 mid buffers, and then either a leaf
+buffer or a clock gate, which drives the registers. Every clock gate of the
+netlist is cloned so that each copy clocks at most 20 registers and stands
+at their centre (660 gates after cloning, from 53), and ungated registers
+are grouped by 20 under leaf buffers. Each register file has a leaf buffer
+of its own beside its clock pins. Gated and ungated registers therefore see
+the same number of stages. The buffers are ``BUFx16f_ASAP7_75t_SL`` and the
+gates ``ICGx5_ASAP7_75t_SL``.
+
+The AXI divider register is clocked from the source buffer's net, near the
+pin, and the tree builder builds the ``axi_clk`` tree below the AXI clock
+mux. The divider register is a clock source, not a sink of the tree:
+``scripts/clock_tree.py`` reports its arrival apart and leaves it out of
+insertion delay and skew.
+
+Global routing keeps clock nets on M4 to M7, the layers that the tree's wire
+estimate assumes (``set_wire_rc -clock -layer M5``).
+
+The scan chains are cut from a Hilbert curve through the placement before
+the tree exists (``flow/stage_chains.tcl``). Once the tree is built, each
+chain is stitched again in the order of its flops' clock leaves
+(``restitch_by_leaf``), so that most shift paths run between two flops of
+one leaf, where they see no clock skew and no clock derate.
+``build/backend/reports/chains.txt`` lists the final order, which the scan
+flush check reads.

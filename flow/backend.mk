@@ -20,7 +20,7 @@ BACKEND_HOLD_MARGIN ?= 5
 
 # Margins of the timing ECO on the routed database, in ps
 BACKEND_ECO_SETUP_MARGIN ?= 0
-BACKEND_ECO_HOLD_MARGIN ?= 2
+BACKEND_ECO_HOLD_MARGIN ?= 8
 
 # Clock tree: clock gates cloned to at most this many registers a copy, the
 # hand-built core tree's group sizes from the leaves up, and its buffers
