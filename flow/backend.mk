@@ -21,6 +21,10 @@ BACKEND_HOLD_MARGIN ?= 5
 # Margins of the timing ECO on the routed database, in ps
 BACKEND_ECO_SETUP_MARGIN ?= 0
 BACKEND_ECO_HOLD_MARGIN ?= 8
+# Clock gates whose registers spread over more (um, half perimeter) are split in the ECO
+BACKEND_ECO_GATE_SPAN ?= 30
+# Setup repair in the ECO, 1 or 0
+BACKEND_ECO_SETUP ?= 1
 
 # Clock tree: clock gates cloned to at most this many registers a copy, the
 # hand-built core tree's group sizes from the leaves up, and its buffers
@@ -63,7 +67,7 @@ $(BACKEND_DB)/3_place.odb: $(BACKEND_STAMPS)/3_place.inputs
 	cp $(BACKEND_PLACED) $@.tmp && mv $@.tmp $@
 
 # Stages, each an openroad session on the previous database
-BACKEND_STAGES := 3_chains 4_cts 5_grt 5_route 5_eco 6_final
+BACKEND_STAGES := 3_chains 4_cts 5_grt 5_route 5_eco 5_eco_hold 5_eco_shift 6_final
 
 backend_input_3_chains := $(BACKEND_DB)/3_place.odb
 backend_script_3_chains := $(FLOW_DIR)/stage_chains.tcl
@@ -75,8 +79,18 @@ backend_input_5_route := $(BACKEND_DB)/5_grt.odb
 backend_script_5_route := $(FLOW_DIR)/stage_drt.tcl
 backend_input_5_eco := $(BACKEND_DB)/5_route.odb
 backend_script_5_eco := $(FLOW_DIR)/stage_eco.tcl
-backend_vars_5_eco := BACKEND_ECO_SETUP_MARGIN=$(BACKEND_ECO_SETUP_MARGIN) BACKEND_ECO_HOLD_MARGIN=$(BACKEND_ECO_HOLD_MARGIN)
-backend_input_6_final := $(BACKEND_DB)/5_eco.odb
+backend_vars_5_eco := BACKEND_ECO_SETUP_MARGIN=$(BACKEND_ECO_SETUP_MARGIN) BACKEND_ECO_HOLD_MARGIN=$(BACKEND_ECO_HOLD_MARGIN) \
+	BACKEND_ECO_SETUP=$(BACKEND_ECO_SETUP) BACKEND_ECO_GATE_SPAN=$(BACKEND_ECO_GATE_SPAN)
+backend_extra_5_eco := $(FLOW_DIR)/eco_procs.tcl
+backend_input_5_eco_hold := $(BACKEND_DB)/5_eco.odb
+backend_script_5_eco_hold := $(FLOW_DIR)/stage_eco_hold.tcl
+backend_vars_5_eco_hold := $(backend_vars_5_eco) CORNERS=fast
+backend_extra_5_eco_hold := $(FLOW_DIR)/eco_procs.tcl
+backend_input_5_eco_shift := $(BACKEND_DB)/5_eco_hold.odb
+backend_script_5_eco_shift := $(FLOW_DIR)/stage_eco_shift.tcl
+backend_vars_5_eco_shift := $(backend_vars_5_eco) BACKEND_SHIFT_SDC=$(FLOW_ROOT)/constraints/shift.sdc
+backend_extra_5_eco_shift := $(FLOW_DIR)/eco_procs.tcl $(FLOW_ROOT)/constraints/shift.sdc
+backend_input_6_final := $(BACKEND_DB)/5_eco_shift.odb
 backend_script_6_final := $(FLOW_DIR)/stage_final.tcl
 
 BACKEND_STAGE_VARS = FLOW_DIR=$(FLOW_DIR) FLOW_DB=$(BACKEND_DB) FLOW_SDC=$(FLOW_ROOT)/constraints/func.sdc \
@@ -90,7 +104,7 @@ BACKEND_STAGE_VARS = FLOW_DIR=$(FLOW_DIR) FLOW_DB=$(BACKEND_DB) FLOW_SDC=$(FLOW_
 
 define backend_stage
 $(BACKEND_STAMPS)/$(1).inputs: $(backend_input_$(1)) FORCE_BACKEND
-	$$(call flow_stamp,$(backend_input_$(1)) $(backend_script_$(1)) $(BACKEND_SETTINGS),$(BACKEND_THREADS) $(BACKEND_STAGE_VARS)$(if $(backend_vars_$(1)), $(backend_vars_$(1))))
+	$$(call flow_stamp,$(backend_input_$(1)) $(backend_script_$(1)) $(BACKEND_SETTINGS)$(if $(backend_extra_$(1)), $(backend_extra_$(1))),$(BACKEND_THREADS) $(BACKEND_STAGE_VARS)$(if $(backend_vars_$(1)), $(backend_vars_$(1))))
 
 $(BACKEND_DB)/$(1).odb: $(BACKEND_STAMPS)/$(1).inputs
 	@echo "backend: stage $(1)"
@@ -120,7 +134,7 @@ backend-chains: $(BACKEND_DB)/3_chains.odb
 backend-cts: $(BACKEND_DB)/4_cts.odb
 backend-grt: $(BACKEND_DB)/5_grt.odb
 backend-route: $(BACKEND_DB)/5_route.odb
-backend-eco: $(BACKEND_DB)/5_eco.odb
+backend-eco: $(BACKEND_DB)/5_eco_shift.odb
 backend-final: $(BACKEND_DB)/6_final.odb
 
 # GDS, streamed by the platform's def2stream from the final DEF in the results folder

@@ -1,112 +1,66 @@
-# Timing ECO on the routed database: repair hold and setup on extracted
-# parasitics, legalize only the new and resized cells, and route the design
-# again. An incremental global route of the touched nets stopped with
-# GRT-0116 (congestion) against the detailed wires, so every signal wire is
-# taken off and the whole design is routed again (runs/13-routing-eco.rst).
+# Timing ECO on the routed database, functional mode: repair slew and setup
+# on the routed parasitics, buffer the scan outputs, split wide clock
+# gates, clock the AXI divider at the mean arrival, and legalize.
+# flow/stage_eco_hold.tcl then repairs functional hold at the fast corner
+# alone, flow/stage_eco_shift.tcl shift-mode hold, and routes the design again (runs/13-routing-eco.rst). Legalization
+# may move any cell, since the design is routed again.
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/backend_procs.tcl
+source $::env(FLOW_DIR)/eco_procs.tcl
 
 load_stage 5_route
 set ::clock_tree_built 1
 load_constraints
 set_dont_use $::env(DONT_USE_CELLS)
-set reports $::env(BACKEND_REPORTS)
 set block [ord::get_db_block]
-
-if {![grt::have_routes]} {
-    error "eco: 5_route holds no global route"
-}
 
 # Parasitics from the routed wires, written to SPEF and read for each
 # corner, as the final stage does. ASAP7 has one set of extraction rules.
 # Annotated straight from extract_parasitics with two corners loaded, the
 # routed database read 174.9 ps of setup slack where the SPEF gave -8.5.
 define_process_corner -ext_model_index 0 X
-proc extract_routed {name} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef [file join $::env(BACKEND_REPORTS) $name.spef]
-    write_spef $spef
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $spef
-    }
-}
-extract_routed 5_route
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef [file join $::env(BACKEND_REPORTS) 5_route.spef]
+read_routed_parasitics
 stage_summary 5_route
+set before [instance_masters]
 
-# Note every cell's master, so that only new and resized cells move
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+# Give each scan output a buffer after its test_mode gate: sign-off wants a
+# buffer at every port that switches
+set port_buffer [[ord::get_db] findMaster $::env(BACKEND_PORT_BUFFER)]
+for {set index 0} {$index < 16} {incr index} {
+    set gate [$block findInst scan_out_gate_$index]
+    set out_net [[$gate findITerm Y] getNet]
+    set gated [odb::dbNet_create $block scan_out_gated_$index]
+    [$gate findITerm Y] disconnect
+    [$gate findITerm Y] connect $gated
+    set buffer [odb::dbInst_create $block $port_buffer scan_out_buffer_$index]
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $out_net
+    $buffer setLocation {*}[$gate getLocation]
+    $buffer setPlacementStatus PLACED
+}
+puts "eco: 16 scan_out buffers added"
+
+# Split the clock gates whose registers spread widest: at TT sign-off read
+# up to 98 ps of slew at 235 register clock pins, most of them under the
+# slot crossbar's gates, against 60 ps
+split_wide_clock_gates $::env(BACKEND_ECO_GATE_SPAN) $::env(BACKEND_GATE_MASTER)
+
+# Move the AXI divider register's clock to the mean arrival
+divider_to_mean u_clock_divider.divided\$_DFF_P_ 30
+
+# scan_en is held at 0 by the functional SDC, and the resizer leaves a net
+# under case analysis alone, so that the cloned clock gates' SE pins were
+# left at 1.5 ns of slew. Free it for the repairs.
+unset_case_analysis [get_ports scan_en]
+
+repair_design
+if {$::env(BACKEND_ECO_SETUP)} {
+    repair_timing -setup -setup_margin $::env(BACKEND_ECO_SETUP_MARGIN)
 }
 
-# Repair on the extracted parasitics
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $::env(BACKEND_ECO_HOLD_MARGIN)
-set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -setup_margin $::env(BACKEND_ECO_SETUP_MARGIN)
-
-# Find the new and resized cells
-set changed {}
-set changed_names [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] != [[$inst getMaster] getName]} {
-        lappend changed $inst
-        dict set changed_names $name 1
-    }
-}
-puts "eco: [llength $changed] cells added or resized"
-
-# Legalize with every other cell locked
-set locked {}
-foreach inst [$block getInsts] {
-    if {![dict exists $changed_names [$inst getName]] && [$inst getPlacementStatus] == "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-global_connect
-adopt_channel_cells
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Take every signal wire off and route the design again, as the global
-# route stage does
-set destroyed 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] != "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-    }
-}
-puts "eco: wires of $destroyed nets taken off"
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(BACKEND_CLOCK_LAYERS)
-foreach {layer adjustment} $::env(BACKEND_LAYER_ADJUSTMENT) {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-set overflow [route_and_count_overflow -congestion_report_file [file join $reports 5_eco_congestion.rpt] -verbose]
-puts "eco: total overflow $overflow"
-if {$overflow > 0} {
-    error "eco: $overflow overflow, see [file join $reports 5_eco_congestion.rpt]"
-}
-repair_antennas
-detailed_route -output_drc [file join $reports 5_eco_drc.rpt] -drc_report_iter_step 5 \
-    -droute_end_iter $::env(BACKEND_ROUTE_ITERATIONS) -verbose 1
-set markers 0
-set channel [open [file join $reports 5_eco_drc.rpt] r]
-foreach line [split [read $channel] "\n"] {
-    if {[string match "violation type:*" $line]} {
-        incr markers
-    }
-}
-close $channel
-puts "eco: $markers violations left"
-
-# Report on parasitics from the new wires
-extract_routed 5_eco
-stage_summary 5_eco [list eco_cells [llength $changed] router_violations $markers]
+set changed [legalize_changed $before]
+puts "eco: $changed cells added or resized in functional mode"
+stage_summary 5_eco [list eco_cells $changed]
 save_stage 5_eco

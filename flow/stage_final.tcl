@@ -2,7 +2,7 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/backend_procs.tcl
 
-load_stage 5_eco
+load_stage 5_eco_shift
 set ::clock_tree_built 1
 load_constraints
 set reports $::env(BACKEND_REPORTS)

@@ -82,6 +82,13 @@ name = "axi_phase"
 modes = ["func"]
 input_ns = [0.0, 0.5]
 
+# In functional mode the scan inputs are timed like the other south-edge
+# inputs (constraints/func.sdc); scan_en holds every flop on D there
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]

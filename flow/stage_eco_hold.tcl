@@ -1,0 +1,31 @@
+# Timing ECO on the routed database, functional hold at the fast corner
+# alone. With the slow corner loaded too, the divided AXI clock took the
+# slow corner's latency up to its divider at the fast corner as well: the
+# repair saw -188 ps of hold on scan_in[3] into the AXI chain, which a
+# session of the fast corner alone does not, and its hold buffers broke that
+# path's setup (runs/13-routing-eco.rst).
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/backend_procs.tcl
+source $::env(FLOW_DIR)/eco_procs.tcl
+
+if {$::env(CORNERS) != "fast"} {
+    error "eco: the hold ECO loads the fast corner alone, not $::env(CORNERS)"
+}
+load_stage 5_eco
+set ::clock_tree_built 1
+load_constraints
+set_dont_use $::env(DONT_USE_CELLS)
+unset_case_analysis [get_ports scan_en]
+read_routed_parasitics
+set before [instance_masters]
+
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $::env(BACKEND_ECO_HOLD_MARGIN)
+set_dont_use $::env(DONT_USE_CELLS)
+set changed [legalize_changed $before]
+puts "eco: $changed cells added or resized for functional hold"
+foreach clock {core_clk axi_clk} {
+    lassign [clock_slack $clock fast min] wns tns
+    puts [format "summary: 5_eco_hold, %s_hold_fast %.1f/%.1f" $clock $wns $tns]
+}
+save_stage 5_eco_hold

@@ -1,0 +1,57 @@
+# Timing ECO on the routed database, shift mode: repair hold with the shift
+# SDC, legalize the changes, then take every signal wire off and route the
+# design again. An incremental global route of the touched nets stopped with
+# GRT-0116 (congestion) against the detailed wires (runs/13-routing-eco.rst).
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/backend_procs.tcl
+source $::env(FLOW_DIR)/eco_procs.tcl
+
+load_stage 5_eco_hold
+set ::clock_tree_built 1
+read_sdc $::env(BACKEND_SHIFT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set reports $::env(BACKEND_REPORTS)
+set block [ord::get_db_block]
+
+read_routed_parasitics
+set before [instance_masters]
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $::env(BACKEND_ECO_HOLD_MARGIN)
+set_dont_use $::env(DONT_USE_CELLS)
+set changed [legalize_changed $before]
+puts "eco: $changed cells added or resized in shift mode"
+
+# Take every signal wire off and route the design again, as the global
+# route stage does
+set destroyed 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] != "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+puts "eco: wires of $destroyed nets taken off"
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(BACKEND_CLOCK_LAYERS)
+foreach {layer adjustment} $::env(BACKEND_LAYER_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set overflow [route_and_count_overflow -congestion_report_file [file join $reports 5_eco_congestion.rpt] -verbose]
+puts "eco: total overflow $overflow"
+if {$overflow > 0} {
+    error "eco: $overflow overflow, see [file join $reports 5_eco_congestion.rpt]"
+}
+repair_antennas
+detailed_route -output_drc [file join $reports 5_eco_drc.rpt] -drc_report_iter_step 5 \
+    -droute_end_iter $::env(BACKEND_ROUTE_ITERATIONS) -verbose 1
+set markers 0
+set channel [open [file join $reports 5_eco_drc.rpt] r]
+foreach line [split [read $channel] "\n"] {
+    if {[string match "violation type:*" $line]} {
+        incr markers
+    }
+}
+close $channel
+puts "eco: $markers violations left"
+save_stage 5_eco_shift
