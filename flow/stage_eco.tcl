@@ -55,6 +55,11 @@ divider_to_mean u_clock_divider.divided\$_DFF_P_ 30
 # left at 1.5 ns of slew. Free it for the repairs.
 unset_case_analysis [get_ports scan_en]
 
+# Repair slew on placement estimates: on the routed parasitics the resizer
+# could not buffer the clock-gate enable nets (RSZ-0075, makeBufferedNet
+# failed), and sign-off then read 0.44 ns of slew at 129 pins at SS. The
+# design is routed again anyway.
+estimate_parasitics -placement
 repair_design
 if {$::env(BACKEND_ECO_SETUP)} {
     repair_timing -setup -setup_margin $::env(BACKEND_ECO_SETUP_MARGIN)

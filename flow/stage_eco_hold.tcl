@@ -19,6 +19,18 @@ unset_case_analysis [get_ports scan_en]
 read_routed_parasitics
 set before [instance_masters]
 
+# The register files' inputs get 40 ps more hold margin: after the new
+# route, sign-off read up to -32.6 ps of hold at their wdata_in pins
+# (394 endpoints at FF) where this session had left +8 ps. The margin is
+# set as hold uncertainty on their clock pins, so that only checks at the
+# macros see it.
+set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeregfile*" *] -filter "is_clock"]
+if {![llength $macro_clock_pins]} {
+    error "eco: no register-file clock pins"
+}
+set_clock_uncertainty -hold [expr {10 + $::env(BACKEND_ECO_MACRO_HOLD_MARGIN)}] $macro_clock_pins
+puts "eco: [llength $macro_clock_pins] register-file clock pins with $::env(BACKEND_ECO_MACRO_HOLD_MARGIN) ps more hold margin"
+
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(BACKEND_ECO_HOLD_MARGIN)
 set_dont_use $::env(DONT_USE_CELLS)

@@ -16,9 +16,16 @@ set block [ord::get_db_block]
 
 read_routed_parasitics
 set before [instance_masters]
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $::env(BACKEND_ECO_HOLD_MARGIN)
-set_dont_use $::env(DONT_USE_CELLS)
+
+# Shift-mode hold repair is off by default. Run with it, it put chains of
+# up to nine HB4 delay cells on AXI-to-core paths, and the functional setup
+# slack at SS fell to -779 ps, since a session with the shift SDC does not
+# see functional setup (runs/15-shift-hold.rst).
+if {$::env(BACKEND_ECO_SHIFT_HOLD)} {
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    repair_timing -hold -hold_margin $::env(BACKEND_ECO_HOLD_MARGIN)
+    set_dont_use $::env(DONT_USE_CELLS)
+}
 set changed [legalize_changed $before]
 puts "eco: $changed cells added or resized in shift mode"
 
