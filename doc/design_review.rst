@@ -168,4 +168,5 @@ is in :doc:`verification` and in ``runs/``.
      - Both edges of each reset are synchronized before they reach port
        gating or any register, and there is no asynchronous forcing.
      - bench ``resets``: each reset alone mid-traffic; sign-off
-       ``crossings``
+       ``crossings``, passed on the routed netlist in the full runs
+       (:doc:`../runs/14-first-signoff`, :doc:`../runs/16-signoff`)

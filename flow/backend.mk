@@ -28,7 +28,7 @@ BACKEND_ECO_SHIFT_HOLD ?= 0
 # Setup repair in the ECO, 1 or 0
 BACKEND_ECO_SETUP ?= 0
 # Extra hold margin at the register files' inputs, ps
-BACKEND_ECO_MACRO_HOLD_MARGIN ?= 40
+BACKEND_ECO_MACRO_HOLD_MARGIN ?= 20
 
 # Clock tree: clock gates cloned to at most this many registers a copy, the
 # hand-built core tree's group sizes from the leaves up, and its buffers
@@ -88,7 +88,7 @@ backend_vars_5_eco := BACKEND_ECO_SETUP_MARGIN=$(BACKEND_ECO_SETUP_MARGIN) BACKE
 backend_extra_5_eco := $(FLOW_DIR)/eco_procs.tcl
 backend_input_5_eco_hold := $(BACKEND_DB)/5_eco.odb
 backend_script_5_eco_hold := $(FLOW_DIR)/stage_eco_hold.tcl
-backend_vars_5_eco_hold := $(backend_vars_5_eco) CORNERS=fast BACKEND_ECO_MACRO_HOLD_MARGIN=$(BACKEND_ECO_MACRO_HOLD_MARGIN)
+backend_vars_5_eco_hold := $(backend_vars_5_eco) BACKEND_ECO_MACRO_HOLD_MARGIN=$(BACKEND_ECO_MACRO_HOLD_MARGIN)
 backend_extra_5_eco_hold := $(FLOW_DIR)/eco_procs.tcl
 backend_input_5_eco_shift := $(BACKEND_DB)/5_eco_hold.odb
 backend_script_5_eco_shift := $(FLOW_DIR)/stage_eco_shift.tcl

@@ -1,16 +1,15 @@
-# Timing ECO on the routed database, functional hold at the fast corner
-# alone. With the slow corner loaded too, the divided AXI clock took the
-# slow corner's latency up to its divider at the fast corner as well: the
-# repair saw -188 ps of hold on scan_in[3] into the AXI chain, which a
-# session of the fast corner alone does not, and its hold buffers broke that
-# path's setup (runs/13-routing-eco.rst).
+# Timing ECO on the routed database, functional hold, with both corners
+# loaded so that the repair keeps setup at the slow corner. A session of the
+# fast corner alone put delay chains on register-file address paths and
+# left -188.3 ps of setup at SS (runs/16-signoff.rst). With both corners,
+# the divided AXI clock takes the slow latency at the fast corner too and
+# shows a hold miss on scan_in[3] into the AXI chain that sign-off, a corner
+# at a time, does not see (runs/13-routing-eco.rst); the repair cannot
+# break setup to mend it.
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/backend_procs.tcl
 source $::env(FLOW_DIR)/eco_procs.tcl
 
-if {$::env(CORNERS) != "fast"} {
-    error "eco: the hold ECO loads the fast corner alone, not $::env(CORNERS)"
-}
 load_stage 5_eco
 set ::clock_tree_built 1
 load_constraints
@@ -19,9 +18,9 @@ unset_case_analysis [get_ports scan_en]
 read_routed_parasitics
 set before [instance_masters]
 
-# The register files' inputs get 40 ps more hold margin: after the new
-# route, sign-off read up to -32.6 ps of hold at their wdata_in pins
-# (394 endpoints at FF) where this session had left +8 ps. The margin is
+# The register files' inputs get more hold margin: after the new route,
+# sign-off read up to -32.6 ps of hold at their wdata_in pins (394
+# endpoints at FF) where this session had left +8 ps. The margin is
 # set as hold uncertainty on their clock pins, so that only checks at the
 # macros see it.
 set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeregfile*" *] -filter "is_clock"]

@@ -90,6 +90,60 @@ named. A dash means that the stage does not give the figure.
      - 0
      - 2,844 after iteration 2
      - 9,932.8
+   * - :doc:`11-clock-tree`
+     - ``24f9d3e``
+     - clock tree trials, no repair
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - :doc:`12-hold-margin`
+     - ``24f9d3e``
+     - global route with repair (hold margin 5)
+     - -24.2
+     - -148.4
+     - -16.0
+     - 0
+     - \-
+     - 8,557.2
+   * - :doc:`13-routing-eco`
+     - ``24f9d3e``
+     - detailed route
+     - +174.9 (see record)
+     - 0
+     - -27.5
+     - 0
+     - 0
+     - 8,557.2
+   * - :doc:`14-first-signoff`
+     - ``8d22d9e`` work tree
+     - ECO, GDS, full sign-off
+     - -10.0 (sign-off, AXI)
+     - \-
+     - -68.9 (sign-off)
+     - 0
+     - 0 (router); DRC and LVS failed
+     - 8,578.3
+   * - :doc:`15-shift-hold`
+     - ``a386130``
+     - ECO, GDS, full sign-off
+     - -779.0 (sign-off)
+     - -25,120
+     - -32.6 (sign-off)
+     - 0
+     - 0; DRC and LVS passed
+     - 8,702.3
+   * - :doc:`16-signoff`
+     - ``08add7f`` and its successor
+     - ECO, GDS, views, full sign-off (run of record)
+     - -45.1 (sign-off)
+     - -303.9
+     - -43.7 (sign-off)
+     - 0
+     - 0; DRC, LVS and routing passed
+     - 8,751.5
 
 Records of runs that checked the function are :doc:`02-first-bench`,
 :doc:`03-mutants` and :doc:`06-reset-xcheck`.

@@ -38,6 +38,8 @@ CHECK_TARGETS := check-slvt check-utilization-floorplan check-utilization check-
 check-slvt:
 	$(CHECKS_RUN) $(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/slvt_share.py $(CHECK_SYNTH)
 	$(CHECKS_ODB_PYTHON) $(CHECKS_SCRIPTS)/slvt_share.py $(CHECK_PLACED_DB)
+	@test -n "$(CHECK_LATEST_DB)" || { echo "slvt_share: FAIL no placed or later database"; exit 1; }
+	$(CHECKS_ODB_PYTHON) $(CHECKS_SCRIPTS)/slvt_share.py $(CHECK_LATEST_DB)
 
 # Utilization at the floorplan against the 48% target, and its latest figure
 check-utilization-floorplan:

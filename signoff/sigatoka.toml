@@ -14,13 +14,20 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The register files' Liberty is the flow's copy (macros/liberty_copy.py),
+# which is the kit's typical view without its internal-power tables: the
+# specification gives each macro's power as an estimate, since the macros
+# carry no power data, and that estimate is [power] macro_mw. With the kit's
+# tables, 77.5 mW of made-up clock-pin energy came on top (runs/16-signoff.rst).
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
+lib = { typical = "build/flow/macros/fakeregfile_128x64.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]
+lib = { typical = "build/flow/macros/fakeregfile_64x64.lib" }
 
 # The scan chains are stitched after placement (flow/stage_chains.tcl), so
 # the synthesized netlist has scan flops shifting from their own D and tied
