@@ -73,6 +73,13 @@ module sigatoka #(
 
     localparam int LD_BITS = $clog2(LD_COUNT);
 
+    // Reject an unsupported LD count
+    // The credit loop allows 30 cycles outside the block only at four LDs, and
+    // the register map overlaps from eight on.
+    if (LD_COUNT != 4) begin : g_ld_count_check
+        $error("sigatoka: LD_COUNT must be 4");
+    end
+
     // Clocks and resets
     logic core_clk;
     logic axi_clk;

@@ -2,7 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 48,000 cells; this ceiling is twice that
+# Planned size: twice the specification's estimate of about 48,000 cells,
+# since synthesis settings alone move the count by half; sign-off holds the
+# synthesized count to its size ratio times this setting
 cells = 96000
 
 # Static IR drop at most 3% per rail at 1.25 times the peak-workload power,
@@ -70,3 +72,10 @@ max = 4.0
 [[goal]]
 figure = "bench_request_latency_cycles"
 max = 10
+
+# Outline fixed at RTL freeze: a rectangle 1.5 times as tall as wide at 48%
+# starting utilization gives a die of 127.008 x 190.080 um (24,141.7 um2);
+# the bound allows the site and track rounding of that outline only
+[[goal]]
+figure = "die_area_um2"
+max = 24200
