@@ -37,6 +37,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
 # Floorplan
 export CORE_UTILIZATION_TARGET = 48
+# Outline fixed at RTL freeze: scripts/outline.py gave this die from that
+# synthesis, and later syntheses keep it
+export DIE_AREA = 0 0 127.008 190.080
+export CORE_AREA = 2.160 2.160 124.848 187.920
 export CORE_ASPECT_RATIO_TARGET = 1.5
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

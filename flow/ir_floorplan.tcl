@@ -5,7 +5,8 @@
 #   ::env(SET_RC_TCL)     the platform's layer resistances, else
 #                         ::env(PLATFORM_DIR)/setRC.tcl
 #   ::env(TAP_CELL_NAME)  optional probe master (TAPCELL_ASAP7_75t_R)
-#   ::env(IR_BLOCK_MW)    optional block power in mW (default 50)
+#   ::env(IR_BLOCK_MW)    optional block power in mW (default 78, 1.25 times
+#                         the 62.4 mW that sign-off read on the routed design)
 #   the grid, macros and rows in the database
 # Leaves the database as it found it: the probe cells are removed again.
 
@@ -31,7 +32,7 @@ set_power_activity -global -density 0.0 -duty 0.5
 set_power_activity -input -density 0.0 -duty 0.5
 
 # Give each macro its specified power, less the leakage that STA adds
-set block_mw 50.0
+set block_mw 78.0
 if { [info exists ::env(IR_BLOCK_MW)] } {
   set block_mw $::env(IR_BLOCK_MW)
 }
@@ -100,8 +101,10 @@ foreach place $probe_places {
 }
 puts "ir_floorplan: [llength $probes] probe cells over [format %.0f $row_length] um of rows"
 
-# Solve each rail with the bumps as sources, cleaning up on any failure
-set limit_mv [expr { 0.024 * 700.0 }]
+# Solve each rail with the bumps as sources, cleaning up on any failure.
+# The drop scales with the current, so the figure at the workload power is
+# the solved one over 1.25.
+set limit_mv [expr { 0.03 * 700.0 }]
 set worst_mv 0.0
 set failed [catch {
   foreach {net_name supply} {VDD 0.70 VSS 0.0} {
@@ -123,8 +126,8 @@ set failed [catch {
     if { $terminals == 0 } {
       error "ir_floorplan: $voltage_file holds no terminal voltages"
     }
-    puts [format "ir_floorplan: %s worst drop %.2f mV (%.2f%% of 0.70 V) over %d terminals" \
-      $net_name $drop_mv [expr { $drop_mv / 7.0 }] $terminals]
+    puts [format "ir_floorplan: %s worst drop %.2f mV (%.2f%% of 0.70 V) over %d terminals, %.2f%% at %.1f mW" \
+      $net_name $drop_mv [expr { $drop_mv / 7.0 }] $terminals [expr { $drop_mv / 7.0 / 1.25 }] [expr { $block_mw / 1.25 }]]
     set worst_mv [expr { max($worst_mv, $drop_mv) }]
   }
 } message]

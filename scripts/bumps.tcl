@@ -22,10 +22,11 @@ set footprint 20.0
 set half [expr { $footprint / 2 }]
 set feed_step 2.0
 
-# List site centres whose footprint lies wholly on the die
-proc bump_axis { center low high pitch half } {
+# List site centres whose footprint lies wholly on the die, one site at
+# the given phase from the die centre
+proc bump_axis { center phase low high pitch half } {
   set sites {}
-  set first [expr { $center - $pitch / 2 - $pitch * floor(($center - $pitch / 2 - $low) / $pitch) }]
+  set first [expr { $center + $phase - $pitch * floor(($center + $phase - $low) / $pitch) }]
   for { set site $first } { $site <= $high } { set site [expr { $site + $pitch }] } {
     if { $site - $half >= $low - 1e-6 && $site + $half <= $high + 1e-6 } {
       lappend sites $site
@@ -33,8 +34,12 @@ proc bump_axis { center low high pitch half } {
   }
   return $sites
 }
-set columns [bump_axis $die_center_x $die_left $die_right $bump_pitch $half]
-set rows [bump_axis $die_center_y $die_bottom $die_top $bump_pitch $half]
+# Centre a column on the die, so that three columns fit across its 127 um
+# and no point lies more than about 67 um from a bump of each net (80 um
+# with two columns). Rows stand half a pitch off the centre, which gives
+# four on its 190 um.
+set columns [bump_axis $die_center_x 0.0 $die_left $die_right $bump_pitch $half]
+set rows [bump_axis $die_center_y [expr { -$bump_pitch / 2 }] $die_bottom $die_top $bump_pitch $half]
 if { [llength $columns] == 0 || [llength $rows] == 0 } {
   error "bumps: no bump footprint fits on the die"
 }
