@@ -1,61 +1,515 @@
 Integration notes
 =================
 
-Sigatoka-MUX is delivered as a hardened block with its GDS, LEF, Liberty,
-netlist, SPEF and SDC. This page says what you must provide around it. The
-ports and registers are specified in :doc:`interface`.
+Sigatoka-MUX is a hard block of 127.008 x 190.080 um, placed flat with its
+14 register files and routed on M2 to M7. M8 and M9 carry the power grid,
+and the chip connects to it through bumps on M9. The ports and registers are
+specified in :doc:`interface`. This page gives what you must provide around
+the block and what its views show.
+
+The views in ``views/`` were built from the database that sign-off run4
+judged (``runs/16-signoff.rst``), and will be built again from the final
+database. A figure marked run4 comes from that sign-off. The IR drop of run4
+was computed with the old bump array of two columns, and such figures are
+marked "old array".
+
+.. list-table:: Views
+   :header-rows: 1
+
+   * - View
+     - Built by ``make views`` in ``build/backend/``
+     - Committed copy
+   * - GDS
+     - ``results/asap7/sigatoka/base/6_final.gds``
+     - none
+   * - LEF abstract
+     - ``views/sigatoka.lef``
+     - ``views/sigatoka.lef``
+   * - Liberty at SS, TT and FF
+     - ``views/sigatoka_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - ``views/sigatoka_slow.lib``, ``_typ.lib``, ``_fast.lib``
+   * - Verilog netlist, without fill and taps
+     - ``views/sigatoka.v``
+     - none
+   * - SPEF for each corner
+     - ``views/sigatoka_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - none
+   * - SDC, functional and shift mode
+     - ``views/sigatoka.sdc``, ``views/sigatoka_shift.sdc``
+     - ``views/sigatoka_func.sdc``, ``views/sigatoka_shift.sdc``
+
+``make views-commit`` copies the reviewed views into ``views/``, each headed
+with the target that made it, and sign-off compares them with the last build
+(``[[rebuilt]]``).
+
+What the chip must provide
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Requirement
+     - Figure
+     - Source
+   * - Bump array
+     - Three columns and four rows on a 50 um pitch, 20 um footprint,
+       landing on the M9 power pins
+     - First site at (13.504, 20.040) um from the south-west die corner
+     - ``scripts/bumps.tcl``
+   * - Supply
+     - VDD and VSS at 0.70 V, six bumps a rail
+     - 62.4 mW at the workload, TT
+     - run4
+   * - IR share
+     - The block's own static drop from the bumps, per rail
+     - 2.4% at the workload (3% at 1.25 times it). Measured VDD 2.30%,
+       VSS 2.75% (19.3 mV)
+     - ``signoff/sigatoka.limits.toml``, run4 (old array)
+   * - Core clock
+     - ``clk`` from the root that also clocks the link layer's and the
+       memory controller's port registers, at 1000 ps
+     - Port registers of both neighbours clocked at 256.0 ps (SS) after
+       ``clk``
+     - run4
+   * - AXI clock
+     - The master divides ``clk`` by a register that loads the block's own
+       ``axi_phase`` net
+     - Master's AXI registers clocked at 448.4 ps (SS) after ``clk``
+     - run4
+   * - Resets
+     - ``rst_n`` and ``axi_rst_n`` low with the clocks running
+     - 3 cycles of ``clk``, 3 of ``axi_clk``
+     - :doc:`interface`
+   * - Link and controller state
+     - ``link_up`` and ``mc_idle`` as described below
+     - 350 ps budget on ``link_up``, 500 ps on ``mc_idle``
+     - ``constraints/func.sdc``
+   * - Port timing
+     - Outside delays within the budgets below
+     - 350 ps link, 500 ps controller, 900 ps AXI
+     - ``constraints/func.sdc``
+   * - Scan
+     - ``scan_clk``, ``test_mode``, ``scan_en`` and 16 chain ends
+     - 850 shift cycles at 10 ns
+     - ``build/backend/reports/chains.txt``
+   * - Routing over the block
+     - None on M1 to M9
+     - LEF obstruction over the whole block
+     - ``views/sigatoka.lef``
+
+Bumps and power
+---------------
+
+The bump array has a 50 um pitch and a 20 um footprint, with VDD and VSS
+alternating as a checkerboard and VDD at the south-west site. Columns stand
+on the die's centre line (x = 63.504 um) and rows half a pitch off its centre
+(y = 95.040 um), and a site counts only if its footprint lies wholly on the
+die (``scripts/bumps.tcl``). This gives three columns and four rows, six
+bumps a rail. Coordinates are measured from the south-west die corner.
+Rows are lettered from the south and columns numbered from the west.
+
+.. list-table:: Bumps
+   :header-rows: 1
+
+   * - Row
+     - y (um)
+     - x = 13.504
+     - x = 63.504
+     - x = 113.504
+   * - A
+     - 20.040
+     - VDD
+     - VSS
+     - VDD
+   * - B
+     - 70.040
+     - VSS
+     - VDD
+     - VSS
+   * - C
+     - 120.040
+     - VDD
+     - VSS
+     - VDD
+   * - D
+     - 170.040
+     - VSS
+     - VDD
+     - VSS
+
+The block's power pins are M9 straps 1.6 um wide on a 10 um pitch per net
+(``views/sigatoka.lef``). VDD straps are centred at x = 6.004 + 10k um and
+run from y = 2.151 to 188.340 um, and VSS straps at x = 11.004 + 10k um from
+y = 2.151 to 187.929 um, for k = 0 to 11. Every footprint covers two straps
+of its own net and two of the other, 5 um apart, so the bump's vias must
+land on its own net's straps only. A VDD bump in column 1 lands on the
+straps at 6.004 and 16.004 um, and a VSS bump there on 11.004 and 21.004 um.
+Each die corner lies 24.2 um from the nearest bump and 66.6 um from the
+nearest bump of the other net.
+
+Power at the workload is 62.4 mW (run4, TT, functional mode, 1580 to
+2780 ns of the workload test). Of this, 13.6 mW is in registers, 14.8 mW in
+combinational cells, 7.4 mW in the clock network and 26.6 mW in the
+register files, whose figure is an estimate. Leakage is 0.1 mW. The block
+may drop 3% per rail from its bumps to its cells at 1.25 times this power,
+which is 2.4% at the workload. Run4 measured 2.30% (16.1 mV) on VDD and 2.75% (19.3 mV) on VSS
+with the old array of two columns at x = 38.504 and 88.504 um. The rest of
+the supply budget belongs to the chip.
+
+Pins
+----
+
+Every signal pin sits on the die edge (``flow/pins.tcl``). The west edge is
+split at 57.024 um (30% of the height) and the east edge at 76.032 um
+(40%). ``clk`` is fixed on the M5 track nearest the middle of the south
+edge. No pin is on the north edge.
+
+.. list-table:: Pins by edge (``views/sigatoka.lef``)
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Span (um)
+   * - West, north part
+     - ``link_rx_*``, ``link_up``
+     - 515
+     - M4, M6
+     - y 82.272 to 112.440
+   * - West, south part
+     - ``link_tx_*``
+     - 515
+     - M4, M6
+     - y 26.784 to 56.992
+   * - East, north part
+     - ``mc_req_*``
+     - 592
+     - M4, M6
+     - y 76.032 to 113.592
+   * - East, south part
+     - ``mc_ndr_*``, ``mc_drs_*``, ``mc_idle``
+     - 572
+     - M4, M6
+     - y 39.168 to 75.960
+   * - South
+     - ``s_axi_*``, ``axi_phase``, ``rst_n``, ``axi_rst_n``, ``scan_*``,
+       ``test_mode``
+     - 144
+     - M5, M7
+     - x 0.768 to 69.536
+   * - South
+     - ``clk``
+     - 1
+     - M5
+     - x 63.504 to 63.528
+
+M4 pins are 0.024 um wide and 0.084 um deep, M6 pins 0.032 by 0.069 um,
+M5 pins 0.024 by 0.084 um and M7 pins 0.032 by 0.069 um. The ``clk`` pin is
+0.024 by 0.288 um.
+
+Layers
+------
+
+Signals use M2 to M7 (run4 wire length 600,510 um, of which 13,861 um is
+on M7 and none on M8 and M9). The power grid uses M1 and M2 rails, straps on M5
+to M7 and the 1.6 um straps on M8 and M9 (``flow/pdn.tcl``). The LEF
+obstructs M1 to M9 and the threshold-voltage layers over the rectangle from
+(0, 0) to (127.008, 189.539) um, so the block leaves no metal layer free to
+the chip. A strip 0.541 um high along the north edge lies outside that
+obstruction. The M9 obstruction also covers the VDD and VSS pins, and the
+M4 to M7 obstructions cover the signal pins.
 
 Clocks
 ------
 
-Drive ``clk`` from the root that also clocks the link layer's and the memory
-controller's port registers, because the port budgets count from the mean
-clock arrival at this block's registers. The block's insertion delay is at
-most 350 ps on ``core_clk`` and 420 ps on ``axi_clk``, measured at every
-register and every macro clock pin.
+Drive ``clk`` from the root that also clocks the port registers of the link
+layer and of the memory controller. The port budgets count from the mean
+clock arrival at this block's registers, so those neighbours' port registers
+must be clocked at that arrival, measured from this block's ``clk`` pin.
+Run4 measured the block's own port registers within 43.7 ps of the mean
+(SS, 3,849 registers) and the AXI port registers within 2.4 ps (52
+registers).
 
-Divide your AXI master's clock with a register that loads the same
-``axi_phase`` net as this block, on the same ``clk`` edge. A simple way is one
-toggle register beside the two blocks whose output drives ``axi_phase`` of
-both. ``axi_phase`` must keep toggling while ``clk`` runs, in reset too, and
-it is timed to ``clk`` like any other input. A master whose divider restarts
-on its own reset release can come up a core cycle away from this block's
-AXI clock, and then the AXI paths get 1 ns instead of 2.
+.. list-table:: Clock arrival after the block's clock pin, ps
+   :header-rows: 1
 
-Resets
-------
+   * - Corner
+     - Liberty ``min_clock_tree_path``, rise
+     - Liberty ``max_clock_tree_path``, rise
+     - ``core_clk`` mean (run4)
+     - ``axi_clk`` mean (run4)
+     - ``scan_clk`` mean after ``scan_clk``, shift (run4)
+   * - SS
+     - 217.4
+     - 339.6
+     - 256.0
+     - 448.4
+     - 312.7
+   * - TT
+     - 174.5
+     - 287.9
+     - 207.5
+     - 346.7
+     - 245.8
+   * - FF
+     - 152.3
+     - 262.7
+     - 182.1
+     - 292.2
+     - 210.2
+
+The falling-edge figures of ``max_clock_tree_path`` are 375.8, 321.5 and
+293.2 ps. The AXI tree reaches 467.0 ps at SS against its 420 ps target
+(``signoff/pending``, run4).
+
+The block divides ``clk`` by two with a register that loads ``axi_phase`` on
+every rising edge of ``clk``, and ``axi_clk`` is high in the core cycle after
+a cycle in which ``axi_phase`` was high. Divide your AXI master's clock with
+a register that loads the same ``axi_phase`` net on the same edge, for
+example from one toggle register beside both blocks. ``axi_phase`` must
+toggle while ``clk`` runs, in reset too. It is timed to ``clk`` with the
+500 ps budget. Clock the master's AXI registers at the block's mean
+``axi_clk`` arrival (448.4 ps at SS), because the AXI budgets count from it.
+A master whose divider restarts on its own reset release can come up a core
+cycle away from the block, and then the AXI paths get 1 ns instead of 2.
+
+Create the clocks in the chip's SDC as below, with the chip's own names for
+the root and the master's divider register. When the block is read as its
+netlist with SPEF, also create ``axi_clk`` inside it on the divider mux
+output, which ``constraints/func.sdc`` finds from the AXI reset synchronizer
+(``_74986_`` in this netlist). The Liberty has no AXI arcs.
+
+.. code-block:: tcl
+
+   # Functional mode
+   create_clock -name core_clk -period 1000 [get_ports chip_clk]
+   create_generated_clock -name master_axi_clk -source [get_ports chip_clk] \
+       -divide_by 2 [get_pins u_axi_divider/Q]
+   set_case_analysis 0 [get_pins u_sigatoka/test_mode]
+   set_case_analysis 0 [get_pins u_sigatoka/scan_en]
+
+   # Only with the block's netlist and SPEF, on its divider mux output
+   create_generated_clock -name axi_clk -source [get_ports chip_clk] \
+       -divide_by 2 [get_pins u_sigatoka/_74986_/Y]
+
+   # Shift mode
+   create_clock -name scan_clk -period 10000 [get_ports chip_scan_clk]
+   set_case_analysis 1 [get_pins u_sigatoka/test_mode]
+   set_case_analysis 1 [get_pins u_sigatoka/scan_en]
+
+Resets, link_up and mc_idle
+---------------------------
 
 Hold ``rst_n`` low for at least 3 cycles of ``clk`` and ``axi_rst_n`` for at
-least 3 cycles of ``axi_clk`` (6 of ``clk``), with the clocks running. Both
-resets are synchronized inside the block for assertion and release, so a
-reset takes effect two to three cycles after the pin changes, and the ports
-of that domain are gated from the same edge. At power-on, hold the
-neighbours in reset as well until this block's resets have taken effect,
-because outputs are undefined until the first synchronized reset edge.
-
-Link and controller
--------------------
+least 3 cycles of ``axi_clk`` (6 of ``clk``), with the clocks running
+(:doc:`interface`). Each reset passes a two-stage synchronizer of its own
+domain, so it takes effect two to three cycles after the pin changes. Each
+pin loads only the first synchronizer stage, which it must reach within
+1000 ps from ``rst_n`` and 2000 ps from ``axi_rst_n``, with no hold check
+(``constraints/func.sdc``).
+At power-on, hold the neighbours in reset until this block's resets have
+taken effect, because its outputs are undefined until then.
 
 Lower ``link_up`` whenever the host's credit counters are reset or lost, and
-raise it when the host is ready to receive an initial grant. The block grants
-no credit after its own reset until it has seen ``link_up`` low and then high,
-so the link layer must also take the link down and up again whenever it
-resets this block with ``rst_n``. Otherwise traffic stays stopped. A flit
-that was on its way in either direction when ``link_up`` fell must not be
-delivered after the next rise.
+raise it when the host is ready to receive an initial grant. The block
+grants no credit after its own reset until it has seen ``link_up`` low and
+then high, so the link layer must take the link down and up again whenever
+it resets this block with ``rst_n``. A flit that was on its way in either
+direction when ``link_up`` fell must not be delivered after the next rise.
 
 Drive ``mc_idle`` high only when the memory controller holds no request from
 this block and has no response left to send. After a reset or a fall of
 ``link_up`` the block discards responses and grants no credit until
-``mc_idle`` is high and its own queues are empty, so that an old response can
-never reach a restarted host.
+``mc_idle`` is high and its own queues are empty.
 
-Round trip
-----------
+Both inputs are timed like the other inputs of their edge. The full write
+rate needs the credit loop to close within 42 cycles, of which about 12 are
+inside the block (:doc:`interface`).
 
-The full write rate (three lines every four cycles) needs the credit loop to
-close within 42 cycles. About 12 are inside the block, so the link layers,
-PHYs, FEC and host together may take 30 cycles from the outbound beat 0 that
-returns a credit to the inbound start of flit that spends it. The testbench
-closes it in 26. With a longer round trip, the write rate falls in
-proportion: 32 lines each loop.
+Port budgets
+------------
+
+Each budget is the delay outside the block, counted from the mean clock
+arrival at the block's registers. Inputs see a ``BUFx4_ASAP7_75t_R`` driver
+and outputs a 10 fF load. Uncertainty is 30 ps for setup and 10 ps for hold,
+and cell and net delays are derated by 5% (10% on the register files).
+
+.. list-table:: Budgets as timed (``constraints/func.sdc``, ``constraints/shift.sdc``)
+   :header-rows: 1
+
+   * - Mode
+     - Ports
+     - Clock
+     - Input max, min (ps)
+     - Output max, min (ps)
+   * - func
+     - ``link_*``
+     - ``core_clk``
+     - 350, 0
+     - 350, 0
+   * - func
+     - ``mc_*``
+     - ``core_clk``
+     - 500, 0
+     - 500, 0
+   * - func
+     - ``s_axi_*``
+     - ``axi_clk``
+     - 900, 0
+     - 900, 0
+   * - func
+     - ``axi_phase``, ``scan_in``
+     - ``core_clk``
+     - 500, 0
+     -
+   * - func
+     - ``scan_out``
+     - ``core_clk``
+     -
+     - 500, 0
+   * - shift
+     - every port but the clocks, ``test_mode`` and ``scan_en``
+     - ``scan_clk``
+     - 4000, 0
+     - 4000, 0
+
+The Liberty arcs are referred to the ``clk`` pin. For an input with budget
+B, setup S and hold H, the margins are 1000 - 30 - M - B - S and M - 10 - H,
+where M is the mean ``core_clk`` arrival. For an output with delay D at
+10 fF they are 1000 + M - B - 30 - D and D - M - 10. The worst ports give:
+
+.. list-table:: Liberty against the budgets (``views/sigatoka_*.lib``, M from run4), ps
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Worst setup or delay, SS
+     - Setup margin, SS
+     - Worst hold or least delay, FF
+     - Hold margin, FF
+   * - ``link_*`` inputs (516)
+     - 350
+     - 150.0 (``link_tx_ready``)
+     - 214.0
+     - 127.3 (``link_rx_data[4]``)
+     - 44.8
+   * - ``link_*`` outputs (514)
+     - 350
+     - 617.5 (``link_tx_sof``)
+     - 258.5
+     - 234.2 (``link_tx_data[309]``)
+     - 42.1
+   * - ``mc_*`` inputs (571)
+     - 500
+     - 167.7 (``mc_req_ready``)
+     - 46.2
+     - 144.8 (``mc_drs_data[215]``)
+     - 27.3
+   * - ``mc_*`` outputs (593)
+     - 500
+     - 552.7 (``mc_req_data[24]``)
+     - 173.3
+     - 235.0 (``mc_req_data[249]``)
+     - 42.9
+   * - ``axi_phase``
+     - 500
+     - -101.4
+     - 315.4
+     - 140.2
+     - 31.9
+   * - ``scan_in``, 15 of 16
+     - 500
+     - 19.6 (``scan_in[15]``)
+     - 194.4
+     - 137.8 (``scan_in[1]``)
+     - 34.4
+
+Every margin is positive at SS, TT and FF. ``rst_n`` has a setup arc of
+-206.1 ps at SS. The ``s_axi_*`` ports, ``axi_rst_n``, ``scan_in[3]`` (the
+AXI chain), ``scan_out``, ``scan_en``, ``test_mode`` and ``scan_clk`` have
+no arc, so the AXI budget of 900 ps cannot be checked from the Liberty.
+
+Scan test
+---------
+
+The scan flops form 16 chains, stitched by placement. Each flop inverts, because the SDFH flop has
+only QN, so a chain of odd length delivers the complement of what was
+shifted in. ``scan_out`` is the last flop of its chain ANDed with
+``test_mode``.
+
+.. list-table:: Chains (``build/backend/reports/chains.txt``)
+   :header-rows: 1
+
+   * - Chains
+     - Clock in function
+     - Length
+     - At ``scan_out``
+   * - 0 to 2, 4 to 9, 11, 12, 14, 15
+     - ``core_clk``
+     - 850
+     - as shifted in
+   * - 10, 13
+     - ``core_clk``
+     - 849
+     - complemented
+   * - 3
+     - ``axi_clk``
+     - 103
+     - complemented
+
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, 12,850 flops in
+all. To test the block:
+
+#. Stop ``clk`` and ``scan_clk``, then raise ``test_mode``. The clock muxes
+   are plain muxes, so a change while a clock runs can clip a pulse.
+   ``test_mode`` selects ``scan_clk`` for both trees and passes ``rst_n``
+   and ``axi_rst_n`` straight to the registers.
+#. Hold ``rst_n`` and ``axi_rst_n`` high.
+#. Raise ``scan_en`` and shift 850 cycles of ``scan_clk`` at 10 ns or
+   longer. ``scan_en`` also opens every clock gate.
+#. Lower ``scan_en`` for the capture cycle and raise it again to unload.
+#. To leave, lower ``scan_en``, stop ``scan_clk``, lower ``test_mode`` and
+   reset both domains with the minimum lengths above.
+
+Run4 found shift-mode hold misses of up to -80.3 ps at FF, on AXI-to-core
+paths and at the ``s_axi_rdata`` outputs (``signoff/pending``).
+
+What the views show
+-------------------
+
+Views built again from the run4 database gave the same LEF, Liberty,
+netlist and SDC, apart from the date line of ``write_sdc``. The findings
+below apply to the views of that database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Finding
+   * - ``sigatoka.lef``
+     - Obstruction from (0, 0) to (127.008, 189.539) um on every layer, over
+       the pins, against a die of 190.080 um
+   * - ``sigatoka_*.lib``
+     - No arc at 106 ``s_axi_*`` ports, ``axi_rst_n`` and ``scan_in[3]``,
+       which are timed by the internal ``axi_clk``
+   * - ``sigatoka_*.lib``
+     - ``VDD`` and ``VSS`` are plain input pins of 0 fF, which the netlist
+       does not have
+   * - ``sigatoka_*.spef``
+     - The three files are copies of one extraction (110.4 pF of wire at
+       every corner in run4)
+   * - ``sigatoka_func.sdc``, ``sigatoka_shift.sdc``
+     - Every port delay refers to an internal register clock pin
+       (``u_flit_unpacker.beat_data[207]`` for ``core_clk``,
+       ``u_response_merger.ndr_in_fields[24]`` for ``scan_clk``), and
+       ``axi_clk`` is created on the internal pin ``_74986_/Y``, so the files
+       apply only to the block's own netlist
+   * - ``sigatoka_func.sdc``
+     - Its reference register differs from the one sign-off chose
+       (``u_slot_crossbar.g_entry[8].stored[6]`` at SS), because the views
+       stage reads the SPEF after the SDC
+   * - ``sigatoka_shift.sdc``
+     - The register-file derates appear three times, once for each corner's
+       copy of their Liberty
