@@ -32,8 +32,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=latency", "+test=headers8", "+test=staging", "+test=errors", "+test=limit1",
-                 "+test=backpressure", "+test=axi", "+test=resets", "+test=link", "+test=random +seed=1",
-                 "+test=random +seed=2"]
+                 "+test=backpressure", "+test=axi", "+test=resets", "+test=link", "+test=random +seed=1"]
   },
   "spec": "doc/interface.rst",
   "model": "model/sigatoka_reference.sv",

@@ -2047,25 +2047,32 @@ module sigatoka_tb;
     final_checks();
   endtask
 
+  // Two mixes, each with its own weights, limits, ready patterns and latencies
   task automatic run_random();
-    for (int k = 0; k < LD_COUNT; k++) begin
-      write_register(ADDRESS_WEIGHT + 12'(4 * k), random.between(1, 15));
-      set_limit(k, random.between(2, 40));
+    for (int mix = 1; mix <= 2; mix++) begin
+      if (mix > 1) begin
+        traffic_on = 0;
+        drain(6000, "first random mix");
+      end
+      for (int k = 0; k < LD_COUNT; k++) begin
+        write_register(ADDRESS_WEIGHT + 12'(4 * k), random.between(1, 15));
+        set_limit(k, random.between(2, 40));
+      end
+      tx_ready_percent = random.between(50, 100);
+      mc_req_ready_percent = random.between(40, 100);
+      mc_response_percent = random.between(40, 100);
+      mc_latency_min = 1;
+      mc_latency_max = random.between(2, 60);
+      host_gap_percent = random.between(0, 30);
+      host_gap_max = 4;
+      traffic_write_percent = random.between(10, 70);
+      traffic_error_percent = 4;
+      traffic_range_percent = 2;
+      traffic_on = 1;
+      note($sformatf("mix %0d: tx ready %0d%%, mc_req_ready %0d%%, responses %0d%%, latency up to %0d", mix,
+                     tx_ready_percent, mc_req_ready_percent, mc_response_percent, mc_latency_max));
+      wait_cycles(4000);
     end
-    tx_ready_percent = random.between(50, 100);
-    mc_req_ready_percent = random.between(40, 100);
-    mc_response_percent = random.between(40, 100);
-    mc_latency_min = 1;
-    mc_latency_max = random.between(2, 60);
-    host_gap_percent = random.between(0, 30);
-    host_gap_max = 4;
-    traffic_write_percent = random.between(10, 70);
-    traffic_error_percent = 4;
-    traffic_range_percent = 2;
-    traffic_on = 1;
-    note($sformatf("tx ready %0d%%, mc_req_ready %0d%%, responses %0d%%, latency up to %0d", tx_ready_percent,
-                   mc_req_ready_percent, mc_response_percent, mc_latency_max));
-    wait_cycles(4000);
     final_checks();
   endtask
 
