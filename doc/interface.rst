@@ -620,10 +620,17 @@ ignored, and every write writes the whole register.
      - 15:0 as above
 
 The weight and limit registers are in the AXI domain and reset by
-``axi_rst_n``. The counters and ``STATUS`` are in the core domain and reset by
-``rst_n``. A register read returns the value at the ``axi_clk`` edge that
-takes the read address, and the data is valid on ``s_axi_rdata`` from the
-next edge. An unused bit reads zero.
+``axi_rst_n``. ``STATUS``, ``INFLIGHT`` and the counters are in the core
+domain and reset by ``rst_n``. A read of a weight or limit returns its value
+at the ``axi_clk`` edge that takes the read address. A read of a core-domain
+register returns either its value after the core edge that coincides with
+that ``axi_clk`` edge or its value one core edge earlier, so it may miss the
+changes of the last core cycle. RTL simulation gives the later value, because
+``axi_clk`` leaves its divider register a delta after ``clk``. The routed
+design, whose core-to-AXI paths are timed against the same edge, and test
+mode, which clocks both domains from ``scan_clk`` through muxes, give the
+earlier one. The data is valid on ``s_axi_rdata`` from the next edge. An
+unused bit reads zero.
 
 The AXI slave serves one write and one read at a time. It takes a write when
 ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high, and holds

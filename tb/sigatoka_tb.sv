@@ -218,6 +218,7 @@ module sigatoka_tb;
   logic [31:0] axi_write_data;
   logic [1:0] axi_write_resp;
   longint axi_write_accept = -1;
+  longint axi_write_accept_cycle = -1;
   bit axi_read_requested = 0;
   bit axi_read_presenting = 0;
   bit axi_r_waiting = 0;
@@ -227,6 +228,7 @@ module sigatoka_tb;
   logic [31:0] axi_read_value;
   logic [1:0] axi_read_resp;
   longint axi_read_accept = -1;
+  longint axi_read_accept_cycle = -1;
   int axi_bready_percent = 100;
   int axi_rready_percent = 100;
 
@@ -255,6 +257,10 @@ module sigatoka_tb;
   int stat_tx_ndr = 0;
   int stat_tx_full_drs = 0;
   int stat_responses_taken = 0;
+
+  // Unbroken run of edges that each took an NDR
+  longint ndr_run_start = -1;
+  longint ndr_run_last = -2;
 
   // Report a mismatch and go on
   function automatic void fail(string text);
@@ -706,6 +712,7 @@ module sigatoka_tb;
       axi_write_presenting = 0;
       axi_b_waiting = 1;
       axi_write_accept = axi_edges;
+      axi_write_accept_cycle = cycle;
       axi_write_taken(axi_write_address, axi_write_data);
     end
 
@@ -723,6 +730,7 @@ module sigatoka_tb;
       axi_read_presenting = 0;
       axi_r_waiting = 1;
       axi_read_accept = axi_edges;
+      axi_read_accept_cycle = cycle;
     end
   endfunction
 
@@ -818,6 +826,9 @@ module sigatoka_tb;
 
     // Responses from the controller
     if (mc_ndr_valid && seen_ndr_ready) begin
+      if (cycle != ndr_run_last + 1)
+        ndr_run_start = cycle;
+      ndr_run_last = cycle;
       model.response_taken(mc_ndr_current, bench_quiet);
       mc_ndr_presenting = 0;
       stat_responses_taken++;
@@ -1187,6 +1198,55 @@ module sigatoka_tb;
       mc_hold_ld[k] = 0;
     end
   endfunction
+
+  // Read ERR_UNEXPECTED while an unexpected NDR is taken at every edge. The clear zeroes it at a
+  // known edge and each later edge adds one, so a read may return only the count after the core edge
+  // of its AXI edge or the count one core edge earlier.
+  task automatic check_counter_window(string mode);
+    logic [31:0] value;
+    logic [1:0] resp;
+    longint clear_edge;
+    longint read_edge;
+    int expected;
+    int later;
+    int earlier;
+
+    // Start the stream well ahead of the clear
+    for (int i = 0; i < 240; i++)
+      inject(0, 15);
+    wait_cycles(24);
+    axi_write(ADDRESS_ERR_UNEXPECTED, 0, resp);
+    if (resp !== RESPONSE_OKAY)
+      fail($sformatf("clear of ERR_UNEXPECTED answered %b", resp));
+    clear_edge = axi_write_accept_cycle + 1;
+
+    // Read back to back while the stream lasts
+    later = 0;
+    earlier = 0;
+    for (int i = 0; i < 6; i++) begin
+      axi_read(ADDRESS_ERR_UNEXPECTED, value, resp);
+      read_edge = axi_read_accept_cycle;
+      if (ndr_run_start > axi_write_accept_cycle - 16 || ndr_run_last < read_edge) begin
+        fail($sformatf("NDR stream broken between edges %0d and %0d", ndr_run_start, ndr_run_last));
+        break;
+      end
+      expected = int'(read_edge - clear_edge);
+      if (resp === RESPONSE_OKAY && value === 32'(expected))
+        later++;
+      else if (resp === RESPONSE_OKAY && value === 32'(expected - 1))
+        earlier++;
+      else
+        fail($sformatf("ERR_UNEXPECTED read at edge %0d, %0d edges after its clear, returned %0d (%b), expected %0d or %0d",
+                       read_edge, expected, value, resp, expected, expected - 1));
+    end
+    note($sformatf("%s: %0d reads of a counting ERR_UNEXPECTED returned the count after their own core edge, %0d the count one edge earlier",
+                   mode, later, earlier));
+
+    // Clear again while idle, so that the model and the counter agree
+    drain(2000, "unexpected NDR stream");
+    write_register(ADDRESS_ERR_UNEXPECTED, 0);
+    expect_counters($sformatf("after the counting reads (%s)", mode));
+  endtask
 
   //--------------------------------------------------------------------------
   // Runs
@@ -1741,6 +1801,7 @@ module sigatoka_tb;
     write_register(ADDRESS_ERR_MALFORMED, 32'h0);
     write_register(ADDRESS_ERR_LD_RANGE, 32'h0);
     expect_counters("after clearing");
+    check_counter_window("functional mode");
 
     // Read and write of one register in one cycle
     write_register(ADDRESS_WEIGHT + 4, 7);
