@@ -32,7 +32,8 @@
     "data": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=latency", "+test=headers8", "+test=staging", "+test=errors", "+test=limit1",
-                 "+test=backpressure", "+test=axi", "+test=resets", "+test=link", "+test=random +seed=1"]
+                 "+test=backpressure", "+test=axi", "+test=resets", "+test=link", "+test=random +seed=1",
+                 "+test=testmode"]
   },
   "spec": "doc/interface.rst",
   "model": "model/sigatoka_reference.sv",

@@ -60,8 +60,9 @@ Runs
      - R14
    * - ``axi``
      - Reset values, weights and limits (a write of 0 reads 1), unmapped
-       addresses, counter clear, a read and write in one cycle, and 22 picks
-       checked against weighted round robin.
+       addresses, counter clear, six reads of a counting ``ERR_UNEXPECTED``,
+       a read and write in one cycle, and 22 picks checked against weighted
+       round robin.
      - R4, registers
    * - ``resets``
      - Each reset alone at its minimum length mid-traffic, both together
@@ -74,9 +75,16 @@ Runs
        middle of an outbound flit.
      - R6, R16
    * - ``random``
-     - Two seeded mixes with random weights, limits, ready patterns and
-       latencies, and a few errors.
+     - Two mixes in one seeded run, each with its own random weights, limits,
+       ready patterns and latencies, and a few errors.
      - general
+   * - ``testmode``
+     - The single-request latency and an AXI read on ``clk``, then ``clk``
+       stopped, ``test_mode`` high and ``axi_phase`` held low: the same
+       latency and read in ``scan_clk`` cycles, registers, traffic, six reads
+       of a counting ``ERR_UNEXPECTED``, and each reset for one ``scan_clk``
+       cycle.
+     - test mode
 
 The workload's data has no 0x00 or 0xFF byte, so no byte of it is a zero
 or a sign extension of its neighbour, the two cases that zero and
@@ -95,10 +103,58 @@ can show (32 of each kind at the host, and for each LD at most 64 headers and
 the block must be drained, the host must hold 32 credits of each kind again,
 and the counters must match the model.
 
+Test mode
+---------
+
+The ``testmode`` run first measures two figures on ``clk``: a single Req
+reaches ``mc_req_valid`` 5 edges after the last beat of its flit, and a
+``CONFIG`` read takes 4 ``axi_clk`` edges. It then stops ``clk`` low and raises
+``test_mode`` while ``scan_clk`` is low, so that neither clock mux glitches,
+and from there the bench settles each ``scan_clk`` edge as it settles a
+``clk`` edge in the other runs. ``axi_phase`` is held low, so the AXI port
+has a clock only if the divider is bypassed, and the bench's AXI master acts
+at every ``scan_clk`` edge. The run checks that:
+
+* the single Req takes 5 ``scan_clk`` edges and the ``CONFIG`` read 4, so
+  each domain advances one of its own cycles per ``scan_clk`` cycle;
+* register writes and reads, 800 cycles of mixed traffic and the counting
+  reads below pass every check of the other runs;
+* 1 ns after ``rst_n`` falls between two edges, ``mc_ndr_ready``,
+  ``mc_drs_ready``, ``link_tx_valid`` and ``mc_req_valid`` are low, and 1 ns
+  after it rises again one edge later both readies are high, so the reset
+  reaches the ports with no synchronizer stage in either direction;
+* that one edge of ``rst_n`` clears ``ERR_MALFORMED`` and leaves the core
+  quiet (``STATUS`` reads 2);
+* 1 ns after ``axi_rst_n`` falls, a waiting write response is withdrawn,
+  and one edge of it restores the weights;
+* a write presented at the release of ``axi_rst_n`` is taken at the third
+  ``scan_clk`` edge after it, where one synchronizer stage would delay it to
+  the fourth.
+
+``scan_en`` stays low, because the RTL has no scan chains. Shift is checked
+on the stitched netlist by ``scripts/scan_flush.py``. Copies of the RTL
+without the test-mode arm of ``clock_mux``, ``clock_divider`` or
+``reset_synchronizer`` each fail this run.
+
+Register reads across the clock domains
+---------------------------------------
+
+The ``axi`` and ``testmode`` runs check what a read of a core-domain register
+may return (:doc:`interface`, Registers). The bench presents an unexpected
+NDR (LD-ID 15) at every edge, clears ``ERR_UNEXPECTED`` and reads it six times.
+The clear zeroes the counter at the first core edge after the ``axi_clk``
+edge that takes the write, and each later edge adds one. A read taken at
+core edge ``e``, with the clear at edge ``c``, must therefore return
+``e - c`` or ``e - c - 1``. The run also fails if the stream of NDRs breaks
+between 16 edges before the clear and the last read. In the ``axi`` run all
+six reads return ``e - c``, the RTL's value, which also shows that the clear
+wins over the increment at its edge. In the ``testmode`` run all six return
+``e - c - 1``, the earlier value.
+
 Not checked by the bench: saturation of ``ERR_MALFORMED`` and
-``ERR_TRUNCATED``, a counter clear in the same cycle as an increment, error
-returns larger than the credits that the host held, and flits that are both
-malformed and truncated.
+``ERR_TRUNCATED``, error returns larger than the credits that the host held,
+flits that are both malformed and truncated, and the block's response to a
+host that sends beyond its credits.
 
 Coverage and mutants
 --------------------

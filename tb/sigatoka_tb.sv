@@ -75,20 +75,25 @@ module sigatoka_tb;
 
   // Core clock from +period_ns, scan clock at 10 ns
   real period_ns = 1.0;
+  bit clk_running = 1;
   logic master_axi_clock = 1'b0;
 
   initial begin
     string text;
     if ($value$plusargs("period_ns=%s", text))
       period_ns = text.atoreal();
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever #(period_ns / 2.0) clk = clk_running ? ~clk : 1'b0;
   end
 
   always #5 scan_clk = ~scan_clk;
 
-  // Divide the bench AXI master clock from the same axi_phase as the block
-  always @(posedge clk)
-    master_axi_clock <= axi_phase;
+  // Follow scan_clk in test mode, as both domains of the block do
+  logic bench_clock;
+  assign bench_clock = test_mode ? scan_clk : clk;
+
+  // Divide the bench AXI master clock from the same axi_phase as the block, or bypass it in test mode
+  always @(posedge bench_clock)
+    master_axi_clock <= axi_phase | test_mode;
 
   // Run state
   string test_name = "workload";
@@ -877,7 +882,8 @@ module sigatoka_tb;
   endfunction
 
   function automatic void drive_inputs();
-    axi_phase = ~axi_phase;
+    // Hold axi_phase in test mode, so that only a bypassed divider gives the AXI port a clock
+    axi_phase = test_mode ? 1'b0 : ~axi_phase;
     traffic_refill();
     host_drive();
     link_tx_ready = drive_enabled && random.chance(tx_ready_percent);
@@ -890,7 +896,7 @@ module sigatoka_tb;
   // Settle each rising edge at the falling edge after it, then drive the inputs for the next
   event engine_done;
 
-  always @(negedge clk) begin
+  always @(negedge bench_clock) begin
     cycle++;
     process_edge();
     drive_inputs();
@@ -1246,6 +1252,40 @@ module sigatoka_tb;
     drain(2000, "unexpected NDR stream");
     write_register(ADDRESS_ERR_UNEXPECTED, 0);
     expect_counters($sformatf("after the counting reads (%s)", mode));
+  endtask
+
+  // Edges from the last beat of a single Req to mc_req_valid
+  task automatic single_request_latency(output int edges);
+    flit_builder builder;
+    latency_worst = -1;
+    latency_samples = 0;
+    latency_sampling = 1;
+    builder = new(random);
+    builder.put_request(1, random.header(0));
+    send(builder);
+    drain(400, "single Req");
+    latency_sampling = 0;
+    edges = latency_worst;
+  endtask
+
+  // AXI edges from a read request to its data
+  task automatic axi_read_edges(output int edges);
+    longint start;
+    logic [31:0] value;
+    logic [1:0] resp;
+    start = axi_edges;
+    axi_read(ADDRESS_CONFIG, value, resp);
+    edges = int'(axi_edges - start);
+    if (resp !== RESPONSE_OKAY || value !== CONFIG_VALUE)
+      fail($sformatf("CONFIG read answered %b with %h", resp, value));
+  endtask
+
+  // Stop clk low, then raise test_mode while scan_clk is low, so that neither clock mux output glitches
+  task automatic enter_test_mode();
+    tick();
+    clk_running = 0;
+    @(negedge scan_clk);
+    test_mode = 1'b1;
   endtask
 
   //--------------------------------------------------------------------------
@@ -2137,6 +2177,110 @@ module sigatoka_tb;
     final_checks();
   endtask
 
+  // Test mode: scan_clk for both domains, the divider and the reset synchronizers bypassed
+  task automatic run_testmode();
+    int functional_latency;
+    int functional_axi;
+    int test_latency;
+    int test_axi;
+    longint start;
+
+    // Reference figures on clk
+    single_request_latency(functional_latency);
+    axi_read_edges(functional_axi);
+    note($sformatf("functional mode: single Req valid %0d edges after its last beat, CONFIG read in %0d AXI edges",
+                   functional_latency, functional_axi));
+
+    enter_test_mode();
+    note("clk stopped, test_mode high, axi_phase held low");
+
+    // Each domain takes one of its cycles per scan_clk cycle
+    single_request_latency(test_latency);
+    axi_read_edges(test_axi);
+    note($sformatf("test mode: single Req valid %0d scan_clk edges after its last beat, CONFIG read in %0d scan_clk edges",
+                   test_latency, test_axi));
+    if (test_latency != functional_latency)
+      fail($sformatf("core pipeline takes %0d scan_clk edges in test mode and %0d clk edges in functional mode",
+                     test_latency, functional_latency));
+    if (test_axi != functional_axi)
+      fail($sformatf("AXI read takes %0d scan_clk edges in test mode and %0d axi_clk edges in functional mode", test_axi,
+                     functional_axi));
+
+    // Registers and traffic on scan_clk
+    for (int k = 0; k < LD_COUNT; k++) begin
+      write_register(ADDRESS_WEIGHT + 12'(4 * k), k + 2);
+      expect_register(ADDRESS_WEIGHT + 12'(4 * k), k + 2, $sformatf("WEIGHT[%0d] in test mode", k));
+    end
+    traffic_write_percent = 40;
+    traffic_on = 1;
+    wait_cycles(800);
+    traffic_on = 0;
+    drain(4000, "test-mode traffic");
+    check_counter_window("test mode");
+
+    // rst_n acts on the core with no scan_clk edge between pin and port, in both directions
+    send_stray();
+    drain(400, "stray beat");
+    wait_cycles(8);
+    expect_register(ADDRESS_ERR_MALFORMED, 1, "ERR_MALFORMED before the one-cycle rst_n");
+    if (!(mc_ndr_ready && mc_drs_ready))
+      fail("mc_ndr_ready or mc_drs_ready low before the rst_n check");
+    core_reset_pin(0);
+    #1;
+    if (mc_ndr_ready || mc_drs_ready || link_tx_valid || mc_req_valid)
+      fail($sformatf("core port active 1 ns after rst_n fell with no scan_clk edge (mc_ndr_ready %0d mc_drs_ready %0d link_tx_valid %0d mc_req_valid %0d)",
+                     mc_ndr_ready, mc_drs_ready, link_tx_valid, mc_req_valid));
+    seen_ndr_ready = mc_ndr_ready;
+    seen_drs_ready = mc_drs_ready;
+    tick();
+    core_reset_pin(1);
+    #1;
+    if (!(mc_ndr_ready && mc_drs_ready))
+      fail($sformatf("mc_ndr_ready %0d and mc_drs_ready %0d 1 ns after rst_n rose, expected both high", mc_ndr_ready,
+                     mc_drs_ready));
+    seen_ndr_ready = mc_ndr_ready;
+    seen_drs_ready = mc_drs_ready;
+    wait_cycles(4);
+    expect_register(ADDRESS_STATUS, 32'h2, "STATUS after one scan_clk cycle of rst_n");
+    expect_register(ADDRESS_ERR_MALFORMED, 0, "ERR_MALFORMED after one scan_clk cycle of rst_n");
+    note("rst_n checked at its fall and rise with no scan_clk edge, and after one scan_clk cycle");
+    link_cycle(6, 3000);
+
+    // axi_rst_n drops a waiting response at once, and a write presented at its release is taken
+    // at the third scan_clk edge, as with no synchronizer stage
+    write_register(ADDRESS_WEIGHT, 5);
+    axi_bready_percent = 0;
+    axi_start_write(ADDRESS_WEIGHT + 8, 6);
+    start = cycle;
+    while (!seen_bvalid && cycle - start < 40)
+      tick();
+    if (!seen_bvalid)
+      fail("no write response waiting before the axi_rst_n check");
+    axi_reset_pin(0);
+    #1;
+    if (s_axi_bvalid || s_axi_awready || s_axi_wready || s_axi_arready || s_axi_rvalid)
+      fail("AXI port active 1 ns after axi_rst_n fell with no scan_clk edge");
+    seen_bvalid = s_axi_bvalid;
+    tick();
+    axi_reset_pin(1);
+    axi_bready_percent = 100;
+    axi_start_write(ADDRESS_WEIGHT + 4, 9);
+    axi_wait(100, "write at the release of axi_rst_n");
+    if (axi_write_dropped || axi_write_resp !== RESPONSE_OKAY)
+      fail("write presented at the release of axi_rst_n not served");
+    else if (axi_write_accept != axi_rise_mark + 3)
+      fail($sformatf("write presented at the release of axi_rst_n taken at scan_clk edge %0d after it, expected 3",
+                     axi_write_accept - axi_rise_mark));
+    expect_register(ADDRESS_WEIGHT + 4, 9, "WEIGHT[1] written at the release of axi_rst_n");
+    expect_register(ADDRESS_WEIGHT, 1, "WEIGHT[0] after one scan_clk cycle of axi_rst_n");
+    expect_register(ADDRESS_WEIGHT + 8, 1, "WEIGHT[2] after one scan_clk cycle of axi_rst_n");
+    note("axi_rst_n checked at its fall, its release and after one scan_clk cycle");
+
+    traffic_on = 1;
+    wait_cycles(300);
+    final_checks();
+  endtask
+
   //--------------------------------------------------------------------------
 
   initial begin
@@ -2161,6 +2305,7 @@ module sigatoka_tb;
       "resets": run_resets();
       "link": run_link();
       "random": run_random();
+      "testmode": run_testmode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
