@@ -160,16 +160,37 @@ Coverage and mutants
 --------------------
 
 ``make verify`` adds line and branch coverage and the drawn mutants. The
-runs cover 100% of the lines and 98.6% of the branches. The branches not
-reached are the test-mode arms of ``clock_mux``, ``clock_divider`` and
-``reset_synchronizer``, which the bench never selects because it runs in
-functional mode.
+runs cover 100% of the lines and 99.7% of the branches (295 of 296). The one
+branch not reached is the saturating arm of the NDR count in
+``response_merger`` (more than six NDR unclaimed in the window).
 
 The mutant check catches 29 of 30 mutants over all modules and 20 of 20 in
-control logic (``runs/03-mutants.rst``). The survivor loads a staging FIFO
-entry on the falling clock edge, which no zero-delay simulation can tell
-apart, because the entry is never read in the cycle in which it is written.
-It stays listed.
+control logic (``runs/03-mutants.rst``). The survivor inverts the clock at the
+gate of staging entry 31 in ``slot_crossbar``::
+
+    rtl/clock_gate.sv:11: u_header_queue.g_write[0].u_write_gate.clk inverted at pin CLK of u_slot_crossbar.g_entry[31].u_entry_gate.u_icg
+
+The entry then loads at the falling edge, half a cycle before the rising
+edge that should load it. The packed headers and the load enable come from
+registers, so it loads the same data. A port can only differ if the entry
+is read at an edge at which it is loaded again, which needs two loads of
+one entry on consecutive edges with a read between them. The tail moves at
+most four of the 32 entries a cycle, and an entry is loaded only while it is
+free and read only while it holds a header. The credit rule keeps the
+occupancy plus the header credits held by the host or in flight at or below
+32, so with a host that keeps to its credits a load and a read of one entry
+never fall on the same edge. Only a host that sends beyond its credits into
+a full FIFO could bring them together, and the interface leaves the block's
+behaviour undefined there, so no run is written for it. No zero-delay
+simulation of legal traffic can catch the mutant, in RTL or at gate level.
+
+What the mutant changes is timing, and static timing is the check that sees
+it. With the entry's registers and its clock gate on the falling edge of
+``core_clk``, the load enable from the tail pointer, the path from the
+unpacker's lane registers through the packing muxes into the entry, and the
+path from the entry to the header write registers all become half-cycle
+paths, which sign-off's ``slack`` check times against 500 ps instead of
+1 ns. The survivor stays listed.
 
 Protocol models
 ---------------
