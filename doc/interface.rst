@@ -7,9 +7,21 @@ decodes their request and write messages, keeps them in per-LD queues and
 issues them to the memory controller one request a cycle. It takes the
 controller's NDR and DRS responses, packs them into 256-byte S2M flits and
 returns M2S credits in the header of every outbound flit. This page gives
-everything that you can see at the ports and registers. The build parameter
-``LD_COUNT`` is 4 in this design (see the plan for why), and every figure below
-that depends on it is given for 4.
+everything that you can see at the ports and registers. Every figure below
+that depends on the build parameter is given for its one supported value.
+
+.. list-table:: Build parameter
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Reason
+   * - ``LD_COUNT``
+     - 4 only. Any other value stops elaboration with an error.
+     - At eight LDs the credit loop leaves 9 cycles outside the block, less
+       than the link layers and the host need, and the register map below
+       overlaps (``WEIGHT[4]`` would be ``LIMIT[0]``). Fewer LDs were never
+       built or simulated (see the plan).
 
 Clocks and resets
 -----------------

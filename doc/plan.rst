@@ -26,7 +26,7 @@ The floorplan, pins and power grid are in :doc:`floorplan`.
    * - resets
      - ``rst_n`` (core), ``axi_rst_n`` (AXI), active low
    * - LD count
-     - ``LD_COUNT`` = 4
+     - ``LD_COUNT`` = 4, the only value supported
 
 LD count
 --------
@@ -65,6 +65,20 @@ outbound flit that returns a credit and the inbound flit that spends it take
 rate could not be held. ``LD_COUNT`` is therefore 4, whatever the cell count.
 The cell counts at 4 and 8 are recorded under Size. The testbench's host
 model answers in 26 cycles outside the block.
+
+The design supports ``LD_COUNT`` = 4 and no other value. Eight and sixteen
+LDs fail the credit loop above. From eight LDs on, the register map also
+overlaps itself, because the per-LD blocks are four words apart:
+``WEIGHT[4]`` to ``WEIGHT[7]`` would fall on ``LIMIT[0]`` to ``LIMIT[3]``
+(0x020 to 0x02C), and the higher limits and in-flight counts on ``INFLIGHT``
+and the error counters. Fewer LDs, or a count that is not a power of two,
+have never been synthesized or simulated, and the testbench and reference
+model are written for four. The top therefore stops elaboration with
+"sigatoka: LD_COUNT must be 4" for any other value.
+``tests/cases/ld_count_elaboration.sh`` elaborates the top with Yosys and
+slang at 4, which must pass, and at 8, which must stop with that message.
+Sign-off's faults check also runs it on a copy of the project whose top has
+lost the guard, where it must fail.
 
 Size
 ----

@@ -106,3 +106,11 @@ output_ns = [0.0, 4.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Faults for the project's own checks, each planted where its check reads
+
+# The LD_COUNT guard of the top, taken out
+[[fault]]
+patch = "tests/cases/ld_count_unguarded.patch"
+command = "sh tests/cases/ld_count_elaboration.sh"
+says = "ld_count: FAIL LD_COUNT=8 elaborated"
