@@ -192,6 +192,52 @@ path from the entry to the header write registers all become half-cycle
 paths, which sign-off's ``slack`` check times against 500 ps instead of
 1 ns. The survivor stays listed.
 
+Planted faults
+--------------
+
+Sign-off's ``faults`` check plants each ``[[fault]]`` of
+``signoff/sigatoka.toml`` in a copy of the project and runs one of the
+project's own checks there. The check must pass on a clean copy and fail on
+the planted one with the line given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 36
+
+   * - Fault
+     - Planted
+     - Check and line
+   * - ``ld_count_unguarded``
+     - The top without its ``LD_COUNT`` guard (a patch)
+     - ``tests/cases/ld_count_elaboration.sh``, "ld_count: FAIL LD_COUNT=8
+       elaborated"
+   * - ``slvt_share_over``
+     - ``tests/cases/slvt_share_over.v`` in place of the synthesized netlist
+     - ``scripts/slvt_share.py``, "slvt_share: FAIL 37.50% SLVT"
+   * - ``reset_xcheck_unreset``
+     - ``tests/cases/reset_xcheck_unreset.v`` in place of the synthesized
+       netlist
+     - ``scripts/reset_xcheck.py``, "xcheck: unknown mc_req_valid"
+   * - ``utilization_sparse``
+     - The floorplan that ``tests/cases/utilization_sparse.tcl`` writes, in
+       place of ``build/flow/db/2_taps.odb``
+     - ``scripts/utilization.py --target 48 --tolerance 1``, "utilization:
+       FAIL 14.69%"
+   * - ``scan_flush_bypass``, ``scan_flush_inversion``
+     - The small stitched case of ``tests/cases/scan_flush_case.py`` with the
+       second flop of chain 5 off the shift path, or with the wrong inversion
+       listed for chain 9 (patches of the case script)
+     - ``scripts/scan_flush.py``, "flush: 1 of 16 chains failed"
+
+The netlist and floorplan faults need the synthesized netlist and the
+floorplan database in ``build/`` (``make flow-synth``, then
+``build/flow/db/2_taps.odb``). With both built, ``signoff run
+signoff/sigatoka.toml --only faults`` caught all six. The clock tree and clock
+slew cases of ``make check-faults`` are not listed, because their clean
+input is the back end's clock tree database (``build/backend/db/4_cts.odb``),
+which that build does not hold, and an entry that cannot run fails the check.
+They run under ``make check-faults`` only.
+
 Protocol models
 ---------------
 

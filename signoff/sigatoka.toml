@@ -114,3 +114,41 @@ load_ff = 10
 patch = "tests/cases/ld_count_unguarded.patch"
 command = "sh tests/cases/ld_count_elaboration.sh"
 says = "ld_count: FAIL LD_COUNT=8 elaborated"
+
+# The netlist and floorplan faults need the flow's synthesis and floorplan in
+# build/ (make flow-synth, then build/flow/db/2_taps.odb)
+
+# SLVT share over its limit
+[[fault]]
+name = "slvt_share_over"
+build = "cp tests/cases/slvt_share_over.v build/flow/results/asap7/sigatoka/base/1_synth.v"
+command = "python3 scripts/slvt_share.py build/flow/results/asap7/sigatoka/base/1_synth.v"
+needs = ["build/flow/results/asap7/sigatoka/base/1_synth.v"]
+says = "slvt_share: FAIL 37.50% SLVT"
+
+# Control output on a flop without reset
+[[fault]]
+name = "reset_xcheck_unreset"
+build = "cp tests/cases/reset_xcheck_unreset.v build/flow/results/asap7/sigatoka/base/1_synth.v"
+command = "python3 scripts/reset_xcheck.py build/flow/results/asap7/sigatoka/base/1_synth.v --out build/checks/reset_xcheck"
+needs = ["build/flow/results/asap7/sigatoka/base/1_synth.v"]
+says = "xcheck: unknown mc_req_valid"
+
+# Floorplan far under the utilization target
+[[fault]]
+name = "utilization_sparse"
+build = "CASE_OUT=build/flow/db/2_taps.odb openroad -no_init -no_splash -exit tests/cases/utilization_sparse.tcl"
+command = "openroad -no_init -no_splash -exit -threads 1 -python scripts/utilization.py build/flow/db/2_taps.odb --target 48 --tolerance 1"
+says = "utilization: FAIL 14.69%"
+needs = ["build/flow/db/2_taps.odb"]
+
+# Scan chains of the small stitched case: a bypassed flop, a wrong inversion
+[[fault]]
+patch = "tests/cases/scan_flush_bypass.patch"
+command = "python3 tests/cases/scan_flush_case.py --out build/checks/cases/scan_flush && python3 scripts/scan_flush.py --netlist build/checks/cases/scan_flush/netlist.v --chains build/checks/cases/scan_flush/chains.txt --out build/checks/cases/scan_flush/check"
+says = "flush: 1 of 16 chains failed"
+
+[[fault]]
+patch = "tests/cases/scan_flush_inversion.patch"
+command = "python3 tests/cases/scan_flush_case.py --out build/checks/cases/scan_flush && python3 scripts/scan_flush.py --netlist build/checks/cases/scan_flush/netlist.v --chains build/checks/cases/scan_flush/chains.txt --out build/checks/cases/scan_flush/check"
+says = "flush: 1 of 16 chains failed"
