@@ -106,30 +106,31 @@ and the counters must match the model.
 Test mode
 ---------
 
-The ``testmode`` run first measures two figures on ``clk``: a single Req
+The ``testmode`` run first measures two figures on ``clk``. A single Req
 reaches ``mc_req_valid`` 5 edges after the last beat of its flit, and a
-``CONFIG`` read takes 4 ``axi_clk`` edges. It then stops ``clk`` low and raises
+``CONFIG`` read takes 4 ``axi_clk`` edges. The run then stops ``clk`` low and raises
 ``test_mode`` while ``scan_clk`` is low, so that neither clock mux glitches,
 and from there the bench settles each ``scan_clk`` edge as it settles a
 ``clk`` edge in the other runs. ``axi_phase`` is held low, so the AXI port
 has a clock only if the divider is bypassed, and the bench's AXI master acts
-at every ``scan_clk`` edge. The run checks that:
+at every ``scan_clk`` edge. The run then requires the following.
 
-* the single Req takes 5 ``scan_clk`` edges and the ``CONFIG`` read 4, so
-  each domain advances one of its own cycles per ``scan_clk`` cycle;
-* register writes and reads, 800 cycles of mixed traffic and the counting
-  reads below pass every check of the other runs;
-* 1 ns after ``rst_n`` falls between two edges, ``mc_ndr_ready``,
-  ``mc_drs_ready``, ``link_tx_valid`` and ``mc_req_valid`` are low, and 1 ns
-  after it rises again one edge later both readies are high, so the reset
-  reaches the ports with no synchronizer stage in either direction;
-* that one edge of ``rst_n`` clears ``ERR_MALFORMED`` and leaves the core
-  quiet (``STATUS`` reads 2);
-* 1 ns after ``axi_rst_n`` falls, a waiting write response is withdrawn,
-  and one edge of it restores the weights;
-* a write presented at the release of ``axi_rst_n`` is taken at the third
-  ``scan_clk`` edge after it, where one synchronizer stage would delay it to
-  the fourth.
+* The single Req takes 5 ``scan_clk`` edges and the ``CONFIG`` read 4, which
+  shows that each domain advances one of its own cycles per ``scan_clk``
+  cycle.
+* Register writes and reads, 800 cycles of mixed traffic and the counting
+  reads below pass every check of the other runs.
+* When ``rst_n`` falls between two edges, ``mc_ndr_ready``, ``mc_drs_ready``,
+  ``link_tx_valid`` and ``mc_req_valid`` are low 1 ns later. When it rises
+  again one edge later, both readies are high 1 ns later. The reset reaches
+  the ports with no synchronizer stage in either direction.
+* That one edge of ``rst_n`` clears ``ERR_MALFORMED`` and leaves the core
+  quiet (``STATUS`` reads 2).
+* A waiting write response is withdrawn 1 ns after ``axi_rst_n`` falls, and
+  one edge of ``axi_rst_n`` restores the weights.
+* A write presented at the release of ``axi_rst_n`` is taken at the third
+  ``scan_clk`` edge after it. One synchronizer stage would delay it to the
+  fourth.
 
 ``scan_en`` stays low, because the RTL has no scan chains. Shift is checked
 on the stitched netlist by ``scripts/scan_flush.py``. Copies of the RTL
