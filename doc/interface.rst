@@ -7,9 +7,21 @@ decodes their request and write messages, keeps them in per-LD queues and
 issues them to the memory controller one request a cycle. It takes the
 controller's NDR and DRS responses, packs them into 256-byte S2M flits and
 returns M2S credits in the header of every outbound flit. This page gives
-everything that you can see at the ports and registers. The build parameter
-``LD_COUNT`` is 4 in this design (see the plan for why), and every figure below
-that depends on it is given for 4.
+everything that you can see at the ports and registers. Every figure below
+that depends on the build parameter is given for its one supported value.
+
+.. list-table:: Build parameter
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Reason
+   * - ``LD_COUNT``
+     - 4 only. Any other value stops elaboration with an error.
+     - At eight LDs the credit loop leaves 9 cycles outside the block, less
+       than the link layers and the host need, and the register map below
+       overlaps (``WEIGHT[4]`` would be ``LIMIT[0]``). Fewer LDs were never
+       built or simulated (see the plan).
 
 Clocks and resets
 -----------------
@@ -620,10 +632,17 @@ ignored, and every write writes the whole register.
      - 15:0 as above
 
 The weight and limit registers are in the AXI domain and reset by
-``axi_rst_n``. The counters and ``STATUS`` are in the core domain and reset by
-``rst_n``. A register read returns the value at the ``axi_clk`` edge that
-takes the read address, and the data is valid on ``s_axi_rdata`` from the
-next edge. An unused bit reads zero.
+``axi_rst_n``. ``STATUS``, ``INFLIGHT`` and the counters are in the core
+domain and reset by ``rst_n``. A read of a weight or limit returns its value
+at the ``axi_clk`` edge that takes the read address. A read of a core-domain
+register returns either its value after the core edge that coincides with
+that ``axi_clk`` edge or its value one core edge earlier, so it may miss the
+changes of the last core cycle. RTL simulation gives the later value, because
+``axi_clk`` leaves its divider register a delta after ``clk``. The routed
+design, whose core-to-AXI paths are timed against the same edge, and test
+mode, which clocks both domains from ``scan_clk`` through muxes, give the
+earlier one. The data is valid on ``s_axi_rdata`` from the next edge. An
+unused bit reads zero.
 
 The AXI slave serves one write and one read at a time. It takes a write when
 ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high, and holds

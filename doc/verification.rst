@@ -60,8 +60,9 @@ Runs
      - R14
    * - ``axi``
      - Reset values, weights and limits (a write of 0 reads 1), unmapped
-       addresses, counter clear, a read and write in one cycle, and 22 picks
-       checked against weighted round robin.
+       addresses, counter clear, six reads of a counting ``ERR_UNEXPECTED``,
+       a read and write in one cycle, and 22 picks checked against weighted
+       round robin.
      - R4, registers
    * - ``resets``
      - Each reset alone at its minimum length mid-traffic, both together
@@ -74,9 +75,16 @@ Runs
        middle of an outbound flit.
      - R6, R16
    * - ``random``
-     - Two seeded mixes with random weights, limits, ready patterns and
-       latencies, and a few errors.
+     - Two mixes in one seeded run, each with its own random weights, limits,
+       ready patterns and latencies, and a few errors.
      - general
+   * - ``testmode``
+     - The single-request latency and an AXI read on ``clk``, then ``clk``
+       stopped, ``test_mode`` high and ``axi_phase`` held low: the same
+       latency and read in ``scan_clk`` cycles, registers, traffic, six reads
+       of a counting ``ERR_UNEXPECTED``, and each reset for one ``scan_clk``
+       cycle.
+     - test mode
 
 The workload's data has no 0x00 or 0xFF byte, so no byte of it is a zero
 or a sign extension of its neighbour, the two cases that zero and
@@ -95,25 +103,141 @@ can show (32 of each kind at the host, and for each LD at most 64 headers and
 the block must be drained, the host must hold 32 credits of each kind again,
 and the counters must match the model.
 
+Test mode
+---------
+
+The ``testmode`` run first measures two figures on ``clk``. A single Req
+reaches ``mc_req_valid`` 5 edges after the last beat of its flit, and a
+``CONFIG`` read takes 4 ``axi_clk`` edges. The run then stops ``clk`` low and raises
+``test_mode`` while ``scan_clk`` is low, so that neither clock mux glitches,
+and from there the bench settles each ``scan_clk`` edge as it settles a
+``clk`` edge in the other runs. ``axi_phase`` is held low, so the AXI port
+has a clock only if the divider is bypassed, and the bench's AXI master acts
+at every ``scan_clk`` edge. The run then requires the following.
+
+* The single Req takes 5 ``scan_clk`` edges and the ``CONFIG`` read 4, which
+  shows that each domain advances one of its own cycles per ``scan_clk``
+  cycle.
+* Register writes and reads, 800 cycles of mixed traffic and the counting
+  reads below pass every check of the other runs.
+* When ``rst_n`` falls between two edges, ``mc_ndr_ready``, ``mc_drs_ready``,
+  ``link_tx_valid`` and ``mc_req_valid`` are low 1 ns later. When it rises
+  again one edge later, both readies are high 1 ns later. The reset reaches
+  the ports with no synchronizer stage in either direction.
+* That one edge of ``rst_n`` clears ``ERR_MALFORMED`` and leaves the core
+  quiet (``STATUS`` reads 2).
+* A waiting write response is withdrawn 1 ns after ``axi_rst_n`` falls, and
+  one edge of ``axi_rst_n`` restores the weights.
+* A write presented at the release of ``axi_rst_n`` is taken at the third
+  ``scan_clk`` edge after it. One synchronizer stage would delay it to the
+  fourth.
+
+``scan_en`` stays low, because the RTL has no scan chains. Shift is checked
+on the stitched netlist by ``scripts/scan_flush.py``. Copies of the RTL
+without the test-mode arm of ``clock_mux``, ``clock_divider`` or
+``reset_synchronizer`` each fail this run.
+
+Register reads across the clock domains
+---------------------------------------
+
+The ``axi`` and ``testmode`` runs check what a read of a core-domain register
+may return (:doc:`interface`, Registers). The bench presents an unexpected
+NDR (LD-ID 15) at every edge, clears ``ERR_UNEXPECTED`` and reads it six times.
+The clear zeroes the counter at the first core edge after the ``axi_clk``
+edge that takes the write, and each later edge adds one. A read taken at
+core edge ``e``, with the clear at edge ``c``, must therefore return
+``e - c`` or ``e - c - 1``. The run also fails if the stream of NDRs breaks
+between 16 edges before the clear and the last read. In the ``axi`` run all
+six reads return ``e - c``, the RTL's value, which also shows that the clear
+wins over the increment at its edge. In the ``testmode`` run all six return
+``e - c - 1``, the earlier value.
+
 Not checked by the bench: saturation of ``ERR_MALFORMED`` and
-``ERR_TRUNCATED``, a counter clear in the same cycle as an increment, error
-returns larger than the credits that the host held, and flits that are both
-malformed and truncated.
+``ERR_TRUNCATED``, error returns larger than the credits that the host held,
+flits that are both malformed and truncated, and the block's response to a
+host that sends beyond its credits.
 
 Coverage and mutants
 --------------------
 
 ``make verify`` adds line and branch coverage and the drawn mutants. The
-runs cover 100% of the lines and 98.6% of the branches. The branches not
-reached are the test-mode arms of ``clock_mux``, ``clock_divider`` and
-``reset_synchronizer``, which the bench never selects because it runs in
-functional mode.
+runs cover 100% of the lines and 99.7% of the branches (295 of 296). The one
+branch not reached is the saturating arm of the NDR count in
+``response_merger`` (more than six NDR unclaimed in the window).
 
 The mutant check catches 29 of 30 mutants over all modules and 20 of 20 in
-control logic (``runs/03-mutants.rst``). The survivor loads a staging FIFO
-entry on the falling clock edge, which no zero-delay simulation can tell
-apart, because the entry is never read in the cycle in which it is written.
-It stays listed.
+control logic (``runs/03-mutants.rst``). The survivor inverts the clock at the
+gate of staging entry 31 in ``slot_crossbar``::
+
+    rtl/clock_gate.sv:11: u_header_queue.g_write[0].u_write_gate.clk inverted at pin CLK of u_slot_crossbar.g_entry[31].u_entry_gate.u_icg
+
+The entry then loads at the falling edge, half a cycle before the rising
+edge that should load it. The packed headers and the load enable come from
+registers, so it loads the same data. A port can only differ if the entry
+is read at an edge at which it is loaded again, which needs two loads of
+one entry on consecutive edges with a read between them. The tail moves at
+most four of the 32 entries a cycle, and an entry is loaded only while it is
+free and read only while it holds a header. The credit rule keeps the
+occupancy plus the header credits held by the host or in flight at or below
+32, so with a host that keeps to its credits a load and a read of one entry
+never fall on the same edge. Only a host that sends beyond its credits into
+a full FIFO could bring them together, and the interface leaves the block's
+behaviour undefined there, so no run is written for it. No zero-delay
+simulation of legal traffic can catch the mutant, in RTL or at gate level.
+
+What the mutant changes is timing, and static timing is the check that sees
+it. With the entry's registers and its clock gate on the falling edge of
+``core_clk``, the load enable from the tail pointer, the path from the
+unpacker's lane registers through the packing muxes into the entry, and the
+path from the entry to the header write registers all become half-cycle
+paths, which sign-off's ``slack`` check times against 500 ps instead of
+1 ns. The survivor stays listed.
+
+Planted faults
+--------------
+
+Sign-off's ``faults`` check plants each ``[[fault]]`` of
+``signoff/sigatoka.toml`` in a copy of the project and runs one of the
+project's own checks there. The check must pass on a clean copy and fail on
+the planted one with the line given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 36
+
+   * - Fault
+     - Planted
+     - Check and line
+   * - ``ld_count_unguarded``
+     - The top without its ``LD_COUNT`` guard (a patch)
+     - ``tests/cases/ld_count_elaboration.sh``, "ld_count: FAIL LD_COUNT=8
+       elaborated"
+   * - ``slvt_share_over``
+     - ``tests/cases/slvt_share_over.v`` in place of the synthesized netlist
+     - ``scripts/slvt_share.py``, "slvt_share: FAIL 37.50% SLVT"
+   * - ``reset_xcheck_unreset``
+     - ``tests/cases/reset_xcheck_unreset.v`` in place of the synthesized
+       netlist
+     - ``scripts/reset_xcheck.py``, "xcheck: unknown mc_req_valid"
+   * - ``utilization_sparse``
+     - The floorplan that ``tests/cases/utilization_sparse.tcl`` writes, in
+       place of ``build/flow/db/2_taps.odb``
+     - ``scripts/utilization.py --target 48 --tolerance 1``, "utilization:
+       FAIL 14.69%"
+   * - ``scan_flush_bypass``, ``scan_flush_inversion``
+     - The small stitched case of ``tests/cases/scan_flush_case.py`` with the
+       second flop of chain 5 off the shift path, or with the wrong inversion
+       listed for chain 9 (patches of the case script)
+     - ``scripts/scan_flush.py``, "flush: 1 of 16 chains failed"
+
+The netlist and floorplan faults need the synthesized netlist and the
+floorplan database in ``build/`` (``make flow-synth``, then
+``build/flow/db/2_taps.odb``). With both built, ``signoff run
+signoff/sigatoka.toml --only faults`` caught all six. The clock tree and clock
+slew cases of ``make check-faults`` are not listed, because their clean
+input is the back end's clock tree database (``build/backend/db/4_cts.odb``),
+which that build does not hold, and an entry that cannot run fails the check.
+They run under ``make check-faults`` only.
 
 Protocol models
 ---------------
