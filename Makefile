@@ -10,6 +10,7 @@ all: signoff
 
 include flow/flow.mk
 -include flow/backend.mk
+-include flow/views.mk
 include scripts/checks.mk
 
 # Check the RTL and the testbench
@@ -30,7 +31,7 @@ ci:
 	$(MAKE) ci-flow
 
 # Rebuild every result to GDS and the views, then run the full sign-off and the project's checks
-signoff: backend
+signoff: backend views
 	signoff run $(CONFIG) -j $(THREADS)
 	$(MAKE) checks-final
 

@@ -288,18 +288,19 @@ are the M9 straps.
 Vias between M6 and M7 use a cut pitch of 0.34 x 0.08 um, and vias between
 M8 and M9 a cut pitch of 0.114 um, to meet the via spacing rules.
 
-The M8 and M9 straps are sized from the power and the bump map. The block
-draws about 50 mW, 71.4 mA a rail at 0.70 V, through four bumps a rail, so
-each bump carries about 17.9 mA. Same-rail bumps are 71 um apart, so each
-bump feeds a cell of about 35 um radius from a footprint of about 10 um
-radius. Half of the 16.8 mV limit is given to the M8 and M9 mesh. The
-spreading drop of a mesh of effective sheet resistance R is about
-I R ln(35/10) / 2 pi, so R must stay below 2.4 ohm per square. M9 has 0.36
+The M8 and M9 straps are sized from the power and the bump map. Sign-off
+read 62.4 mW on the routed block (runs/16-signoff.rst), so the grid is sized
+for 1.25 times that, 78 mW or 111 mA a rail at 0.70 V, against 3% (21 mV).
+Six bumps a rail carry about 18.6 mA each. Same-rail bumps are 71 um apart
+on the diagonal, so each bump feeds a cell of about 35 um radius from a
+footprint of about 10 um radius. Half of the 21 mV is given to the M8 and M9
+mesh. The spreading drop of a mesh of effective sheet resistance R is about
+I R ln(35/10) / 2 pi, so R must stay below 2.8 ohm per square. M9 has 0.36
 ohm per square (8.9 ohm/um at 0.040 um in the extraction rules), so each
-net needs at least 15% of the layer. Straps of 1.6 um at a 10 um pitch per
-net give 16% on both M8 and M9. The 10 um pitch divides the bump pitch, and
-the straps are offset so that every bump footprint covers two straps of its
-own net.
+net needs at least 13% of the layer. Straps of 1.6 um at a 10 um pitch per
+net give 16% on both M8 and M9, 2.25 ohm per square. The 10 um pitch divides
+the bump pitch, and the straps are offset so that every bump footprint
+covers two straps of its own net.
 
 The layers below take the current to the cells. M7 uses 0.544 um straps,
 a width known to pass the kit's rules, and the M5 and M6 straps keep the
@@ -311,11 +312,19 @@ Bumps
 -----
 
 The bumps form one array on a 50 um pitch with VDD and VSS alternating as a
-checkerboard. The array is centred on the die with the die's centre midway
-between sites in both directions. A site counts only if its 20 um footprint
-lies wholly on the die, which on this die leaves two columns and four rows.
-Rows are lettered from the south and columns numbered from the west, and
-A1 is VDD.
+checkerboard. A column stands on the die's vertical centre line, and the
+rows stand half a pitch off its horizontal centre line. A site counts only
+if its 20 um footprint lies wholly on the die, which gives three columns
+and four rows, six bumps a rail. Rows are lettered from the south and
+columns numbered from the west, and A1 is VDD. Coordinates are measured
+from the south-west die corner, so the chip's bump map must put the array's
+A1 site at (13.504, 20.040) um from the block's origin, on a 50 um pitch in
+both directions.
+
+With two columns, which a centred array with the die's centre between
+sites gave, the south-west corner lay 80 um from its nearest VSS bump, and
+sign-off read 2.75% on VSS there at 62.4 mW. With three columns no point of
+the die lies more than about 67 um from a bump of each net.
 
 .. list-table:: Bumps
    :header-rows: 1
@@ -326,40 +335,56 @@ A1 is VDD.
      - y (um)
    * - A1
      - VDD
-     - 38.504
+     - 13.504
      - 20.040
    * - A2
      - VSS
-     - 88.504
+     - 63.504
+     - 20.040
+   * - A3
+     - VDD
+     - 113.504
      - 20.040
    * - B1
      - VSS
-     - 38.504
+     - 13.504
      - 70.040
    * - B2
      - VDD
-     - 88.504
+     - 63.504
+     - 70.040
+   * - B3
+     - VSS
+     - 113.504
      - 70.040
    * - C1
      - VDD
-     - 38.504
+     - 13.504
      - 120.040
    * - C2
      - VSS
-     - 88.504
+     - 63.504
+     - 120.040
+   * - C3
+     - VDD
+     - 113.504
      - 120.040
    * - D1
      - VSS
-     - 38.504
+     - 13.504
      - 170.040
    * - D2
      - VDD
-     - 88.504
+     - 63.504
+     - 170.040
+   * - D3
+     - VSS
+     - 113.504
      - 170.040
 
 The feed points of a bump are points on the M9 straps of its net that lie
 inside its footprint, one every 2 um along each strap, which gives 20 points
-a bump and 80 a net. ``scripts/bumps.tcl`` writes them to
+a bump and 120 a net. ``scripts/bumps.tcl`` writes them to
 ``power_sources.toml`` in ``REPORTS_DIR`` as ``sources.VDD`` and
 ``sources.VSS`` entries for the ``[power]`` table of the sign-off
 configuration, together with ``bumps.txt`` and the PSM source files. To
@@ -378,32 +403,37 @@ the analysis, and the current comes from these figures instead:
 * each ``fakeregfile_128x64`` draws 2.0 mW and each ``fakeregfile_64x64``
   1.2 mW, at its own supply pins (PSM adds the macro's Liberty leakage to the
   figure it is given, so the script gives the figure less the leakage);
-* the remaining 23.6 mW of the 50 mW block is spread evenly over the rows by
-  temporary probe cells, one every 5 um on every fourth row, which are
-  removed after the analysis.
+* the remaining 51.6 mW of the 78 mW block (1.25 times the 62.4 mW that
+  sign-off read) is spread evenly over the rows by temporary probe cells,
+  one every 5 um on every fourth row, which are removed after the analysis.
 
 M1 to M7 take the platform's resistances. M8 and M9 take those of the
 extraction rules, which the platform does not set. Placed cells that are
 not yet legal (the tie cells at this stage) are left out of the analysis
 and restored after it. The script reads the worst terminal voltage of each
-net from PSM's voltage report and stops with ``FAIL`` above 16.8 mV, which
-is 2.4% of 0.70 V. You can scale the block power with ``IR_BLOCK_MW`` to see
-the margin.
+net from PSM's voltage report and stops with ``FAIL`` above 21.0 mV, which
+is 3% of 0.70 V. The drop scales with the current, so the figure at the
+workload power is the solved one over 1.25. You can scale the block power
+with ``IR_BLOCK_MW`` to see the margin.
 
-.. list-table:: IR estimate at the floorplan
+.. list-table:: IR estimate at the floorplan, 78 mW (``make flow-place``, log 2_pdn)
    :header-rows: 1
 
    * - Net
      - Worst drop
      - Share of 0.70 V
+     - Share at 62.4 mW
    * - VDD
-     - 8.27 mV
-     - 1.18%
+     - 11.66 mV
+     - 1.67%
+     - 1.33%
    * - VSS
-     - 10.52 mV
-     - 1.50%
+     - 12.89 mV
+     - 1.84%
+     - 1.47%
    * - limit
-     - 16.8 mV
+     - 21.0 mV
+     - 3%
      - 2.4%
 
 At ``IR_BLOCK_MW=150`` the script reports 35.7 mV on VDD and fails, as it

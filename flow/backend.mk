@@ -21,8 +21,6 @@ BACKEND_HOLD_MARGIN ?= 5
 # Margins of the timing ECO on the routed database, in ps
 BACKEND_ECO_SETUP_MARGIN ?= 0
 BACKEND_ECO_HOLD_MARGIN ?= 8
-# Clock gates whose registers spread over more (um, half perimeter) are split in the ECO
-BACKEND_ECO_GATE_SPAN ?= 30
 # Shift-mode hold repair in the ECO, 1 or 0 (runs/15-shift-hold.rst)
 BACKEND_ECO_SHIFT_HOLD ?= 0
 # Setup repair in the ECO, 1 or 0
@@ -30,9 +28,11 @@ BACKEND_ECO_SETUP ?= 0
 # Extra hold margin at the register files' inputs, ps
 BACKEND_ECO_MACRO_HOLD_MARGIN ?= 20
 
-# Clock tree: clock gates cloned to at most this many registers a copy, the
+# Clock tree: clock gates cloned to at most this many registers a copy, and
+# to registers within this span (um, half perimeter), the
 # hand-built core tree's group sizes from the leaves up, and its buffers
 BACKEND_GATE_SINKS ?= 20
+BACKEND_GATE_SPAN ?= 24
 BACKEND_GATE_MASTER ?= ICGx5_ASAP7_75t_SL
 BACKEND_TREE_FANOUTS ?= 20 16 8
 BACKEND_CLOCK_BUFFER ?= BUFx16f_ASAP7_75t_SL
@@ -71,20 +71,24 @@ $(BACKEND_DB)/3_place.odb: $(BACKEND_STAMPS)/3_place.inputs
 	cp $(BACKEND_PLACED) $@.tmp && mv $@.tmp $@
 
 # Stages, each an openroad session on the previous database
-BACKEND_STAGES := 3_chains 4_cts 5_grt 5_route 5_eco 5_eco_hold 5_eco_shift 6_final
+BACKEND_STAGES := 3_chains 4_cts 4_cts_shift 5_grt 5_route 5_eco 5_eco_hold 5_eco_shift 6_final
 
 backend_input_3_chains := $(BACKEND_DB)/3_place.odb
 backend_script_3_chains := $(FLOW_DIR)/stage_chains.tcl
 backend_input_4_cts := $(BACKEND_DB)/3_chains.odb
 backend_script_4_cts := $(FLOW_DIR)/stage_cts.tcl
-backend_input_5_grt := $(BACKEND_DB)/4_cts.odb
+backend_input_4_cts_shift := $(BACKEND_DB)/4_cts.odb
+backend_script_4_cts_shift := $(FLOW_DIR)/stage_cts_shift.tcl
+backend_vars_4_cts_shift := BACKEND_SHIFT_SDC=$(FLOW_ROOT)/constraints/shift.sdc
+backend_extra_4_cts_shift := $(FLOW_ROOT)/constraints/shift.sdc
+backend_input_5_grt := $(BACKEND_DB)/4_cts_shift.odb
 backend_script_5_grt := $(FLOW_DIR)/stage_grt.tcl
 backend_input_5_route := $(BACKEND_DB)/5_grt.odb
 backend_script_5_route := $(FLOW_DIR)/stage_drt.tcl
 backend_input_5_eco := $(BACKEND_DB)/5_route.odb
 backend_script_5_eco := $(FLOW_DIR)/stage_eco.tcl
 backend_vars_5_eco := BACKEND_ECO_SETUP_MARGIN=$(BACKEND_ECO_SETUP_MARGIN) BACKEND_ECO_HOLD_MARGIN=$(BACKEND_ECO_HOLD_MARGIN) \
-	BACKEND_ECO_SETUP=$(BACKEND_ECO_SETUP) BACKEND_ECO_GATE_SPAN=$(BACKEND_ECO_GATE_SPAN)
+	BACKEND_ECO_SETUP=$(BACKEND_ECO_SETUP)
 backend_extra_5_eco := $(FLOW_DIR)/eco_procs.tcl
 backend_input_5_eco_hold := $(BACKEND_DB)/5_eco.odb
 backend_script_5_eco_hold := $(FLOW_DIR)/stage_eco_hold.tcl
@@ -102,7 +106,7 @@ BACKEND_STAGE_VARS = FLOW_DIR=$(FLOW_DIR) FLOW_DB=$(BACKEND_DB) FLOW_SDC=$(FLOW_
 	FLOW_MACRO_LIBS="$(FLOW_MACRO_LIBS)" BACKEND_REPORTS=$(BACKEND_REPORTS) BACKEND_RESULTS=$(BACKEND_RESULTS) \
 	BACKEND_PORT_BUFFER=BUFx2_ASAP7_75t_L BACKEND_CLOCK_BUFFER=$(BACKEND_CLOCK_BUFFER) \
 	BACKEND_ROOT_BUFFER=$(BACKEND_ROOT_BUFFER) BACKEND_GATE_SINKS=$(BACKEND_GATE_SINKS) \
-	BACKEND_GATE_MASTER=$(BACKEND_GATE_MASTER) BACKEND_TREE_FANOUTS="$(BACKEND_TREE_FANOUTS)" \
+	BACKEND_GATE_MASTER=$(BACKEND_GATE_MASTER) BACKEND_GATE_SPAN=$(BACKEND_GATE_SPAN) BACKEND_TREE_FANOUTS="$(BACKEND_TREE_FANOUTS)" \
 	BACKEND_CTS_ARGS="$(BACKEND_CTS_ARGS)" BACKEND_CLOCK_LAYERS=$(BACKEND_CLOCK_LAYERS) \
 	BACKEND_SETUP_MARGIN=$(BACKEND_SETUP_MARGIN) BACKEND_HOLD_MARGIN=$(BACKEND_HOLD_MARGIN) \
 	BACKEND_LAYER_ADJUSTMENT="$(BACKEND_LAYER_ADJUSTMENT)" BACKEND_ROUTE_ITERATIONS=$(BACKEND_ROUTE_ITERATIONS)
@@ -124,6 +128,57 @@ $(BACKEND_DB)/$(1).odb: $(BACKEND_STAMPS)/$(1).inputs
 endef
 
 $(foreach stage,$(BACKEND_STAGES),$(eval $(call backend_stage,$(stage))))
+
+# Timing of the routed stages in both modes at the slow and fast corners,
+# one corner a session, since with both loaded the divided clock takes the
+# slow latency at the fast corner too. Each ECO stage must keep every class
+# that the stage before it met. 5_eco writes the routed SPEF, which serves
+# until the design is routed again; 6_final extracts afresh.
+timing_spef_5_route := $(BACKEND_REPORTS)/5_route.spef
+timing_spef_5_eco := $(BACKEND_REPORTS)/5_route.spef
+timing_spef_5_eco_hold := $(BACKEND_REPORTS)/5_route.spef
+timing_spef_6_final := $(BACKEND_RESULTS)/6_final.spef
+timing_needs_5_route := $(BACKEND_DB)/5_eco.odb
+timing_before_5_eco := 5_route
+timing_before_5_eco_hold := 5_eco
+timing_before_6_final := 5_eco_hold
+
+define backend_timing
+$(BACKEND_REPORTS)/$(1)_timing_check.txt: $(BACKEND_DB)/$(1).odb $(timing_needs_$(1)) $(FLOW_DIR)/timing_check.tcl $(FLOW_DIR)/backend_procs.tcl \
+		$(FLOW_ROOT)/constraints/func.sdc $(FLOW_ROOT)/constraints/shift.sdc
+	@echo "backend: timing of $(1) in both modes at slow and fast"
+	@rm -f $$@ $(BACKEND_REPORTS)/$(1)_timing_*.part
+	@for mode in func shift; do for corner in slow fast; do \
+		$$(BACKEND_ORFS) NUM_CORES=1 run RUN_SCRIPT=$(FLOW_DIR)/timing_check.tcl RUN_LOG_NAME_STEM=$(1)_timing_$$$${mode}_$$$${corner} \
+			$(BACKEND_STAGE_VARS) CORNERS=$$$${corner} TIMING_STAGE=$(1) TIMING_MODE=$$$${mode} \
+			TIMING_SDC=$(FLOW_ROOT)/constraints/$$$${mode}.sdc TIMING_SPEF=$(timing_spef_$(1)) \
+			TIMING_REPORT=$(BACKEND_REPORTS)/$(1)_timing_$$$${mode}_$$$${corner}.part \
+			> $(BACKEND_LOGS)/$(1)_timing_$$$${mode}_$$$${corner}.log 2>&1 & \
+	done; done; wait
+	@for mode in func shift; do for corner in slow fast; do \
+		test -s $(BACKEND_REPORTS)/$(1)_timing_$$$${mode}_$$$${corner}.part \
+			|| { tail -20 $(BACKEND_LOGS)/$(1)_timing_$$$${mode}_$$$${corner}.log; echo "backend: FAIL timing of $(1), $$$${mode} at $$$${corner}"; exit 1; }; \
+	done; done
+	@cat $(BACKEND_REPORTS)/$(1)_timing_*.part > $$@
+	@cat $$@
+endef
+
+$(foreach stage,5_route 5_eco 5_eco_hold 6_final,$(eval $(call backend_timing,$(stage))))
+
+define backend_timing_compare
+$(BACKEND_REPORTS)/$(1)_timing_compare.txt: $(BACKEND_REPORTS)/$(1)_timing_check.txt \
+		$(BACKEND_REPORTS)/$(timing_before_$(1))_timing_check.txt $(FLOW_DIR)/timing_compare.tcl
+	@tclsh $(FLOW_DIR)/timing_compare.tcl $(1) $(BACKEND_REPORTS)/$(timing_before_$(1))_timing_check.txt \
+		$(BACKEND_REPORTS)/$(1)_timing_check.txt > $$@.tmp || { cat $$@.tmp; echo "backend: FAIL $(1) lost timing"; exit 1; }
+	@mv $$@.tmp $$@
+	@cat $$@
+endef
+
+$(foreach stage,5_eco 5_eco_hold 6_final,$(eval $(call backend_timing_compare,$(stage))))
+
+# No ECO stage starts on a stage that lost a met class
+$(BACKEND_STAMPS)/5_eco_hold.inputs: | $(BACKEND_REPORTS)/5_eco_timing_compare.txt
+$(BACKEND_STAMPS)/5_eco_shift.inputs: | $(BACKEND_REPORTS)/5_eco_hold_timing_compare.txt
 
 # M6 use over the macro columns, from the global route
 $(BACKEND_REPORTS)/5_grt_m6_columns.txt: $(BACKEND_DB)/5_grt.odb $(FLOW_DIR)/report_columns.tcl
@@ -171,4 +226,4 @@ $(BACKEND_VIEWS)/sigatoka.lef: $(BACKEND_DB)/6_final.odb $(FLOW_DIR)/stage_views
 
 backend-views: $(BACKEND_VIEWS)/sigatoka.lef
 
-backend: backend-gds backend-views
+backend: backend-gds backend-views $(BACKEND_REPORTS)/6_final_timing_compare.txt

@@ -198,6 +198,16 @@ proc report_insertion {name} {
         }
     }
     close $channel
+
+    # Worst slew at the registers' and register files' clock pins
+    set worst 0.0
+    foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+        set slew [get_property $pin slew_max]
+        if {$slew != "" && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    lappend figures clock_pin_slew [format "%.1f ps" $worst]
     return $figures
 }
 
@@ -323,12 +333,10 @@ proc mean_register_arrival {clock {except ""}} {
     return [expr {$sum / $count}]
 }
 
-# Split a list of instances into groups of at most max_sinks by cutting the
-# longer side of their bounding box at the median, again and again
-proc split_by_location {insts max_sinks} {
-    if {[llength $insts] <= $max_sinks} {
-        return [list $insts]
-    }
+# Split a list of instances into groups of at most max_sinks, each within
+# max_span um of half perimeter, by cutting the longer side of their
+# bounding box at the median, again and again
+proc split_by_location {insts max_sinks max_span} {
     set xs {}
     set ys {}
     foreach inst $insts {
@@ -338,6 +346,10 @@ proc split_by_location {insts max_sinks} {
     }
     set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    if {[llength $insts] <= $max_sinks && ($dx + $dy <= $max_span * $units || [llength $insts] == 1)} {
+        return [list $insts]
+    }
     set axis [expr {$dx >= $dy ? 0 : 1}]
     set keyed {}
     foreach inst $insts {
@@ -348,16 +360,18 @@ proc split_by_location {insts max_sinks} {
         lappend sorted [lindex $entry 1]
     }
     set half [expr {[llength $sorted] / 2}]
-    return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $max_sinks] \
-        [split_by_location [lrange $sorted $half end] $max_sinks]]
+    return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $max_sinks $max_span] \
+        [split_by_location [lrange $sorted $half end] $max_sinks $max_span]]
 }
 
-# Clone every clock gate that clocks more than max_sinks registers, so that
-# each copy clocks one compact group of them and sits at its centre. The
-# copies share the gate's clock, enable and test enable. A gate placed at one
-# point with 500 registers across the core put a deep tree of its own under
-# every gated branch (runs/08-clock-tree.rst).
-proc clone_clock_gates {max_sinks master_name} {
+# Clone every clock gate that clocks more than max_sinks registers, or
+# registers spread over more than max_span um, so that each copy clocks one
+# compact group of them and sits at its centre. The copies share the gate's
+# clock, enable and test enable. A gate placed at one point with 500
+# registers across the core put a deep tree of its own under every gated
+# branch (runs/08-clock-tree.rst), and groups of 20 spread over more than
+# 30 um read up to 98 ps of clock-pin slew at TT (runs/16-signoff.rst).
+proc clone_clock_gates {max_sinks max_span master_name} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
     if {$master == "NULL"} {
@@ -386,10 +400,10 @@ proc clone_clock_gates {max_sinks master_name} {
         }
         $inst swapMaster $master
         incr gates
-        if {[llength $sinks] <= $max_sinks} {
+        set groups [split_by_location $sink_insts $max_sinks $max_span]
+        if {[llength $groups] == 1} {
             continue
         }
-        set groups [split_by_location $sink_insts $max_sinks]
         set index 0
         foreach group $groups {
             set sum_x 0.0
@@ -425,7 +439,7 @@ proc clone_clock_gates {max_sinks master_name} {
             incr index
         }
     }
-    puts "clone_clock_gates: $gates clock gates, $clones copies added, at most $max_sinks registers a gate"
+    puts "clone_clock_gates: $gates clock gates, $clones copies added, at most $max_sinks registers and $max_span um a gate"
     return $clones
 }
 
@@ -745,4 +759,364 @@ proc restitch_by_leaf {chain_count report_path} {
     }
     close $report
     puts "restitch: $same of $total shift paths within one clock leaf"
+}
+
+# Return true if a master is a register, latch or register file, where a
+# clock path ends
+proc is_clock_sink_master {master} {
+    if {[$master isBlock]} {
+        return 1
+    }
+    return [regexp {^(SDF|DFF|DHL|DLL|ASYNC_DFF)} [$master getName]]
+}
+
+# Return the clock tree's cells, the buffers, gates and muxes between the
+# clock ports and the registers, with each one's location
+proc clock_tree_cells {} {
+    set block [ord::get_db_block]
+    set cells [dict create]
+    set pending {}
+    foreach port_name {clk scan_clk} {
+        set port [$block findBTerm $port_name]
+        if {$port != "NULL" && [$port getNet] != "NULL"} {
+            lappend pending [$port getNet]
+        }
+    }
+    set seen [dict create]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_clock_sink_master [$inst getMaster]]} {
+                continue
+            }
+            # A clock gate passes the clock only from its CLK pin
+            if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] != "CLK"} {
+                continue
+            }
+            dict set cells [$inst getName] [$inst getLocation]
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    return $cells
+}
+
+# Hold every clock tree cell in place, so that legalization moves only
+# the other cells, and return the tree's cells and locations. Cells not
+# named in the dict existing, where one is given, are left free.
+proc hold_clock_cells {{existing ""}} {
+    set block [ord::get_db_block]
+    set cells [dict create]
+    dict for {name location} [clock_tree_cells] {
+        if {$existing != "" && ![dict exists $existing $name]} {
+            continue
+        }
+        dict set cells $name $location
+        set inst [$block findInst $name]
+        if {[$inst getPlacementStatus] == "PLACED"} {
+            $inst setPlacementStatus FIRM
+        }
+    }
+    puts "hold_clock_cells: [dict size $cells] clock tree cells held FIRM"
+    return $cells
+}
+
+# Stop the stage if a clock tree cell has moved since before
+proc check_clock_cells_held {before stage} {
+    set block [ord::get_db_block]
+    set moved {}
+    dict for {name location} $before {
+        set inst [$block findInst $name]
+        if {$inst == "NULL"} {
+            lappend moved "$name (removed)"
+        } elseif {[$inst getLocation] != $location} {
+            lappend moved $name
+        }
+    }
+    if {[llength $moved]} {
+        error "$stage: FAIL [llength $moved] clock tree cells moved or removed: [lrange $moved 0 9]"
+    }
+    puts "$stage: [dict size $before] clock tree cells in place"
+}
+
+# Build the scan enable distribution from the port as a buffer tree by
+# region. Both modes hold scan_en constant, so the resizer leaves the net
+# alone, and the cloned clock gates hung on one net across the core (0.48 ns
+# at their SE pins, runs/16-signoff.rst). Buffers already on the net are
+# taken out. sizes is the largest group at each level from the leaves up.
+proc build_scan_enable_tree {port_name sizes buffer_name root_buffer_name} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set buffer_master [$db findMaster $buffer_name]
+    set root_master [$db findMaster $root_buffer_name]
+    if {$buffer_master == "NULL" || $root_master == "NULL"} {
+        error "build_scan_enable_tree: no $buffer_name or $root_buffer_name"
+    }
+    set port [$block findBTerm $port_name]
+    if {$port == "NULL" || [$port getNet] == "NULL"} {
+        error "build_scan_enable_tree: no net on port $port_name"
+    }
+    set port_net [$port getNet]
+
+    # Collect the loads behind the buffers on the net
+    set sinks {}
+    set buffers {}
+    set pending [list $port_net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend buffers $inst
+                set output [[$inst findITerm Y] getNet]
+                if {$output != "NULL"} {
+                    lappend pending $output
+                }
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                lassign [$inst getLocation] x y
+            }
+            lappend sinks [list $x $y $iterm]
+        }
+    }
+
+    # Take the old buffers and their nets out
+    foreach inst $buffers {
+        set output [[$inst findITerm Y] getNet]
+        foreach iterm [$inst getITerms] {
+            $iterm disconnect
+        }
+        odb::dbInst_destroy $inst
+        if {$output != "NULL"} {
+            foreach iterm [$output getITerms] {
+                $iterm disconnect
+            }
+            odb::dbNet_destroy $output
+        }
+    }
+    foreach point $sinks {
+        set iterm [lindex $point 2]
+        if {[$iterm getNet] != "NULL"} {
+            $iterm disconnect
+        }
+    }
+
+    # Place each level at the centre of what it drives
+    set level_inputs $sinks
+    set counts {}
+    set level 0
+    foreach size $sizes {
+        set next {}
+        set index 0
+        foreach group [split_points $level_inputs $size] {
+            lassign [group_centre $group] x y
+            set master [expr {$level == 0 ? $buffer_master : $root_master}]
+            set name scan_enable_level${level}_$index
+            set buffer [odb::dbInst_create $block $master $name]
+            set net [odb::dbNet_create $block ${name}_net]
+            [$buffer findITerm Y] connect $net
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            foreach point $group {
+                [lindex $point 2] connect $net
+            }
+            lappend next [list $x $y [$buffer findITerm A]]
+            incr index
+        }
+        lappend counts level$level $index
+        set level_inputs $next
+        incr level
+    }
+
+    # Drive the top level from a root buffer beside the port
+    set box [$port getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set core [$block getCoreArea]
+    set y [expr {max([$box yMin], [$core yMin])}]
+    set root [odb::dbInst_create $block $root_master scan_enable_root]
+    set net [odb::dbNet_create $block scan_enable_root_net]
+    [$root findITerm Y] connect $net
+    [$root findITerm A] connect $port_net
+    $root setLocation $x $y
+    $root setPlacementStatus PLACED
+    foreach point $level_inputs {
+        [lindex $point 2] connect $net
+    }
+    puts "build_scan_enable_tree: [llength $sinks] loads, [llength $buffers] old buffers taken out, buffers $counts and one root"
+}
+
+# Report the worst slew at the loads of the scan enable tree, over the
+# corners that the session has loaded
+proc report_scan_enable_slew {} {
+    set worst 0.0
+    set worst_pin ""
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {![string match scan_enable_* [$net getName]]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set slew [get_property [get_pins [$iterm getName]] slew_max]
+            incr count
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_pin [$iterm getName]
+            }
+        }
+    }
+    if {!$count} {
+        error "report_scan_enable_slew: no scan enable tree"
+    }
+    puts [format "scan_enable: worst slew %.1f ps over %d loads, at %s" $worst $count $worst_pin]
+    return $worst
+}
+
+# Return a dict of every instance name and its master
+proc instance_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+# Return the clock pins of the registers and register files below a clock
+# net, through buffers, inverters and clock gates
+proc tree_sink_pins {net_name} {
+    set block [ord::get_db_block]
+    set net [$block findNet $net_name]
+    if {$net == "NULL"} {
+        error "tree_sink_pins: no net $net_name"
+    }
+    set pins {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[is_clock_sink_master $master]} {
+                lappend pins [$iterm getName]
+            } elseif {[string match ICG* [$master getName]]} {
+                set output [[$inst findITerm GCLK] getNet]
+                if {[[$iterm getMTerm] getName] == "CLK" && $output != "NULL"} {
+                    lappend pending $output
+                }
+            } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output != "NULL"} {
+                    lappend pending $output
+                }
+            }
+        }
+    }
+    if {![llength $pins]} {
+        error "tree_sink_pins: no clock pin below $net_name"
+    }
+    return $pins
+}
+
+# Return the mean latest rising arrival over a list of pin names, in ps.
+# Pins that no clock reaches are left out: OpenSTA passes no edge through a
+# clock gate whose test enable is held at 1, as in shift mode.
+proc mean_pin_arrival {pin_names} {
+    set sum 0.0
+    set count 0
+    foreach name $pin_names {
+        set arrival [get_property [get_pins $name] arrival_max_rise]
+        if {$arrival != "" && $arrival > -1e9 && $arrival < 1e9} {
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+    }
+    if {!$count} {
+        error "mean_pin_arrival: no arrival at [lindex $pin_names 0] and the rest"
+    }
+    return [expr {$sum / $count}]
+}
+
+# Return the delay cell that best fills a clock arrival gap (ps) at SS:
+# about 87 ps for HB4, 45 for HB2 and 20 for a buffer
+proc delay_cell_for {gap} {
+    if {$gap > 80} {
+        return HB4xp67_ASAP7_75t_R
+    } elseif {$gap > 40} {
+        return HB2xp67_ASAP7_75t_R
+    }
+    return BUFx2_ASAP7_75t_R
+}
+
+# Put a delay cell of a master on a clock net ahead of one input pin, at
+# the pin's instance, and return it
+proc insert_clock_delay {iterm master_name name} {
+    set block [ord::get_db_block]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    set source [$iterm getNet]
+    $iterm disconnect
+    [$cell findITerm A] connect $source
+    [$cell findITerm Y] connect $net
+    $iterm connect $net
+    $cell setLocation {*}[[$iterm getInst] getLocation]
+    $cell setPlacementStatus PLACED
+    return $cell
+}
+
+# Put delay cells ahead of a clock pin's leaf buffer until the pin arrives
+# within 12 ps of target (ps), and return the number of cells added. The
+# new nets have no parasitics until they are routed.
+proc delay_leaf_to {pin_name target prefix} {
+    set block [ord::get_db_block]
+    set pin [$block findITerm $pin_name]
+    set leaf [[[$pin getNet] getFirstOutput] getInst]
+    set added 0
+    while {$added < 4} {
+        set gap [expr {$target - [get_property [get_pins $pin_name] arrival_max_rise]}]
+        if {$gap < 12} {
+            break
+        }
+        insert_clock_delay [$leaf findITerm A] [delay_cell_for $gap] ${prefix}_$added
+        incr added
+    }
+    return $added
+}
+
+# Hold scan_en at 1 on the scan flops only, in place of the port. OpenSTA
+# passes no clock edge through a clock gate whose test enable is held at 1,
+# so with the shift SDC alone the registers behind every clock gate go
+# unclocked in the flow's own timing. Sign-off times them.
+proc open_clock_gates_for_shift {} {
+    unset_case_analysis [get_ports scan_en]
+    set pins {}
+    foreach cell [get_cells -filter "ref_name =~ SDFH*"] {
+        lappend pins [get_pins [get_full_name $cell]/SE]
+    }
+    set_case_analysis 1 $pins
+    puts "open_clock_gates_for_shift: scan_en held at [llength $pins] scan flops, free at the clock gates"
 }

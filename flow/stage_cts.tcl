@@ -39,7 +39,11 @@ foreach root_name {core_clk axi_clk} {
 }
 
 # Clone the clock gates so that each copy clocks one compact group
-clone_clock_gates $::env(BACKEND_GATE_SINKS) $::env(BACKEND_GATE_MASTER)
+clone_clock_gates $::env(BACKEND_GATE_SINKS) $::env(BACKEND_GATE_SPAN) $::env(BACKEND_GATE_MASTER)
+
+# Build the scan enable tree once the gates are cloned, since the copies
+# are among its loads
+build_scan_enable_tree scan_en {32 16 8 4} BUFx4f_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 
 # The AXI divider register stays on the root gate's net, beside the clock pin
 set divider [lindex [get_cells -filter "ref_name =~ SDFH*" u_clock_divider.*] 0]
@@ -63,6 +67,11 @@ global_connect
 adopt_channel_cells
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
+
+# Hold the tree in place through every later legalization. An ECO that
+# legalized without this moved leaf buffers, and the core skew went from
+# 55.9 to 110.1 ps (runs/16-signoff.rst).
+set tree_cells [hold_clock_cells]
 
 # Read the constraints again with propagated clocks and port budgets from the tree
 set ::clock_tree_built 1
@@ -129,6 +138,10 @@ if {[info exists ::env(BACKEND_TREE_ONLY)] && $::env(BACKEND_TREE_ONLY)} {
     exit
 }
 
+# Repair slew and fanout first. Each clock gate's enable now reaches all
+# its copies, and one enable net drove 36 of them with 560 ps of slew.
+repair_design
+
 # Repair setup, then hold with a margin
 # The HB delay cells are freed for hold, which the platform's *xp* pattern bars.
 repair_timing -setup -setup_margin $::env(BACKEND_SETUP_MARGIN)
@@ -156,8 +169,10 @@ adopt_channel_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_clock_cells_held $tree_cells cts
 
 estimate_parasitics -placement
+report_scan_enable_slew
 set insertion [report_insertion 4_cts]
 stage_summary 4_cts $insertion
 save_stage 4_cts

@@ -1,9 +1,10 @@
 # Timing ECO on the routed database, functional mode: repair slew and setup
-# on the routed parasitics, buffer the scan outputs, split wide clock
-# gates, clock the AXI divider at the mean arrival, and legalize.
+# on the routed parasitics, buffer the scan outputs, and legalize with the
+# clock tree held.
 # flow/stage_eco_hold.tcl then repairs functional hold at the fast corner
-# alone, flow/stage_eco_shift.tcl shift-mode hold, and routes the design again (runs/13-routing-eco.rst). Legalization
-# may move any cell, since the design is routed again.
+# alone, flow/stage_eco_shift.tcl shift-mode hold, and routes the design
+# again (runs/13-routing-eco.rst). Legalization may move any cell but the
+# clock tree's, since the design is routed again.
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/backend_procs.tcl
 source $::env(FLOW_DIR)/eco_procs.tcl
@@ -25,6 +26,28 @@ read_routed_parasitics
 stage_summary 5_route
 set before [instance_masters]
 
+# Bring the register files' clock pins to the registers' mean arrival on
+# the routed parasitics. On the routed tree one of them came 45 ps early,
+# which cost that much of the read-enable path's setup (-45.1 ps at SS,
+# runs/16-signoff.rst) and counts in the skew. The estimates of the clock
+# tree stage put them late instead, so this is done here.
+set register_mean [mean_register_arrival core_clk u_clock_divider.divided*]
+set delays 0
+set index 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set clock_pin [$inst findITerm rclk]
+    set before_ps [get_property [get_pins [$clock_pin getName]] arrival_max_rise]
+    set count [delay_leaf_to [$clock_pin getName] $register_mean macro_clock_delay_$index]
+    incr delays $count
+    incr index
+    puts [format "eco: %s clock from %.0f to %.0f ps, %d delay cells" [$inst getName] $before_ps \
+        [get_property [get_pins [$clock_pin getName]] arrival_max_rise] $count]
+}
+puts [format "eco: register files aligned to %.0f ps with %d delay cells" $register_mean $delays]
+
 # Give each scan output a buffer after its test_mode gate: sign-off wants a
 # buffer at every port that switches
 set port_buffer [[ord::get_db] findMaster $::env(BACKEND_PORT_BUFFER)]
@@ -41,14 +64,6 @@ for {set index 0} {$index < 16} {incr index} {
     $buffer setPlacementStatus PLACED
 }
 puts "eco: 16 scan_out buffers added"
-
-# Split the clock gates whose registers spread widest: at TT sign-off read
-# up to 98 ps of slew at 235 register clock pins, most of them under the
-# slot crossbar's gates, against 60 ps
-split_wide_clock_gates $::env(BACKEND_ECO_GATE_SPAN) $::env(BACKEND_GATE_MASTER)
-
-# Move the AXI divider register's clock to the mean arrival
-divider_to_mean u_clock_divider.divided\$_DFF_P_ 30
 
 # scan_en is held at 0 by the functional SDC, and the resizer leaves a net
 # under case analysis alone, so that the cloned clock gates' SE pins were

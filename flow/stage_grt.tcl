@@ -2,7 +2,7 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/backend_procs.tcl
 
-load_stage 4_cts
+load_stage 4_cts_shift
 set ::clock_tree_built 1
 load_constraints
 set_wire_rc -clock -layer M5
@@ -43,23 +43,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 global_connect
 adopt_channel_cells
 
-# Hold the clock buffers in place while the repairs are legalized, so that
-# the skew that hold repair was computed against stays
-set held {}
-foreach inst [$block getInsts] {
-    set output [$inst findITerm Y]
-    if {$output != "NULL" && [$output getNet] != "NULL" && [[$output getNet] getSigType] == "CLOCK"
-            && [$inst getPlacementStatus] == "PLACED"} {
-        $inst setPlacementStatus FIRM
-        lappend held $inst
-    }
-}
-puts "grt: [llength $held] clock buffers held during legalization"
+# Legalize the repairs with the clock tree held
+set held [hold_clock_cells]
 detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
 check_placement -verbose
+check_clock_cells_held $held grt
 
 # Route again from scratch with the repairs
 set overflow [route_and_count_overflow -congestion_report_file [file join $reports 5_grt_congestion.rpt] -verbose]

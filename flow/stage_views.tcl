@@ -27,10 +27,12 @@ set channel [open $view_sdc w]
 puts $channel [join $kept "\n"]
 close $channel
 
-set ::clock_tree_built 1
-read_sdc $view_sdc
+# Read the parasitics ahead of the SDC, so that the port budgets take the
+# register nearest the routed mean arrival, as sign-off does
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef [file join $results 6_final.spef]
+set ::clock_tree_built 1
+read_sdc $view_sdc
 
 # Write the Liberty view and a copy of the parasitics for this corner
 write_timing_model -library_name sigatoka_$corner -cell_name sigatoka [file join $views sigatoka_$corner.lib]

@@ -1,4 +1,4 @@
-include = ["signoff/sigatoka.limits.toml", "signoff/bumps.toml"]
+include = ["signoff/sigatoka.limits.toml", "signoff/bumps.toml", "signoff/rebuilt.toml"]
 design = "design.json"
 
 [files]
@@ -88,6 +88,15 @@ to_ns = "window_end_ns"
 name = "axi_phase"
 modes = ["func"]
 input_ns = [0.0, 0.5]
+
+# The AXI divider register is clocked early in the core tree, by the AXI
+# tree's delay plus its own clock-to-output, so that the AXI registers
+# arrive with the core registers (flow/stage_cts.tcl). axi_phase, which it
+# samples, keeps its 500 ps budget from the mean arrival, and the early
+# clock only adds to that path's hold margin.
+[[timing.offset]]
+name = ["u_clock_divider.divided$_DFF_P_"]
+reason = "the divider register is clocked ahead of the mean by the AXI tree's delay, so that both domains arrive together"
 
 # In functional mode the scan inputs are timed like the other south-edge
 # inputs (constraints/func.sdc); scan_en holds every flop on D there
