@@ -34,7 +34,7 @@ POWER_SIGNOFF_FILES := report.json power/instances.tsv power/unannotated.txt act
 	ir/VDD.tcl ir/VDD.log ir/VDD.voltage.csv ir/VDD.current.csv \
 	ir/VSS.tcl ir/VSS.log ir/VSS.voltage.csv ir/VSS.current.csv
 
-.PHONY: power-compare power-inputs FORCE_POWER
+.PHONY: power-compare power-layout power-inputs FORCE_POWER
 
 FORCE_POWER:
 
@@ -67,4 +67,17 @@ $(POWER_RUNS)/power-%/report.json: $(POWER_BUILD)/database.stamp $(POWER_ROOT)/s
 		|| { tail -5 $(POWER_BUILD)/power-$*.log; echo "power: FAIL power of $*"; exit 1; }
 	@tail -1 $(POWER_BUILD)/power-$*.log
 
+# Bump sites, macro outlines and supply straps of the database
+$(POWER_BUILD)/layout/bumps.txt: $(POWER_BUILD)/database.stamp $(POWER_SCRIPTS)/power_layout.tcl \
+		$(POWER_SCRIPTS)/bumps.tcl
+	@mkdir -p $(POWER_BUILD)/layout
+	@echo "power: reading the layout of $(POWER_ODB_PATH)"
+	@cd $(POWER_ROOT) && REPORTS_DIR=$(POWER_BUILD)/layout POWER_ODB=$(POWER_ODB_PATH) \
+		$(POWER_RUN) openroad -no_init -no_splash -exit -threads 1 $(POWER_SCRIPTS)/power_layout.tcl \
+		> $(POWER_BUILD)/layout/layout.log 2>&1 \
+		|| { tail -5 $(POWER_BUILD)/layout/layout.log; echo "power: FAIL layout of $(POWER_ODB_PATH)"; exit 1; }
+	@grep "^power_layout:" $(POWER_BUILD)/layout/layout.log
+
 power-compare: $(POWER_COMPARE_REPORTS)
+
+power-layout: $(POWER_BUILD)/layout/bumps.txt
