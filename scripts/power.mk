@@ -16,6 +16,8 @@ POWER_SIGNOFF_PATH := $(call power_path,$(POWER_SIGNOFF))
 # Outputs
 POWER_BUILD ?= $(POWER_ROOT)/build/power
 POWER_RUNS ?= $(POWER_ROOT)/build/signoff
+POWER_PAGE ?= $(POWER_ROOT)/doc/power.rst
+POWER_IMAGES ?= $(POWER_ROOT)/doc/images
 
 # Bench runs read against the workload, as name:run:from_ns:to_ns. Only the
 # workload prints its window, so the others were read from the note lines of
@@ -34,7 +36,7 @@ POWER_SIGNOFF_FILES := report.json power/instances.tsv power/unannotated.txt act
 	ir/VDD.tcl ir/VDD.log ir/VDD.voltage.csv ir/VDD.current.csv \
 	ir/VSS.tcl ir/VSS.log ir/VSS.voltage.csv ir/VSS.current.csv
 
-.PHONY: power-compare power-layout power-inputs FORCE_POWER
+.PHONY: power-report power-inputs FORCE_POWER
 
 FORCE_POWER:
 
@@ -78,6 +80,10 @@ $(POWER_BUILD)/layout/bumps.txt: $(POWER_BUILD)/database.stamp $(POWER_SCRIPTS)/
 		|| { tail -5 $(POWER_BUILD)/layout/layout.log; echo "power: FAIL layout of $(POWER_ODB_PATH)"; exit 1; }
 	@grep "^power_layout:" $(POWER_BUILD)/layout/layout.log
 
-power-compare: $(POWER_COMPARE_REPORTS)
-
-power-layout: $(POWER_BUILD)/layout/bumps.txt
+# Write the page and the drop maps
+power-report: power-inputs $(POWER_COMPARE_REPORTS) $(POWER_BUILD)/layout/bumps.txt
+	@mkdir -p $(POWER_IMAGES)
+	$(POWER_RUN) $(POWER_PYTHON) $(POWER_SCRIPTS)/power_report.py --root $(POWER_ROOT) \
+		--odb $(POWER_ODB_PATH) --signoff $(POWER_SIGNOFF_PATH) --layout $(POWER_BUILD)/layout \
+		$(foreach name,$(power_names),--compare $(POWER_RUNS)/power-$(name)) \
+		--pdn $(POWER_ROOT)/flow/pdn.tcl --page $(POWER_PAGE) --images $(POWER_IMAGES)
