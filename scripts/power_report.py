@@ -757,7 +757,7 @@ for stripe in stripes:
                  f"{stripe['spacing']:g}" if stripe["spacing"] is not None else "rails" if stripe["followpins"] else "",
                  "counted above" if stripe["layer"] in counted else str(stripe["count"])])
     counted.add(stripe["layer"])
-page.append(table("Supply straps (flow/pdn.tcl, as built)",
+page.append(table(f"Supply straps (flow/pdn.tcl, as built in {os.path.basename(args.odb)})",
                   ["Layer", "Grid", "Width (um)", "Pitch per net (um)", "VSS from VDD (um)",
                    "VDD straps in the database"], rows))
 page.append("\n")
@@ -767,7 +767,7 @@ page.append(table("Via rules (flow/pdn.tcl)", ["Layers", "Grid", "Cut pitch (um)
                    for grid, layers, cut_pitch in connects]))
 page.append("\n")
 pairs = sorted({pair for net in RAILS for pair in vias.get(net, {})}, key=lambda pair: int(pair.split("-")[0][1:]))
-page.append(table("Supply vias in the database by layer pair", ["Layers", "VDD", "VSS"],
+page.append(table(f"Supply vias by layer pair ({os.path.basename(args.odb)})", ["Layers", "VDD", "VSS"],
                   [[pair.replace("-", " to "), str(vias["VDD"].get(pair, 0)), str(vias["VSS"].get(pair, 0))]
                    for pair in pairs]))
 page.append(f"""
@@ -783,7 +783,7 @@ of M9. The case at {HEADROOM:g} times the workload needs the same cover as the
 workload, since both the current and the budget scale by {HEADROOM:g}.
 
 """)
-page.append(table(f"Top strap sizing ({bumps_per_rail['VDD']} bumps a rail)",
+page.append(table(f"Top strap sizing ({signoff_name}, {bumps_per_rail['VDD']} bumps a rail)",
                   ["Case", "Power (mW)", "Current a bump (mA)", "Mesh budget (mV)", "Largest R (ohm a square)",
                    "Cover needed"],
                   [[label, mw(power_mw), f"{bump_ma:.1f}", f"{budget_mv:.1f}", f"{largest:.2f}", f"{100 * cover:.1f}%"]
@@ -819,8 +819,8 @@ database, or if a report line cannot be read:
 
    make -j3 power-report POWER_ODB=build/backend/db/6_final.odb POWER_SIGNOFF=build/signoff/sigatoka
 
-``-j3`` runs the power checks of the other runs side by side, each on one of
-CPUs 12 to 14. Their folders are ``build/signoff/power-NAME``, and a run is
+``-j3`` runs the power checks of the other runs side by side on CPUs 12 to
+14, one thread each. Their folders are ``build/signoff/power-NAME``, and a run is
 repeated only when the database, the sign-off configuration or the bench
 changes. You can change the runs and their windows with ``POWER_COMPARE``
 in ``scripts/power.mk``.
