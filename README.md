@@ -68,6 +68,7 @@ also needs Debian's `rumur`.
 | `make signoff` | `make backend`, then the full `signoff run` and the project's checks on the final database (`make checks-final`) |
 | `make checks` | The project's own checks: SLVT share, utilization, four-state reset, clock tree, clock slew, scan flush |
 | `make check-faults` | Each own check on its bad input under `tests/cases`, where it must fail |
+| `make -j3 power-report` | [doc/power.rst](doc/power.rst) and its drop maps from the final database and a full sign-off run (`POWER_ODB`, `POWER_SIGNOFF`), with the power check on other bench runs for comparison, about 13 minutes |
 
 The design is one flat block, so there is no flat-timing step across a
 hierarchy: sign-off times the whole netlist at once. The flow's own `make
@@ -82,6 +83,7 @@ committed files.
 - [doc/interface.rst](doc/interface.rst): ports, registers, flit formats, credits, resets and errors
 - [doc/units.rst](doc/units.rst): the pipeline and the unit boundaries
 - [doc/floorplan.rst](doc/floorplan.rst): outline, pins, macros, power grid and bumps
+- [doc/power.rst](doc/power.rst): peak-workload power, static IR drop and bump currents (generated)
 - [doc/integration.rst](doc/integration.rst): what the integrator must provide
 - [doc/design_review.rst](doc/design_review.rst): the review table
 - [doc/verification.rst](doc/verification.rst) and [doc/models.rst](doc/models.rst): bench and protocol models
