@@ -97,9 +97,9 @@ module credit_pool #(
     end
 
     // Free header entries and lines of each LD
-    // Line counts are packed, since Yosys widens an unpacked array of
-    // counters into two 16-bit words and the registers lose their names.
-    logic [7:0]                header_free [LD_COUNT];
+    // Counts are packed, since Yosys widens an unpacked array of counters
+    // into two 16-bit words and the registers lose their names.
+    logic [LD_COUNT-1:0][7:0]  header_free;
     logic [LD_COUNT-1:0][7:0]  line_free;
     logic       all_free;
 

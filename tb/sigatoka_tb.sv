@@ -691,7 +691,9 @@ module sigatoka_tb;
     if (axi_gated(axi_edges) && (seen_awready || seen_wready || seen_bvalid || seen_arready || seen_rvalid))
       fail($sformatf("AXI ready or valid high under the AXI reset (awready %0d wready %0d bvalid %0d arready %0d rvalid %0d)",
                      seen_awready, seen_wready, seen_bvalid, seen_arready, seen_rvalid));
-    if (seen_bvalid && (seen_awready || seen_wready))
+    // Skip the power-up edges ahead of the first reset taking effect, whose
+    // outputs follow the registers' power-up state (gate-level runs from ones)
+    if (seen_bvalid && (seen_awready || seen_wready) && (axi_rise_mark >= 0 || axi_edges >= axi_fall_mark + 4))
       fail("AXI slave ready for a write while a write response waits");
 
     aw_taken = s_axi_awvalid && seen_awready;
