@@ -19,12 +19,12 @@ BACKEND_SETUP_MARGIN ?= 10
 BACKEND_HOLD_MARGIN ?= 5
 
 # Margins of the timing ECO on the routed database, in ps
-BACKEND_ECO_SETUP_MARGIN ?= 0
+BACKEND_ECO_SETUP_MARGIN ?= 5
 BACKEND_ECO_HOLD_MARGIN ?= 8
 # Shift-mode hold repair in the ECO, 1 or 0 (runs/15-shift-hold.rst)
 BACKEND_ECO_SHIFT_HOLD ?= 0
 # Setup repair in the ECO, 1 or 0
-BACKEND_ECO_SETUP ?= 0
+BACKEND_ECO_SETUP ?= 1
 # Extra hold margin at the register files' inputs, ps
 BACKEND_ECO_MACRO_HOLD_MARGIN ?= 20
 

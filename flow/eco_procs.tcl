@@ -34,3 +34,36 @@ proc legalize_changed {before} {
     hold_clock_cells
     return $changed
 }
+
+# Put delay cells ahead of a data pin until its worst hold slack over the
+# loaded corners reaches margin (ps), at most four, and return how many
+proc delay_data_pin_for_hold {pin_name margin prefix} {
+    set block [ord::get_db_block]
+    set pin [$block findITerm $pin_name]
+    if {$pin == "NULL"} {
+        error "delay_data_pin_for_hold: no pin $pin_name"
+    }
+    set added 0
+    while {$added < 4} {
+        set worst [find_timing_paths -to [get_pins $pin_name] -path_delay min -sort_by_slack -group_path_count 1]
+        if {![llength $worst]} {
+            error "delay_data_pin_for_hold: no hold path to $pin_name"
+        }
+        set slack [get_property [lindex $worst 0] slack]
+        if {$slack >= $margin} {
+            break
+        }
+        set name ${prefix}_[incr ::delay_data_index]
+        set cell [odb::dbInst_create $block [[ord::get_db] findMaster [delay_cell_for [expr {$margin - $slack}]]] $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        set source [$pin getNet]
+        $pin disconnect
+        [$cell findITerm A] connect $source
+        [$cell findITerm Y] connect $net
+        $pin connect $net
+        $cell setLocation {*}[[$pin getInst] getLocation]
+        $cell setPlacementStatus PLACED
+        incr added
+    }
+    return $added
+}

@@ -10,8 +10,6 @@ source $::env(FLOW_DIR)/backend_procs.tcl
 source $::env(FLOW_DIR)/eco_procs.tcl
 
 load_stage 5_route
-set ::clock_tree_built 1
-load_constraints
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
@@ -22,7 +20,12 @@ set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef [file join $::env(BACKEND_REPORTS) 5_route.spef]
+
+# Read the constraints after the parasitics, so that the port budgets take
+# the register nearest the routed mean arrival, as sign-off does
 read_routed_parasitics
+set ::clock_tree_built 1
+load_constraints
 stage_summary 5_route
 set before [instance_masters]
 

@@ -11,11 +11,11 @@ source $::env(FLOW_DIR)/backend_procs.tcl
 source $::env(FLOW_DIR)/eco_procs.tcl
 
 load_stage 5_eco
+read_routed_parasitics
 set ::clock_tree_built 1
 load_constraints
 set_dont_use $::env(DONT_USE_CELLS)
 unset_case_analysis [get_ports scan_en]
-read_routed_parasitics
 set before [instance_masters]
 
 # The register files' inputs get more hold margin: after the new route,

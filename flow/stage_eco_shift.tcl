@@ -7,15 +7,25 @@ source $::env(FLOW_DIR)/backend_procs.tcl
 source $::env(FLOW_DIR)/eco_procs.tcl
 
 load_stage 5_eco_hold
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_routed_parasitics
 set ::clock_tree_built 1
 read_sdc $::env(BACKEND_SHIFT_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+open_clock_gates_for_shift
 set_dont_use $::env(DONT_USE_CELLS)
 set reports $::env(BACKEND_REPORTS)
 set block [ord::get_db_block]
-
-read_routed_parasitics
 set before [instance_masters]
+
+# Delay the resets into their synchronizers' first stages. In shift mode
+# the reset inputs count from the mean arrival with no minimum delay, and
+# the synchronizers stand deep in the tree: 5_eco_hold read -58.8 ps of
+# shift hold at u_axi_reset and -52.7 ps at u_core_reset. In functional mode
+# these inputs are bounded by a 1,000 ps maximum delay only.
+foreach pin_name {u_core_reset.meta_n$_DFF_P_/D u_axi_reset.meta_n$_DFF_P_/D} {
+    set added [delay_data_pin_for_hold $pin_name $::env(BACKEND_ECO_HOLD_MARGIN) reset_hold_delay]
+    puts "eco: $added delay cells ahead of $pin_name"
+}
 
 # Shift-mode hold repair is off by default. Run with it, it put chains of
 # up to nine HB4 delay cells on AXI-to-core paths, and the functional setup

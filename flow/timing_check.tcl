@@ -3,11 +3,13 @@ source $::env(FLOW_DIR)/load.tcl
 
 source $::env(FLOW_DIR)/backend_procs.tcl
 
+# Read the parasitics ahead of the SDC, so that the port budgets take the
+# register nearest the routed mean arrival, as sign-off does
 load_stage $::env(TIMING_STAGE)
-set ::clock_tree_built 1
-read_sdc $::env(TIMING_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef $::env(TIMING_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
 if {$::env(TIMING_MODE) == "shift"} {
     open_clock_gates_for_shift
 }
