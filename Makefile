@@ -12,6 +12,7 @@ include flow/flow.mk
 -include flow/backend.mk
 -include flow/views.mk
 include scripts/checks.mk
+include scripts/power.mk
 
 # Check the RTL and the testbench
 bench:

@@ -35,19 +35,23 @@ proc legalize_changed {before} {
     return $changed
 }
 
-# Put delay cells ahead of a data pin until its worst hold slack over the
-# loaded corners reaches margin (ps), at most four, and return how many
-proc delay_data_pin_for_hold {pin_name margin prefix} {
+# Put delay cells ahead of a data pin until the worst hold slack over the
+# loaded corners at an endpoint (the pin itself unless given) reaches margin
+# (ps), at most six, and return how many
+proc delay_data_pin_for_hold {pin_name margin prefix {endpoint ""}} {
     set block [ord::get_db_block]
     set pin [$block findITerm $pin_name]
     if {$pin == "NULL"} {
         error "delay_data_pin_for_hold: no pin $pin_name"
     }
+    if {$endpoint == ""} {
+        set endpoint [get_pins $pin_name]
+    }
     set added 0
-    while {$added < 4} {
-        set worst [find_timing_paths -to [get_pins $pin_name] -path_delay min -sort_by_slack -group_path_count 1]
+    while {$added < 6} {
+        set worst [find_timing_paths -to $endpoint -path_delay min -sort_by_slack -group_path_count 1]
         if {![llength $worst]} {
-            error "delay_data_pin_for_hold: no hold path to $pin_name"
+            error "delay_data_pin_for_hold: no hold path to [get_full_name $endpoint]"
         }
         set slack [get_property [lindex $worst 0] slack]
         if {$slack >= $margin} {

@@ -76,9 +76,10 @@ unset_case_analysis [get_ports scan_en]
 # Repair slew on placement estimates: on the routed parasitics the resizer
 # could not buffer the clock-gate enable nets (RSZ-0075, makeBufferedNet
 # failed), and sign-off then read 0.44 ns of slew at 129 pins at SS. The
-# design is routed again anyway.
+# design is routed again anyway, and with no margin sign-off read up to
+# 0.40 ns at 82 pins on the new routes (runs/17-closure.rst).
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20
 if {$::env(BACKEND_ECO_SETUP)} {
     repair_timing -setup -setup_margin $::env(BACKEND_ECO_SETUP_MARGIN)
 }

@@ -33,6 +33,19 @@ puts "eco: [llength $macro_clock_pins] register-file clock pins with $::env(BACK
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(BACKEND_ECO_HOLD_MARGIN)
 set_dont_use $::env(DONT_USE_CELLS)
+# Give the scan inputs' first flops a wider margin. Their paths are short
+# and end on one flop each, and after the design was routed again sign-off
+# read -13.6 ps at SI pins where this session had left +8 ps
+# (runs/17-closure.rst).
+set scan_in_delays 0
+foreach port [get_ports scan_in*] {
+    foreach path_end [find_timing_paths -from $port -path_delay min -group_path_count 4 -endpoint_path_count 1] {
+        set endpoint [get_full_name [get_property $path_end endpoint]]
+        incr scan_in_delays [delay_data_pin_for_hold $endpoint $::env(BACKEND_ECO_SCAN_IN_HOLD_MARGIN) scan_in_hold_delay]
+    }
+}
+puts "eco: $scan_in_delays delay cells ahead of the scan inputs' first flops"
+
 set changed [legalize_changed $before]
 puts "eco: $changed cells added or resized for functional hold"
 foreach clock {core_clk axi_clk} {

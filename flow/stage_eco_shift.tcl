@@ -27,6 +27,25 @@ foreach pin_name {u_core_reset.meta_n$_DFF_P_/D u_axi_reset.meta_n$_DFF_P_/D} {
     puts "eco: $added delay cells ahead of $pin_name"
 }
 
+# Delay the outputs that miss hold in shift mode ahead of their port
+# buffers. Sign-off read -9.0 ps of output hold at FF on s_axi_rdata
+# (runs/17-closure.rst); these outputs have 1,100 ps of the AXI period
+# outside their 900 ps budget in functional mode.
+set delayed_outputs 0
+foreach port [get_ports -filter "direction == output" *] {
+    set worst [find_timing_paths -to $port -path_delay min -sort_by_slack -group_path_count 1]
+    if {![llength $worst] || [get_property [lindex $worst 0] slack] >= $::env(BACKEND_ECO_HOLD_MARGIN)} {
+        continue
+    }
+    set driver [[[$block findBTerm [get_full_name $port]] getNet] getFirstOutput]
+    if {$driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        error "eco: output [get_full_name $port] has no port buffer"
+    }
+    set input_pin [[$driver getInst] findITerm A]
+    incr delayed_outputs [delay_data_pin_for_hold [$input_pin getName] $::env(BACKEND_ECO_HOLD_MARGIN) output_hold_delay $port]
+}
+puts "eco: $delayed_outputs delay cells ahead of output port buffers"
+
 # Shift-mode hold repair is off by default. Run with it, it put chains of
 # up to nine HB4 delay cells on AXI-to-core paths, and the functional setup
 # slack at SS fell to -779 ps, since a session with the shift SDC does not
