@@ -71,3 +71,42 @@ proc delay_data_pin_for_hold {pin_name margin prefix {endpoint ""}} {
     }
     return $added
 }
+
+# Delay a register file's clock where its inputs miss setup and its read
+# data has slack to give, by what the inputs need plus margin, at most
+# max_delay (ps). The read registers take the data 600 ps early or more.
+# Returns the number of delay cells added.
+proc skew_register_files {margin max_delay} {
+    set block [ord::get_db_block]
+    set added 0
+    set index 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set name [$inst getName]
+        # Read each slack at once, because the next search frees the path ends
+        set to_inputs [find_timing_paths -to [get_pins $name/*_in*] -path_delay max -sort_by_slack -group_path_count 1]
+        if {![llength $to_inputs]} {
+            error "skew_register_files: no setup path into $name"
+        }
+        set input_slack [get_property [lindex $to_inputs 0] slack]
+        set from_outputs [find_timing_paths -through [get_pins $name/rdata_out*] -path_delay max -sort_by_slack -group_path_count 1]
+        if {![llength $from_outputs]} {
+            error "skew_register_files: no setup path from $name"
+        }
+        set output_slack [get_property [lindex $from_outputs 0] slack]
+        set shift [expr {min($margin - $input_slack, $output_slack - $margin, $max_delay)}]
+        if {$shift < 12} {
+            continue
+        }
+        set clock_pin [$inst findITerm rclk]
+        set arrival [get_property [get_pins [$clock_pin getName]] arrival_max_rise]
+        set count [delay_leaf_to [$clock_pin getName] [expr {$arrival + $shift}] register_file_skew_$index]
+        incr index
+        incr added $count
+        puts [format "eco: %s inputs %.1f ps, read data %.1f ps, clock from %.0f to %.0f ps with %d delay cells" \
+            $name $input_slack $output_slack $arrival [get_property [get_pins [$clock_pin getName]] arrival_max_rise] $count]
+    }
+    return $added
+}

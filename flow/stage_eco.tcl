@@ -29,27 +29,12 @@ load_constraints
 stage_summary 5_route
 set before [instance_masters]
 
-# Bring the register files' clock pins to the registers' mean arrival on
-# the routed parasitics. On the routed tree one of them came 45 ps early,
-# which cost that much of the read-enable path's setup (-45.1 ps at SS,
-# runs/16-signoff.rst) and counts in the skew. The estimates of the clock
-# tree stage put them late instead, so this is done here.
-set register_mean [mean_register_arrival core_clk u_clock_divider.divided*]
-set delays 0
-set index 0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set clock_pin [$inst findITerm rclk]
-    set before_ps [get_property [get_pins [$clock_pin getName]] arrival_max_rise]
-    set count [delay_leaf_to [$clock_pin getName] $register_mean macro_clock_delay_$index]
-    incr delays $count
-    incr index
-    puts [format "eco: %s clock from %.0f to %.0f ps, %d delay cells" [$inst getName] $before_ps \
-        [get_property [get_pins [$clock_pin getName]] arrival_max_rise] $count]
-}
-puts [format "eco: register files aligned to %.0f ps with %d delay cells" $register_mean $delays]
+# Clock the register files later where their inputs miss setup. The read
+# enable came from a late leaf (330 ps) into a register file at 275 ps and
+# missed by 34.7 ps at SS (runs/17-closure.rst), while the read data had
+# 650 ps to spare.
+set skew_cells [skew_register_files 25 80]
+puts "eco: $skew_cells delay cells ahead of register-file clock leaves"
 
 # Give each scan output a buffer after its test_mode gate: sign-off wants a
 # buffer at every port that switches

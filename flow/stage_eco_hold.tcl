@@ -37,12 +37,16 @@ set_dont_use $::env(DONT_USE_CELLS)
 # and end on one flop each, and after the design was routed again sign-off
 # read -13.6 ps at SI pins where this session had left +8 ps
 # (runs/17-closure.rst).
-set scan_in_delays 0
+# Collect the endpoints first, since each search frees the last one's paths.
+set scan_in_ends {}
 foreach port [get_ports scan_in*] {
     foreach path_end [find_timing_paths -from $port -path_delay min -group_path_count 4 -endpoint_path_count 1] {
-        set endpoint [get_full_name [get_property $path_end endpoint]]
-        incr scan_in_delays [delay_data_pin_for_hold $endpoint $::env(BACKEND_ECO_SCAN_IN_HOLD_MARGIN) scan_in_hold_delay]
+        lappend scan_in_ends [[sta::sta_to_db_pin [get_property $path_end endpoint]] getName]
     }
+}
+set scan_in_delays 0
+foreach endpoint [lsort -unique $scan_in_ends] {
+    incr scan_in_delays [delay_data_pin_for_hold $endpoint $::env(BACKEND_ECO_SCAN_IN_HOLD_MARGIN) scan_in_hold_delay]
 }
 puts "eco: $scan_in_delays delay cells ahead of the scan inputs' first flops"
 

@@ -21,11 +21,12 @@ POWER_IMAGES ?= $(POWER_ROOT)/doc/images
 
 # Bench runs read against the workload, as name:run:from_ns:to_ns. Only the
 # workload prints its window, so the others were read from the note lines of
-# their bench logs: random traffic runs from 86 to 4086 ns, the eight-header
+# their bench logs: the random run's first mix runs from 86 to 4340 ns and
+# its second from 4340 to 8594 ns, the eight-header
 # flits are measured from about 130 to 984 ns, and the link run grants no
 # credit for 300 cycles after its core reset at 324 ns, which leaves the link
 # up and idle with every clock running.
-POWER_COMPARE ?= random1:test=random,seed=1:100:4080 random2:test=random,seed=2:100:4080 \
+POWER_COMPARE ?= random_mix1:test=random,seed=1:100:4080 random_mix2:test=random,seed=1:4360:8340 \
 	headers8:test=headers8:140:980 idle:test=link:340:620
 
 power_names := $(foreach run,$(POWER_COMPARE),$(firstword $(subst :, ,$(run))))
