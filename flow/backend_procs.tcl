@@ -371,15 +371,14 @@ proc split_by_location {insts max_sinks max_span} {
 # registers across the core put a deep tree of its own under every gated
 # branch (runs/08-clock-tree.rst), and groups of 20 spread over more than
 # 30 um read up to 98 ps of clock-pin slew at TT (runs/16-signoff.rst).
-# Gates of fenced registers get fenced_master_name: the read registers
-# spread along their narrow channels once repair fills them, and their
-# gates read up to 80.8 ps at TT (runs/17-closure.rst).
-proc clone_clock_gates {max_sinks max_span master_name fenced_master_name} {
+# Gates of fenced registers clock at most fenced_max_sinks a copy: the read
+# registers spread along their narrow channels once repair fills them, and
+# their gates read up to 80.8 ps at TT with 20 (runs/17-closure.rst).
+proc clone_clock_gates {max_sinks max_span master_name fenced_max_sinks} {
     set block [ord::get_db_block]
-    set open_master [[ord::get_db] findMaster $master_name]
-    set fenced_master [[ord::get_db] findMaster $fenced_master_name]
-    if {$open_master == "NULL" || $fenced_master == "NULL"} {
-        error "clone_clock_gates: no master $master_name or $fenced_master_name"
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master == "NULL"} {
+        error "clone_clock_gates: no master $master_name"
     }
     set gates 0
     set clones 0
@@ -403,18 +402,18 @@ proc clone_clock_gates {max_sinks max_span master_name fenced_master_name} {
             lappend sink_insts [$iterm getInst]
             set pin_of([[$iterm getInst] getName]) $iterm
         }
-        set master $open_master
+        set gate_sinks $max_sinks
         foreach sink $sink_insts {
             if {[$sink getGroup] != "NULL"} {
-                set master $fenced_master
+                set gate_sinks $fenced_max_sinks
             }
         }
-        if {$master == $fenced_master} {
+        if {$gate_sinks != $max_sinks} {
             incr fenced_gates
         }
         $inst swapMaster $master
         incr gates
-        set groups [split_by_location $sink_insts $max_sinks $max_span]
+        set groups [split_by_location $sink_insts $gate_sinks $max_span]
         if {[llength $groups] == 1} {
             continue
         }
@@ -453,7 +452,7 @@ proc clone_clock_gates {max_sinks max_span master_name fenced_master_name} {
             incr index
         }
     }
-    puts "clone_clock_gates: $gates clock gates ($fenced_gates over fenced registers), $clones copies added, at most $max_sinks registers and $max_span um a gate"
+    puts "clone_clock_gates: $gates clock gates ($fenced_gates over fenced registers), $clones copies added, at most $max_sinks registers ($fenced_max_sinks fenced) and $max_span um a gate"
     return $clones
 }
 

@@ -40,7 +40,7 @@ foreach root_name {core_clk axi_clk} {
 
 # Clone the clock gates so that each copy clocks one compact group
 clone_clock_gates $::env(BACKEND_GATE_SINKS) $::env(BACKEND_GATE_SPAN) $::env(BACKEND_GATE_MASTER) \
-    $::env(BACKEND_FENCED_GATE_MASTER)
+    $::env(BACKEND_FENCED_GATE_SINKS)
 
 # Build the scan enable tree once the gates are cloned, since the copies
 # are among its loads
