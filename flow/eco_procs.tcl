@@ -37,7 +37,8 @@ proc legalize_changed {before} {
 
 # Put delay cells ahead of a data pin until the worst hold slack over the
 # loaded corners at an endpoint (the pin itself unless given) reaches margin
-# (ps), at most six, and return how many
+# (ps), at most six, and while setup there keeps 10 ps beyond the delay
+# that is still needed. Returns the number of cells.
 proc delay_data_pin_for_hold {pin_name margin prefix {endpoint ""}} {
     set block [ord::get_db_block]
     set pin [$block findITerm $pin_name]
@@ -55,6 +56,12 @@ proc delay_data_pin_for_hold {pin_name margin prefix {endpoint ""}} {
         }
         set slack [get_property [lindex $worst 0] slack]
         if {$slack >= $margin} {
+            break
+        }
+
+        # Stop short of the setup margin at the same endpoint
+        set worst_setup [find_timing_paths -to $endpoint -path_delay max -sort_by_slack -group_path_count 1]
+        if {[llength $worst_setup] && [get_property [lindex $worst_setup 0] slack] < $margin - $slack + 10} {
             break
         }
         set name ${prefix}_[incr ::delay_data_index]

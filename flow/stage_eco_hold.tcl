@@ -30,8 +30,10 @@ if {![llength $macro_clock_pins]} {
 set_clock_uncertainty -hold [expr {10 + $::env(BACKEND_ECO_MACRO_HOLD_MARGIN)}] $macro_clock_pins
 puts "eco: [llength $macro_clock_pins] register-file clock pins with $::env(BACKEND_ECO_MACRO_HOLD_MARGIN) ps more hold margin"
 
+# Keep 10 ps of setup: with none the repair left -1.3 ps at SS, one
+# endpoint, where the ECO before it had met setup (runs/17-closure.rst)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $::env(BACKEND_ECO_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(BACKEND_ECO_HOLD_MARGIN) -setup_margin 10
 set_dont_use $::env(DONT_USE_CELLS)
 # Give the scan inputs' first flops a wider margin. Their paths are short
 # and end on one flop each, and after the design was routed again sign-off
