@@ -460,20 +460,46 @@ signs off; :doc:`../runs/11-clock-tree` gives the trials that led to them.
 ``clk`` enters on the south edge at x = 63.5 um and passes the clock mux.
 A ``BUFx24_ASAP7_75t_SL`` source buffer beside the mux drives the wire to
 the root buffer at the centre of the core. Below the root there are three
-levels: eight level-2 buffers, 64 mid buffers, and then either a leaf
-buffer or a clock gate, which drives the registers. Every clock gate of the
-netlist is cloned so that each copy clocks at most 20 registers and stands
-at their centre (660 gates after cloning, from 53), and ungated registers
-are grouped by 20 under leaf buffers. Each register file has a leaf buffer
-of its own beside its clock pins. Gated and ungated registers therefore see
-the same number of stages. The buffers are ``BUFx16f_ASAP7_75t_SL`` and the
-gates ``ICGx5_ASAP7_75t_SL``.
+levels: level-2 buffers, mid buffers, and then either a leaf buffer or a
+clock gate, which drives the registers. Every clock gate of the netlist is
+cloned so that each copy clocks at most 20 registers within 24 um of half
+perimeter and stands at their centre (1,430 gates after cloning, from 53),
+and ungated registers are grouped by 20 under leaf buffers. Gates of the
+fenced read registers clock at most eight a copy, because those registers
+spread along their narrow channels when repair fills them. Each
+register file has a leaf buffer of its own beside its clock pins. Gated and
+ungated registers therefore see the same number of stages. The buffers are
+``BUFx16f_ASAP7_75t_SL`` and the gates ``ICGx5_ASAP7_75t_SL``. The span
+limit keeps the clock-pin slew of wide groups down (98 ps at TT with 20
+registers over more than 30 um), and ``repair_design`` then buffers the
+enables, each of which reaches every copy of its gate.
 
-The AXI divider register is clocked from the source buffer's net, near the
-pin, and the tree builder builds the ``axi_clk`` tree below the AXI clock
-mux. The divider register is a clock source, not a sink of the tree:
-``scripts/clock_tree.py`` reports its arrival apart and leaves it out of
-insertion delay and skew.
+Once legalized, every cell of the tree is held ``FIRM``. Each later
+legalization (repair, global route, the ECO) leaves it in place, and the
+stage stops if a tree cell has moved. The last ECO without this moved leaf
+buffers, and the core skew rose from 55.9 to 110.1 ps
+(:doc:`../runs/16-signoff`).
+
+The AXI divider register is clocked early, from the source buffer's net
+near the pin, by about the AXI tree's delay plus its own clock-to-output
+delay, so that the AXI registers arrive with the core registers. The tree
+builder builds the ``axi_clk`` tree below the AXI clock mux. The divider
+register is a clock source, not a sink of the tree: ``scripts/clock_tree.py``
+reports its arrival apart and leaves it out of insertion delay and skew, and
+the sign-off configuration lists it under ``[[timing.offset]]``.
+
+In shift mode both trees take ``scan_clk``, and the AXI registers reach it
+through the divider's bypass, which skips the core tree down to the
+divider. ``flow/stage_cts_shift.tcl`` puts delay cells on the bypass input
+until the AXI registers' mean arrival meets the core registers' in shift
+mode (four cells, 250 ps, at the placement estimate).
+
+``scan_en`` reaches every scan flop's and clock gate's SE pin through a
+buffer tree by region (``build_scan_enable_tree``): groups of 32 loads
+under ``BUFx4f_ASAP7_75t_R`` leaf buffers, three levels of
+``BUFx12f_ASAP7_75t_R`` above them, and a root buffer beside the pin. Both
+modes hold ``scan_en`` constant, so the resizer leaves the net alone, and
+one net to 209 SE pins read 0.48 ns of slew at SS before.
 
 Global routing keeps clock nets on M4 to M7, the layers that the tree's wire
 estimate assumes (``set_wire_rc -clock -layer M5``).

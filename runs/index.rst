@@ -144,6 +144,33 @@ named. A dash means that the stage does not give the figure.
      - 0
      - 0; DRC, LVS and routing passed
      - 8,751.5
+   * - :doc:`17-closure`, run A
+     - ``a748a89``
+     - ECO, GDS, views, full sign-off
+     - -34.7 (sign-off)
+     - -318.7
+     - -68.4 (sign-off, shift)
+     - 0
+     - 0; DRC, LVS and routing passed
+     - 8,943.7
+   * - :doc:`17-closure`, run B
+     - ``f8e97e6`` on run A's route
+     - ECO, GDS, views
+     - -32.9 (stage timing)
+     - \-
+     - -28.1 (stage timing, shift)
+     - 0
+     - 0 (router)
+     - \-
+   * - :doc:`17-closure`, final (run of record)
+     - ``639f94b``
+     - ECO, GDS, views, full sign-off
+     - -24.1 (sign-off)
+     - -519.8
+     - -26.1 (sign-off)
+     - 0
+     - 0; DRC, LVS and routing passed
+     - 9,630.5
 
 Records of runs that checked the function are :doc:`02-first-bench`,
 :doc:`03-mutants` and :doc:`06-reset-xcheck`.

@@ -9,46 +9,59 @@ controller's NDR and DRS responses into S2M flits that return M2S credits. It
 is one flat block of about 47,000 cells and 14 register-file macros in ASAP7,
 clocked at 1.0 GHz, with four LDs (`LD_COUNT` = 4).
 
-<img src="doc/images/routed.png" width="240" alt="Routed layout: the three register-file columns and their read channels (hatched green) under the signal wiring on M3 and M5 to M7">
+<img src="doc/images/routed.png" width="240" alt="Routed layout: register files (orange), read channels (hatched green), VDD bumps (red) and VSS bumps (blue) over the M7 wiring and the pins on the edges">
 
-The picture is the routed design (M3 and M5 to M7 and the macro column regions, from the final DEF),
-drawn by `scripts/layout_picture.py` from the run of record
-[16](runs/16-signoff.rst).
+The picture is the routed design of the run of record
+[17](runs/17-closure.rst), drawn by `make layout-picture`
+(`scripts/layout_picture.py`) from the final DEF: the register files in
+orange, their fenced read channels hatched green, the VDD and VSS bump
+footprints in red and blue, and M7 with the pins on the west, east and
+south edges.
 
-The design is **not signed off**. It has been taken from RTL through
-scan, a hand-built clock tree, routing with no router violation, a timing
-ECO, fill, GDS and the hand-off views (LEF, Liberty at slow, typical and
-fast, netlist, SPEF and SDC), and `signoff run` has been made in full in
-both modes at SS, TT and FF. Its verdict is SIGNOFF OPEN: 23 checks pass
-(among them DRC, LVS, routing, equivalence, crossings, gate-level
-simulation, power, SDC and constraints), and rtl, ir, slack, clocks and
-electrical fail and are listed in `signoff/pending` and under Open items
-below.
+The design is **not signed off**. The run of record (commit `639f94b`,
+`build/signoff/sigatoka`) rebuilt it from synthesis through scan, the
+clock trees, routing, the timing ECO, fill, GDS and the hand-off views,
+and `signoff run --record` in both modes at SS, TT and FF gave 27 checks
+passing, among them DRC, LVS, routing, equivalence, the register
+comparison with the RTL, crossings, gate-level simulation, power, IR drop,
+the committed views and the planted faults. Three stay open and are listed
+in `signoff/pending` and under Open items below: slack (setup -24.1 ps at
+SS, hold -26.1 ps at FF), clocks (port-register skew 50.7 ps against 50 at
+nine registers) and electrical (data-net slew at 112 pins). The project's
+clock-tree check fails on core insertion and skew. Release 1.0 has not been
+made.
 
 ## Targets
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Inbound rate (`bench_rx_cycles_per_flit`) | at most 4.0 | 4.000 | sign-off `bench`, run of record ([16](runs/16-signoff.rst)) |
-| Outbound rate (`bench_tx_cycles_per_flit`) | at most 4.0 | 4.000 | [16](runs/16-signoff.rst) |
-| Request latency, uncontended (`bench_request_latency_cycles`) | at most 10 | 8 | [16](runs/16-signoff.rst) |
-| Core clock 1.0 GHz, setup at SS, TT, FF, 5% OCV | slack at least 0 | -45.1 ps at SS (14 endpoints, register-file read enable), +79.6 ps at TT, +129.0 ps at FF | [16](runs/16-signoff.rst) |
-| Hold, functional mode | slack at least 0 | -36.2 ps at SS, -41.5 ps at TT, -43.7 ps at FF (513 endpoints) | [16](runs/16-signoff.rst) |
-| Scan shift 100 MHz, shift mode | setup and hold at least 0 | setup met; hold -74.2 ps at FF (612 endpoints), output hold -80.3 ps | [16](runs/16-signoff.rst), [15](runs/15-shift-hold.rst) |
-| Insertion delay, core / AXI | 350 / 420 ps | 346.5 / 467.0 ps at SS, routed parasitics (`scripts/clock_tree.py`) | [16](runs/16-signoff.rst) |
-| Clock skew | at most 80 ps | core 110.1 ps at SS (55.9 ps before the last hold ECO), AXI 5.0 ps | [16](runs/16-signoff.rst) |
-| Outline | 1.5 times as tall as wide, 48% | core 122.688 x 185.760 um, 48.14% with taps at the floorplan, 55.95% final | `make check-utilization-floorplan`, [16](runs/16-signoff.rst) |
-| Signal layers | M1 to M7 | M2 to M7, clock nets M4 to M7 | `flow/config.mk`, `flow/backend.mk` |
-| SLVT share | at most 28% | 8.80% synthesized, 6.10% final | `make check-slvt`, [16](runs/16-signoff.rst) |
-| Static IR drop at 1.25 times the workload power | 3% (2.4% at the workload power) | VSS 2.75% (19.3 mV), VDD within, at 62.4 mW | [16](runs/16-signoff.rst) |
-| Cells | about 48,000 (ceiling 96,000) | 46,577 synthesized, 53,510 final without taps and fill | [16](runs/16-signoff.rst) |
-| Coverage | 90% of lines and branches | 100% lines, 98.6% branches | sign-off `coverage` in CI |
-| Mutants caught | 85% of 30, 70% of 20 | 96.7% (29 of 30), 100% | sign-off `mutants` in CI |
-| DRC, LVS, routing | no violation beyond a stock block's | DRC, LVS and routing pass | [16](runs/16-signoff.rst) |
+Figures are from the run of record [17](runs/17-closure.rst) (commit
+`639f94b`) unless a row names another source. Slacks are sign-off's, on its
+own extraction.
 
-Slacks are sign-off's, on its own extraction, unless a row names another
-source. The IR figure uses the specification's macro power, since the
-macros carry no power data of their own.
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Inbound rate (`bench_rx_cycles_per_flit`) | at most 4.0 | 4.000 | sign-off `bench` |
+| Outbound rate (`bench_tx_cycles_per_flit`) | at most 4.0 | 4.000 | sign-off `bench` |
+| Request latency, uncontended (`bench_request_latency_cycles`) | at most 10 | 8 | sign-off `bench` |
+| Core clock 1.0 GHz, setup at SS, TT, FF, 5% OCV | slack at least 0 | **-24.1 ps at SS** (57 endpoints), +122.7 ps at TT, +169.1 ps at FF | sign-off `slack` |
+| Hold, functional mode | slack at least 0 | +26.3 ps at SS, **-4.3 ps at TT, -26.1 ps at FF** (47 endpoints) | sign-off `slack` |
+| Scan shift 100 MHz, shift mode | setup and hold at least 0 | setup met; hold +22.5 ps at SS, **-26.1 ps at FF** (48 endpoints); output hold met | sign-off `slack` |
+| AXI clock 500 MHz, synchronous | setup and hold at least 0 | no `axi_clk` path among the misses in functional mode at SS, TT and FF | sign-off `slack` path reports |
+| Insertion delay, core / AXI | 350 / 420 ps | **370.8** / 260.1 ps at SS | `make checks-final` (`scripts/clock_tree.py`, routed parasitics) |
+| Clock skew | at most 80 ps | **core 110.3 ps at SS**, 101.0 at TT, 97.1 at FF; AXI 6.3 ps | `make checks-final` |
+| Clock-pin slew at TT | at most 60 ps (sign-off) | 39.1 ps | sign-off `clocks` |
+| Port-register skew | 50 ps at SS | **50.7 ps** at 9 of 3,850 registers | sign-off `clocks` |
+| Outline | 1.5 times as tall as wide, 48%, die at most 24,200 um2 | die 127.008 x 190.080 um (24,141.7 um2), 48.25% with taps at the floorplan, 59.80% final | `make checks-final`, sign-off `goals` |
+| Signal layers | M1 to M7 | M2 to M7, clock nets M4 to M7 | `flow/config.mk`, `flow/backend.mk` |
+| SLVT share | at most 28% | 8.86% synthesized, 6.59% final | `make checks-final` |
+| Static IR drop | 3% per rail at 1.25 times the workload power (2.4% at it) | VDD 2.00%, VSS 2.28% at 65.6 mW | sign-off `ir`, [doc/power.rst](doc/power.rst) |
+| Slew, capacitance, fanout | Liberty and SDC limits | **112 pins over 0.32 ns at SS** (0.541 ns worst), 14 at TT, 3 at FF | sign-off `electrical` |
+| Cells | about 48,000 (ceiling 96,000) | 46,945 synthesized, 60,613 placed with taps and repair | sign-off `size`, `placement` |
+| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | sign-off `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 | 96.7% (29 of 30), 100% | sign-off `mutants` |
+| DRC, LVS, routing | no violation beyond a stock block's | DRC, LVS and routing pass, 0 router violations | sign-off |
+
+Bold figures miss their limit. The IR figure uses the specification's
+macro power, since the macros carry no power data of their own.
 
 ## Using the repository
 
@@ -64,8 +77,10 @@ also needs Debian's `rumur`.
 | `make bench` | The testbench under `signoff` |
 | `make model` | The two Murphi models (outside CI) |
 | `make flow-place` | Synthesis through global placement |
-| `make backend` | Scan chains, clock tree, global and detailed routing, the timing ECO, fill, GDS and views (`flow/backend.mk`), about 75 minutes on 12 threads |
-| `make signoff` | `make backend`, then the full `signoff run` and the project's checks on the final database (`make checks-final`) |
+| `make backend` | Scan chains, clock trees (functional and shift), global and detailed routing, the timing ECO, fill, GDS and views (`flow/backend.mk`), about 80 minutes on 12 threads; each ECO stage and the final one are timed in both modes at slow and fast and stop the build if a met class regresses |
+| `make signoff` | `make backend` and `make views`, then the full `signoff run` (about 17 minutes) and the project's checks on the final database (`make checks-final`) |
+| `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of both modes, with headed copies for review; `make views-commit` copies those into `views/`, which sign-off's `rebuilt` check compares |
+| `make layout-picture` | The layout picture above, from the final DEF |
 | `make checks` | The project's own checks: SLVT share, utilization, four-state reset, clock tree, clock slew, scan flush |
 | `make check-faults` | Each own check on its bad input under `tests/cases`, where it must fail |
 | `make -j3 power-report` | [doc/power.rst](doc/power.rst) and its drop maps from the final database and a full sign-off run (`POWER_ODB`, `POWER_SIGNOFF`), with the power check on other bench runs for comparison, about 13 minutes |
@@ -91,31 +106,37 @@ committed files.
 
 ## RTL freeze
 
-The RTL is frozen at commit `7fd0c6a`, the last change under `rtl/`, with
-coverage (90% of lines and branches) and the mutants in CI. Any later RTL
-change needs a reason from a report, a review finding or a failing test,
-named in its commit message.
+The RTL was frozen at commit `7fd0c6a`. Two changes followed, each named
+with its report in the commit message: `LD_COUNT` other than 4 now stops
+elaboration, and the credit pool's count arrays are packed, since Yosys had
+widened them and the register comparison could not match them by name
+([17](runs/17-closure.rst)). Coverage (90% of lines and branches) and the
+mutants stay in CI.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure; records 14 to 16
-under `runs/` give the tool's lines and the diagnosis.
+Every miss stands in `signoff/pending` with its figure, and
+[17](runs/17-closure.rst) gives the tool's lines, the diagnosis and what was
+tried.
 
-- Slack: functional setup -45.1 ps at SS (register-file read enable) and
-  hold -43.7 ps at FF (513 endpoints) after the last ECO, whose hold session
-  legalized without holding the clock cells and moved part of the tree
-  (core skew rose from 55.9 to 110.1 ps). Shift-mode hold and output hold
-  miss by up to -80.3 ps; the repair that mended them broke functional
-  setup and is off.
-- Electrical: slew up to 0.48 ns at the clock gates' SE pins (209 pins at
-  SS), since the resizer leaves the `scan_en` nets alone.
-- Clock tree: AXI insertion 467.0 ps against 420 (the divider register must
-  sit at the mean arrival for its `axi_phase` port path); core skew as above.
-- IR drop: VSS 2.75% against 2.4% at 62.4 mW.
-- RTL comparison: synthesis stores `u_credit_pool.line_free` (4 x 8 bits)
-  as two 16-bit registers, and the register-by-register comparison with the
-  RTL fails on 32 of them; equivalence with the synthesized netlist and
-  gate-level simulation pass.
-- The remaining mutant (a clock gate's clock inverted on one staging entry)
-  cannot be caught by zero-delay simulation, and the test-mode arms of the
-  clock mux, divider and reset synchronizer are not reached by the bench.
+- Slack: setup -24.1 ps at SS (57 endpoints) and hold -26.1 ps at FF in both
+  modes (47 and 48 endpoints). The timing ECO repairs on the routed
+  parasitics and then routes every net again, since an incremental global
+  route stopped with GRT-0116, and the new routes undo up to 30 ps of the
+  repair in either direction. Three rounds have missed (runs 16, A and the
+  final run); a metal-only ECO that keeps the other wires is the next step.
+- Clock tree: core insertion 370.8 ps against 350 and skew 110.3 ps against
+  80 at SS, with the tree cells held in place. Run A's database, built by
+  the same tree stage, read 331.6 ps and 65.9 ps; in the final run the
+  clock nets were routed again around 6,636 hold cells.
+- Clocks: port-register skew 50.7 ps against 50 at nine of the response
+  merger's port registers at SS.
+- Electrical: data-net slew up to 0.541 ns at 112 pins at SS, on nets that
+  the ECO's last route lays anew after the slew repair.
+- One mutant (a clock gate's clock inverted on one staging entry) survives
+  every zero-delay run; [doc/verification.rst](doc/verification.rst) gives
+  the reason and the check that would see it.
+- The Liberty views carry no arcs at the AXI ports, whose clock is generated
+  inside the block ([doc/integration.rst](doc/integration.rst)).
+- Release 1.0 (a clean-clone `make signoff` and `signoff run --release`) has
+  not been made; it cannot pass while the items above are open.
