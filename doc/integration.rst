@@ -7,11 +7,9 @@ and the chip connects to it through bumps on M9. The ports and registers are
 specified in :doc:`interface`. This page gives what you must provide around
 the block and what its views show.
 
-The views in ``views/`` were built from the database that sign-off run4
-judged (``runs/16-signoff.rst``), and will be built again from the final
-database. A figure marked run4 comes from that sign-off. The IR drop of run4
-was computed with the old bump array of two columns, and such figures are
-marked "old array".
+The views in ``views/`` were built from the final database of the final
+run (``runs/17-closure.rst``), which is the run of record. A figure marked
+"final run" comes from that run's sign-off or from its own checks.
 
 .. list-table:: Views
    :header-rows: 1
@@ -59,24 +57,24 @@ What the chip must provide
      - ``scripts/bumps.tcl``
    * - Supply
      - VDD and VSS at 0.70 V, six bumps a rail
-     - 62.4 mW at the workload, TT
-     - run4
+     - 65.6 mW at the workload, TT
+     - final run (``runs/17-closure.rst``)
    * - IR share
      - The block's own static drop from the bumps, per rail
-     - 2.4% at the workload (3% at 1.25 times it). Measured VDD 2.30%,
-       VSS 2.75% (19.3 mV)
-     - ``signoff/sigatoka.limits.toml``, run4 (old array)
+     - 2.4% at the workload (3% at 1.25 times it). Measured VDD 2.00%
+       (14.0 mV), VSS 2.28% (16.0 mV)
+     - ``signoff/sigatoka.limits.toml``, final run (``runs/17-closure.rst``)
    * - Core clock
      - ``clk`` from the root that also clocks the link layer's and the
        memory controller's port registers, at 1000 ps
-     - Port registers of both neighbours clocked at 256.0 ps (SS) after
+     - Port registers of both neighbours clocked at 305.6 ps (SS) after
        ``clk``
-     - run4
+     - final run (``runs/17-closure.rst``)
    * - AXI clock
      - The master divides ``clk`` by a register that loads the block's own
        ``axi_phase`` net
-     - Master's AXI registers clocked at 448.4 ps (SS) after ``clk``
-     - run4
+     - Master's AXI registers clocked at 246.2 ps (SS) after ``clk``
+     - final run (``runs/17-closure.rst``)
    * - Resets
      - ``rst_n`` and ``axi_rst_n`` low with the clocks running
      - 3 cycles of ``clk``, 3 of ``axi_clk``
@@ -148,14 +146,16 @@ straps at 6.004 and 16.004 um, and a VSS bump there on 11.004 and 21.004 um.
 Each die corner lies 24.2 um from the nearest bump and 66.6 um from the
 nearest bump of the other net.
 
-Power at the workload is 62.4 mW (run4, TT, functional mode, 1580 to
-2780 ns of the workload test). Of this, 13.6 mW is in registers, 14.8 mW in
-combinational cells, 7.4 mW in the clock network and 26.6 mW in the
-register files, whose figure is an estimate. Leakage is 0.1 mW. The block
-may drop 3% per rail from its bumps to its cells at 1.25 times this power,
-which is 2.4% at the workload. Run4 measured 2.30% (16.1 mV) on VDD and 2.75% (19.3 mV) on VSS
-with the old array of two columns at x = 38.504 and 88.504 um. The rest of
-the supply budget belongs to the chip.
+Power at the workload is 65.6 mW (final run, ``runs/17-closure.rst``, TT,
+functional mode, 1580 to 2780 ns of the workload test). Of this, 13.4 mW is
+in registers, 16.0 mW in combinational cells, 9.6 mW in the clock network
+and 26.6 mW in the register files, whose figure is an estimate. Leakage is
+0.15 mW. The block may drop 3% per rail from its bumps to its cells at 1.25
+times this power, which is 2.4% at the workload. The final run measured
+2.00% (14.0 mV) on VDD and 2.28% (16.0 mV) on VSS with the array above. An
+earlier array of two columns gave 2.75% on VSS, over the limit, so the
+array must keep all three columns. The rest of the supply budget belongs
+to the chip.
 
 Pins
 ----
@@ -212,14 +212,15 @@ M5 pins 0.024 by 0.084 um and M7 pins 0.032 by 0.069 um. The ``clk`` pin is
 Layers
 ------
 
-Signals use M2 to M7 (run4 wire length 600,510 um, of which 13,861 um is
-on M7 and none on M8 and M9). The power grid uses M1 and M2 rails, straps on M5
-to M7 and the 1.6 um straps on M8 and M9 (``flow/pdn.tcl``). The LEF
-obstructs M1 to M9 and the threshold-voltage layers over the rectangle from
-(0, 0) to (127.008, 189.539) um, so the block leaves no metal layer free to
-the chip. A strip 0.541 um high along the north edge lies outside that
-obstruction. The M9 obstruction also covers the VDD and VSS pins, and the
-M4 to M7 obstructions cover the signal pins.
+Signals use M2 to M7 (wire length 600,355 um in the final run, of which
+14,440 um is on M7 and none on M8 and M9). The power grid uses M1 and M2
+rails, straps on M5 to M7 and the 1.6 um straps on M8 and M9
+(``flow/pdn.tcl``). The LEF obstructs M1 to M9 and the threshold-voltage
+layers over the rectangle from (0, 0) to (127.008, 189.554) um, so the
+block leaves no metal layer free to the chip. A strip 0.526 um high along
+the north edge lies outside that obstruction. The M9 obstruction also
+covers the VDD and VSS pins, and the M4 to M7 obstructions cover the signal
+pins.
 
 Clocks
 ------
@@ -228,8 +229,9 @@ Drive ``clk`` from the root that also clocks the port registers of the link
 layer and of the memory controller. The port budgets count from the mean
 clock arrival at this block's registers, so those neighbours' port registers
 must be clocked at that arrival, measured from this block's ``clk`` pin.
-Run4 measured the block's own port registers within 43.7 ps of the mean
-(SS, 3,849 registers) and the AXI port registers within 2.4 ps (52
+The final run (``runs/17-closure.rst``) measured the block's own port
+registers within 50.7 ps of the mean at SS (3,850 registers, of which 9 lie
+beyond the 50 ps limit) and the AXI port registers within 3.0 ps (52
 registers).
 
 .. list-table:: Clock arrival after the block's clock pin, ps
@@ -238,31 +240,35 @@ registers).
    * - Corner
      - Liberty ``min_clock_tree_path``, rise
      - Liberty ``max_clock_tree_path``, rise
-     - ``core_clk`` mean (run4)
-     - ``axi_clk`` mean (run4)
-     - ``scan_clk`` mean after ``scan_clk``, shift (run4)
+     - ``core_clk`` mean (final run)
+     - ``axi_clk`` mean (final run)
+     - ``scan_clk`` mean after ``scan_clk``, shift (final run)
    * - SS
-     - 217.4
-     - 339.6
-     - 256.0
-     - 448.4
-     - 312.7
+     - 47.4
+     - 364.7
+     - 305.6
+     - 246.2
+     - 365.0
    * - TT
-     - 174.5
-     - 287.9
-     - 207.5
-     - 346.7
-     - 245.8
+     - 36.0
+     - 309.5
+     - 254.8
+     - 176.1
+     - 294.8
    * - FF
-     - 152.3
-     - 262.7
-     - 182.1
-     - 292.2
-     - 210.2
+     - 29.8
+     - 282.1
+     - 228.7
+     - 137.9
+     - 257.9
 
-The falling-edge figures of ``max_clock_tree_path`` are 375.8, 321.5 and
-293.2 ps. The AXI tree reaches 467.0 ps at SS against its 420 ps target
-(``signoff/pending``, run4).
+The falling-edge figures of ``max_clock_tree_path`` are 402.0, 346.3 and
+316.4 ps. The block's own clock-tree check on the final database
+(``make checks-final``, ``scripts/clock_tree.py`` on routed parasitics) puts
+the core registers at 260.6 to 370.8 ps at SS, over the 350 ps target, with
+110.3 ps of skew against 80 ps. It puts the AXI registers at 253.8 to
+260.1 ps, within their 420 ps target, and the divider register early at
+56.8 ps.
 
 The block divides ``clk`` by two with a register that loads ``axi_phase`` on
 every rising edge of ``clk``, and ``axi_clk`` is high in the core cycle after
@@ -271,7 +277,7 @@ a register that loads the same ``axi_phase`` net on the same edge, for
 example from one toggle register beside both blocks. ``axi_phase`` must
 toggle while ``clk`` runs, in reset too. It is timed to ``clk`` with the
 500 ps budget. Clock the master's AXI registers at the block's mean
-``axi_clk`` arrival (448.4 ps at SS), because the AXI budgets count from it.
+``axi_clk`` arrival (246.2 ps at SS), because the AXI budgets count from it.
 A master whose divider restarts on its own reset release can come up a core
 cycle away from the block, and then the AXI paths get 1 ns instead of 2.
 
@@ -279,7 +285,7 @@ Create the clocks in the chip's SDC as below, with the chip's own names for
 the root and the master's divider register. When the block is read as its
 netlist with SPEF, also create ``axi_clk`` inside it on the divider mux
 output, which ``constraints/func.sdc`` finds from the AXI reset synchronizer
-(``_74986_`` in this netlist). The Liberty has no AXI arcs.
+(``_75756_`` in this netlist). The Liberty has no AXI arcs.
 
 .. code-block:: tcl
 
@@ -292,7 +298,7 @@ output, which ``constraints/func.sdc`` finds from the AXI reset synchronizer
 
    # Only with the block's netlist and SPEF, on its divider mux output
    create_generated_clock -name axi_clk -source [get_ports chip_clk] \
-       -divide_by 2 [get_pins u_sigatoka/_74986_/Y]
+       -divide_by 2 [get_pins u_sigatoka/_75756_/Y]
 
    # Shift mode
    create_clock -name scan_clk -period 10000 [get_ports chip_scan_clk]
@@ -380,7 +386,7 @@ B, setup S and hold H, the margins are 1000 - 30 - M - B - S and M - 10 - H,
 where M is the mean ``core_clk`` arrival. For an output with delay D at
 10 fF they are 1000 + M - B - 30 - D and D - M - 10. The worst ports give:
 
-.. list-table:: Liberty against the budgets (``views/sigatoka_*.lib``, M from run4), ps
+.. list-table:: Liberty against the budgets (``views/sigatoka_*.lib``, M from the final run), ps
    :header-rows: 1
 
    * - Ports
@@ -391,45 +397,48 @@ where M is the mean ``core_clk`` arrival. For an output with delay D at
      - Hold margin, FF
    * - ``link_*`` inputs (516)
      - 350
-     - 150.0 (``link_tx_ready``)
-     - 214.0
-     - 127.3 (``link_rx_data[4]``)
-     - 44.8
+     - 217.4 (``link_tx_ready``)
+     - 97.0
+     - 165.3 (``link_rx_data[144]``)
+     - 53.4
    * - ``link_*`` outputs (514)
      - 350
-     - 617.5 (``link_tx_sof``)
-     - 258.5
-     - 234.2 (``link_tx_data[309]``)
-     - 42.1
+     - 698.3 (``link_tx_sof``)
+     - 227.3
+     - 281.1 (``link_tx_data[323]``)
+     - 42.4
    * - ``mc_*`` inputs (571)
      - 500
-     - 167.7 (``mc_req_ready``)
-     - 46.2
-     - 144.8 (``mc_drs_data[215]``)
-     - 27.3
+     - 120.3 (``mc_drs_data[406]``)
+     - 44.1
+     - 184.3 (``mc_drs_data[309]``)
+     - 34.4
    * - ``mc_*`` outputs (593)
      - 500
-     - 552.7 (``mc_req_data[24]``)
-     - 173.3
-     - 235.0 (``mc_req_data[249]``)
-     - 42.9
+     - 649.6 (``mc_req_data[181]``)
+     - 126.0
+     - 295.7 (``mc_req_data[458]``)
+     - 57.0
    * - ``axi_phase``
      - 500
-     - -101.4
-     - 315.4
-     - 140.2
-     - 31.9
+     - -8.5
+     - 172.9
+     - 27.2
+     - 191.5
    * - ``scan_in``, 15 of 16
      - 500
-     - 19.6 (``scan_in[15]``)
-     - 194.4
-     - 137.8 (``scan_in[1]``)
-     - 34.4
+     - 106.2 (``scan_in[9]``)
+     - 58.3
+     - 145.0 (``scan_in[2]``)
+     - 73.7
 
-Every margin is positive at SS, TT and FF. ``rst_n`` has a setup arc of
--206.1 ps at SS. The ``s_axi_*`` ports, ``axi_rst_n``, ``scan_in[3]`` (the
-AXI chain), ``scan_out``, ``scan_en``, ``test_mode`` and ``scan_clk`` have
-no arc, so the AXI budget of 900 ps cannot be checked from the Liberty.
+Every margin is positive at SS, TT and FF. Sign-off, which times the
+netlist with its parasitics and the derates, read -24.1 ps of setup at SS
+from ``mc_drs_data[406]`` in the final run (``signoff/pending``).
+``rst_n`` has a setup arc of -91.8 ps at SS. The ``s_axi_*`` ports,
+``axi_rst_n``, ``scan_in[3]`` (the AXI chain), ``scan_out``, ``scan_en``,
+``test_mode`` and ``scan_clk`` have no arc, so the AXI budget of 900 ps
+cannot be checked from the Liberty.
 
 Scan test
 ---------
@@ -446,11 +455,11 @@ shifted in. ``scan_out`` is the last flop of its chain ANDed with
      - Clock in function
      - Length
      - At ``scan_out``
-   * - 0 to 2, 4 to 9, 11, 12, 14, 15
+   * - 0 to 2, 4 to 10, 13 to 15
      - ``core_clk``
      - 850
      - as shifted in
-   * - 10, 13
+   * - 11, 12
      - ``core_clk``
      - 849
      - complemented
@@ -459,7 +468,7 @@ shifted in. ``scan_out`` is the last flop of its chain ANDed with
      - 103
      - complemented
 
-Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, 12,850 flops in
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, 12,851 flops in
 all. To test the block:
 
 #. Stop ``clk`` and ``scan_clk``, then raise ``test_mode``. The clock muxes
@@ -473,15 +482,18 @@ all. To test the block:
 #. To leave, lower ``scan_en``, stop ``scan_clk``, lower ``test_mode`` and
    reset both domains with the minimum lengths above.
 
-Run4 found shift-mode hold misses of up to -80.3 ps at FF, on AXI-to-core
-paths and at the ``s_axi_rdata`` outputs (``signoff/pending``).
+The final run (``runs/17-closure.rst``) found shift-mode hold misses of up
+to -26.1 ps at FF at 48 endpoints, on paths from
+``u_line_buffer.read_line`` into the scheduler's buffers as in functional
+mode (``signoff/pending``). Output hold is met in shift mode.
 
 What the views show
 -------------------
 
-Views built again from the run4 database gave the same LEF, Liberty,
-netlist and SDC, apart from the date line of ``write_sdc``. The findings
-below apply to the views of that database.
+The views were rebuilt by ``make views`` from the final database, and in
+the final run (``runs/17-closure.rst``) sign-off found all 6 committed
+views equal to that build (``[[rebuilt]]``). The findings below apply to
+these views.
 
 .. list-table::
    :header-rows: 1
@@ -489,7 +501,7 @@ below apply to the views of that database.
    * - View
      - Finding
    * - ``sigatoka.lef``
-     - Obstruction from (0, 0) to (127.008, 189.539) um on every layer, over
+     - Obstruction from (0, 0) to (127.008, 189.554) um on every layer, over
        the pins, against a die of 190.080 um
    * - ``sigatoka_*.lib``
      - No arc at 106 ``s_axi_*`` ports, ``axi_rst_n`` and ``scan_in[3]``,
@@ -498,18 +510,19 @@ below apply to the views of that database.
      - ``VDD`` and ``VSS`` are plain input pins of 0 fF, which the netlist
        does not have
    * - ``sigatoka_*.spef``
-     - The three files are copies of one extraction (110.4 pF of wire at
-       every corner in run4)
+     - The three files are copies of one extraction (110.7 pF of wire at
+       every corner in the final run)
    * - ``sigatoka_func.sdc``, ``sigatoka_shift.sdc``
      - Every port delay refers to an internal register clock pin
-       (``u_flit_unpacker.beat_data[207]`` for ``core_clk``,
-       ``u_response_merger.ndr_in_fields[24]`` for ``scan_clk``), and
-       ``axi_clk`` is created on the internal pin ``_74986_/Y``, so the files
+       (``u_ld_scheduler.g_buffer[1].stored[153]`` for ``core_clk``,
+       ``u_axi_reset.meta_n`` for ``axi_clk``,
+       ``u_header_queue.write_flags[0][40]`` for ``scan_clk``), and
+       ``axi_clk`` is created on the internal pin ``_75756_/Y``, so the files
        apply only to the block's own netlist
-   * - ``sigatoka_func.sdc``
-     - Its reference register differs from the one sign-off chose
-       (``u_slot_crossbar.g_entry[8].stored[6]`` at SS), because the views
-       stage reads the SPEF after the SDC
+   * - ``sigatoka_func.sdc``, ``sigatoka_shift.sdc``
+     - The functional file uses the reference registers that sign-off chose
+       at SS. The shift file's register differs from sign-off's at SS
+       (``u_ld_scheduler.g_buffer[3].stored[119]``)
    * - ``sigatoka_shift.sdc``
      - The register-file derates appear three times, once for each corner's
        copy of their Liberty
