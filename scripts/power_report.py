@@ -482,7 +482,9 @@ for stripe in stripes:
     stripe["count"] = len(centres)
 
 # Sizing of the top straps by the floorplan's rule
-sizing_mw = 50.0
+# The floorplan sized the grid for 1.25 times run 16's 62.4 mW against 3%
+sizing_mw = 78.0
+sizing_budget_mv = 0.03 * 1e3 * supply / 2
 bumps_per_rail = {net: sum(1 for bump in bumps if bump["net"] == net) for net in RAILS}
 top_stripe = next(stripe for stripe in stripes if stripe["layer"] == "M9")
 spacings = [math.hypot(a["x"] - b["x"], a["y"] - b["y"]) for a in bumps for b in bumps
@@ -497,7 +499,7 @@ if "M9" not in sheet:
 cover_built = top_stripe["width"] / top_stripe["pitch"]
 sizing = []
 for label, power_mw, budget_mv in (
-        ("floorplan estimate", sizing_mw, limit_mv / 2),
+        ("floorplan sizing, 3%", sizing_mw, sizing_budget_mv),
         (f"workload ({signoff_name})", workload["power_mw"], limit_mv / 2)):
     bump_ma = power_mw / supply / bumps_per_rail["VDD"]
     largest = 2 * math.pi * budget_mv / (bump_ma * math.log(feed_radius / FOOTPRINT_HALF_UM))
@@ -772,12 +774,12 @@ page.append(table(f"Supply vias by layer pair ({os.path.basename(args.odb)})", [
                    for pair in pairs]))
 page.append(f"""
 The M8 and M9 straps were sized at the floorplan (:doc:`floorplan`) for a
-block of {sizing_mw:.0f} mW. Half of the drop limit is given to the M8 and M9 mesh,
+block of {sizing_mw:.0f} mW against 3%. Half of the drop limit is given to the M8 and M9 mesh,
 whose spreading drop around a bump is about I R ln(r / {FOOTPRINT_HALF_UM:g} um) / 2 pi for a bump
 current I, a mesh of sheet resistance R, and a feed cell of radius r, half the
 distance between bumps of one rail ({feed_radius:.1f} um here). A net's straps must
 then cover R(M9) / R of the layer. The floorplan took M9 as 0.36 ohm a square
-from the extraction rules, which asked for 15%. The IR check gives M9
+from the extraction rules, which asked for 13%. The IR check gives M9
 {sheet['M9']:g} ohm a square, and {top_stripe['width']:g} um straps at {top_stripe['pitch']:g} um per net cover {100 * cover_built:.0f}% of M8 and
 of M9. The case at {HEADROOM:g} times the workload needs the same cover as the
 workload, since both the current and the budget scale by {HEADROOM:g}.

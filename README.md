@@ -21,10 +21,12 @@ south edges.
 The design is **not signed off**. The run of record (commit `639f94b`,
 `build/signoff/sigatoka`) rebuilt it from synthesis through scan, the
 clock trees, routing, the timing ECO, fill, GDS and the hand-off views,
-and `signoff run --record` in both modes at SS, TT and FF gave 27 checks
-passing, among them DRC, LVS, routing, equivalence, the register
-comparison with the RTL, crossings, gate-level simulation, power, IR drop,
-the committed views and the planted faults. Three stay open and are listed
+and `signoff run --record` in both modes at SS, TT and FF passed 25
+checks, among them DRC, LVS, routing, equivalence, crossings, gate-level
+simulation, power, the committed views and the planted faults. The
+register comparison with the RTL (rtl) and IR drop (ir) passed every item
+and failed only on their rows in `signoff/pending`, which were written for
+the earlier misses and are now removed. Three stay open and are listed
 in `signoff/pending` and under Open items below: slack (setup -24.1 ps at
 SS, hold -26.1 ps at FF), clocks (port-register skew 50.7 ps against 50 at
 nine registers) and electrical (data-net slew at 112 pins). The project's
