@@ -290,3 +290,13 @@ from 65.9 ps (run A) to 110.3 ps here around the 6,636 hold cells. The
 next step is a metal-only ECO on the routed database that keeps the clock
 wires, or a global-route stage that repairs hold to within the margin
 before detailed routing, so that the ECO has little to do. Neither was run.
+
+A second ECO round on the final route was tried after the run of record,
+from a work tree that was not kept: extract the rerouted database, repair
+setup and then hold on its own parasitics, and route again. OpenROAD
+stopped in its first setup-repair iteration with a segmentation fault::
+
+    0* |  0 |  0 |  0 |  0 |  0 | +0.0% | -40.469 | -37624.6 | -485.2 | 87 | u_axi_registers.write_response$_SDFF_PP0_/SI
+    Signal 11 received
+
+The round was not run again without the setup repair, for lack of time.
