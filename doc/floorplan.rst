@@ -459,7 +459,12 @@ signs off; :doc:`../runs/11-clock-tree` gives the trials that led to them.
 
 ``clk`` enters on the south edge at x = 63.5 um and passes the clock mux.
 A ``BUFx24_ASAP7_75t_SL`` source buffer beside the mux drives the wire to
-the root buffer at the centre of the core. Below the root there are three
+the root buffer, which stands at the centre of the level-2 buffers that it
+drives, not of the core: (46.4, 104.5) um in the run of record, since more
+registers sit in the west. The root net to the 16 level-2 buffers is one
+net across the die, and its route makes the arrival at the level-2 inputs
+spread from 163.1 to 241.0 ps at SS, which is most of the core skew that
+the clock-tree check reads (:doc:`../runs/18-guided-eco`). Below the root there are three
 levels: level-2 buffers, mid buffers, and then either a leaf buffer or a
 clock gate, which drives the registers. Every clock gate of the netlist is
 cloned so that each copy clocks at most 20 registers within 24 um of half
@@ -478,7 +483,10 @@ Once legalized, every cell of the tree is held ``FIRM``. Each later
 legalization (repair, global route, the ECO) leaves it in place, and the
 stage stops if a tree cell has moved. The last ECO without this moved leaf
 buffers, and the core skew rose from 55.9 to 110.1 ps
-(:doc:`../runs/16-signoff`).
+(:doc:`../runs/16-signoff`). The ECO's legalization also holds the
+registers and register files, and its route keeps the global-route guides
+of every net that it did not change, the clock nets among them, so that
+the clock wires stay as routed (:doc:`../runs/18-guided-eco`).
 
 The AXI divider register is clocked early, from the source buffer's net
 near the pin, by about the AXI tree's delay plus its own clock-to-output

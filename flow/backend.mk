@@ -29,6 +29,12 @@ BACKEND_ECO_SETUP ?= 1
 BACKEND_ECO_MACRO_HOLD_MARGIN ?= 20
 # Hold margin of the scan inputs' first flops, ps
 BACKEND_ECO_SCAN_IN_HOLD_MARGIN ?= 40
+# Slew margin (percent) and setup margin (ps) of the further ECO rounds'
+# repair on routed parasitics. With 5 ps of setup margin a round's route
+# left -15.4 ps at SS on an input port's hold-buffer chain, and with 10%
+# of slew margin 13 pins over the limit (runs/18-guided-eco.rst).
+BACKEND_ECO_ROUND_SLEW_MARGIN ?= 20
+BACKEND_ECO_ROUND_SETUP_MARGIN ?= 15
 
 # Clock tree: clock gates cloned to at most this many registers a copy, and
 # to registers within this span (um, half perimeter), the
@@ -74,7 +80,7 @@ $(BACKEND_DB)/3_place.odb: $(BACKEND_STAMPS)/3_place.inputs
 	cp $(BACKEND_PLACED) $@.tmp && mv $@.tmp $@
 
 # Stages, each an openroad session on the previous database
-BACKEND_STAGES := 3_chains 4_cts 4_cts_shift 5_grt 5_route 5_eco 5_eco_hold 5_eco_shift 6_final
+BACKEND_STAGES := 3_chains 4_cts 4_cts_shift 5_grt 5_route 5_eco 5_eco_hold 5_eco_shift 5_eco2 5_eco2_route 5_eco3 5_eco3_route 6_final
 
 backend_input_3_chains := $(BACKEND_DB)/3_place.odb
 backend_script_3_chains := $(FLOW_DIR)/stage_chains.tcl
@@ -103,7 +109,26 @@ backend_script_5_eco_shift := $(FLOW_DIR)/stage_eco_shift.tcl
 backend_vars_5_eco_shift := $(backend_vars_5_eco) BACKEND_SHIFT_SDC=$(FLOW_ROOT)/constraints/shift.sdc \
 	BACKEND_ECO_SHIFT_HOLD=$(BACKEND_ECO_SHIFT_HOLD)
 backend_extra_5_eco_shift := $(FLOW_DIR)/eco_procs.tcl $(FLOW_ROOT)/constraints/shift.sdc
-backend_input_6_final := $(BACKEND_DB)/5_eco_shift.odb
+# Further ECO rounds, each on the routed stage before it
+# (runs/18-guided-eco.rst)
+backend_round_vars = $(backend_vars_5_eco) BACKEND_ECO_ROUND_SLEW_MARGIN=$(BACKEND_ECO_ROUND_SLEW_MARGIN) \
+	BACKEND_ECO_ROUND_SETUP_MARGIN=$(BACKEND_ECO_ROUND_SETUP_MARGIN)
+backend_input_5_eco2 := $(BACKEND_DB)/5_eco_shift.odb
+backend_routed_5_eco2 := 5_eco_shift
+backend_input_5_eco3 := $(BACKEND_DB)/5_eco2_route.odb
+backend_routed_5_eco3 := 5_eco2_route
+define backend_round
+backend_script_$(1) := $(FLOW_DIR)/stage_eco_round.tcl
+backend_vars_$(1) := $(backend_round_vars) BACKEND_ECO_INPUT=$(backend_routed_$(1)) BACKEND_ECO_OUTPUT=$(1) CORNERS=slow
+backend_extra_$(1) := $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/eco_round_procs.tcl
+backend_input_$(1)_route := $(BACKEND_DB)/$(1).odb
+backend_script_$(1)_route := $(FLOW_DIR)/stage_eco_round_route.tcl
+backend_vars_$(1)_route := $(backend_round_vars) BACKEND_ECO_INPUT=$(1) BACKEND_ECO_ROUTED=$(backend_routed_$(1)) \
+	BACKEND_ECO_OUTPUT=$(1)_route
+backend_extra_$(1)_route := $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/eco_round_procs.tcl
+endef
+$(foreach round,5_eco2 5_eco3,$(eval $(call backend_round,$(round))))
+backend_input_6_final := $(BACKEND_DB)/5_eco3_route.odb
 backend_script_6_final := $(FLOW_DIR)/stage_final.tcl
 
 BACKEND_STAGE_VARS = FLOW_DIR=$(FLOW_DIR) FLOW_DB=$(BACKEND_DB) FLOW_SDC=$(FLOW_ROOT)/constraints/func.sdc \
@@ -141,11 +166,19 @@ $(foreach stage,$(BACKEND_STAGES),$(eval $(call backend_stage,$(stage))))
 timing_spef_5_route := $(BACKEND_REPORTS)/5_route.spef
 timing_spef_5_eco := $(BACKEND_REPORTS)/5_route.spef
 timing_spef_5_eco_hold := $(BACKEND_REPORTS)/5_route.spef
+timing_spef_5_eco_shift := $(BACKEND_REPORTS)/5_eco_shift.spef
+timing_spef_5_eco2 := $(BACKEND_REPORTS)/5_eco_shift.spef
+timing_spef_5_eco2_route := $(BACKEND_REPORTS)/5_eco2_route.spef
+timing_spef_5_eco3 := $(BACKEND_REPORTS)/5_eco2_route.spef
 timing_spef_6_final := $(BACKEND_RESULTS)/6_final.spef
 timing_needs_5_route := $(BACKEND_DB)/5_eco.odb
+timing_needs_5_eco_shift := $(BACKEND_DB)/5_eco2.odb
+timing_needs_5_eco2_route := $(BACKEND_DB)/5_eco3.odb
 timing_before_5_eco := 5_route
 timing_before_5_eco_hold := 5_eco
-timing_before_6_final := 5_eco_hold
+timing_before_5_eco2 := 5_eco_shift
+timing_before_5_eco3 := 5_eco2_route
+timing_before_6_final := 5_eco3
 
 define backend_timing
 $(BACKEND_REPORTS)/$(1)_timing_check.txt: $(BACKEND_DB)/$(1).odb $(timing_needs_$(1)) $(FLOW_DIR)/timing_check.tcl $(FLOW_DIR)/backend_procs.tcl \
@@ -167,7 +200,7 @@ $(BACKEND_REPORTS)/$(1)_timing_check.txt: $(BACKEND_DB)/$(1).odb $(timing_needs_
 	@cat $$@
 endef
 
-$(foreach stage,5_route 5_eco 5_eco_hold 6_final,$(eval $(call backend_timing,$(stage))))
+$(foreach stage,5_route 5_eco 5_eco_hold 5_eco_shift 5_eco2 5_eco2_route 5_eco3 6_final,$(eval $(call backend_timing,$(stage))))
 
 define backend_timing_compare
 $(BACKEND_REPORTS)/$(1)_timing_compare.txt: $(BACKEND_REPORTS)/$(1)_timing_check.txt \
@@ -178,11 +211,13 @@ $(BACKEND_REPORTS)/$(1)_timing_compare.txt: $(BACKEND_REPORTS)/$(1)_timing_check
 	@cat $$@
 endef
 
-$(foreach stage,5_eco 5_eco_hold 6_final,$(eval $(call backend_timing_compare,$(stage))))
+$(foreach stage,5_eco 5_eco_hold 5_eco2 5_eco3 6_final,$(eval $(call backend_timing_compare,$(stage))))
 
 # No ECO stage starts on a stage that lost a met class
 $(BACKEND_STAMPS)/5_eco_hold.inputs: | $(BACKEND_REPORTS)/5_eco_timing_compare.txt
 $(BACKEND_STAMPS)/5_eco_shift.inputs: | $(BACKEND_REPORTS)/5_eco_hold_timing_compare.txt
+$(BACKEND_STAMPS)/5_eco2_route.inputs: | $(BACKEND_REPORTS)/5_eco2_timing_compare.txt
+$(BACKEND_STAMPS)/5_eco3_route.inputs: | $(BACKEND_REPORTS)/5_eco3_timing_compare.txt
 
 # M6 use over the macro columns, from the global route
 $(BACKEND_REPORTS)/5_grt_m6_columns.txt: $(BACKEND_DB)/5_grt.odb $(FLOW_DIR)/report_columns.tcl
@@ -198,7 +233,7 @@ backend-chains: $(BACKEND_DB)/3_chains.odb
 backend-cts: $(BACKEND_DB)/4_cts.odb
 backend-grt: $(BACKEND_DB)/5_grt.odb
 backend-route: $(BACKEND_DB)/5_route.odb
-backend-eco: $(BACKEND_DB)/5_eco_shift.odb
+backend-eco: $(BACKEND_DB)/5_eco3_route.odb
 backend-final: $(BACKEND_DB)/6_final.odb
 
 # GDS, streamed by the platform's def2stream from the final DEF in the results folder

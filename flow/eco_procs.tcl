@@ -12,10 +12,13 @@ proc read_routed_parasitics {} {
 }
 
 # Legalize the placement after an ECO and return the number of instances
-# that are new or have another master than in before. Only the clock tree
-# is held: the ECO routes the whole design again, and with every other cell
-# locked the legalizer found no room for 900 new cells (DPL-0033). New
-# clock gate copies are legalized, then held with the rest.
+# that are new or have another master than in before. The clock tree and
+# the clock sinks (registers and register files) are held, so that no clock
+# net changes its pins' places and the clock wires can stay; the other cells
+# may make room, and the nets of every cell that moves are routed again
+# (route_changed_nets). With every existing cell locked the legalizer found
+# no room for 900 new cells (DPL-0033, runs/13-routing-eco.rst). New clock
+# gate copies are legalized, then held with the rest.
 proc legalize_changed {before} {
     set block [ord::get_db_block]
     set changed 0
@@ -26,13 +29,209 @@ proc legalize_changed {before} {
         }
     }
     set held [hold_clock_cells $before]
+    set sinks {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] == [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] == "PLACED" && [is_clock_sink_master [$inst getMaster]]} {
+            $inst setPlacementStatus LOCKED
+            lappend sinks $inst
+        }
+    }
+    puts "legalize_changed: [llength $sinks] clock sinks held"
     global_connect
     adopt_channel_cells
     detailed_placement
     check_placement -verbose
+    foreach inst $sinks {
+        $inst setPlacementStatus PLACED
+    }
     check_clock_cells_held $held eco
     hold_clock_cells
     return $changed
+}
+
+# Write the placement and connectivity of the design, one Tcl list a line:
+# {inst name master x y orient} and {net name pins...}, for signal nets
+proc write_netlist_record {path} {
+    set block [ord::get_db_block]
+    set channel [open $path.tmp w]
+    foreach inst [$block getInsts] {
+        puts $channel [list inst [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        puts $channel [list net [$net getName] {*}[net_pin_names $net]]
+    }
+    close $channel
+    file rename -force $path.tmp $path
+}
+
+proc net_pin_names {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [$iterm getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+# Return the signal nets whose pins differ from the record, and those that
+# reach an instance that is new, resized, moved or turned since it
+proc nets_changed_since {path} {
+    set block [ord::get_db_block]
+    set channel [open $path r]
+    set insts [dict create]
+    set nets [dict create]
+    while {[gets $channel line] >= 0} {
+        set kind [lindex $line 0]
+        if {$kind == "inst"} {
+            dict set insts [lindex $line 1] [lrange $line 2 end]
+        } elseif {$kind == "net"} {
+            dict set nets [lindex $line 1] [lrange $line 2 end]
+        } else {
+            error "nets_changed_since: unparsed line in $path: $line"
+        }
+    }
+    close $channel
+    if {![dict size $insts] || ![dict size $nets]} {
+        error "nets_changed_since: $path holds no design"
+    }
+    set changed [dict create]
+    set moved 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        if {[dict exists $insts $name] && [dict get $insts $name] == $now} {
+            continue
+        }
+        incr moved
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net != "NULL" && ![$net isSpecial]} {
+                dict set changed [$net getName] $net
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set name [$net getName]
+        if {![dict exists $nets $name] || [dict get $nets $name] != [net_pin_names $net]} {
+            dict set changed $name $net
+        }
+    }
+    puts "nets_changed_since: $moved instances new, resized or moved, [dict size $changed] nets changed"
+    return [dict values $changed]
+}
+
+# Route the design again with the guides of the nets that did not change
+# since the record, and new guides for the others. The detailed router
+# routes every net again but follows the guides, so that the unchanged
+# nets take about the wires that were timed: with a fresh global route of
+# every net the design moved by up to 30 ps both ways and the clock nets
+# were routed around the new cells (runs/17-closure.rst). An incremental
+# global route does not read the database's guides in a new session
+# (GRT-0009, rerouting 0 nets, runs/18-guided-eco.rst). Returns the number
+# of changed nets.
+proc route_changed_nets {record congestion_report} {
+    set block [ord::get_db_block]
+    set changed [dict create]
+    foreach net [nets_changed_since $record] {
+        dict set changed [$net getName] 1
+    }
+
+    # Keep the guides of the unchanged nets
+    set kept [dict create]
+    set kept_guides 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
+            continue
+        }
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+        }
+        if {[llength $guides]} {
+            dict set kept [$net getName] $guides
+            incr kept_guides [llength $guides]
+        }
+    }
+
+    # Take every signal wire off and route globally, as the global route stage does
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] != "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    puts "route_changed_nets: wires of $destroyed nets taken off"
+    set overflow [route_and_count_overflow -congestion_report_file $congestion_report -verbose]
+    if {$overflow > 0} {
+        error "route_changed_nets: $overflow overflow, see $congestion_report"
+    }
+
+    # Put the unchanged nets' guides back
+    dict for {name guides} $kept {
+        set net [$block findNet $name]
+        $net clearGuides
+        foreach guide $guides {
+            lassign $guide layer via_layer x0 y0 x1 y1 congested to_term jumper
+            set box [odb::new_Rect $x0 $y0 $x1 $y1]
+            set new [odb::dbGuide_create $net $layer $via_layer $box $congested]
+            $new setIsConnectedToTerm $to_term
+            $new setIsJumper $jumper
+        }
+    }
+    puts "route_changed_nets: [dict size $changed] nets with new guides, $kept_guides guides of [dict size $kept] nets kept"
+    return [dict size $changed]
+}
+
+# Move each hold buffer that the resizer added (named hold*) onto its
+# loads' centre, so that the legalizer puts it beside them and the long
+# wire stays with the original driver. The resizer had put some between
+# driver and load, where the macro columns pushed them 40 um from the load,
+# and an HB4xp67 then drove the wire at up to 0.54 ns of slew at SS
+# (runs/18-guided-eco.rst). Returns the number of cells moved.
+proc place_hold_cells_at_loads {before} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] || ![string match hold* $name]} {
+            continue
+        }
+        set output [$inst findITerm Y]
+        if {$output == "NULL" || [$output getNet] == "NULL"} {
+            error "place_hold_cells_at_loads: $name has no output net"
+        }
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [[$iterm getInst] getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+                incr count
+            }
+        }
+        if {!$count} {
+            continue
+        }
+        $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        incr moved
+    }
+    return $moved
 }
 
 # Put delay cells ahead of a data pin until the worst hold slack over the

@@ -1,10 +1,10 @@
 # Timing ECO on the routed database, functional mode: repair slew and setup
 # on the routed parasitics, buffer the scan outputs, and legalize with the
-# clock tree held.
-# flow/stage_eco_hold.tcl then repairs functional hold at the fast corner
-# alone, flow/stage_eco_shift.tcl shift-mode hold, and routes the design
-# again (runs/13-routing-eco.rst). Legalization may move any cell but the
-# clock tree's, since the design is routed again.
+# clock tree and the registers held.
+# flow/stage_eco_hold.tcl then repairs functional hold,
+# flow/stage_eco_shift.tcl shift-mode hold, and routes again the nets that
+# the three sessions changed, against the record of the routed design that
+# this stage writes first.
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/backend_procs.tcl
 source $::env(FLOW_DIR)/eco_procs.tcl
@@ -12,6 +12,7 @@ source $::env(FLOW_DIR)/eco_procs.tcl
 load_stage 5_route
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
+write_netlist_record [file join $::env(BACKEND_REPORTS) 5_route_netlist.txt]
 
 # Parasitics from the routed wires, written to SPEF and read for each
 # corner, as the final stage does. ASAP7 has one set of extraction rules.

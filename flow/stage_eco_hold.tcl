@@ -52,6 +52,8 @@ foreach endpoint [lsort -unique $scan_in_ends] {
 }
 puts "eco: $scan_in_delays delay cells ahead of the scan inputs' first flops"
 
+set placed [place_hold_cells_at_loads $before]
+puts "eco: $placed hold buffers moved onto their loads"
 set changed [legalize_changed $before]
 puts "eco: $changed cells added or resized for functional hold"
 foreach clock {core_clk axi_clk} {

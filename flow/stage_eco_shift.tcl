@@ -1,7 +1,7 @@
 # Timing ECO on the routed database, shift mode: repair hold with the shift
-# SDC, legalize the changes, then take every signal wire off and route the
-# design again. An incremental global route of the touched nets stopped with
-# GRT-0116 (congestion) against the detailed wires (runs/13-routing-eco.rst).
+# SDC, legalize the changes, then route again the nets that the ECO stages
+# changed since the routed design (5_route_netlist.txt, written by
+# flow/stage_eco.tcl). The other nets keep their guides and wires.
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/backend_procs.tcl
 source $::env(FLOW_DIR)/eco_procs.tcl
@@ -58,26 +58,15 @@ if {$::env(BACKEND_ECO_SHIFT_HOLD)} {
 set changed [legalize_changed $before]
 puts "eco: $changed cells added or resized in shift mode"
 
-# Take every signal wire off and route the design again, as the global
-# route stage does
-set destroyed 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] != "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-    }
-}
-puts "eco: wires of $destroyed nets taken off"
+# Route the changed nets again with the global route stage's layers and
+# adjustments
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(BACKEND_CLOCK_LAYERS)
 foreach {layer adjustment} $::env(BACKEND_LAYER_ADJUSTMENT) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-set overflow [route_and_count_overflow -congestion_report_file [file join $reports 5_eco_congestion.rpt] -verbose]
-puts "eco: total overflow $overflow"
-if {$overflow > 0} {
-    error "eco: $overflow overflow, see [file join $reports 5_eco_congestion.rpt]"
-}
+set rerouted [route_changed_nets [file join $reports 5_route_netlist.txt] [file join $reports 5_eco_congestion.rpt]]
+puts "eco: $rerouted nets routed again"
 repair_antennas
 detailed_route -output_drc [file join $reports 5_eco_drc.rpt] -drc_report_iter_step 5 \
     -droute_end_iter $::env(BACKEND_ROUTE_ITERATIONS) -verbose 1

@@ -2,7 +2,7 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/backend_procs.tcl
 
-load_stage 5_eco_shift
+load_stage 5_eco3_route
 set ::clock_tree_built 1
 load_constraints
 set reports $::env(BACKEND_REPORTS)
@@ -16,7 +16,7 @@ check_placement -verbose
 
 # Count the router's markers again on the final database
 set markers 0
-set channel [open [file join $reports 5_eco_drc.rpt] r]
+set channel [open [file join $reports 5_eco3_route_drc.rpt] r]
 foreach line [split [read $channel] "\n"] {
     if {[string match "violation type:*" $line]} {
         incr markers

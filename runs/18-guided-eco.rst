@@ -1,0 +1,178 @@
+Guided ECO routing
+==================
+
+The final run of :doc:`17-closure` ended with setup, hold, port-register
+skew, data-net slew and the own clock-tree check open, and each of them
+came from the ECO's last step: it took every wire off and routed the whole
+design again from a fresh global route. The repairs had been timed on the
+wires of ``5_route``; the new routes moved both classes by up to 30 ps, and
+the clock nets were routed again around 6,636 new cells (core skew 65.9 ps
+in run A, 110.3 ps in the final run). This record covers the change of the
+ECO's routing and the second ECO round that followed from it. Every run
+below started from the final run's ``5_route`` (commit ``639f94b``), whose
+stages up to the route were unchanged, at 12 threads.
+
+Incremental global route: failed
+--------------------------------
+
+The first try marked the changed nets for the incremental global router:
+a record of every instance (master, place, orientation) and every net's
+pins is written when the ECO loads ``5_route``
+(``reports/5_route_netlist.txt``), and a net is changed where its pins
+differ or where one of its instances is new, resized or moved. The three
+sessions changed 25,468 of 62,615 nets. In a new session
+``global_route -start_incremental`` did not read the database's guides,
+and the end of the incremental route routed nothing::
+
+    nets_changed_since: 14305 instances new, resized or moved, 25468 nets changed
+    [INFO GRT-0009] rerouting 0 nets.
+    [INFO GRT-0018] Total wirelength: 0 um
+
+The run was stopped in detailed routing.
+
+A probe on ``5_route`` (a scratch session, not part of the flow) took the
+wires off every 250th net (222 nets) and ran ``detailed_route``: it
+finished clean in 8.5 minutes, and every other net's wire length had
+changed too. The detailed router routes every net again, so what keeps a
+net's wire is its guide.
+
+Guides kept
+-----------
+
+``route_changed_nets`` (``flow/eco_procs.tcl``) now keeps the guides of
+every unchanged net, takes all signal wires off, runs the same global
+route as the global-route stage (which gives the changed nets new guides),
+puts the unchanged nets' guides back, and runs the detailed router. The
+legalization after each ECO session holds the clock tree and the clock
+sinks (registers and register files), so that no clock net's pins move.
+
+The same run moved each hold buffer that the resizer had added onto its
+loads' centre ahead of legalization. In the final run's database the
+resizer had put some between driver and load, where the macro columns
+pushed them 40 um from the load; an ``HB4xp67_ASAP7_75t_R`` then drove the
+wire (sign-off's worst slew, 0.541 ns at ``_53254_/A`` behind
+``hold14212``).
+
+.. list-table:: Guided route (run 18a) against the final run of runs/17
+   :header-rows: 1
+
+   * - Figure (stage timing, one corner a session)
+     - Final run, 6_final
+     - Run 18a, 6_final
+   * - Setup at SS
+     - -24.1 ps, 57 endpoints (sign-off)
+     - -12.2 ps, 7
+   * - Functional hold at FF
+     - -26.1 ps, 47 (sign-off)
+     - -24.6 ps, 41
+   * - Shift hold at FF
+     - -26.1 ps, 48 (sign-off)
+     - -24.6 ps, 42
+   * - Detailed-route markers in the first pass
+     - 17,266
+     - about 9,000
+
+The clock held: the arrival at the inputs of the 16 level-2 buffers at FF
+differs by at most 4 ps between ``5_route`` and run 18a's ``6_final``. The
+remaining misses came from the nets that the ECO had changed, whose figures
+in the ECO sessions are those of their old wires in ``5_route.spef``. The
+worst hold path, ``u_line_buffer.read_line[144]`` to
+``u_ld_scheduler.g_buffer[2].stored[222]``, read +26.0 ps in the hold
+session, with the flop's ``QN`` driving the old 19.4 fF; routed, the net
+carries 7.3 fF, the flop and the NOR2 behind it are 55 ps faster, and
+the slack is -24.6 ps. The setup misses were ``mc_req_ready`` into
+``u_ld_scheduler.buffer_count`` and ``mc_drs_data[406]`` into the response
+merger's line registers. Sign-off's slew at SS still failed at about 40
+pins: with the hold buffers beside their loads, registers' ``QN`` pins
+(``SDFHx1``) now drove the long wires.
+
+Second ECO round
+----------------
+
+A second round now repairs on the routed design's own parasitics:
+
+* ``5_eco2`` (``flow/stage_eco2.tcl``), the slow corner alone: write the
+  record of ``5_eco_shift``, extract it, repair slew
+  (``repair_design -slew_margin 10``) and setup, legalize. A session with
+  both corners had crashed in setup repair (:doc:`17-closure`).
+* ``5_eco2_route`` (``flow/stage_eco2_route.tcl``), both corners: a delay
+  cell ahead of each ``core_clk`` endpoint within 15 ps of hold at FF while
+  setup at the endpoint keeps 10 ps beyond it, then the guided route of the
+  nets changed since ``5_eco_shift``.
+
+Run 18b (setup margin 5 ps, legalization with the clock sinks held):
+``5_eco2`` repaired 84 slew violations with 57 buffers and 18 setup
+endpoints, to +5.3 ps at SS; ``5_eco2_route`` put 514 delay cells ahead of
+414 endpoints (+8.9 ps at FF in the session); 2,083 nets were routed on new
+guides and the router left no marker. The final stage read::
+
+    timing_compare: 6_final    func fast hold        -24.6 ps (44) ->     -4.8 ps (7) ok
+    timing_compare: 6_final    func slow setup         5.3 ps (0) ->    -15.4 ps (13) REGRESSED
+
+The setup miss is an input port's hold chain: ``mc_drs_data[417]`` passes
+three ``HB4xp67`` cells of the first round ahead of its port buffer. The
+legalizer of the second round moved cells beside the new ones, and the
+third cell's output net, routed on a new guide, grew from 1.7 to 4.1 fF;
+its delay rose from 133.5 to 156.4 ps, and the slack fell from +11.0 to
+-15.4 ps. The hold misses (to -4.8 ps) are endpoints that the setup guard
+left short of the margin.
+
+Run 18c therefore held every unchanged cell in the second round's
+legalization (``legalize_new_cells``, now in ``flow/eco_round_procs.tcl``,
+with the sinks-only legalization as its fallback where no room is found),
+and repaired setup with 15 ps of margin. The legalizer found room for the
+72 and 516 new cells with 58,920 and 58,992 cells held; 968 nets were
+routed on new guides, and the final stage read::
+
+    timing_compare: 6_final    func fast hold        -24.6 ps (44) ->     -6.1 ps (4) ok
+    timing_compare: 6_final    func slow setup        16.0 ps (0) ->     -1.2 ps (1) REGRESSED
+    timing_compare: 6_final    shift fast hold       -24.6 ps (45) ->     -6.1 ps (5) ok
+
+The setup miss was ``u_ld_scheduler.below_limit[3]`` from
+``count[3][7]``; the hold misses were the four copies of
+``u_ld_scheduler.g_buffer[*].stored[292]`` from
+``u_line_buffer.read_line[214]``; slew at SS was over the limit at 13
+pins (354.7 ps worst), among them the inputs of two ``scan_en`` level-1
+buffers (352.3 ps) on one level-2 net that spans 27 by 34 um, and
+registers' ``QN`` pins in the read channels whose nets the round had
+routed anew. The sign-off of this database (``build/signoff/run18c``, 3
+threads, not recorded) is summarized at the end of this page.
+
+A third round
+-------------
+
+Each round leaves fewer changes to the next: 25,211 nets in the first,
+968 in the second. The rounds are now one pair of generic stages,
+``flow/stage_eco_round.tcl`` and ``flow/stage_eco_round_route.tcl``, run
+twice by ``flow/backend.mk`` (``5_eco2`` and ``5_eco2_route`` on
+``5_eco_shift``, ``5_eco3`` and ``5_eco3_route`` on ``5_eco2_route``), with
+20% of slew margin (10% left 13 pins over) and 15 ps of setup margin; each
+round's setup and slew session is timed in both modes against the routed
+stage before it, and the final stage against the last round.
+
+The clock tree
+--------------
+
+The guided route left the clock wires as ``5_route`` had them, and the
+project's clock-tree check on run 18c's final database still read::
+
+    clock_tree: SS     core_clk   12791     28    252.4    359.9    350    107.5     80 over
+
+against 370.8 and 110.3 ps in the final run of :doc:`17-closure`. The
+statement there that the skew came from the clock nets routed again around
+the hold cells was wrong: the tree of the final run was skewed as built.
+On ``5_route`` at SS the inputs of the 16 level-2 buffers arrive between
+163.1 and 241.0 ps. The root buffer stands at (46.4, 104.5) um, west of the
+die's centre, and drives all 16 on one net. Three of them,
+``core_clock_level2_4``, ``_5`` and ``_7`` in the south and east of the
+die, arrive at 213.6 to 241.0 ps, 27 to 78 ps after the other thirteen
+(163.1 to 186.6 ps); distance alone does not order them, since
+``level2_15``, 108 um from the root, arrives at 176.5 ps, so the root
+net's route decides it. This was read from the database and not taken
+further. The worst hold paths
+of every run above launch from registers under ``level2_6`` (near the root)
+and capture under ``level2_7`` (far). Run A's tree, before the fenced gates
+were cloned to eight registers a copy, read 65.9 ps. Balancing the root net
+(a root at the level-2 buffers' centre, or delay ahead of the near ones)
+needs the tree stage and every stage after it run again, about two and a
+half hours, and was not run in this session.
