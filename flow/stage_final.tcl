@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 load_constraints
 set reports $::env(BACKEND_REPORTS)
 set results $::env(BACKEND_RESULTS)
+set block [ord::get_db_block]
 file mkdir $results
 
 # Fill the rows and connect the fill to the supplies
@@ -23,6 +24,25 @@ foreach line [split [read $channel] "\n"] {
     }
 }
 close $channel
+
+# Give every instance and net a name that Verilog takes without an escape.
+# write_verilog does not escape a name that starts with a digit, and the
+# ECO rounds' delay cells were named after their stage (5_eco2_route_...),
+# which stopped sign-off's Yosys read of the netlist (runs/18-guided-eco.rst).
+set renamed 0
+foreach inst [$block getInsts] {
+    if {[regexp {^[0-9]} [$inst getName]]} {
+        $inst rename eco_[$inst getName]
+        incr renamed
+    }
+}
+foreach net [$block getNets] {
+    if {[regexp {^[0-9]} [$net getName]]} {
+        $net rename eco_[$net getName]
+        incr renamed
+    }
+}
+puts "final: $renamed instances and nets renamed with the prefix eco_"
 
 # Write the database, DEF and netlist before extraction, which drops the router's patches
 save_stage 6_final

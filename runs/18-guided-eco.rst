@@ -176,3 +176,83 @@ were cloned to eight registers a copy, read 65.9 ps. Balancing the root net
 (a root at the level-2 buffers' centre, or delay ahead of the near ones)
 needs the tree stage and every stage after it run again, about two and a
 half hours, and was not run in this session.
+
+Run of record (run 18d)
+-----------------------
+
+Run 18d is commit ``db84133`` on the final run's ``5_route``: the first
+round with the guided route, then rounds 2 and 3 with the generic stages.
+The rounds, from the stage logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Slew and setup session (SS)
+     - Hold session (both corners)
+     - Nets on new guides
+     - Router markers left
+   * - 1 (``5_eco`` to ``5_eco_shift``)
+     - 51 cells
+     - 6,636 cells
+     - 25,211
+     - 0
+   * - 2 (``5_eco2``, ``5_eco2_route``)
+     - 168 cells (180 slew violations, 56 setup endpoints)
+     - 582 delay cells at 453 endpoints
+     - 1,229
+     - 0
+   * - 3 (``5_eco3``, ``5_eco3_route``)
+     - 20 cells (50 slew violations, 46 setup endpoints)
+     - 152 delay cells at 147 endpoints
+     - 340
+     - 0
+
+Stage timing (one corner a session, each stage's own extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``5_eco_shift``
+     - ``5_eco2_route``
+     - ``6_final``
+   * - Setup at SS, functional
+     - -12.2 ps (7)
+     - -4.1 ps (11)
+     - -2.0 ps (2)
+   * - Hold at FF, functional
+     - -24.6 ps (41)
+     - +2.3 ps
+     - +14.0 ps
+   * - Hold at FF, shift
+     - -24.6 ps (42)
+     - -1.4 ps (1)
+     - +0.7 ps
+   * - Hold at SS, shift
+     - +17.2 ps
+     - +16.8 ps
+     - +17.7 ps
+
+The final stage's comparison with ``5_eco3`` failed on setup at SS
+(+15.0 ps in the round's session, -2.0 ps routed), which stopped ``make
+backend`` after GDS and the views. The two endpoints are the enables of
+``u_ld_scheduler.g_buffer[3].u_buffer_gate.u_icg_clone_29`` and ``_31``
+from ``mc_req_ready``, the port path that has missed since run A
+(:doc:`17-closure`). Slew at SS was over the limit at 8 pins in the
+project's report (355.4 ps worst, at ``scan_enable_level1_26/A``); the
+resizer reported ``RSZ-0075`` (``makeBufferedNet failed``) on a few
+drivers in both rounds and did not repair them. A fourth round was not run.
+
+The first sign-off of run 18d stopped in its netlist read::
+
+    ERROR crossings    0 of 1 items passed, 8 s
+            error run: yosys exited with 1: .../layout/final.v:60611: ERROR: syntax error, unexpected TOK_CONSTVAL
+
+The round stages named their delay cells after the stage
+(``5_eco2_route_hold_delay_1``), and ``write_verilog`` does not escape a
+name that starts with a digit. The final stage now renames every
+instance and net whose name starts with a digit with the prefix ``eco_``
+(733 instances and 733 nets) before it writes the database, DEF and
+netlist; the run was stopped, and the final stage, GDS, views and
+sign-off were run again on the same ``5_eco3_route``.

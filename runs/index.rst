@@ -171,6 +171,35 @@ named. A dash means that the stage does not give the figure.
      - 0
      - 0; DRC, LVS and routing passed
      - 9,630.5
+   * - :doc:`18-guided-eco`, run 18a
+     - work tree on ``639f94b``'s route
+     - ECO with guides kept, GDS, views
+     - -12.2 (stage timing)
+     - \-
+     - -24.6 (stage timing)
+     - 0
+     - 0 (router)
+     - 9,630.5
+   * - :doc:`18-guided-eco`, run 18b
+     - work tree on ``639f94b``'s route
+     - second ECO round, GDS, views
+     - -15.4 (stage timing)
+     - \-
+     - -4.8 (stage timing)
+     - 0
+     - 0 (router)
+     - 9,672.6
+   * - :doc:`18-guided-eco`, run 18c
+     - work tree on ``639f94b``'s route
+     - second ECO round, GDS, views, full sign-off (not recorded)
+     - -1.2 (sign-off)
+     - -1.2
+     - -6.1 (sign-off)
+     - 0
+     - 0; DRC, LVS and routing passed
+     - 9,672.7
+   * - :doc:`18-guided-eco`, run 18d (run of record)
+     - @ROW18D@
 
 Records of runs that checked the function are :doc:`02-first-bench`,
 :doc:`03-mutants` and :doc:`06-reset-xcheck`.
