@@ -7,9 +7,14 @@ and the chip connects to it through bumps on M9. The ports and registers are
 specified in :doc:`interface`. This page gives what you must provide around
 the block and what its views show.
 
-The views in ``views/`` were built from the final database of the final
-run (``runs/17-closure.rst``), which is the run of record. A figure marked
-"final run" comes from that run's sign-off or from its own checks.
+The views in ``views/`` were built from the final database of run 18d
+(``runs/18-guided-eco.rst``), which is the run of record. Run 18d shares
+its placement, clock trees and routed design up to ``5_route`` with the
+final run of ``runs/17-closure.rst`` and differs in the timing ECO and
+its routes. A figure marked "run 18d" comes from the run of record's
+sign-off or own checks. A figure marked "final run" was read from run 17's
+final database and was not read again for run 18d; it stands as that run's
+figure.
 
 .. list-table:: Views
    :header-rows: 1
@@ -57,24 +62,24 @@ What the chip must provide
      - ``scripts/bumps.tcl``
    * - Supply
      - VDD and VSS at 0.70 V, six bumps a rail
-     - 65.6 mW at the workload, TT
-     - final run (``runs/17-closure.rst``)
+     - 65.7 mW at the workload, TT
+     - run 18d (``runs/18-guided-eco.rst``)
    * - IR share
      - The block's own static drop from the bumps, per rail
-     - 2.4% at the workload (3% at 1.25 times it). Measured VDD 2.00%
-       (14.0 mV), VSS 2.28% (16.0 mV)
-     - ``signoff/sigatoka.limits.toml``, final run (``runs/17-closure.rst``)
+     - 2.4% at the workload (3% at 1.25 times it). Measured VDD 1.99%
+       (13.9 mV), VSS 2.29% (16.1 mV)
+     - ``signoff/sigatoka.limits.toml``, run 18d (``runs/18-guided-eco.rst``)
    * - Core clock
      - ``clk`` from the root that also clocks the link layer's and the
        memory controller's port registers, at 1000 ps
-     - Port registers of both neighbours clocked at 305.6 ps (SS) after
+     - Port registers of both neighbours clocked at 294.8 ps (SS) after
        ``clk``
-     - final run (``runs/17-closure.rst``)
+     - run 18d (``runs/18-guided-eco.rst``)
    * - AXI clock
      - The master divides ``clk`` by a register that loads the block's own
        ``axi_phase`` net
-     - Master's AXI registers clocked at 246.2 ps (SS) after ``clk``
-     - final run (``runs/17-closure.rst``)
+     - Master's AXI registers clocked at 249.6 ps (SS) after ``clk``
+     - run 18d (``runs/18-guided-eco.rst``)
    * - Resets
      - ``rst_n`` and ``axi_rst_n`` low with the clocks running
      - 3 cycles of ``clk``, 3 of ``axi_clk``
@@ -212,8 +217,8 @@ M5 pins 0.024 by 0.084 um and M7 pins 0.032 by 0.069 um. The ``clk`` pin is
 Layers
 ------
 
-Signals use M2 to M7 (wire length 600,355 um in the final run, of which
-14,440 um is on M7 and none on M8 and M9). The power grid uses M1 and M2
+Signals use M2 to M7 (wire length 601,803 um in run 18d; 600,355 um in the
+final run, of which 14,440 um was on M7 and none on M8 and M9). The power grid uses M1 and M2
 rails, straps on M5 to M7 and the 1.6 um straps on M8 and M9
 (``flow/pdn.tcl``). The LEF obstructs M1 to M9 and the threshold-voltage
 layers over the rectangle from (0, 0) to (127.008, 189.554) um, so the
@@ -229,10 +234,12 @@ Drive ``clk`` from the root that also clocks the port registers of the link
 layer and of the memory controller. The port budgets count from the mean
 clock arrival at this block's registers, so those neighbours' port registers
 must be clocked at that arrival, measured from this block's ``clk`` pin.
-The final run (``runs/17-closure.rst``) measured the block's own port
-registers within 50.7 ps of the mean at SS (3,850 registers, of which 9 lie
-beyond the 50 ps limit) and the AXI port registers within 3.0 ps (52
-registers).
+Run 18d (``runs/18-guided-eco.rst``) measured the block's own port
+registers within 50.6 ps of the mean of 294.8 ps at SS (3,850 registers,
+of which 30 lie beyond the 50 ps limit; 47.9 ps at TT and 46.7 ps at FF)
+and the AXI port registers within 3.0 ps of 249.6 ps (52 registers). The
+final run of ``runs/17-closure.rst`` had the same tree and read 50.7 ps
+around 305.6 ps.
 
 .. list-table:: Clock arrival after the block's clock pin, ps
    :header-rows: 1
@@ -263,12 +270,12 @@ registers).
      - 257.9
 
 The falling-edge figures of ``max_clock_tree_path`` are 402.0, 346.3 and
-316.4 ps. The block's own clock-tree check on the final database
-(``make checks-final``, ``scripts/clock_tree.py`` on routed parasitics) puts
-the core registers at 260.6 to 370.8 ps at SS, over the 350 ps target, with
-110.3 ps of skew against 80 ps. It puts the AXI registers at 253.8 to
-260.1 ps, within their 420 ps target, and the divider register early at
-56.8 ps.
+316.4 ps (final run). The block's own clock-tree check on run 18d's final
+database (``make checks-final``, ``scripts/clock_tree.py`` on routed
+parasitics) puts the core registers at 253.3 to 358.1 ps at SS, over the
+350 ps target, with 104.9 ps of skew against 80 ps. It puts the AXI
+registers at 257.0 to 263.8 ps, within their 420 ps target, and the
+divider register early at 58.4 ps.
 
 The block divides ``clk`` by two with a register that loads ``axi_phase`` on
 every rising edge of ``clk``, and ``axi_clk`` is high in the core cycle after
@@ -277,7 +284,7 @@ a register that loads the same ``axi_phase`` net on the same edge, for
 example from one toggle register beside both blocks. ``axi_phase`` must
 toggle while ``clk`` runs, in reset too. It is timed to ``clk`` with the
 500 ps budget. Clock the master's AXI registers at the block's mean
-``axi_clk`` arrival (246.2 ps at SS), because the AXI budgets count from it.
+``axi_clk`` arrival (249.6 ps at SS in run 18d), because the AXI budgets count from it.
 A master whose divider restarts on its own reset release can come up a core
 cycle away from the block, and then the AXI paths get 1 ns instead of 2.
 
@@ -386,7 +393,7 @@ B, setup S and hold H, the margins are 1000 - 30 - M - B - S and M - 10 - H,
 where M is the mean ``core_clk`` arrival. For an output with delay D at
 10 fF they are 1000 + M - B - 30 - D and D - M - 10. The worst ports give:
 
-.. list-table:: Liberty against the budgets (``views/sigatoka_*.lib``, M from the final run), ps
+.. list-table:: Liberty against the budgets (the final run's ``views/sigatoka_*.lib`` and M, not read again for run 18d's views), ps
    :header-rows: 1
 
    * - Ports
@@ -433,8 +440,9 @@ where M is the mean ``core_clk`` arrival. For an output with delay D at
      - 73.7
 
 Every margin is positive at SS, TT and FF. Sign-off, which times the
-netlist with its parasitics and the derates, read -24.1 ps of setup at SS
-from ``mc_drs_data[406]`` in the final run (``signoff/pending``).
+netlist with its parasitics and the derates, read -2.0 ps of setup at SS
+from ``mc_req_ready`` to two clock-gate enables in run 18d
+(``signoff/pending``).
 ``rst_n`` has a setup arc of -91.8 ps at SS. The ``s_axi_*`` ports,
 ``axi_rst_n``, ``scan_in[3]`` (the AXI chain), ``scan_out``, ``scan_en``,
 ``test_mode`` and ``scan_clk`` have no arc, so the AXI budget of 900 ps
@@ -482,17 +490,16 @@ all. To test the block:
 #. To leave, lower ``scan_en``, stop ``scan_clk``, lower ``test_mode`` and
    reset both domains with the minimum lengths above.
 
-The final run (``runs/17-closure.rst``) found shift-mode hold misses of up
-to -26.1 ps at FF at 48 endpoints, on paths from
-``u_line_buffer.read_line`` into the scheduler's buffers as in functional
-mode (``signoff/pending``). Output hold is met in shift mode.
+Run 18d (``runs/18-guided-eco.rst``) found one shift-mode hold miss, -3.3
+ps at FF from ``rst_n`` to ``u_ld_scheduler.head_valid``
+(``signoff/pending``). Output hold is met in shift mode.
 
 What the views show
 -------------------
 
 The views were rebuilt by ``make views`` from the final database, and in
-the final run (``runs/17-closure.rst``) sign-off found all 6 committed
-views equal to that build (``[[rebuilt]]``). The findings below apply to
+run 18d (``runs/18-guided-eco.rst``) sign-off found all 6 committed views
+equal to that build (``[[rebuilt]]``). The findings below apply to
 these views.
 
 .. list-table::

@@ -165,8 +165,9 @@ runs cover 100% of the lines and 99.7% of the branches (295 of 296). The one
 branch not reached is the saturating arm of the NDR count in
 ``response_merger`` (more than six NDR unclaimed in the window).
 
-The mutant check catches 29 of 30 mutants over all modules and 20 of 20 in
-control logic (``runs/03-mutants.rst``). The survivor inverts the clock at the
+The mutant check caught 29 of 30 mutants over all modules and 20 of 20 in
+control logic (``runs/03-mutants.rst``) until the run of record, which
+caught 28 of 30 (below). The survivor inverts the clock at the
 gate of staging entry 31 in ``slot_crossbar``::
 
     rtl/clock_gate.sv:11: u_header_queue.g_write[0].u_write_gate.clk inverted at pin CLK of u_slot_crossbar.g_entry[31].u_entry_gate.u_icg
@@ -192,6 +193,22 @@ unpacker's lane registers through the packing muxes into the entry, and the
 path from the entry to the header write registers all become half-cycle
 paths, which sign-off's ``slack`` check times against 500 ps instead of
 1 ns. The survivor stays listed.
+
+The sign-off of the run of record (``runs/18-guided-eco.rst``) caught 28 of
+30 and listed a second survivor, which the sign-off of the final run of
+``runs/17-closure.rst`` had not listed::
+
+    rtl/response_merger.sv:151: u_response_merger.window_space[0] stuck at 0 (Yosys's $sub, pin Y, bit 0 of 4)
+
+Read from the RTL: ``window_space`` is the room left in the NDR packing
+window, and the merger fetches at most that many NDR entries a cycle
+(two at most). With bit 0 held at 0, a room of 1 reads as 0 and a room of 3
+as 2, so the merger fetches nothing in a cycle where exactly one slot is
+free and fetches the entry a cycle later. Responses still come out
+complete and in order, so the function checks pass; only the NDR packing
+rate falls. No bench run measures the S2M packing of NDR responses cycle
+by cycle against the reference model, which would see it. Such a run was
+not written, and the survivor stays listed.
 
 Planted faults
 --------------

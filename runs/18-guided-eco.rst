@@ -256,3 +256,85 @@ instance and net whose name starts with a digit with the prefix ``eco_``
 (733 instances and 733 nets) before it writes the database, DEF and
 netlist; the run was stopped, and the final stage, GDS, views and
 sign-off were run again on the same ``5_eco3_route``.
+
+Sign-off of the run of record
+-----------------------------
+
+``signoff run signoff/sigatoka.toml -j 12 --record`` on run 18d's final
+database at commit ``6603b73`` (``build/signoff/sigatoka``, about 16
+minutes) ended::
+
+    SIGNOFF OPEN sigatoka (not signed off): 27 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, levels, record
+
+with these lines for the open classes::
+
+    fail setup/func/SS: -0.002012 ns (at least 0), mc_req_ready to u_ld_scheduler.g_buffer[3].u_buffer_gate.u_icg_clone_29/ENA; 2 of 28079 endpoints miss
+    fail hold/shift/FF: -0.00327 ns (at least 0), rst_n to u_ld_scheduler.head_valid$_SDFFE_PP0P_/D; 1 of 28076 endpoints miss
+    fail port_skew/func/SS/core_clk: 0.050591 ns (at most 0.05), u_response_merger.g_line[1].data_q[419]$_DFF_P_/CLK at 0.3454, mean 0.2948; 30 of 3850 port registers over
+    fail slew/func/SS: 8 pins over; worst scan_enable_level1_26/A 0.3554 ns (at most 0.32)
+    fail slew/func/FF: 3 pins over; worst scan_enable_level1_26/A 0.3596 ns (at most 0.32)
+
+Every other check passed, among them rtl, ir, power, gatesim, equiv,
+crossings, LVS, DRC, routing, the committed views (rebuilt), the planted
+faults and the goals. Functional hold passed at every corner. The shift
+hold miss from ``rst_n`` was not in the flow's own shift timing, which
+read +0.7 ps at FF; the flow's shift session holds ``scan_en`` on the
+scan flops only and opens the clock gates by hand
+(``open_clock_gates_for_shift``), and the two were not reconciled in this
+session.
+
+.. list-table:: Run 18d against the final run of runs/17
+   :header-rows: 1
+
+   * - Figure
+     - Final run (runs/17)
+     - Run 18d
+   * - Setup at SS (sign-off)
+     - -24.1 ps, 57 endpoints
+     - -2.0 ps, 2
+   * - Functional hold at FF (sign-off)
+     - -26.1 ps, 47
+     - met
+   * - Shift hold at FF (sign-off)
+     - -26.1 ps, 48
+     - -3.3 ps, 1
+   * - Port-register skew at SS
+     - 50.7 ps, 9 registers
+     - 50.6 ps, 30 registers
+   * - Slew over 0.32 ns at SS
+     - 112 pins, 0.541 ns
+     - 8 pins, 0.355 ns
+   * - Power at the workload (TT)
+     - 65.6 mW
+     - 65.7 mW
+   * - Core insertion and skew at SS (own check)
+     - 370.8 ps, 110.3 ps
+     - 358.1 ps, 104.9 ps
+   * - AXI insertion at SS (own check)
+     - 260.1 ps
+     - 263.8 ps
+   * - Cell area
+     - 9,630.5 um2
+     - 9,699.3 um2
+
+The own checks on the final database (``make checks-final``): SLVT
+6.62%, utilization 48.25% at the floorplan and 60.11% final, four-state
+reset check and scan flush on all 16 chains PASS, clock tree FAIL on core
+insertion and skew at every corner (TT 206.0 to 303.0 ps, skew 97.0; FF
+181.6 to 275.0 ps, skew 93.4), clock slew not applicable (no SDC sets a
+clock-path limit).
+
+The mutant check passed at 28 of 30 (93.3%, at least 85) and 20 of 20.
+Besides the known survivor (a clock gate's clock inverted), mutant 29
+survived: ``rtl/response_merger.sv:151``, bit 0 of ``window_space`` stuck
+at 0. Read from the RTL, the mutant makes an odd room in the NDR packing
+window look one smaller, so the merger fetches fewer NDR entries in a
+cycle where exactly one slot is free: a loss of rate, not of function,
+which no bench run measures closely enough. It gets no better test in this
+session and is listed in the README.
+
+What is left: setup and shift hold by a few ps, which a fourth ECO round
+might take (not run); the port-register skew and the clock-tree check,
+which need the root net balanced in the tree stage and every stage after
+it run again; slew at the ``scan_en`` level-1 inputs, which needs a
+buffer that splits that level-2 net (the resizer does not add one).

@@ -199,7 +199,14 @@ named. A dash means that the stage does not give the figure.
      - 0; DRC, LVS and routing passed
      - 9,672.7
    * - :doc:`18-guided-eco`, run 18d (run of record)
-     - @ROW18D@
+     - ``6603b73`` on ``639f94b``'s route
+     - three ECO rounds, GDS, views, full sign-off (run of record)
+     - -2.0 (sign-off)
+     - -3.9
+     - -3.3 (sign-off, shift)
+     - 0
+     - 0; DRC, LVS and routing passed
+     - 9,699.3
 
 Records of runs that checked the function are :doc:`02-first-bench`,
 :doc:`03-mutants` and :doc:`06-reset-xcheck`.
