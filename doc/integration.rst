@@ -151,13 +151,14 @@ straps at 6.004 and 16.004 um, and a VSS bump there on 11.004 and 21.004 um.
 Each die corner lies 24.2 um from the nearest bump and 66.6 um from the
 nearest bump of the other net.
 
-Power at the workload is 65.6 mW (final run, ``runs/17-closure.rst``, TT,
-functional mode, 1580 to 2780 ns of the workload test). Of this, 13.4 mW is
-in registers, 16.0 mW in combinational cells, 9.6 mW in the clock network
-and 26.6 mW in the register files, whose figure is an estimate. Leakage is
-0.15 mW. The block may drop 3% per rail from its bumps to its cells at 1.25
-times this power, which is 2.4% at the workload. The final run measured
-2.00% (14.0 mV) on VDD and 2.28% (16.0 mV) on VSS with the array above. An
+Power at the workload is 65.7 mW (run 18d, ``runs/18-guided-eco.rst``, TT,
+functional mode, 1580 to 2780 ns of the workload test; :doc:`power`). Of
+this, 13.5 mW is in registers, 16.0 mW in combinational cells, 9.6 mW in
+the clock network and 26.6 mW in the register files, whose figure is an
+estimate. Leakage is 0.16 mW. The block may drop 3% per rail from its bumps
+to its cells at 1.25 times this power, which is 2.4% at the workload. Run
+18d measured 1.99% (13.9 mV) on VDD and 2.29% (16.1 mV) on VSS with the
+array above. An
 earlier array of two columns gave 2.75% on VSS, over the limit, so the
 array must keep all three columns. The rest of the supply budget belongs
 to the chip.
