@@ -19,11 +19,13 @@ footprints in red and blue, and M7 with the pins on the west, east and
 south edges.
 
 The design is **not signed off**. The run of record (run 18d, commit
-`6603b73`, `build/signoff/sigatoka`) took the routed design of run 17's
-final run through a timing ECO that keeps the global-route guides of every
-net it does not change, and two further ECO rounds on the routed design's
-own parasitics, then fill, GDS and the hand-off views; `signoff run
---record` in both modes at SS, TT and FF passed 27
+`6603b73`, `build/signoff/sigatoka`) reused the stages of run 17's final
+run from synthesis to detailed routing, whose inputs are unchanged since
+commit `639f94b`, and ran a timing ECO that keeps the global-route guides
+of every net it does not change, two further ECO rounds on the routed
+design's own parasitics, fill, GDS and the hand-off views. A rebuild of
+the whole back end from a clean clone was not made in this session.
+`signoff run --record` in both modes at SS, TT and FF passed 27
 checks, among them DRC, LVS, routing, equivalence, the register comparison
 (rtl), crossings, gate-level simulation, power, IR drop, the committed
 views and the planted faults, and ended SIGNOFF OPEN. Three classes stay
