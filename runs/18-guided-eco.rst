@@ -2,13 +2,14 @@ Guided ECO routing
 ==================
 
 The final run of :doc:`17-closure` ended with setup, hold, port-register
-skew, data-net slew and the own clock-tree check open, and each of them
+skew, data-net slew and the own clock-tree check open. Setup, hold and slew
 came from the ECO's last step: it took every wire off and routed the whole
 design again from a fresh global route. The repairs had been timed on the
-wires of ``5_route``; the new routes moved both classes by up to 30 ps, and
-the clock nets were routed again around 6,636 new cells (core skew 65.9 ps
-in run A, 110.3 ps in the final run). This record covers the change of the
-ECO's routing and the second ECO round that followed from it. Every run
+wires of ``5_route``, and the new routes moved both timing classes by up
+to 30 ps. The clock-tree figures were put down to the same cause there (the
+clock nets routed again around 6,636 new cells); that was wrong, as the
+section on the clock tree below shows. This record covers the change of
+the ECO's routing and the further ECO rounds that followed from it. Every run
 below started from the final run's ``5_route`` (commit ``639f94b``), whose
 stages up to the route were unchanged, at 12 threads.
 
@@ -31,7 +32,7 @@ and the end of the incremental route routed nothing::
 The run was stopped in detailed routing.
 
 A probe on ``5_route`` (a scratch session, not part of the flow) took the
-wires off every 250th net (222 nets) and ran ``detailed_route``: it
+wires off every 250th net (223 nets) and ran ``detailed_route``: it
 finished clean in 8.5 minutes, and every other net's wire length had
 changed too. The detailed router routes every net again, so what keeps a
 net's wire is its guide.
@@ -82,20 +83,23 @@ session, with the flop's ``QN`` driving the old 19.4 fF; routed, the net
 carries 7.3 fF, the flop and the NOR2 behind it are 55 ps faster, and
 the slack is -24.6 ps. The setup misses were ``mc_req_ready`` into
 ``u_ld_scheduler.buffer_count`` and ``mc_drs_data[406]`` into the response
-merger's line registers. Sign-off's slew at SS still failed at about 40
-pins: with the hold buffers beside their loads, registers' ``QN`` pins
-(``SDFHx1``) now drove the long wires.
+merger's line registers. A slew report at SS in a scratch session on the
+same database listed 83 pins over the limit: with the hold buffers beside
+their loads, registers' ``QN`` pins (``SDFHx1``) now drove the long wires.
 
 Second ECO round
 ----------------
 
-A second round now repairs on the routed design's own parasitics:
+A second round repairs on the routed design's own parasitics. In runs 18b
+and 18c it had scripts of its own (``stage_eco2.tcl`` and
+``stage_eco2_route.tcl``, since replaced by the generic round stages
+below, which run the same steps):
 
-* ``5_eco2`` (``flow/stage_eco2.tcl``), the slow corner alone: write the
+* ``5_eco2``, the slow corner alone: write the
   record of ``5_eco_shift``, extract it, repair slew
   (``repair_design -slew_margin 10``) and setup, legalize. A session with
   both corners had crashed in setup repair (:doc:`17-closure`).
-* ``5_eco2_route`` (``flow/stage_eco2_route.tcl``), both corners: a delay
+* ``5_eco2_route``, both corners: a delay
   cell ahead of each ``core_clk`` endpoint within 15 ps of hold at FF while
   setup at the endpoint keeps 10 ps beyond it, then the guided route of the
   nets changed since ``5_eco_shift``.
@@ -114,8 +118,7 @@ three ``HB4xp67`` cells of the first round ahead of its port buffer. The
 legalizer of the second round moved cells beside the new ones, and the
 third cell's output net, routed on a new guide, grew from 1.7 to 4.1 fF;
 its delay rose from 133.5 to 156.4 ps, and the slack fell from +11.0 to
--15.4 ps. The hold misses (to -4.8 ps) are endpoints that the setup guard
-left short of the margin.
+-15.4 ps. The hold misses (to -4.8 ps) were not analysed further.
 
 Run 18c therefore held every unchanged cell in the second round's
 legalization (``legalize_new_cells``, now in ``flow/eco_round_procs.tcl``,
@@ -136,7 +139,11 @@ pins (354.7 ps worst), among them the inputs of two ``scan_en`` level-1
 buffers (352.3 ps) on one level-2 net that spans 27 by 34 um, and
 registers' ``QN`` pins in the read channels whose nets the round had
 routed anew. The sign-off of this database (``build/signoff/run18c``, 3
-threads, not recorded) is summarized at the end of this page.
+threads, not recorded, with the committed views of the final run) ended
+SIGNOFF FAIL on ``rebuilt`` and ``record``, which compare with the
+committed views and figures of the earlier run, and open on slack (the
+figures above), clocks (port-register skew 53.0 ps at SS at 158 registers,
+50.3 ps at TT at 5) and electrical (13 pins at SS, 2 at TT, 14 at FF).
 
 A third round
 -------------
