@@ -300,3 +300,11 @@ stopped in its first setup-repair iteration with a segmentation fault::
     Signal 11 received
 
 The round was not run again without the setup repair, for lack of time.
+
+Correction
+----------
+
+The statement above that the core skew of 110.3 ps came from the clock
+nets routed again around the hold cells was wrong. :doc:`18-guided-eco`
+kept the clock wires as routed and still read 104.9 ps: the tree of this
+run was skewed as built, by the root net's late level-2 branches.
