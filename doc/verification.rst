@@ -54,10 +54,11 @@ Runs
      - One LD at limit 1 with 60-cycle responses while the others run.
      - R4
    * - ``backpressure``
-     - Random ``link_tx_ready``, ``mc_req_ready``, response stalls and beat
-       gaps, then an LD with all lines full while ``mc_req_ready`` toggles
-       and the host refills.
-     - R14
+     - NDR packing behind a stalled flit (see below), then random
+       ``link_tx_ready``, ``mc_req_ready``, response stalls and beat gaps,
+       then an LD with all lines full while ``mc_req_ready`` toggles and the
+       host refills.
+     - R14, NDR packing
    * - ``axi``
      - Reset values, weights and limits (a write of 0 reads 1), unmapped
        addresses, counter clear, six reads of a counting ``ERR_UNEXPECTED``,
@@ -205,10 +206,35 @@ window, and the merger fetches at most that many NDR entries a cycle
 (two at most). With bit 0 held at 0, a room of 1 reads as 0 and a room of 3
 as 2, so the merger fetches nothing in a cycle where exactly one slot is
 free and fetches the entry a cycle later. Responses still come out
-complete and in order, so the function checks pass; only the NDR packing
-rate falls. No bench run measures the S2M packing of NDR responses cycle
-by cycle against the reference model, which would see it. Such a run was
-not written, and the survivor stays listed.
+complete and in order, so the function checks of the other runs pass.
+
+The ``backpressure`` run now starts with an NDR packing phase, which you
+can also run alone with ``+test=ndrpack`` (not one of the listed runs,
+because sign-off allows twelve). The interface requires a flit to take
+the NDRs that are waiting, up to six, and gives no time for a taken NDR to
+start waiting. The bench therefore requires every flit to carry at least
+as many NDRs, up to six, as were taken 16 or more edges before its beat 0
+was first offered and have not left in an earlier flit. The phase stalls
+a flit that carries one NDR while six more are taken, lets the next flit,
+which carries the six, send its beat 0, and holds ``link_tx_ready`` low
+again behind it.
+One NDR, and in a second round two, are taken four edges apart during
+the stall, which lasts about 30 edges, and the next flit must carry them
+all. With the mutation applied by hand to ``rtl/response_merger.sv``
+(bit 0 of ``window_space`` forced to 0), the ``backpressure`` and
+``ndrpack`` runs failed::
+
+    ERROR [192] flit offered at edge 188 carried 1 NDR, but 2 had waited 16 edges or more (ages 40 36)
+
+On the unchanged RTL every run passes. Sign-off's mutant check, which draws
+its own mutants, was not run again for this.
+
+The same rule fails on the unchanged RTL when three or more NDRs are taken
+behind a stalled flit that carries six, or nine or more behind a stalled
+flit that carries one. The next flit then carries two NDRs although more
+have waited about 30 edges, and the flits after it catch up. The phase
+therefore takes at most two NDRs behind the stalled flit, and the bench
+does not check NDR packing after longer stalls.
 
 Planted faults
 --------------

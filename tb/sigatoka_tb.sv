@@ -267,6 +267,17 @@ module sigatoka_tb;
   longint ndr_run_start = -1;
   longint ndr_run_last = -2;
 
+  // NDR packing, by the edges at which the unsent NDRs were taken. The interface gives no time
+  // for a taken NDR to start waiting, so a flit owes only those taken 16 edges (four flits) before.
+  bit ndr_pack_checking = 0;
+  bit ndr_pack_trace = 0;
+  int ndr_pack_margin = 16;
+  longint ndr_take_edges[$];
+  longint tx_sof_offer_edge = -1;
+  longint ndr_flit_offer_edge = -1;
+  int ndr_flit_due = 0;
+  int ndr_pack_flits = 0;
+
   // Report a mismatch and go on
   function automatic void fail(string text);
     error_count++;
@@ -565,6 +576,8 @@ module sigatoka_tb;
       host_rx_beats = 1;
       host_rx_flit = '0;
       host_rx_flit[511:0] = data;
+      if (ndr_pack_checking)
+        ndr_flit_opened();
       if (data[39:32] != 0 || data[47:40] != 0)
         host_returns.push_back('{cycle + HOST_ROUND_TRIP, int'(data[39:32]), int'(data[47:40])});
       return;
@@ -582,9 +595,40 @@ module sigatoka_tb;
       stat_tx_flits++;
       stat_tx_drs += drs_count;
       stat_tx_ndr += ndr_count;
+      if (ndr_pack_checking && ndr_flit_offer_edge >= 0)
+        ndr_flit_closed(ndr_count);
       if (drs_count == 3)
         stat_tx_full_drs++;
     end
+  endfunction
+
+  // Count the NDRs that a flit must carry, from the edge at which its beat 0 was first offered
+  function automatic void ndr_flit_opened();
+    ndr_flit_offer_edge = tx_sof_offer_edge;
+    ndr_flit_due = 0;
+    foreach (ndr_take_edges[i])
+      if (ndr_take_edges[i] + ndr_pack_margin <= ndr_flit_offer_edge)
+        ndr_flit_due++;
+    if (ndr_flit_due > 6)
+      ndr_flit_due = 6;
+  endfunction
+
+  function automatic void ndr_flit_closed(int carried);
+    string ages;
+    ages = "";
+    foreach (ndr_take_edges[i])
+      ages = {ages, $sformatf(" %0d", ndr_flit_offer_edge - ndr_take_edges[i])};
+    ndr_pack_flits++;
+    if (ndr_pack_trace)
+      note($sformatf("flit offered at %0d carried %0d NDR, due %0d, waiting ages%s", ndr_flit_offer_edge, carried,
+                     ndr_flit_due, ages));
+    if (carried < ndr_flit_due)
+      fail($sformatf("flit offered at edge %0d carried %0d NDR, but %0d had waited %0d edges or more (ages%s)",
+                     ndr_flit_offer_edge, carried, ndr_flit_due, ndr_pack_margin, ages));
+    repeat (carried)
+      if (ndr_take_edges.size() > 0)
+        void'(ndr_take_edges.pop_front());
+    ndr_flit_offer_edge = -1;
   endfunction
 
   //--------------------------------------------------------------------------
@@ -836,6 +880,8 @@ module sigatoka_tb;
       if (cycle != ndr_run_last + 1)
         ndr_run_start = cycle;
       ndr_run_last = cycle;
+      if (ndr_pack_checking)
+        ndr_take_edges.push_back(cycle);
       model.response_taken(mc_ndr_current, bench_quiet);
       mc_ndr_presenting = 0;
       stat_responses_taken++;
@@ -856,6 +902,8 @@ module sigatoka_tb;
       fail($sformatf("outbound beat %0d not offered in the cycle after beat %0d", host_rx_beats, host_rx_beats - 1));
     if (mc_req_valid && (!seen_req_valid || req_taken))
       head_valid_edge = cycle;
+    if (link_tx_valid && link_tx_sof && !(seen_tx_valid && seen_tx_sof && !tx_taken))
+      tx_sof_offer_edge = cycle;
     seen_tx_valid = link_tx_valid;
     seen_tx_sof = link_tx_sof;
     seen_tx_data = link_tx_data;
@@ -1752,6 +1800,8 @@ module sigatoka_tb;
   endtask
 
   task automatic run_backpressure();
+    ndr_packing();
+
     tx_ready_percent = 60;
     mc_req_ready_percent = 50;
     mc_response_percent = 60;
@@ -2179,6 +2229,57 @@ module sigatoka_tb;
     final_checks();
   endtask
 
+  // Hold link_tx_ready low behind the beat 0 of a flit carrying six NDR and take one or two more.
+  // Take no more than two there, because the block then carries only two in the next flit.
+  task automatic ndr_packing();
+    longint start;
+    ndr_take_edges.delete();
+    ndr_flit_offer_edge = -1;
+    ndr_pack_checking = 1;
+    for (int behind = 1; behind <= 2; behind++) begin
+      note($sformatf("six NDR, then %0d taken while the flit waits for link_tx_ready", behind));
+
+      // Gather six NDR behind a stalled flit
+      while (host_rx_open || seen_tx_valid)
+        tick();
+      tx_ready_percent = 0;
+      inject(0, 15);
+      start = cycle;
+      while (!(seen_tx_valid && seen_tx_sof) && cycle < start + 20)
+        tick();
+      for (int i = 0; i < 6; i++)
+        inject(0, 15);
+      wait_cycles(20);
+
+      // Stall again once the beat 0 with six NDR is on its way
+      tx_ready_percent = 100;
+      start = cycle;
+      while (!(seen_tx_valid && seen_tx_sof && seen_tx_data[29:28] != 2'd0 && link_tx_ready) && cycle < start + 20)
+        tick();
+      if (cycle >= start + 20)
+        fail("no flit with more than three NDR after the stall");
+      tx_ready_percent = 0;
+      wait_cycles(2);
+
+      // Take the NDRs one at a time
+      for (int i = 0; i < behind; i++) begin
+        inject(0, 15);
+        wait_cycles(4);
+      end
+      wait_cycles(30);
+      tx_ready_percent = 100;
+      wait_cycles(20);
+    end
+    ndr_pack_checking = 0;
+    note($sformatf("%0d flits checked for their NDR", ndr_pack_flits));
+  endtask
+
+  task automatic run_ndrpack();
+    ndr_pack_trace = 1;
+    ndr_packing();
+    final_checks();
+  endtask
+
   // Test mode: scan_clk for both domains, the divider and the reset synchronizers bypassed
   task automatic run_testmode();
     int functional_latency;
@@ -2308,6 +2409,7 @@ module sigatoka_tb;
       "link": run_link();
       "random": run_random();
       "testmode": run_testmode();
+      "ndrpack": run_ndrpack();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
