@@ -3,6 +3,8 @@
 SHELL := /bin/bash
 CONFIG := signoff/sigatoka.toml
 THREADS ?= 8
+# Extra flags of the full sign-off run, such as --release --record
+SIGNOFF_FLAGS ?=
 
 .PHONY: all bench verify model ci signoff clean
 
@@ -39,7 +41,7 @@ ci:
 signoff: backend-gds backend-views views
 	$(MAKE) $(BACKEND_REPORTS)/6_final_timing_compare.txt \
 		|| echo "signoff: the final stage lost a met timing class (above)"
-	signoff run $(CONFIG) -j $(THREADS)
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks-final
 
 clean:

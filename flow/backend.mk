@@ -32,18 +32,25 @@ BACKEND_ECO_SCAN_IN_HOLD_MARGIN ?= 40
 # Slew margin (percent) and setup margin (ps) of the further ECO rounds'
 # repair on routed parasitics. With 5 ps of setup margin a round's route
 # left -15.4 ps at SS on an input port's hold-buffer chain, and with 10%
-# of slew margin 13 pins over the limit (runs/18-guided-eco.rst).
+# of slew margin 13 pins over the limit, and with 15 ps of setup margin the
+# last round's route took two clock gate enables from +15.0 to -2.0 ps at SS
+# (runs/18-guided-eco.rst).
 BACKEND_ECO_ROUND_SLEW_MARGIN ?= 20
-BACKEND_ECO_ROUND_SETUP_MARGIN ?= 15
+BACKEND_ECO_ROUND_SETUP_MARGIN ?= 25
 
 # Clock tree: clock gates cloned to at most this many registers a copy, and
 # to registers within this span (um, half perimeter), the
-# hand-built core tree's group sizes from the leaves up, and its buffers
+# hand-built core tree's group sizes from the leaves up, and its buffers.
+# The last size, 4, puts four level-3 buffers between the root and the 16
+# level-2 buffers: on one root net three of those arrived 27 to 78 ps late
+# at SS (runs/18-guided-eco.rst, runs/19-tree-balance.rst).
 BACKEND_GATE_SINKS ?= 20
 BACKEND_FENCED_GATE_SINKS ?= 8
 BACKEND_GATE_SPAN ?= 24
 BACKEND_GATE_MASTER ?= ICGx5_ASAP7_75t_SL
-BACKEND_TREE_FANOUTS ?= 20 16 8
+BACKEND_TREE_FANOUTS ?= 20 16 8 4
+# Group sizes of the scan enable tree from the loads up
+BACKEND_SCAN_ENABLE_FANOUTS ?= 32 16 4 2 2 2
 BACKEND_CLOCK_BUFFER ?= BUFx16f_ASAP7_75t_SL
 BACKEND_ROOT_BUFFER ?= BUFx24_ASAP7_75t_SL
 BACKEND_CTS_ARGS ?= -sink_clustering_enable
@@ -136,6 +143,7 @@ BACKEND_STAGE_VARS = FLOW_DIR=$(FLOW_DIR) FLOW_DB=$(BACKEND_DB) FLOW_SDC=$(FLOW_
 	BACKEND_PORT_BUFFER=BUFx2_ASAP7_75t_L BACKEND_CLOCK_BUFFER=$(BACKEND_CLOCK_BUFFER) \
 	BACKEND_ROOT_BUFFER=$(BACKEND_ROOT_BUFFER) BACKEND_GATE_SINKS=$(BACKEND_GATE_SINKS) \
 	BACKEND_GATE_MASTER=$(BACKEND_GATE_MASTER) BACKEND_FENCED_GATE_SINKS=$(BACKEND_FENCED_GATE_SINKS) BACKEND_GATE_SPAN=$(BACKEND_GATE_SPAN) BACKEND_TREE_FANOUTS="$(BACKEND_TREE_FANOUTS)" \
+	BACKEND_SCAN_ENABLE_FANOUTS="$(BACKEND_SCAN_ENABLE_FANOUTS)" \
 	BACKEND_CTS_ARGS="$(BACKEND_CTS_ARGS)" BACKEND_CLOCK_LAYERS=$(BACKEND_CLOCK_LAYERS) \
 	BACKEND_SETUP_MARGIN=$(BACKEND_SETUP_MARGIN) BACKEND_HOLD_MARGIN=$(BACKEND_HOLD_MARGIN) \
 	BACKEND_LAYER_ADJUSTMENT="$(BACKEND_LAYER_ADJUSTMENT)" BACKEND_ROUTE_ITERATIONS=$(BACKEND_ROUTE_ITERATIONS)

@@ -211,6 +211,36 @@ proc report_insertion {name} {
     return $figures
 }
 
+# Print the spread of clock arrival at the inputs of the core tree's
+# buffers, level by level, as the session's parasitics give it. A late
+# branch of the root net shows here first: with one root net to 16 level-2
+# buffers, three of them arrived 27 to 78 ps after the others at SS
+# (runs/18-guided-eco.rst).
+proc report_tree_levels {stage} {
+    set arrivals [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![regexp {^core_clock_(source|root|level[0-9]+|leaf)} $name -> level]} {
+            continue
+        }
+        set arrival [get_property [get_pins $name/A] arrival_max_rise]
+        if {$arrival == ""} {
+            error "report_tree_levels: no arrival at $name/A"
+        }
+        dict lappend arrivals $level [list $arrival $name]
+    }
+    if {![dict size $arrivals]} {
+        error "report_tree_levels: no core tree buffers"
+    }
+    foreach level [lsort [dict keys $arrivals]] {
+        set sorted [lsort -real -index 0 [dict get $arrivals $level]]
+        lassign [lindex $sorted 0] low low_name
+        lassign [lindex $sorted end] high high_name
+        puts [format "tree: %s %s: %d buffers, input arrival %.1f (%s) to %.1f ps (%s), spread %.1f ps" $stage $level \
+            [llength $sorted] $low $low_name $high $high_name [expr {$high - $low}]]
+    }
+}
+
 # Move new buffers that feed register file inputs into the fence beside the macro
 proc fence_macro_buffers {added} {
     set block [ord::get_db_block]

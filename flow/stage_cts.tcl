@@ -44,7 +44,10 @@ clone_clock_gates $::env(BACKEND_GATE_SINKS) $::env(BACKEND_GATE_SPAN) $::env(BA
 
 # Build the scan enable tree once the gates are cloned, since the copies
 # are among its loads
-build_scan_enable_tree scan_en {32 16 8 4} BUFx4f_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+# Above the first level the nets get two to four loads each: with eight,
+# one level-2 net spread over 72 by 69 um and its wire alone gave 0.36 ns
+# of slew at every corner (runs/18-guided-eco.rst, runs/19-tree-balance.rst)
+build_scan_enable_tree scan_en $::env(BACKEND_SCAN_ENABLE_FANOUTS) BUFx4f_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 
 # The AXI divider register stays on the root gate's net, beside the clock pin
 set divider [lindex [get_cells -filter "ref_name =~ SDFH*" u_clock_divider.*] 0]
@@ -133,6 +136,7 @@ restitch_by_leaf 16 [file join $::env(BACKEND_REPORTS) chains.txt]
 estimate_parasitics -placement
 
 set insertion [report_insertion 4_cts_moved]
+report_tree_levels 4_cts
 puts "cts: tree $insertion"
 if {[info exists ::env(BACKEND_TREE_ONLY)] && $::env(BACKEND_TREE_ONLY)} {
     save_stage 4_cts_moved

@@ -63,5 +63,6 @@ if {$overflow > 0} {
 }
 
 estimate_parasitics -global_routing
+report_tree_levels 5_grt
 stage_summary 5_grt [list overflow $overflow]
 save_stage 5_grt
