@@ -3,7 +3,8 @@
 SHELL := /bin/bash
 CONFIG := signoff/sigatoka.toml
 THREADS ?= 8
-# Extra flags of the full sign-off run, such as --release --record
+# Extra flags of the full sign-off run, such as --record. A --release run
+# compares its figures with the record, so it runs alone afterwards.
 SIGNOFF_FLAGS ?=
 
 .PHONY: all bench verify model ci signoff clean
