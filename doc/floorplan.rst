@@ -459,14 +459,16 @@ signs off; :doc:`../runs/11-clock-tree` gives the trials that led to them.
 
 ``clk`` enters on the south edge at x = 63.5 um and passes the clock mux.
 A ``BUFx24_ASAP7_75t_SL`` source buffer beside the mux drives the wire to
-the root buffer, which stands at the centre of the level-2 buffers that it
-drives, not of the core: (46.4, 104.5) um in the run of record, since more
-registers sit in the west. The root net to the 16 level-2 buffers is one
-net across the die, and its route makes the arrival at the level-2 inputs
-spread from 163.1 to 241.0 ps at SS, which is most of the core skew that
-the clock-tree check reads (:doc:`../runs/18-guided-eco`). Below the root there are three
-levels: level-2 buffers, mid buffers, and then either a leaf buffer or a
-clock gate, which drives the registers. Every clock gate of the netlist is
+the root buffer at (46.4, 104.5) um, the centre of the level-2 buffers
+rather than of the core, since more registers sit in the west. The root
+drives four level-3 buffers, each at the centre of four level-2 buffers.
+With the root driving the 16 level-2 buffers on one net, three of them
+arrived 27 to 78 ps after the rest at SS, which was most of the core skew
+(:doc:`../runs/18-guided-eco`); with the level-3 buffers the level-2 inputs
+spread by 25.7 ps at global route (:doc:`../runs/19-tree-balance`). Below
+the root there are four levels: level-3 buffers, level-2 buffers, mid
+buffers, and then either a leaf buffer or a clock gate, which drives the
+registers. Every clock gate of the netlist is
 cloned so that each copy clocks at most 20 registers within 24 um of half
 perimeter and stands at their centre (1,430 gates after cloning, from 53),
 and ungated registers are grouped by 20 under leaf buffers. Gates of the
@@ -504,10 +506,13 @@ mode (four cells, 250 ps, at the placement estimate).
 
 ``scan_en`` reaches every scan flop's and clock gate's SE pin through a
 buffer tree by region (``build_scan_enable_tree``): groups of 32 loads
-under ``BUFx4f_ASAP7_75t_R`` leaf buffers, three levels of
-``BUFx12f_ASAP7_75t_R`` above them, and a root buffer beside the pin. Both
-modes hold ``scan_en`` constant, so the resizer leaves the net alone, and
-one net to 209 SE pins read 0.48 ns of slew at SS before.
+under 512 ``BUFx4f_ASAP7_75t_R`` leaf buffers, groups of 16 of those under
+32 ``BUFx12f_ASAP7_75t_R`` buffers, then levels of four, two, two and two
+loads (``BACKEND_SCAN_ENABLE_FANOUTS``), and a root buffer beside the pin.
+Both modes hold ``scan_en`` constant, so the resizer leaves the net alone.
+One net to 209 SE pins read 0.48 ns of slew at SS before the tree was
+built, and with eight buffers on each level-2 net the wire of one such net
+(72 by 69 um) gave 0.36 ns at every corner (:doc:`../runs/19-tree-balance`).
 
 Global routing keeps clock nets on M4 to M7, the layers that the tree's wire
 estimate assumes (``set_wire_rc -clock -layer M5``).

@@ -7,14 +7,13 @@ and the chip connects to it through bumps on M9. The ports and registers are
 specified in :doc:`interface`. This page gives what you must provide around
 the block and what its views show.
 
-The views in ``views/`` were built from the final database of run 18d
-(``runs/18-guided-eco.rst``), which is the run of record. Run 18d shares
-its placement, clock trees and routed design up to ``5_route`` with the
-final run of ``runs/17-closure.rst`` and differs in the timing ECO and
-its routes. A figure marked "run 18d" comes from the run of record's
-sign-off or own checks. A figure marked "final run" was read from run 17's
-final database and was not read again for run 18d; it stands as that run's
-figure.
+The views in ``views/`` were built from the final database of the release
+run (run 19, ``runs/19-tree-balance.rst``), which rebuilt the design from a
+clean clone with a new core clock tree. A figure marked "run 19" comes from
+that run's sign-off, own checks or views. A figure marked "final run" was
+read from the final database of ``runs/17-closure.rst``, whose placement
+and routing differ, and was not read again for run 19; it stands as that
+run's figure only.
 
 .. list-table:: Views
    :header-rows: 1
@@ -62,24 +61,24 @@ What the chip must provide
      - ``scripts/bumps.tcl``
    * - Supply
      - VDD and VSS at 0.70 V, six bumps a rail
-     - 65.7 mW at the workload, TT
-     - run 18d (``runs/18-guided-eco.rst``)
+     - 65.4 mW at the workload, TT
+     - run 19 (``runs/19-tree-balance.rst``)
    * - IR share
      - The block's own static drop from the bumps, per rail
-     - 2.4% at the workload (3% at 1.25 times it). Measured VDD 1.99%
-       (13.9 mV), VSS 2.29% (16.1 mV)
-     - ``signoff/sigatoka.limits.toml``, run 18d (``runs/18-guided-eco.rst``)
+     - 2.4% at the workload (3% at 1.25 times it). Measured VDD 2.00%
+       (14.0 mV), VSS 2.30% (16.1 mV)
+     - ``signoff/sigatoka.limits.toml``, run 19 (``runs/19-tree-balance.rst``)
    * - Core clock
      - ``clk`` from the root that also clocks the link layer's and the
        memory controller's port registers, at 1000 ps
-     - Port registers of both neighbours clocked at 294.8 ps (SS) after
+     - Port registers of both neighbours clocked at 261.5 ps (SS) after
        ``clk``
-     - run 18d (``runs/18-guided-eco.rst``)
+     - run 19 (``runs/19-tree-balance.rst``)
    * - AXI clock
      - The master divides ``clk`` by a register that loads the block's own
        ``axi_phase`` net
-     - Master's AXI registers clocked at 249.6 ps (SS) after ``clk``
-     - run 18d (``runs/18-guided-eco.rst``)
+     - Master's AXI registers clocked at 245.1 ps (SS) after ``clk``
+     - run 19 (``runs/19-tree-balance.rst``)
    * - Resets
      - ``rst_n`` and ``axi_rst_n`` low with the clocks running
      - 3 cycles of ``clk``, 3 of ``axi_clk``
@@ -151,13 +150,13 @@ straps at 6.004 and 16.004 um, and a VSS bump there on 11.004 and 21.004 um.
 Each die corner lies 24.2 um from the nearest bump and 66.6 um from the
 nearest bump of the other net.
 
-Power at the workload is 65.7 mW (run 18d, ``runs/18-guided-eco.rst``, TT,
+Power at the workload is 65.4 mW (run 19, ``runs/19-tree-balance.rst``, TT,
 functional mode, 1580 to 2780 ns of the workload test; :doc:`power`). Of
-this, 13.5 mW is in registers, 16.0 mW in combinational cells, 9.6 mW in
+this, 13.5 mW is in registers, 16.0 mW in combinational cells, 9.4 mW in
 the clock network and 26.6 mW in the register files, whose figure is an
-estimate. Leakage is 0.16 mW. The block may drop 3% per rail from its bumps
+estimate. Leakage is 0.15 mW. The block may drop 3% per rail from its bumps
 to its cells at 1.25 times this power, which is 2.4% at the workload. Run
-18d measured 1.99% (13.9 mV) on VDD and 2.29% (16.1 mV) on VSS with the
+19 measured 2.00% (14.0 mV) on VDD and 2.30% (16.1 mV) on VSS with the
 array above. An
 earlier array of two columns gave 2.75% on VSS, over the limit, so the
 array must keep all three columns. The rest of the supply budget belongs
@@ -218,7 +217,7 @@ M5 pins 0.024 by 0.084 um and M7 pins 0.032 by 0.069 um. The ``clk`` pin is
 Layers
 ------
 
-Signals use M2 to M7 (wire length 601,803 um in run 18d; 600,355 um in the
+Signals use M2 to M7 (wire length 600,966 um in run 19; 600,355 um in the
 final run, of which 14,440 um was on M7 and none on M8 and M9). The power grid uses M1 and M2
 rails, straps on M5 to M7 and the 1.6 um straps on M8 and M9
 (``flow/pdn.tcl``). The LEF obstructs M1 to M9 and the threshold-voltage
@@ -235,48 +234,51 @@ Drive ``clk`` from the root that also clocks the port registers of the link
 layer and of the memory controller. The port budgets count from the mean
 clock arrival at this block's registers, so those neighbours' port registers
 must be clocked at that arrival, measured from this block's ``clk`` pin.
-Run 18d (``runs/18-guided-eco.rst``) measured the block's own port
-registers within 50.6 ps of the mean of 294.8 ps at SS (3,850 registers,
-of which 30 lie beyond the 50 ps limit; 47.9 ps at TT and 46.7 ps at FF)
-and the AXI port registers within 3.0 ps of 249.6 ps (52 registers). The
-final run of ``runs/17-closure.rst`` had the same tree and read 50.7 ps
-around 305.6 ps.
+Run 19 (``runs/19-tree-balance.rst``) measured the block's own port
+registers within 31.7 ps of the mean of 261.5 ps at SS (3,850 registers;
+27.5 ps around 210.4 ps at TT and 25.3 ps around 183.4 ps at FF), within
+the 50 ps limit, and the AXI port registers within 3.0 ps of 245.1 ps
+(52 registers).
 
-.. list-table:: Clock arrival after the block's clock pin, ps
+.. list-table:: Clock arrival after the block's clock pin, ps (run 19)
    :header-rows: 1
 
    * - Corner
      - Liberty ``min_clock_tree_path``, rise
      - Liberty ``max_clock_tree_path``, rise
-     - ``core_clk`` mean (final run)
-     - ``axi_clk`` mean (final run)
-     - ``scan_clk`` mean after ``scan_clk``, shift (final run)
+     - ``core_clk`` mean
+     - ``axi_clk`` mean
+     - ``scan_clk`` mean after ``scan_clk``, shift
    * - SS
-     - 47.4
-     - 364.7
-     - 305.6
-     - 246.2
-     - 365.0
+     - 47.2
+     - 364.3
+     - 261.5
+     - 245.1
+     - 320.7
    * - TT
-     - 36.0
-     - 309.5
-     - 254.8
-     - 176.1
-     - 294.8
+     - 35.6
+     - 285.7
+     - 210.4
+     - 175.3
+     - 250.4
    * - FF
-     - 29.8
-     - 282.1
-     - 228.7
-     - 137.9
-     - 257.9
+     - 29.4
+     - 243.5
+     - 183.4
+     - 137.2
+     - 212.8
 
-The falling-edge figures of ``max_clock_tree_path`` are 402.0, 346.3 and
-316.4 ps (final run). The block's own clock-tree check on run 18d's final
+The falling-edge figures of ``max_clock_tree_path`` are 393.0, 307.1 and
+261.1 ps. The means are sign-off's, and the Liberty figures come from the
+committed views. The block's own clock-tree check on run 19's final
 database (``make checks-final``, ``scripts/clock_tree.py`` on routed
-parasitics) puts the core registers at 253.3 to 358.1 ps at SS, over the
-350 ps target, with 104.9 ps of skew against 80 ps. It puts the AXI
-registers at 257.0 to 263.8 ps, within their 420 ps target, and the
-divider register early at 58.4 ps.
+parasitics) puts the core registers at 238.5 to 302.3 ps at SS (63.8 ps of
+skew), and the line buffer's eight register files at 341.2 to 371.0 ps,
+because the timing ECO delays their clocks as useful skew for their
+read-enable inputs. With those clock pins the core insertion is 371.0 ps
+against the 350 ps target and the skew 132.4 ps against 80 ps. It puts the
+AXI registers at 252.5 to 258.8 ps, within their 420 ps target, and the
+divider register early at 56.3 ps.
 
 The block divides ``clk`` by two with a register that loads ``axi_phase`` on
 every rising edge of ``clk``, and ``axi_clk`` is high in the core cycle after
@@ -285,7 +287,7 @@ a register that loads the same ``axi_phase`` net on the same edge, for
 example from one toggle register beside both blocks. ``axi_phase`` must
 toggle while ``clk`` runs, in reset too. It is timed to ``clk`` with the
 500 ps budget. Clock the master's AXI registers at the block's mean
-``axi_clk`` arrival (249.6 ps at SS in run 18d), because the AXI budgets count from it.
+``axi_clk`` arrival (245.1 ps at SS in run 19), because the AXI budgets count from it.
 A master whose divider restarts on its own reset release can come up a core
 cycle away from the block, and then the AXI paths get 1 ns instead of 2.
 
@@ -394,7 +396,7 @@ B, setup S and hold H, the margins are 1000 - 30 - M - B - S and M - 10 - H,
 where M is the mean ``core_clk`` arrival. For an output with delay D at
 10 fF they are 1000 + M - B - 30 - D and D - M - 10. The worst ports give:
 
-.. list-table:: Liberty against the budgets (the final run's ``views/sigatoka_*.lib`` and M, not read again for run 18d's views), ps
+.. list-table:: Liberty against the budgets (the final run's ``views/sigatoka_*.lib`` and M, not read again for run 19's views), ps
    :header-rows: 1
 
    * - Ports
@@ -441,8 +443,8 @@ where M is the mean ``core_clk`` arrival. For an output with delay D at
      - 73.7
 
 Every margin is positive at SS, TT and FF. Sign-off, which times the
-netlist with its parasitics and the derates, read -2.0 ps of setup at SS
-from ``mc_req_ready`` to two clock-gate enables in run 18d
+netlist with its parasitics and the derates, read -4.2 ps of setup at SS
+from ``mc_req_ready`` to six clock-gate enables in run 19
 (``signoff/pending``).
 ``rst_n`` has a setup arc of -91.8 ps at SS. The ``s_axi_*`` ports,
 ``axi_rst_n``, ``scan_in[3]`` (the AXI chain), ``scan_out``, ``scan_en``,
@@ -491,15 +493,17 @@ all. To test the block:
 #. To leave, lower ``scan_en``, stop ``scan_clk``, lower ``test_mode`` and
    reset both domains with the minimum lengths above.
 
-Run 18d (``runs/18-guided-eco.rst``) found one shift-mode hold miss, -3.3
-ps at FF from ``rst_n`` to ``u_ld_scheduler.head_valid``
-(``signoff/pending``). Output hold is met in shift mode.
+Run 19 (``runs/19-tree-balance.rst``) found one shift-mode hold miss, -19.3
+ps at SS from ``s_axi_bready`` to ``u_axi_registers.write_response``
+(``signoff/pending``): in shift mode the AXI registers reach ``scan_clk``
+through the divider's bypass and arrive 87 ps after the core reference
+register at SS. Output hold is met in shift mode.
 
 What the views show
 -------------------
 
 The views were rebuilt by ``make views`` from the final database, and in
-run 18d (``runs/18-guided-eco.rst``) sign-off found all 6 committed views
+run 19 (``runs/19-tree-balance.rst``) sign-off found all 6 committed views
 equal to that build (``[[rebuilt]]``). The findings below apply to
 these views.
 
@@ -522,9 +526,9 @@ these views.
        every corner in the final run)
    * - ``sigatoka_func.sdc``, ``sigatoka_shift.sdc``
      - Every port delay refers to an internal register clock pin
-       (``u_ld_scheduler.g_buffer[1].stored[153]`` for ``core_clk``,
-       ``u_axi_reset.meta_n`` for ``axi_clk``,
-       ``u_header_queue.write_flags[0][40]`` for ``scan_clk``), and
+       (``u_ld_scheduler.g_buffer[1].stored[140]`` for ``core_clk``,
+       ``u_axi_registers.read_response`` for ``axi_clk``,
+       ``u_line_buffer.write_pointer[1][4]`` for ``scan_clk``), and
        ``axi_clk`` is created on the internal pin ``_75756_/Y``, so the files
        apply only to the block's own netlist
    * - ``sigatoka_func.sdc``, ``sigatoka_shift.sdc``

@@ -167,9 +167,10 @@ branch not reached is the saturating arm of the NDR count in
 ``response_merger`` (more than six NDR unclaimed in the window).
 
 The mutant check caught 29 of 30 mutants over all modules and 20 of 20 in
-control logic (``runs/03-mutants.rst``) until the run of record, which
-caught 28 of 30 (below). The survivor inverts the clock at the
-gate of staging entry 31 in ``slot_crossbar``::
+control logic (``runs/03-mutants.rst``, and the release run
+``runs/19-tree-balance.rst``). Run 18d caught 28 of 30 (below). The
+survivor inverts the clock at the gate of staging entry 31 in
+``slot_crossbar``::
 
     rtl/clock_gate.sv:11: u_header_queue.g_write[0].u_write_gate.clk inverted at pin CLK of u_slot_crossbar.g_entry[31].u_entry_gate.u_icg
 
@@ -195,7 +196,7 @@ path from the entry to the header write registers all become half-cycle
 paths, which sign-off's ``slack`` check times against 500 ps instead of
 1 ns. The survivor stays listed.
 
-The sign-off of the run of record (``runs/18-guided-eco.rst``) caught 28 of
+The sign-off of run 18d (``runs/18-guided-eco.rst``) caught 28 of
 30 and listed a second survivor, which the sign-off of the final run of
 ``runs/17-closure.rst`` had not listed::
 
@@ -226,8 +227,9 @@ all. With the mutation applied by hand to ``rtl/response_merger.sv``
 
     ERROR [192] flit offered at edge 188 carried 1 NDR, but 2 had waited 16 edges or more (ages 40 36)
 
-On the unchanged RTL every run passes. Sign-off's mutant check, which draws
-its own mutants, was not run again for this.
+On the unchanged RTL every run passes. In the sign-off of the release run
+(``runs/19-tree-balance.rst``) the mutant check drew the same mutant as
+number 29 and the ``backpressure`` run caught it.
 
 The same rule fails on the unchanged RTL when three or more NDRs are taken
 behind a stalled flit that carries six, or nine or more behind a stalled

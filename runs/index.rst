@@ -198,15 +198,33 @@ named. A dash means that the stage does not give the figure.
      - 0
      - 0; DRC, LVS and routing passed
      - 9,672.7
-   * - :doc:`18-guided-eco`, run 18d (run of record)
+   * - :doc:`18-guided-eco`, run 18d
      - ``6603b73`` on ``639f94b``'s route
-     - three ECO rounds, GDS, views, full sign-off (run of record)
+     - three ECO rounds, GDS, views, full sign-off (run of record until run 19)
      - -2.0 (sign-off)
      - -3.9
      - -3.3 (sign-off, shift)
      - 0
      - 0; DRC, LVS and routing passed
      - 9,699.3
+   * - :doc:`19-tree-balance`, trials A and B
+     - work tree on ``fd49462``
+     - global route (core tree with level-3 buffers)
+     - -41.0 and -20.8
+     - -90.8 and -44.5
+     - -8.9 and -19.1
+     - 0
+     - \-
+     - 8,933.2 and 8,937.8
+   * - :doc:`19-tree-balance`, release run (run of record)
+     - clean clone of ``97f6d4d``, signed off at ``00ec5d3``
+     - everything from synthesis, GDS, views, full sign-off
+     - -4.2 (sign-off)
+     - -12.8
+     - -19.3 (sign-off, shift)
+     - 0
+     - 0; DRC, LVS and routing passed
+     - 9,645.8
 
 Records of runs that checked the function are :doc:`02-first-bench`,
 :doc:`03-mutants` and :doc:`06-reset-xcheck`.
