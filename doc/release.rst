@@ -7,7 +7,8 @@ merger with four LDs, laid out flat on ASAP7 at 127.008 x 190.080 um with
 FF, netlist, SPEF and the SDC of both modes. The release is commit
 ``00ec5d3``. Its layout was built from a clean clone of ``97f6d4d`` with an
 empty ``build/`` (:doc:`../runs/19-tree-balance`); the two commits after it
-add the views built by that run and the pending list, and ``make signoff``
+add the views built by that run, the pending list and a Makefile
+comment, and ``make signoff``
 rebuilt nothing at ``00ec5d3``.
 
 The release bar is not met. ``signoff run --release`` fails on any open
@@ -26,8 +27,9 @@ From a clean clone, with the tools of the README installed:
 
 Synthesis to placement took about 10 minutes and the back end to GDS and
 views about two hours at 12 threads. The sign-off and
-``make checks-final`` take about 25 minutes more. Every stage is repeated
-exactly at the pinned thread count, so a rebuild gives the same database.
+``make checks-final`` take about 25 minutes more. The clock tree and
+global route stages of the release run repeated the figures of a trial
+made from the same placement; a second full rebuild was not compared.
 
 What is signed off
 ------------------

@@ -22,7 +22,8 @@ The design is **not signed off**, and release 1.0 does not meet the
 release bar ([doc/release.rst](doc/release.rst)). The release run (run 19,
 `runs/19-tree-balance.rst`) rebuilt everything from a clean clone of commit
 `97f6d4d` with an empty `build/`; its sign-off ran at commit `00ec5d3`,
-which adds only the views built by that run and the pending list, and
+which adds only the views built by that run, the pending list and a
+Makefile comment, and
 `make signoff` rebuilt nothing there. `signoff run --record` in both modes
 at SS, TT and FF passed 28 checks, among them DRC, LVS, routing,
 equivalence, the register comparison (rtl), crossings, gate-level
