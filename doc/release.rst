@@ -78,7 +78,7 @@ Each item stands in ``signoff/pending`` with its figure and cause.
      - Cause
    * - Setup at SS
      - -4.2 ps at six clock-gate enables, 12.8 ps in all
-     - ``mc_req_ready`` with its 500 ps budget reaches 30 copies of one
+     - ``mc_req_ready`` with its 500 ps budget reaches 32 copies of one
        scheduler clock gate, whose clock pins are 75 ps ahead of the
        registers; each ECO route moves the repaired path by 10 to 30 ps
    * - Shift-mode hold at SS

@@ -177,7 +177,7 @@ Remaining misses
 - Setup at SS: the clock-gate enables of ``u_ld_scheduler.g_buffer[1]``
   take ``mc_req_ready`` with its 500 ps budget, and the gates' clock pins
   are at the leaf buffers' depth, 75 ps before the registers. The path
-  reaches 30 gate copies through two long-wire buffers of 67 to 76 ps
+  reaches 32 copies of the gate through two long-wire buffers of 67 to 76 ps
   each. Each round's repair gained 10 to 20 ps on routed parasitics and
   its route took as much back.
 - Shift hold at SS: in shift mode the AXI registers reach ``scan_clk``
@@ -238,6 +238,25 @@ Remaining misses
 
 The mutant count rose because the ``backpressure`` run now checks NDR
 packing behind a stalled flit (:doc:`../doc/verification`).
+
+Next fixes, not tried
+---------------------
+
+Each follows from a diagnosis above and was not run in this session.
+
+- Register-file skew: give the read-enable register of the line buffer a
+  copy per macro column, or place its logic in the read channel, so that
+  the first ECO stage needs no useful skew, and cap that skew at what the
+  clock-tree targets leave (about 10 to 20 ps at SS).
+- Shift hold: size the divider bypass's delay cells in the shift tree
+  stage against the routed core arrival rather than the placement
+  estimate, or delay the AXI inputs in the shift ECO as the reset inputs
+  already are.
+- Slew: buffer the read-channel register outputs that drive nets out of
+  the channel at the tree stage, where legalization can still place the
+  buffers beside the channel.
+- Setup at the scheduler's clock gates: clone those gates less widely, so
+  that ``mc_req_ready`` reaches fewer copies over shorter wires.
 
 Not done
 --------

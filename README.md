@@ -137,7 +137,7 @@ what was tried; runs 16 to 18 hold the earlier attempts.
 
 - Slack: setup -4.2 ps at SS at six clock-gate enables of the scheduler
   from `mc_req_ready` (500 ps budget, gate clock pins 75 ps ahead of the
-  registers, 30 gate copies). Each ECO round repairs it on routed
+  registers, 32 copies of the gate). Each ECO round repairs it on routed
   parasitics and its route takes 10 to 30 ps back. Shift-mode hold
   -19.3 ps at SS from `s_axi_bready`: the divider bypass that clocks the
   AXI registers in shift mode was sized for the old, later core tree.
