@@ -11,10 +11,13 @@ add the views built by that run, the pending list and a Makefile
 comment, and ``make signoff``
 rebuilt nothing at ``00ec5d3``.
 
-The release bar is not met. ``signoff run --release`` fails on any open
-item, and the recorded sign-off at ``00ec5d3`` ended SIGNOFF OPEN with
-slack and electrical open, so the run was made without ``--release``. The
-project's own clock-tree check fails as well.
+The release bar is not met. The recorded sign-off at ``00ec5d3`` ended
+SIGNOFF OPEN with slack and electrical open, and
+``signoff run --release`` at the same commit ended::
+
+    SIGNOFF FAIL sigatoka (not signed off): 29 passed; failed: slack, electrical; not applicable: frozen, antenna, levels
+
+The project's own clock-tree check fails as well.
 
 Building the release
 --------------------

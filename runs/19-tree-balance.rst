@@ -109,8 +109,8 @@ them with the views just built, so the new views were committed
 The clone was fast-forwarded to each of these commits, which change only
 ``views/``, ``signoff/pending`` and a Makefile comment, and
 ``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` rebuilt nothing and
-ran the sign-off and ``make checks-final``. A ``--release`` run was not
-made, because it fails on any open item and two classes stayed open.
+ran the sign-off and ``make checks-final``. A ``--release`` run followed
+at the same commit in the same clone (below).
 
 Stage timing along the way (one corner a session)::
 
@@ -170,6 +170,15 @@ register through a buffer with 21 loads (141 ps) and a chain of OA211 and
 OR3 gates into eight register files. A fix belongs there, and a cap on the
 useful skew at the skew target alone would leave those inputs 40 ps or
 more short.
+
+``signoff run signoff/sigatoka.toml -j 12 --release --out
+build/signoff/release`` at ``00ec5d3`` in the same clone then ended::
+
+    SIGNOFF FAIL sigatoka (not signed off): 29 passed; failed: slack, electrical; not applicable: frozen, antenna, levels
+
+Its ``record`` check found all 22 figures equal to ``runs/signoff.csv``,
+and the release bars turned the two open classes into failures with the
+same lines as above.
 
 Remaining misses
 ----------------
@@ -261,8 +270,7 @@ Each follows from a diagnosis above and was not run in this session.
 Not done
 --------
 
-A ``--release`` run was not made, since it fails on any open item. No
-further ECO round was run on the release database: each round's route
+No further ECO round was run on the release database: each round's route
 has moved the same enables by 10 to 30 ps, and the register-file skew
 needs a change ahead of the ECO. The scan enable slew was read at global
 route and in sign-off only.

@@ -124,9 +124,10 @@ mutants stay in CI.
 
 Release 1.0 is the design at commit `00ec5d3`, built from a clean clone of
 `97f6d4d` (run [19](runs/19-tree-balance.rst)). It does not meet the
-release bar: `signoff run --release` cannot pass while slack and
-electrical are open, so the recorded run was made without it, and the
-project's clock-tree check fails at the register files. The release notes
+release bar: `signoff run --release` at `00ec5d3` ended SIGNOFF FAIL on
+slack and electrical (29 checks passed), the recorded run without it ended
+SIGNOFF OPEN, and the project's clock-tree check fails at the register
+files. The release notes
 are in [doc/release.rst](doc/release.rst).
 
 ## Open items
