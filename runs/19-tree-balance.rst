@@ -256,7 +256,9 @@ Each follows from a diagnosis above and was not run in this session.
 - Register-file skew: give the read-enable register of the line buffer a
   copy per macro column, or place its logic in the read channel, so that
   the first ECO stage needs no useful skew, and cap that skew at what the
-  clock-tree targets leave (about 10 to 20 ps at SS).
+  clock-tree targets leave: the earliest register (238.5 ps at SS) plus
+  80 ps leaves the register files, at 286 to 311 ps before the delay in
+  the ECO's own reading, 7 to 32 ps.
 - Shift hold: size the divider bypass's delay cells in the shift tree
   stage against the routed core arrival rather than the placement
   estimate, or delay the AXI inputs in the shift ECO as the reset inputs
