@@ -72,7 +72,12 @@ outstanding plus FIFO occupancy never exceed 32.
 
 The line buffer has eight ``sram_128x64`` side by side, macro ``m`` holding
 line bytes ``8m`` to ``8m+7``. LD ``k`` owns lines ``32k`` to ``32k+31``,
-written and read in circular order.
+written and read in circular order. The macros read at every pick, from
+the scheduler's ``pick_valid`` register, at the picked LD's read pointer;
+only a pick whose header carries a line advances that pointer and loads
+``read_line`` one cycle later. A read enable taken from the header's line
+flag, a 256-to-1 selection behind the pick, missed setup at the macros
+by up to 76 ps at SS after routing (runs/20-read-enable.rst).
 
 Boundaries
 ----------

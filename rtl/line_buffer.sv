@@ -11,6 +11,7 @@ module line_buffer #(
     input  logic [$clog2(LD_COUNT)-1:0] line_write_ld,
     input  logic [511:0]                line_write_data,
 
+    input  logic                        macro_read,
     input  logic                        line_read,
     input  logic [$clog2(LD_COUNT)-1:0] line_read_ld,
 
@@ -44,13 +45,19 @@ module line_buffer #(
         end
     end
 
-    // Eight macros side by side, word w holding line bytes 8w to 8w+7
+    // Eight macros side by side, word w holding line bytes 8w to 8w+7.
+    // The macros read at every pick (macro_read), a register output, and
+    // not only at a pick whose header carries a line (line_read): line_read
+    // is a 256-to-1 selection of the header flags, and its path to the
+    // eight macros' read enables missed setup by up to 76 ps at SS after
+    // routing. A read at a pick without a line leaves the pointer where it
+    // is, and read_line takes only the data of a line pick (read_valid).
     logic [511:0] macro_data;
 
     for (genvar word = 0; word < 8; word++) begin : g_word
         sram_128x64 u_sram (
             .clk           (clk),
-            .read_enable   (line_read),
+            .read_enable   (macro_read),
             .read_address  (read_address),
             .read_data     (macro_data[64*word +: 64]),
             .write_enable  (line_write_valid),

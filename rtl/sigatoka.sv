@@ -247,6 +247,7 @@ module sigatoka #(
         .line_write_valid (line_write_valid),
         .line_write_ld    (line_write_ld),
         .line_write_data  (line_write_data),
+        .macro_read       (pick_valid),
         .line_read        (line_read),
         .line_read_ld     (pick_ld),
         .read_line        (read_line)
