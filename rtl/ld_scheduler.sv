@@ -211,12 +211,18 @@ module ld_scheduler #(
     assign buffer_pop = head_load && !buffer_empty;
     assign buffer_push = read_ready && !(head_load && buffer_empty);
 
+    // The tail entry takes the incoming entry at every read_ready, also when
+    // it goes straight to the head: the buffer is then empty, so the tail
+    // entry is free, and buffer_tail does not move. The gate's enable so
+    // comes from registers alone; taken from buffer_push, it followed
+    // mc_req_ready through the handshake and missed setup by 4.2 ps at SS
+    // at its 32 copies after routing (runs/19-tree-balance.rst).
     for (genvar index = 0; index < QUEUE_DEPTH - 1; index++) begin : g_buffer
         logic buffer_clock;
 
         clock_gate u_buffer_gate (
             .clk         (clk),
-            .enable      (buffer_push && buffer_tail == 2'(index)),
+            .enable      (read_ready && buffer_tail == 2'(index)),
             .test_enable (scan_enable),
             .gated_clk   (buffer_clock)
         );
