@@ -37,6 +37,20 @@ BACKEND_ECO_SCAN_IN_HOLD_MARGIN ?= 40
 # (runs/18-guided-eco.rst).
 BACKEND_ECO_ROUND_SLEW_MARGIN ?= 20
 BACKEND_ECO_ROUND_SETUP_MARGIN ?= 25
+# Core clock-tree targets at SS (ps), which bound the useful skew that the
+# ECO gives register files and clock gates (scripts/clock_tree.py checks them)
+BACKEND_CORE_INSERTION_TARGET ?= 350
+BACKEND_CORE_SKEW_TARGET ?= 80
+# Slew (ps) on the routed parasitics above which a round sizes the driver
+# or splits the net: 85% of sign-off's 320 ps. The resizer's repair_design
+# estimates the wires it repairs and left 13 routed nets over 320 ps at SS
+# (runs/19-tree-balance.rst).
+BACKEND_ECO_ROUND_ROUTED_SLEW ?= 272
+BACKEND_ECO_SLEW_BUFFER ?= BUFx6f_ASAP7_75t_R
+# Clock delay (ps) that a round may give a clock gate whose enable misses
+# the setup margin, where the registers behind it have slack to give; the
+# step is one buffer of about 27 ps at SS
+BACKEND_ECO_GATE_SKEW ?= 40
 
 # Clock tree: clock gates cloned to at most this many registers a copy, and
 # to registers within this span (um, half perimeter), the
@@ -104,7 +118,8 @@ backend_script_5_route := $(FLOW_DIR)/stage_drt.tcl
 backend_input_5_eco := $(BACKEND_DB)/5_route.odb
 backend_script_5_eco := $(FLOW_DIR)/stage_eco.tcl
 backend_vars_5_eco := BACKEND_ECO_SETUP_MARGIN=$(BACKEND_ECO_SETUP_MARGIN) BACKEND_ECO_HOLD_MARGIN=$(BACKEND_ECO_HOLD_MARGIN) \
-	BACKEND_ECO_SETUP=$(BACKEND_ECO_SETUP)
+	BACKEND_ECO_SETUP=$(BACKEND_ECO_SETUP) BACKEND_CORE_INSERTION_TARGET=$(BACKEND_CORE_INSERTION_TARGET) \
+	BACKEND_CORE_SKEW_TARGET=$(BACKEND_CORE_SKEW_TARGET)
 backend_extra_5_eco := $(FLOW_DIR)/eco_procs.tcl
 backend_input_5_eco_hold := $(BACKEND_DB)/5_eco.odb
 backend_script_5_eco_hold := $(FLOW_DIR)/stage_eco_hold.tcl
@@ -119,7 +134,8 @@ backend_extra_5_eco_shift := $(FLOW_DIR)/eco_procs.tcl $(FLOW_ROOT)/constraints/
 # Further ECO rounds, each on the routed stage before it
 # (runs/18-guided-eco.rst)
 backend_round_vars = $(backend_vars_5_eco) BACKEND_ECO_ROUND_SLEW_MARGIN=$(BACKEND_ECO_ROUND_SLEW_MARGIN) \
-	BACKEND_ECO_ROUND_SETUP_MARGIN=$(BACKEND_ECO_ROUND_SETUP_MARGIN)
+	BACKEND_ECO_ROUND_SETUP_MARGIN=$(BACKEND_ECO_ROUND_SETUP_MARGIN) BACKEND_ECO_ROUND_ROUTED_SLEW=$(BACKEND_ECO_ROUND_ROUTED_SLEW) \
+	BACKEND_ECO_SLEW_BUFFER=$(BACKEND_ECO_SLEW_BUFFER) BACKEND_ECO_GATE_SKEW=$(BACKEND_ECO_GATE_SKEW)
 backend_input_5_eco2 := $(BACKEND_DB)/5_eco_shift.odb
 backend_routed_5_eco2 := 5_eco_shift
 backend_input_5_eco3 := $(BACKEND_DB)/5_eco2_route.odb

@@ -278,11 +278,41 @@ proc delay_data_pin_for_hold {pin_name margin prefix {endpoint ""}} {
     return $added
 }
 
+# Latest clock arrival (ps) that a register file may take under the core
+# clock-tree targets: the earliest register's arrival plus the skew target,
+# and the insertion target, each less a guard. In run 19 the useful skew
+# below put the line buffer's register files at 341 to 371 ps at SS while
+# the registers spanned 238.5 to 302.3 ps (runs/19-tree-balance.rst).
+# The divider register, which the tree clocks early on purpose, is left out,
+# as scripts/clock_tree.py leaves it out.
+proc register_file_arrival_cap {clock insertion_target skew_target guard} {
+    set earliest ""
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[[$inst getMaster] isBlock] || [string match u_clock_divider.* [$inst getName]]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival == "" || $arrival == "INF" || $arrival == "-INF"} {
+            continue
+        }
+        if {$earliest == "" || $arrival < $earliest} {
+            set earliest $arrival
+        }
+    }
+    if {$earliest == ""} {
+        error "register_file_arrival_cap: no register clock arrival on $clock"
+    }
+    set cap [expr {min($earliest + $skew_target, $insertion_target) - $guard}]
+    puts [format "eco: earliest %s register at %.1f ps, register files capped at %.1f ps" $clock $earliest $cap]
+    return $cap
+}
+
 # Delay a register file's clock where its inputs miss setup and its read
 # data has slack to give, by what the inputs need plus margin, at most
-# max_delay (ps). The read registers take the data 600 ps early or more.
-# Returns the number of delay cells added.
-proc skew_register_files {margin max_delay} {
+# max_delay (ps) and never past max_arrival (ps). The read registers take
+# the data 600 ps early or more. Returns the number of delay cells added.
+proc skew_register_files {margin max_delay max_arrival} {
     set block [ord::get_db_block]
     set added 0
     set index 0
@@ -308,6 +338,11 @@ proc skew_register_files {margin max_delay} {
         }
         set clock_pin [$inst findITerm rclk]
         set arrival [get_property [get_pins [$clock_pin getName]] arrival_max_rise]
+        set shift [expr {min($shift, $max_arrival - $arrival)}]
+        if {$shift < 12} {
+            puts [format "eco: %s inputs %.1f ps, clock at %.0f ps left alone by the clock-tree cap" $name $input_slack $arrival]
+            continue
+        }
         set count [delay_leaf_to [$clock_pin getName] [expr {$arrival + $shift}] register_file_skew_$index]
         incr index
         incr added $count

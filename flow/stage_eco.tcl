@@ -34,7 +34,10 @@ set before [instance_masters]
 # enable came from a late leaf (330 ps) into a register file at 275 ps and
 # missed by 34.7 ps at SS (runs/17-closure.rst), while the read data had
 # 650 ps to spare.
-set skew_cells [skew_register_files 25 80]
+# The clock-tree targets (350 ps insertion, 80 ps skew at SS) bound the
+# delay, with a 10 ps guard for the routes that follow.
+set skew_cap [register_file_arrival_cap core_clk $::env(BACKEND_CORE_INSERTION_TARGET) $::env(BACKEND_CORE_SKEW_TARGET) 10]
+set skew_cells [skew_register_files 25 80 $skew_cap]
 puts "eco: $skew_cells delay cells ahead of register-file clock leaves"
 
 # Give each scan output a buffer after its test_mode gate: sign-off wants a

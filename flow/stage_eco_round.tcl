@@ -33,9 +33,21 @@ set before [instance_masters]
 
 # scan_en is held by case analysis; free it so that the repair sees its tree
 unset_case_analysis [get_ports scan_en]
+
+# Slew on the routed parasitics first, while every net still has its
+# extracted figures
+set output $::env(BACKEND_ECO_OUTPUT)
+lassign [repair_routed_slew $::env(BACKEND_ECO_ROUND_ROUTED_SLEW) $::env(BACKEND_ECO_SLEW_BUFFER) ${output}_slew] sized buffered
+puts "eco_round: $sized drivers sized and $buffered buffers added for routed slew"
 repair_design -slew_margin $::env(BACKEND_ECO_ROUND_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(BACKEND_ECO_ROUND_SETUP_MARGIN)
 
+# Clock gates whose enables the repair left under its margin take their
+# clock later, within the clock-tree targets
+set arrival_cap [register_file_arrival_cap core_clk $::env(BACKEND_CORE_INSERTION_TARGET) $::env(BACKEND_CORE_SKEW_TARGET) 10]
+set gate_cells [skew_clock_gates $::env(BACKEND_ECO_ROUND_SETUP_MARGIN) $::env(BACKEND_ECO_GATE_SKEW) $arrival_cap 30 ${output}_gate_skew]
+puts "eco_round: $gate_cells delay cells ahead of clock gates"
+
 set changed [legalize_new_cells $before]
 puts "eco_round: $changed cells added or resized for slew and setup"
-save_stage $::env(BACKEND_ECO_OUTPUT)
+save_stage $output

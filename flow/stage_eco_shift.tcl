@@ -46,6 +46,39 @@ foreach port [get_ports -filter "direction == output" *] {
 }
 puts "eco: $delayed_outputs delay cells ahead of output port buffers"
 
+# Delay the data inputs that miss hold in shift mode behind their port
+# buffers, on the worst path's first pin. In shift mode the AXI registers
+# reach scan_clk through the divider bypass and arrive after the core
+# register that the input budgets refer to: sign-off read -19.3 ps of shift
+# hold at SS from s_axi_bready (runs/19-tree-balance.rst), where this
+# session read -11.8. In functional mode those inputs have 1,100 ps of the
+# AXI period outside their 900 ps budget. The core inputs are left alone:
+# this session does not see their functional setup, and a trial of this
+# loop on every input reached mc_drs_data, whose budget is 500 ps.
+set delayed_inputs 0
+foreach port [get_ports -filter "direction == input" s_axi_*] {
+    set name [get_full_name $port]
+    set worst [find_timing_paths -from $port -path_delay min -sort_by_slack -group_path_count 1]
+    if {![llength $worst] || [get_property [lindex $worst 0] slack] >= $::env(BACKEND_ECO_HOLD_MARGIN)} {
+        continue
+    }
+    set endpoint [get_property [lindex $worst 0] endpoint]
+    # The first pin after the port buffer's output on the worst path: the
+    # points run port, buffer input, buffer output, load pin, and on
+    set points [get_property [lindex $worst 0] points]
+    if {[llength $points] < 4} {
+        error "eco: input $name has no port buffer on its hold path"
+    }
+    set buffer_out [get_property [lindex $points 2] pin]
+    if {[get_property $buffer_out direction] != "output"} {
+        error "eco: input $name has no port buffer at [get_full_name $buffer_out]"
+    }
+    set first [get_full_name [get_property [lindex $points 3] pin]]
+    incr delayed_inputs [delay_data_pin_for_hold $first $::env(BACKEND_ECO_HOLD_MARGIN) input_hold_delay $endpoint]
+    puts "eco: input $name delayed at $first for [get_full_name $endpoint]"
+}
+puts "eco: $delayed_inputs delay cells behind input port buffers"
+
 # Shift-mode hold repair is off by default. Run with it, it put chains of
 # up to nine HB4 delay cells on AXI-to-core paths, and the functional setup
 # slack at SS fell to -779 ps, since a session with the shift SDC does not
