@@ -51,6 +51,11 @@ BACKEND_ECO_SLEW_BUFFER ?= BUFx6f_ASAP7_75t_R
 # the setup margin, where the registers behind it have slack to give; the
 # step is one buffer of about 27 ps at SS
 BACKEND_ECO_GATE_SKEW ?= 40
+# Clock-pin slew (ps at SS) above which a round buffers a register's clock
+# pin that stands 20 um or more from its gate copy; 50 ps at SS is about
+# 44 at TT, under the 50 ps target and sign-off's 60
+BACKEND_ECO_CLOCK_PIN_SLEW ?= 50
+BACKEND_ECO_CLOCK_PIN_BUFFER ?= BUFx4f_ASAP7_75t_SL
 
 # Clock tree: clock gates cloned to at most this many registers a copy, and
 # to registers within this span (um, half perimeter), the
@@ -135,7 +140,8 @@ backend_extra_5_eco_shift := $(FLOW_DIR)/eco_procs.tcl $(FLOW_ROOT)/constraints/
 # (runs/18-guided-eco.rst)
 backend_round_vars = $(backend_vars_5_eco) BACKEND_ECO_ROUND_SLEW_MARGIN=$(BACKEND_ECO_ROUND_SLEW_MARGIN) \
 	BACKEND_ECO_ROUND_SETUP_MARGIN=$(BACKEND_ECO_ROUND_SETUP_MARGIN) BACKEND_ECO_ROUND_ROUTED_SLEW=$(BACKEND_ECO_ROUND_ROUTED_SLEW) \
-	BACKEND_ECO_SLEW_BUFFER=$(BACKEND_ECO_SLEW_BUFFER) BACKEND_ECO_GATE_SKEW=$(BACKEND_ECO_GATE_SKEW)
+	BACKEND_ECO_SLEW_BUFFER=$(BACKEND_ECO_SLEW_BUFFER) BACKEND_ECO_GATE_SKEW=$(BACKEND_ECO_GATE_SKEW) \
+	BACKEND_ECO_CLOCK_PIN_SLEW=$(BACKEND_ECO_CLOCK_PIN_SLEW) BACKEND_ECO_CLOCK_PIN_BUFFER=$(BACKEND_ECO_CLOCK_PIN_BUFFER)
 backend_input_5_eco2 := $(BACKEND_DB)/5_eco_shift.odb
 backend_routed_5_eco2 := 5_eco_shift
 backend_input_5_eco3 := $(BACKEND_DB)/5_eco2_route.odb

@@ -230,3 +230,67 @@ proc skew_clock_gates {margin max_delay max_arrival hold_guard prefix} {
     }
     return $added
 }
+
+# Put a clock buffer halfway along a gated clock net to the register clock
+# pins whose slew at this session's corner is over threshold (ps), where
+# the net's driver stands at least min_distance (um) from them. In run 20 the
+# tree stage's legalization moved u_header_queue.read_entry[21] 57 um
+# along its crowded read channel after its gate copy had been placed for
+# it, and sign-off read 62.7 ps of clock-pin slew at TT there against 60
+# (runs/20-read-enable.rst). Returns the number of buffers added.
+proc repair_clock_pin_slew {threshold min_distance master_name prefix} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master == "NULL"} {
+        error "repair_clock_pin_slew: no master $master_name"
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set far_pins {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew == "" || $slew <= $threshold} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver == "NULL"} {
+            continue
+        }
+        lassign [[$driver getInst] getLocation] dx dy
+        lassign [[$iterm getInst] getLocation] x y
+        set distance [expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}]
+        puts [format "repair_clock_pin_slew: %s %.1f ps, %.1f um from %s" [$iterm getName] $slew $distance [[$driver getInst] getName]]
+        if {$distance < $min_distance} {
+            continue
+        }
+        dict lappend far_pins [$net getName] $iterm
+    }
+    set added 0
+    dict for {net_name iterms} $far_pins {
+        set net [$block findNet $net_name]
+        lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
+        set sx 0
+        set sy 0
+        foreach iterm $iterms {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sx $x
+            incr sy $y
+        }
+        set count [llength $iterms]
+        set name ${prefix}_[incr added]
+        set buffer [odb::dbInst_create $block $master $name]
+        set buffered [odb::dbNet_create $block ${name}_net]
+        $buffered setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $buffered
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $buffered
+        }
+        $buffer setLocation [expr {($dx + $sx / $count) / 2}] [expr {($dy + $sy / $count) / 2}]
+        $buffer setPlacementStatus PLACED
+        puts "repair_clock_pin_slew: $name halfway along $net_name to $count clock pins"
+    }
+    return $added
+}

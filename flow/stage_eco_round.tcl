@@ -48,6 +48,10 @@ set arrival_cap [register_file_arrival_cap core_clk $::env(BACKEND_CORE_INSERTIO
 set gate_cells [skew_clock_gates $::env(BACKEND_ECO_ROUND_SETUP_MARGIN) $::env(BACKEND_ECO_GATE_SKEW) $arrival_cap 30 ${output}_gate_skew]
 puts "eco_round: $gate_cells delay cells ahead of clock gates"
 
+# Clock pins far from their gate copy
+set clock_buffers [repair_clock_pin_slew $::env(BACKEND_ECO_CLOCK_PIN_SLEW) 20 $::env(BACKEND_ECO_CLOCK_PIN_BUFFER) ${output}_clock_pin]
+puts "eco_round: $clock_buffers clock buffers for clock-pin slew"
+
 set changed [legalize_new_cells $before]
 puts "eco_round: $changed cells added or resized for slew and setup"
 save_stage $output

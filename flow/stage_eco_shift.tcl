@@ -52,11 +52,15 @@ puts "eco: $delayed_outputs delay cells ahead of output port buffers"
 # register that the input budgets refer to: sign-off read -19.3 ps of shift
 # hold at SS from s_axi_bready (runs/19-tree-balance.rst), where this
 # session read -11.8. In functional mode those inputs have 1,100 ps of the
-# AXI period outside their 900 ps budget. The core inputs are left alone:
-# this session does not see their functional setup, and a trial of this
-# loop on every input reached mc_drs_data, whose budget is 500 ps.
+# AXI period outside their 900 ps budget, and the resets are bounded by
+# maximum delays of 1,000 and 2,000 ps only: axi_rst_n also reaches
+# u_axi_registers.axi_reset_seen, where run 20's flow timing read -1.9 ps
+# of shift hold at FF after the second round (runs/20-read-enable.rst).
+# The other core inputs are left alone: this session does not see their
+# functional setup, and a trial of this loop on every input reached
+# mc_drs_data, whose budget is 500 ps.
 set delayed_inputs 0
-foreach port [get_ports -filter "direction == input" s_axi_*] {
+foreach port [concat [get_ports -filter "direction == input" s_axi_*] [get_ports {rst_n axi_rst_n}]] {
     set name [get_full_name $port]
     set worst [find_timing_paths -from $port -path_delay min -sort_by_slack -group_path_count 1]
     if {![llength $worst] || [get_property [lindex $worst 0] slack] >= $::env(BACKEND_ECO_HOLD_MARGIN)} {
