@@ -208,7 +208,16 @@ timing_before_5_eco := 5_route
 timing_before_5_eco_hold := 5_eco
 timing_before_5_eco2 := 5_eco_shift
 timing_before_5_eco3 := 5_eco2_route
-timing_before_6_final := 5_eco3
+timing_before_5_eco2_route := 5_eco_shift
+timing_before_6_final := 5_eco2_route
+# A round's first stage repairs setup and slew at SS alone and its second
+# stage (the route) repairs hold at FF, so the first stage is gated on setup
+# and each round as a whole on both: the round's routed result against the
+# routed stage before it. In run 20 the third round's first stage read
+# -7.9 ps of hold at FF (line_write_data[327] to a register file's
+# wdata_in) before its own hold repair (runs/20-read-enable.rst).
+timing_checks_5_eco2 := setup
+timing_checks_5_eco3 := setup
 
 define backend_timing
 $(BACKEND_REPORTS)/$(1)_timing_check.txt: $(BACKEND_DB)/$(1).odb $(timing_needs_$(1)) $(FLOW_DIR)/timing_check.tcl $(FLOW_DIR)/backend_procs.tcl \
@@ -236,18 +245,18 @@ define backend_timing_compare
 $(BACKEND_REPORTS)/$(1)_timing_compare.txt: $(BACKEND_REPORTS)/$(1)_timing_check.txt \
 		$(BACKEND_REPORTS)/$(timing_before_$(1))_timing_check.txt $(FLOW_DIR)/timing_compare.tcl
 	@tclsh $(FLOW_DIR)/timing_compare.tcl $(1) $(BACKEND_REPORTS)/$(timing_before_$(1))_timing_check.txt \
-		$(BACKEND_REPORTS)/$(1)_timing_check.txt > $$@.tmp || { cat $$@.tmp; echo "backend: FAIL $(1) lost timing"; exit 1; }
+		$(BACKEND_REPORTS)/$(1)_timing_check.txt $(timing_checks_$(1)) > $$@.tmp || { cat $$@.tmp; echo "backend: FAIL $(1) lost timing"; exit 1; }
 	@mv $$@.tmp $$@
 	@cat $$@
 endef
 
-$(foreach stage,5_eco 5_eco_hold 5_eco2 5_eco3 6_final,$(eval $(call backend_timing_compare,$(stage))))
+$(foreach stage,5_eco 5_eco_hold 5_eco2 5_eco2_route 5_eco3 6_final,$(eval $(call backend_timing_compare,$(stage))))
 
 # No ECO stage starts on a stage that lost a met class
 $(BACKEND_STAMPS)/5_eco_hold.inputs: | $(BACKEND_REPORTS)/5_eco_timing_compare.txt
 $(BACKEND_STAMPS)/5_eco_shift.inputs: | $(BACKEND_REPORTS)/5_eco_hold_timing_compare.txt
 $(BACKEND_STAMPS)/5_eco2_route.inputs: | $(BACKEND_REPORTS)/5_eco2_timing_compare.txt
-$(BACKEND_STAMPS)/5_eco3_route.inputs: | $(BACKEND_REPORTS)/5_eco3_timing_compare.txt
+$(BACKEND_STAMPS)/5_eco3_route.inputs: | $(BACKEND_REPORTS)/5_eco3_timing_compare.txt $(BACKEND_REPORTS)/5_eco2_route_timing_compare.txt
 
 # M6 use over the macro columns, from the global route
 $(BACKEND_REPORTS)/5_grt_m6_columns.txt: $(BACKEND_DB)/5_grt.odb $(FLOW_DIR)/report_columns.tcl

@@ -1,6 +1,11 @@
 # Stage timing against the stage before
-# Usage: tclsh timing_compare.tcl STAGE BEFORE AFTER
-lassign $argv stage before_path after_path
+# Usage: tclsh timing_compare.tcl STAGE BEFORE AFTER ?CHECKS?
+# CHECKS limits the gate to some checks (setup, hold); the others are
+# printed as "shown" only. Default: both.
+lassign $argv stage before_path after_path checks
+if {$checks == ""} {
+    set checks {setup hold}
+}
 
 proc read_figures {path} {
     if {![file exists $path]} {
@@ -29,8 +34,10 @@ dict for {key figures} $before {
     lassign $figures old_slack old_failing
     lassign [dict get $after $key] new_slack new_failing
     set verdict ok
-    # A class that was met must stay met
-    if {$old_slack >= 0 && $new_slack < 0} {
+    if {[lsearch -exact $checks [lindex $key 2]] < 0} {
+        set verdict shown
+    } elseif {$old_slack >= 0 && $new_slack < 0} {
+        # A class that was met must stay met
         set verdict REGRESSED
         incr regressed
     }
