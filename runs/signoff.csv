@@ -6,16 +6,16 @@ sigatoka,bench_rx_cycles_per_flit,4
 sigatoka,bench_tx_cycles_per_flit,4
 sigatoka,bench_window_end_ns,2780
 sigatoka,bench_window_start_ns,1580
-sigatoka,cell_area_um2,9645.84
+sigatoka,cell_area_um2,9557.54
 sigatoka,core_area_um2,22790.5
 sigatoka,die_area_um2,24141.7
 sigatoka,excepted_endpoints,10
 sigatoka,exceptions,8
-sigatoka,hold_slack_ns,-0.01933
+sigatoka,hold_slack_ns,0.002292
 sigatoka,max_delays_ns,3
 sigatoka,period_ns,1
-sigatoka,power_mw,65.4226
-sigatoka,setup_slack_ns,-0.004246
-sigatoka,synth_cells,46945
-sigatoka,timed_endpoints,58433
-sigatoka,wire_length_um,600966
+sigatoka,power_mw,66.6218
+sigatoka,setup_slack_ns,-0.007823
+sigatoka,synth_cells,46689
+sigatoka,timed_endpoints,58431
+sigatoka,wire_length_um,604124
