@@ -225,6 +225,24 @@ named. A dash means that the stage does not give the figure.
      - 0
      - 0; DRC, LVS and routing passed
      - 9,645.8
+   * - :doc:`20-read-enable`, first build
+     - clean clone of ``d61af04``
+     - everything from synthesis, GDS, views, full sign-off
+     - +23.0 (sign-off)
+     - 0
+     - -4.0 (sign-off, shift, FF)
+     - 0
+     - 0; DRC, LVS and routing passed
+     - 9,557.5
+   * - :doc:`20-read-enable`, release run (run of record)
+     - first build's clone fast-forwarded to ``24127bd``, from ``5_eco_shift``; signed off at ``6ee83b1``
+     - ECO stages from ``5_eco_shift``, GDS, views, full sign-off
+     - -7.8 (sign-off)
+     - -36.5
+     - +2.3 (sign-off, FF)
+     - 0
+     - 0; DRC, LVS and routing passed
+     - 9,557.5
 
 Records of runs that checked the function are :doc:`02-first-bench`,
 :doc:`03-mutants` and :doc:`06-reset-xcheck`.
