@@ -8,12 +8,12 @@ specified in :doc:`interface`. This page gives what you must provide around
 the block and what its views show.
 
 The views in ``views/`` were built from the final database of the release
-run (run 19, ``runs/19-tree-balance.rst``), which rebuilt the design from a
-clean clone with a new core clock tree. A figure marked "run 19" comes from
-that run's sign-off, own checks or views. A figure marked "final run" was
-read from the final database of ``runs/17-closure.rst``, whose placement
-and routing differ, and was not read again for run 19; it stands as that
-run's figure only.
+run (run 20, ``runs/20-read-enable.rst``). A figure marked "run 20" comes
+from that run's sign-off, own checks or views. A figure marked "run 19"
+was read on the build of ``runs/19-tree-balance.rst`` and not read again
+for run 20, and a figure marked "final run" on the final database of
+``runs/17-closure.rst``; placement and routing differ, so each stands as
+that run's figure only.
 
 .. list-table:: Views
    :header-rows: 1
@@ -61,24 +61,24 @@ What the chip must provide
      - ``scripts/bumps.tcl``
    * - Supply
      - VDD and VSS at 0.70 V, six bumps a rail
-     - 65.4 mW at the workload, TT
-     - run 19 (``runs/19-tree-balance.rst``)
+     - 66.6 mW at the workload, TT
+     - run 20 (``runs/20-read-enable.rst``)
    * - IR share
      - The block's own static drop from the bumps, per rail
-     - 2.4% at the workload (3% at 1.25 times it). Measured VDD 2.00%
-       (14.0 mV), VSS 2.30% (16.1 mV)
-     - ``signoff/sigatoka.limits.toml``, run 19 (``runs/19-tree-balance.rst``)
+     - 2.4% at the workload (3% at 1.25 times it). Measured VDD 1.77%
+       (12.4 mV), VSS 2.30% (16.1 mV)
+     - ``signoff/sigatoka.limits.toml``, run 20 (``runs/20-read-enable.rst``)
    * - Core clock
      - ``clk`` from the root that also clocks the link layer's and the
        memory controller's port registers, at 1000 ps
-     - Port registers of both neighbours clocked at 261.5 ps (SS) after
+     - Port registers of both neighbours clocked at 270.4 ps (SS) after
        ``clk``
-     - run 19 (``runs/19-tree-balance.rst``)
+     - run 20 (``runs/20-read-enable.rst``)
    * - AXI clock
      - The master divides ``clk`` by a register that loads the block's own
        ``axi_phase`` net
-     - Master's AXI registers clocked at 245.1 ps (SS) after ``clk``
-     - run 19 (``runs/19-tree-balance.rst``)
+     - Master's AXI registers clocked at 248.2 ps (SS) after ``clk``
+     - run 20 (``runs/20-read-enable.rst``)
    * - Resets
      - ``rst_n`` and ``axi_rst_n`` low with the clocks running
      - 3 cycles of ``clk``, 3 of ``axi_clk``
@@ -150,13 +150,13 @@ straps at 6.004 and 16.004 um, and a VSS bump there on 11.004 and 21.004 um.
 Each die corner lies 24.2 um from the nearest bump and 66.6 um from the
 nearest bump of the other net.
 
-Power at the workload is 65.4 mW (run 19, ``runs/19-tree-balance.rst``, TT,
+Power at the workload is 66.6 mW (run 20, ``runs/20-read-enable.rst``, TT,
 functional mode, 1580 to 2780 ns of the workload test; :doc:`power`). Of
-this, 13.5 mW is in registers, 16.0 mW in combinational cells, 9.4 mW in
+this, 14.3 mW is in registers, 16.0 mW in combinational cells, 9.7 mW in
 the clock network and 26.6 mW in the register files, whose figure is an
 estimate. Leakage is 0.15 mW. The block may drop 3% per rail from its bumps
 to its cells at 1.25 times this power, which is 2.4% at the workload. Run
-19 measured 2.00% (14.0 mV) on VDD and 2.30% (16.1 mV) on VSS with the
+20 measured 1.77% (12.4 mV) on VDD and 2.30% (16.1 mV) on VSS with the
 array above. An
 earlier array of two columns gave 2.75% on VSS, over the limit, so the
 array must keep all three columns. The rest of the supply budget belongs
@@ -217,7 +217,7 @@ M5 pins 0.024 by 0.084 um and M7 pins 0.032 by 0.069 um. The ``clk`` pin is
 Layers
 ------
 
-Signals use M2 to M7 (wire length 600,966 um in run 19; 600,355 um in the
+Signals use M2 to M7 (wire length 604,124 um in run 20; 600,355 um in the
 final run, of which 14,440 um was on M7 and none on M8 and M9). The power grid uses M1 and M2
 rails, straps on M5 to M7 and the 1.6 um straps on M8 and M9
 (``flow/pdn.tcl``). The LEF obstructs M1 to M9 and the threshold-voltage
@@ -234,13 +234,13 @@ Drive ``clk`` from the root that also clocks the port registers of the link
 layer and of the memory controller. The port budgets count from the mean
 clock arrival at this block's registers, so those neighbours' port registers
 must be clocked at that arrival, measured from this block's ``clk`` pin.
-Run 19 (``runs/19-tree-balance.rst``) measured the block's own port
-registers within 31.7 ps of the mean of 261.5 ps at SS (3,850 registers;
-27.5 ps around 210.4 ps at TT and 25.3 ps around 183.4 ps at FF), within
-the 50 ps limit, and the AXI port registers within 3.0 ps of 245.1 ps
+Run 20 (``runs/20-read-enable.rst``) measured the block's own port
+registers within 32.1 ps of the mean of 270.4 ps at SS (3,849 registers;
+28.7 ps around 218.5 ps at TT and 27.3 ps around 191.3 ps at FF), within
+the 50 ps limit, and the AXI port registers within 3.8 ps of 248.2 ps
 (52 registers).
 
-.. list-table:: Clock arrival after the block's clock pin, ps (run 19)
+.. list-table:: Clock arrival after the block's clock pin, ps (run 20)
    :header-rows: 1
 
    * - Corner
@@ -250,35 +250,33 @@ the 50 ps limit, and the AXI port registers within 3.0 ps of 245.1 ps
      - ``axi_clk`` mean
      - ``scan_clk`` mean after ``scan_clk``, shift
    * - SS
-     - 47.2
-     - 364.3
-     - 261.5
-     - 245.1
-     - 320.7
+     - 48.6
+     - 313.5
+     - 270.4
+     - 248.2
+     - 330.1
    * - TT
-     - 35.6
-     - 285.7
-     - 210.4
-     - 175.3
-     - 250.4
+     - 37.1
+     - 254.8
+     - 218.5
+     - 178.2
+     - 258.8
    * - FF
-     - 29.4
-     - 243.5
-     - 183.4
-     - 137.2
-     - 212.8
+     - 30.9
+     - 224.3
+     - 191.3
+     - 140.1
+     - 221.0
 
-The falling-edge figures of ``max_clock_tree_path`` are 393.0, 307.1 and
-261.1 ps. The means are sign-off's, and the Liberty figures come from the
-committed views. The block's own clock-tree check on run 19's final
+The falling-edge figures of ``max_clock_tree_path`` are 341.3, 276.3 and
+242.1 ps. The means are sign-off's, and the Liberty figures come from the
+committed views. The block's own clock-tree check on run 20's final
 database (``make checks-final``, ``scripts/clock_tree.py`` on routed
-parasitics) puts the core registers at 238.5 to 302.3 ps at SS (63.8 ps of
-skew), and the line buffer's eight register files at 341.2 to 371.0 ps,
-because the timing ECO delays their clocks as useful skew for their
-read-enable inputs. With those clock pins the core insertion is 371.0 ps
-against the 350 ps target and the skew 132.4 ps against 80 ps. It puts the
-AXI registers at 252.5 to 258.8 ps, within their 420 ps target, and the
-divider register early at 56.3 ps.
+parasitics) puts the core clock pins, register files included, at 245.6
+to 320.6 ps at SS (74.9 ps of skew; 62.8 ps at TT, 56.4 ps at FF), within
+the 350 ps and 80 ps targets, and the AXI registers at 255.0 to 262.1 ps,
+within their 420 ps target. No ECO delay is on a register-file clock in
+run 20.
 
 The block divides ``clk`` by two with a register that loads ``axi_phase`` on
 every rising edge of ``clk``, and ``axi_clk`` is high in the core cycle after
@@ -287,7 +285,7 @@ a register that loads the same ``axi_phase`` net on the same edge, for
 example from one toggle register beside both blocks. ``axi_phase`` must
 toggle while ``clk`` runs, in reset too. It is timed to ``clk`` with the
 500 ps budget. Clock the master's AXI registers at the block's mean
-``axi_clk`` arrival (245.1 ps at SS in run 19), because the AXI budgets count from it.
+``axi_clk`` arrival (248.2 ps at SS in run 20), because the AXI budgets count from it.
 A master whose divider restarts on its own reset release can come up a core
 cycle away from the block, and then the AXI paths get 1 ns instead of 2.
 
@@ -295,7 +293,7 @@ Create the clocks in the chip's SDC as below, with the chip's own names for
 the root and the master's divider register. When the block is read as its
 netlist with SPEF, also create ``axi_clk`` inside it on the divider mux
 output, which ``constraints/func.sdc`` finds from the AXI reset synchronizer
-(``_75756_`` in this netlist). The Liberty has no AXI arcs.
+(``_75241_`` in this netlist). The Liberty has no AXI arcs.
 
 .. code-block:: tcl
 
@@ -308,7 +306,7 @@ output, which ``constraints/func.sdc`` finds from the AXI reset synchronizer
 
    # Only with the block's netlist and SPEF, on its divider mux output
    create_generated_clock -name axi_clk -source [get_ports chip_clk] \
-       -divide_by 2 [get_pins u_sigatoka/_75756_/Y]
+       -divide_by 2 [get_pins u_sigatoka/_75241_/Y]
 
    # Shift mode
    create_clock -name scan_clk -period 10000 [get_ports chip_scan_clk]
@@ -396,7 +394,7 @@ B, setup S and hold H, the margins are 1000 - 30 - M - B - S and M - 10 - H,
 where M is the mean ``core_clk`` arrival. For an output with delay D at
 10 fF they are 1000 + M - B - 30 - D and D - M - 10. The worst ports give:
 
-.. list-table:: Liberty against the budgets (the final run's ``views/sigatoka_*.lib`` and M, not read again for run 19's views), ps
+.. list-table:: Liberty against the budgets (the final run's ``views/sigatoka_*.lib`` and M, not read again for the views of runs 19 and 20), ps
    :header-rows: 1
 
    * - Ports
@@ -443,9 +441,9 @@ where M is the mean ``core_clk`` arrival. For an output with delay D at
      - 73.7
 
 Every margin is positive at SS, TT and FF. Sign-off, which times the
-netlist with its parasitics and the derates, read -4.2 ps of setup at SS
-from ``mc_req_ready`` to six clock-gate enables in run 19
-(``signoff/pending``).
+netlist with its parasitics and the derates, read -7.8 ps of setup at SS
+from ``mc_req_ready`` to seven clock-gate enables of the scheduler's head
+register in run 20 (``signoff/pending``).
 ``rst_n`` has a setup arc of -91.8 ps at SS. The ``s_axi_*`` ports,
 ``axi_rst_n``, ``scan_in[3]`` (the AXI chain), ``scan_out``, ``scan_en``,
 ``test_mode`` and ``scan_clk`` have no arc, so the AXI budget of 900 ps
@@ -493,17 +491,18 @@ all. To test the block:
 #. To leave, lower ``scan_en``, stop ``scan_clk``, lower ``test_mode`` and
    reset both domains with the minimum lengths above.
 
-Run 19 (``runs/19-tree-balance.rst``) found one shift-mode hold miss, -19.3
-ps at SS from ``s_axi_bready`` to ``u_axi_registers.write_response``
-(``signoff/pending``): in shift mode the AXI registers reach ``scan_clk``
-through the divider's bypass and arrive 87 ps after the core reference
-register at SS. Output hold is met in shift mode.
+In shift mode the AXI registers reach ``scan_clk`` through the divider's
+bypass and arrive after the core reference register, so the timing ECO
+puts delay cells behind the port buffers of the AXI inputs and the resets
+where shift-mode hold is short. Run 20 (``runs/20-read-enable.rst``) met
+shift-mode hold at every corner (+15.8, +16.9 and +2.3 ps at SS, TT and
+FF), outputs included.
 
 What the views show
 -------------------
 
 The views were rebuilt by ``make views`` from the final database, and in
-run 19 (``runs/19-tree-balance.rst``) sign-off found all 6 committed views
+run 20 (``runs/20-read-enable.rst``) sign-off found all 6 committed views
 equal to that build (``[[rebuilt]]``). The findings below apply to
 these views.
 
@@ -529,7 +528,7 @@ these views.
        (``u_ld_scheduler.g_buffer[1].stored[140]`` for ``core_clk``,
        ``u_axi_registers.read_response`` for ``axi_clk``,
        ``u_line_buffer.write_pointer[1][4]`` for ``scan_clk``), and
-       ``axi_clk`` is created on the internal pin ``_75756_/Y``, so the files
+       ``axi_clk`` is created on the internal pin ``_75241_/Y``, so the files
        apply only to the block's own netlist
    * - ``sigatoka_func.sdc``, ``sigatoka_shift.sdc``
      - The functional file uses the reference registers that sign-off chose

@@ -5,19 +5,23 @@ Release 1.0 of Sigatoka-MUX is the LD-ID flit demultiplexer and response
 merger with four LDs, laid out flat on ASAP7 at 127.008 x 190.080 um with
 14 register files, and delivered with its GDS, LEF, Liberty at SS, TT and
 FF, netlist, SPEF and the SDC of both modes. The release is commit
-``00ec5d3``. Its layout was built from a clean clone of ``97f6d4d`` with an
-empty ``build/`` (:doc:`../runs/19-tree-balance`); the two commits after it
-add the views built by that run, the pending list and a Makefile
-comment, and ``make signoff``
-rebuilt nothing at ``00ec5d3``.
+``3a71dc1``. Its layout was built in run 20
+(:doc:`../runs/20-read-enable`): a clean clone of ``d61af04`` with an
+empty ``build/`` and ``HOME`` built everything; the clone was then
+fast-forwarded to ``24127bd``, which changes three ECO steps and the ECO
+stage gate, and ``make signoff`` rebuilt the back end from the shift ECO
+stage on. The commits after it add the views built by that run, the
+pending list and the recorded figures, and ``make signoff`` rebuilt
+nothing at ``6ee83b1``. The release was not rebuilt from a clean clone of
+its own commit.
 
-The release bar is not met. The recorded sign-off at ``00ec5d3`` ended
-SIGNOFF OPEN with slack and electrical open, and
-``signoff run --release`` at the same commit ended::
+The release bar is not met. The recorded sign-off at ``6ee83b1`` ended
+SIGNOFF OPEN with slack open, and ``signoff run --release`` at
+``3a71dc1`` ended::
 
-    SIGNOFF FAIL sigatoka (not signed off): 29 passed; failed: slack, electrical; not applicable: frozen, antenna, levels
+    SIGNOFF FAIL sigatoka (not signed off): 30 passed; failed: slack; not applicable: frozen, antenna, levels
 
-The project's own clock-tree check fails as well.
+The project's own checks (``make checks-final``) all pass.
 
 Building the release
 --------------------
@@ -28,18 +32,18 @@ From a clean clone, with the tools of the README installed:
 
    make signoff THREADS=12 SIGNOFF_FLAGS=--record
 
-Synthesis to placement took about 10 minutes and the back end to GDS and
-views about two hours at 12 threads. The sign-off and
-``make checks-final`` take about 25 minutes more. The clock tree and
-global route stages of the release run repeated the figures of a trial
-made from the same placement; a second full rebuild was not compared.
+Synthesis to placement took about 9 minutes and the back end to GDS and
+views about 1 h 40 min at 12 threads in run 20's first build. The
+sign-off takes about 15 minutes and ``make checks-final`` about 5 more.
+When the sign-off ends SIGNOFF FAIL (rather than OPEN), ``make`` stops
+before the checks; run ``make checks-final`` then.
 
 What is signed off
 ------------------
 
-The sign-off at ``00ec5d3`` passed 28 checks in both modes at SS, TT and
-FF. The main figures are below, and the README's target table gives the
-rest.
+The recorded sign-off at ``6ee83b1`` passed 29 checks in both modes at
+SS, TT and FF. The main figures are below, and the README's target table
+gives the rest.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +51,7 @@ rest.
    * - Check
      - Result
    * - Function (``bench``, ``coverage``, ``mutants``)
-     - 12 runs pass; 100% of lines and 99.7% of branches; 29 of 30 mutants
+     - 16 runs pass; 100% of lines and 99.7% of branches; 29 of 30 mutants
        and 20 of 20 in control logic caught
    * - Equivalence and register comparison (``equiv``, ``rtl``)
      - Pass, compared with ``scan_en`` at 0
@@ -56,22 +60,31 @@ rest.
    * - Crossings, SDC, exceptions
      - Pass
    * - Clocks
-     - Port-register skew 31.7 ps at SS against 50; clock-pin slew 32.5 ps
-   * - Functional hold
-     - +31.4, +23.0 and +13.5 ps at SS, TT and FF
+     - Port-register skew 32.1 ps at SS against 50; clock-pin slew 40.1 ps
+       at TT against 60
+   * - Hold, both modes
+     - Functional +29.7, +20.9 and +2.3 ps at SS, TT and FF; shift +15.8,
+       +16.9 and +2.3 ps
+   * - Setup at TT and FF
+     - +89.3 and +138.5 ps
+   * - Electrical
+     - Slew at most 0.280 ns against 0.32 at every corner
    * - Power and IR drop
-     - 65.4 mW at the workload (TT); VDD 2.00% and VSS 2.30% against 2.4%
+     - 66.6 mW at the workload (TT); VDD 1.77% and VSS 2.30% against 2.4%
    * - DRC, LVS, routing
      - Pass, with no router violation
    * - Committed views (``rebuilt``)
      - 6 of 6 equal to the views just built
    * - Planted faults
      - 6 of 6
+   * - Own checks (``make checks-final``)
+     - SLVT 6.31%; utilization 48.19% and 59.48%; reset check and scan
+       flush pass; core insertion 320.6 ps and skew 74.9 ps at SS
 
 Items listed as missed
 ----------------------
 
-Each item stands in ``signoff/pending`` with its figure and cause.
+The item stands in ``signoff/pending`` with its figure and cause.
 
 .. list-table::
    :header-rows: 1
@@ -80,26 +93,12 @@ Each item stands in ``signoff/pending`` with its figure and cause.
      - Figure
      - Cause
    * - Setup at SS
-     - -4.2 ps at six clock-gate enables, 12.8 ps in all
-     - ``mc_req_ready`` with its 500 ps budget reaches 32 copies of one
-       scheduler clock gate, whose clock pins are 75 ps ahead of the
-       registers; each ECO route moves the repaired path by 10 to 30 ps
-   * - Shift-mode hold at SS
-     - -19.3 ps at ``u_axi_registers.write_response`` from ``s_axi_bready``
-     - In shift mode the AXI registers arrive 87 ps after the core
-       reference register through the divider bypass
-   * - Slew
-     - 13 pins over 0.32 ns at SS (0.354 ns worst), 3 at FF (0.321 ns)
-     - Read-channel registers driving 40 um nets; the ECO's repair left
-       them over
-   * - Core insertion delay (own check)
-     - 371.0 ps at SS against 350
-     - The line buffer's register-file clocks, delayed 63 to 70 ps as
-       useful skew for their read-enable inputs; registers alone 302.3 ps
-   * - Core skew (own check)
-     - 132.4, 99.8 and 81.9 ps at SS, TT and FF against 80
-     - The same register-file clocks; registers alone 63.8, 56.9 and
-       54.2 ps
+     - -7.8 ps at seven clock-gate enables, 36.5 ps in all
+     - The head register of the scheduler loads on the handshake, so its
+       gate enable takes ``mc_req_ready`` with its 500 ps budget through
+       four gates and three long-wire buffers to gate copies whose clock
+       pins are 75 ps ahead of the registers; the last ECO round repaired
+       it to +29.2 ps and its route took it to -7.8 ps
 
 Known limitations
 -----------------
@@ -119,3 +118,12 @@ Known limitations
   inside the block, so the AXI budgets cannot be checked from them
   (:doc:`integration`).
 - ``LD_COUNT`` must be 4. Other values stop elaboration.
+- The line buffer's register files read at every pick, also at a pick
+  whose header carries no line, and the scheduler's tail buffer entry
+  loads at every read; both reads and loads are discarded when unused.
+  Both cost power that the design before run 20 did not spend; the
+  workload's power of 66.6 mW (65.4 mW in run 19) was read with them
+  (:doc:`power`, :doc:`units`).
+- The back end of release 1.0 was rebuilt from the shift ECO stage in the
+  clone of a clean build of ``d61af04``; a clean build of ``3a71dc1``
+  itself was not made.

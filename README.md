@@ -12,56 +12,52 @@ clocked at 1.0 GHz, with four LDs (`LD_COUNT` = 4).
 <img src="doc/images/routed.png" width="240" alt="Routed layout: register files (orange), read channels (hatched green), VDD bumps (red) and VSS bumps (blue) over the M7 wiring and the pins on the edges">
 
 The picture is the routed design of the release run
-[19](runs/19-tree-balance.rst), drawn by `make layout-picture`
+[20](runs/20-read-enable.rst), drawn by `make layout-picture`
 (`scripts/layout_picture.py`) from the final DEF: the register files in
 orange, their fenced read channels hatched green, the VDD and VSS bump
 footprints in red and blue, and M7 with the pins on the west, east and
 south edges.
 
 The design is **not signed off**, and release 1.0 does not meet the
-release bar ([doc/release.rst](doc/release.rst)). The release run (run 19,
-`runs/19-tree-balance.rst`) rebuilt everything from a clean clone of commit
-`97f6d4d` with an empty `build/`; its sign-off ran at commit `00ec5d3`,
-which adds only the views built by that run, the pending list and a
-Makefile comment, and
-`make signoff` rebuilt nothing there. `signoff run --record` in both modes
-at SS, TT and FF passed 28 checks, among them DRC, LVS, routing,
-equivalence, the register comparison (rtl), crossings, gate-level
-simulation, clocks, power, IR drop, the committed views and the planted
-faults, and ended SIGNOFF OPEN. Two classes stay open, each in
-`signoff/pending` and under Open items below: slack (setup -4.2 ps at SS
-at six clock-gate enables, shift-mode hold -19.3 ps at SS at one AXI
-input; functional hold is met) and electrical (slew at 13 pins at SS,
-worst 0.354 ns against 0.32). The project's clock-tree check fails on core
-insertion (371.0 ps against 350) and skew (132.4 ps against 80) at the
-line buffer's register files, whose clocks the ECO delays as useful skew;
-the registers alone span 238.5 to 302.3 ps at SS (63.8 ps of skew).
+release bar ([doc/release.rst](doc/release.rst)). The release run (run 20,
+`runs/20-read-enable.rst`) built the design from a clean clone of commit
+`d61af04` with an empty `build/`; after two further ECO changes the clone
+was fast-forwarded to `24127bd` and `make signoff` rebuilt the back end
+from the shift ECO stage on. Its recorded sign-off at `6ee83b1` (which adds
+only the views built by that run and the pending list) passed 29 checks,
+among them DRC, LVS, routing, equivalence, the register comparison (rtl),
+crossings, gate-level simulation, clocks, electrical, power, IR drop, the
+committed views and the planted faults, and ended SIGNOFF OPEN on one
+class: slack, with setup -7.8 ps at SS at seven clock-gate enables of the
+scheduler's head register from `mc_req_ready` (hold is met in both modes).
+The project's own checks (`make checks-final`) all pass, the clock tree
+among them (core 245.6 to 320.6 ps, 74.9 ps of skew at SS).
 
 ## Targets
 
-Figures are from the release run [19](runs/19-tree-balance.rst) (built
-from `97f6d4d`, signed off at `00ec5d3`) unless a row names another source.
-Slacks are sign-off's, on its own extraction.
+Figures are from the release run [20](runs/20-read-enable.rst) (signed
+off at `6ee83b1`) unless a row names another source. Slacks are
+sign-off's, on its own extraction.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Inbound rate (`bench_rx_cycles_per_flit`) | at most 4.0 | 4.000 | sign-off `bench` |
 | Outbound rate (`bench_tx_cycles_per_flit`) | at most 4.0 | 4.000 | sign-off `bench` |
 | Request latency, uncontended (`bench_request_latency_cycles`) | at most 10 | 8 | sign-off `bench` |
-| Core clock 1.0 GHz, setup at SS, TT, FF, 5% OCV | slack at least 0 | **-4.2 ps at SS** (6 endpoints, `mc_req_ready` to clock-gate enables), +89.4 ps at TT, +137.1 ps at FF | sign-off `slack` |
-| Hold, functional mode | slack at least 0 | +31.4 ps at SS, +23.0 ps at TT, +13.5 ps at FF | sign-off `slack` |
-| Scan shift 100 MHz, shift mode | setup and hold at least 0 | setup met; hold **-19.3 ps at SS** (1 endpoint, from `s_axi_bready`), +9.5 ps at TT, +5.6 ps at FF | sign-off `slack` |
-| AXI clock 500 MHz, synchronous | setup and hold at least 0 | no `axi_clk` path among the misses in functional mode at SS, TT and FF | sign-off `slack` |
-| Insertion delay, core / AXI | 350 / 420 ps | **371.0** / 258.8 ps at SS; core registers alone 302.3 ps | `make checks-final` (`scripts/clock_tree.py`, routed parasitics) |
-| Clock skew | at most 80 ps | **core 132.4 ps at SS**, **99.8 at TT**, **81.9 at FF**; core registers alone 63.8, 56.9 and 54.2 ps; AXI 6.3 ps | `make checks-final` |
-| Clock-pin slew at TT | at most 60 ps (sign-off) | 32.5 ps | sign-off `clocks` |
-| Port-register skew | 50 ps | 31.7 ps at SS, 27.5 ps at TT, 25.3 ps at FF | sign-off `clocks` |
-| Outline | 1.5 times as tall as wide, 48%, die at most 24,200 um2 | die 127.008 x 190.080 um (24,141.7 um2), 48.25% with taps at the floorplan, 59.87% final | `make checks-final`, sign-off `goals` |
+| Core clock 1.0 GHz, setup at SS, TT, FF, 5% OCV | slack at least 0 | **-7.8 ps at SS** (7 endpoints, `mc_req_ready` to the head register's clock-gate enables), +89.3 ps at TT, +138.5 ps at FF | sign-off `slack` |
+| Hold, functional mode | slack at least 0 | +29.7 ps at SS, +20.9 ps at TT, +2.3 ps at FF | sign-off `slack` |
+| Scan shift 100 MHz, shift mode | setup and hold at least 0 | setup met; hold +15.8 ps at SS, +16.9 ps at TT, +2.3 ps at FF | sign-off `slack` |
+| AXI clock 500 MHz, synchronous | setup and hold at least 0 | no `axi_clk` path among the misses at SS, TT and FF | sign-off `slack` |
+| Insertion delay, core / AXI | 350 / 420 ps | 320.6 / 262.1 ps at SS | `make checks-final` (`scripts/clock_tree.py`, routed parasitics) |
+| Clock skew | at most 80 ps | core 74.9 ps at SS, 62.8 at TT, 56.4 at FF; AXI 7.1 ps | `make checks-final` |
+| Clock-pin slew at TT | at most 60 ps (sign-off) | 40.1 ps | sign-off `clocks` |
+| Port-register skew | 50 ps | 32.1 ps at SS, 28.7 ps at TT, 27.3 ps at FF | sign-off `clocks` |
+| Outline | 1.5 times as tall as wide, 48%, die at most 24,200 um2 | die 127.008 x 190.080 um (24,141.7 um2), 48.19% with taps at the floorplan, 59.48% final | `make checks-final`, sign-off `goals` |
 | Signal layers | M1 to M7 | M2 to M7, clock nets M4 to M7 | `flow/config.mk`, `flow/backend.mk` |
-| SLVT share | at most 28% | 8.86% synthesized, 6.63% final | `make checks-final` |
-| Static IR drop | 3% per rail at 1.25 times the workload power (2.4% at it) | VDD 2.00%, VSS 2.30% at 65.4 mW | sign-off `ir`, [doc/power.rst](doc/power.rst) |
-| Slew, capacitance, fanout | Liberty and SDC limits | **13 pins over 0.32 ns at SS** (0.354 ns worst), 0 at TT, 3 at FF (0.321 ns); capacitance met | sign-off `electrical` |
-| Cells | about 48,000 (ceiling 96,000) | 46,945 synthesized, 60,916 final without taps | sign-off `size`, `make checks-final` |
+| SLVT share | at most 28% | 8.55% synthesized, 6.31% final | `make checks-final` |
+| Static IR drop | 3% per rail at 1.25 times the workload power (2.4% at it) | VDD 1.77%, VSS 2.30% at 66.6 mW | sign-off `ir`, [doc/power.rst](doc/power.rst) |
+| Slew, capacitance, fanout | Liberty and SDC limits | met at every corner (slew at most 0.280 ns against 0.32) | sign-off `electrical` |
+| Cells | about 48,000 (ceiling 96,000) | 46,689 synthesized, 59,827 placed at the end | sign-off `size`, `make checks-final` |
 | Coverage | 90% of lines and branches | 100% lines, 99.7% branches | sign-off `coverage` |
 | Mutants caught | 85% of 30, 70% of 20 | 96.7% (29 of 30), 100% | sign-off `mutants` |
 | DRC, LVS, routing | no violation beyond a stock block's | DRC, LVS and routing pass, 0 router violations | sign-off |
@@ -113,45 +109,44 @@ committed files.
 
 ## RTL freeze
 
-The RTL was frozen at commit `7fd0c6a`. Two changes followed, each named
+The RTL was frozen at commit `7fd0c6a`. Four changes followed, each named
 with its report in the commit message: `LD_COUNT` other than 4 now stops
 elaboration, and the credit pool's count arrays are packed, since Yosys had
 widened them and the register comparison could not match them by name
-([17](runs/17-closure.rst)). Coverage (90% of lines and branches) and the
-mutants stay in CI.
+([17](runs/17-closure.rst)); the line buffer's register files read at
+every pick, from the `pick_valid` register, since the read enable taken
+from the header's line flag missed setup by up to 76 ps at SS after
+routing, and the scheduler's output buffer entries are clocked from
+registers alone, since their gate enables followed `mc_req_ready` and
+missed setup by 4.2 ps at SS ([20](runs/20-read-enable.rst)). The bench
+passed 16 of 16 runs after each. Coverage (90% of lines and branches) and
+the mutants stay in CI.
 
 ## Release 1.0
 
-Release 1.0 is the design at commit `00ec5d3`, built from a clean clone of
-`97f6d4d` (run [19](runs/19-tree-balance.rst)). It does not meet the
-release bar: `signoff run --release` at `00ec5d3` ended SIGNOFF FAIL on
-slack and electrical (29 checks passed), the recorded run without it ended
-SIGNOFF OPEN, and the project's clock-tree check fails at the register
-files. The release notes
-are in [doc/release.rst](doc/release.rst).
+Release 1.0 is the design at commit `3a71dc1`, built in run
+[20](runs/20-read-enable.rst): a clean clone of `d61af04`, fast-forwarded
+to `24127bd` with the back end rebuilt from the shift ECO stage, and
+signed off at `6ee83b1` and `3a71dc1` (views, pending list and record
+only). It does not meet the release bar: `signoff run --release` at
+`3a71dc1` ended SIGNOFF FAIL on slack alone (30 checks passed, the record
+check among them), and the recorded run without it ended SIGNOFF OPEN.
+The release was not rebuilt from a clean clone of its own commit. The
+release notes are in [doc/release.rst](doc/release.rst).
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure, and
-[19](runs/19-tree-balance.rst) gives the tool's lines, the diagnosis and
-what was tried; runs 16 to 18 hold the earlier attempts.
+Every sign-off miss stands in `signoff/pending` with its figure, and
+[20](runs/20-read-enable.rst) gives the tool's lines, the diagnosis and
+what was tried; runs 16 to 19 hold the earlier attempts.
 
-- Slack: setup -4.2 ps at SS at six clock-gate enables of the scheduler
-  from `mc_req_ready` (500 ps budget, gate clock pins 75 ps ahead of the
-  registers, 32 copies of the gate). Each ECO round repairs it on routed
-  parasitics and its route takes 10 to 30 ps back. Shift-mode hold
-  -19.3 ps at SS from `s_axi_bready`: the divider bypass that clocks the
-  AXI registers in shift mode was sized for the old, later core tree.
-- Electrical: slew up to 0.354 ns at 13 pins at SS (0.321 ns at 3 at FF)
-  on nets from read-channel registers to the scheduler, which the ECO
-  rounds' repair left over the limit.
-- Clock tree (own check): core insertion 371.0 ps against 350 and skew
-  132.4 ps against 80 at SS (99.8 at TT, 81.9 at FF), at the line buffer's
-  register files, whose clocks the first ECO stage delays by 63 to 70 ps
-  as useful skew for read-enable inputs that missed setup by up to 76 ps.
-  The registers alone span 238.5 to 302.3 ps (63.8 ps). The read-enable
-  path (one register, a 21-load buffer and a gate chain into eight
-  register files) needs a fix ahead of the ECO.
+- Slack: setup -7.8 ps at SS (36.5 ps in all) at seven clock-gate enables
+  of the scheduler's head register from `mc_req_ready`. The head register
+  loads on the handshake, so its gate enable takes `mc_req_ready` (500 ps
+  budget) through four gates and three long-wire buffers to gate copies
+  whose clock pins stand 75 ps ahead of the registers. The last ECO round
+  repaired it to +29.2 ps and its route took it to -7.8. The same class of
+  path missed by 2.0 to 4.2 ps in runs 18d and 19.
 - NDR packing after long stalls: the `backpressure` run found that after
   the link stalls behind a flit, a flit can carry two NDR while three or
   more have waited about 30 cycles, against the interface's rule that a
@@ -164,3 +159,8 @@ what was tried; runs 16 to 18 hold the earlier attempts.
   the reason and the check that would see it.
 - The Liberty views carry no arcs at the AXI ports, whose clock is generated
   inside the block ([doc/integration.rst](doc/integration.rst)).
+- `make signoff` stops before `make checks-final` when the sign-off fails
+  (as opposed to OPEN); the checks were then run by hand.
+- The project's clock-path slew check (`scripts/clock_slew.py`)
+  reports not applicable, since no SDC sets a clock-path transition
+  limit; clock-pin slew is judged by sign-off's `clocks` check.
