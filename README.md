@@ -21,7 +21,7 @@ south edges.
 The design is **not signed off**, and release 1.0 does not meet the
 release bar ([doc/release.rst](doc/release.rst)). The release run (run 20,
 `runs/20-read-enable.rst`) built the design from a clean clone of commit
-`d61af04` with an empty `build/`; after two further ECO changes the clone
+`d61af04` with an empty `build/`; after two ECO changes and a change of the ECO stage gate the clone
 was fast-forwarded to `24127bd` and `make signoff` rebuilt the back end
 from the shift ECO stage on. Its recorded sign-off at `6ee83b1` (which adds
 only the views built by that run and the pending list) passed 29 checks,
