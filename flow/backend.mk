@@ -56,6 +56,11 @@ BACKEND_ECO_GATE_SKEW ?= 40
 # 44 at TT, under the 50 ps target and sign-off's 60
 BACKEND_ECO_CLOCK_PIN_SLEW ?= 50
 BACKEND_ECO_CLOCK_PIN_BUFFER ?= BUFx4f_ASAP7_75t_SL
+# Setup margin (ps at SS) under which the last stage swaps the cells of a
+# path to their SLVT twins, and the hold slack (ps at FF) that a swapped
+# cell's paths must keep
+BACKEND_ECO_VT_SETUP_MARGIN ?= 15
+BACKEND_ECO_VT_HOLD_GUARD ?= 10
 
 # Clock tree: clock gates cloned to at most this many registers a copy, and
 # to registers within this span (um, half perimeter), the
@@ -106,7 +111,7 @@ $(BACKEND_DB)/3_place.odb: $(BACKEND_STAMPS)/3_place.inputs
 	cp $(BACKEND_PLACED) $@.tmp && mv $@.tmp $@
 
 # Stages, each an openroad session on the previous database
-BACKEND_STAGES := 3_chains 4_cts 4_cts_shift 5_grt 5_route 5_eco 5_eco_hold 5_eco_shift 5_eco2 5_eco2_route 5_eco3 5_eco3_route 6_final
+BACKEND_STAGES := 3_chains 4_cts 4_cts_shift 5_grt 5_route 5_eco 5_eco_hold 5_eco_shift 5_eco2 5_eco2_route 5_eco3 5_eco3_route 5_eco_vt 6_final
 
 backend_input_3_chains := $(BACKEND_DB)/3_place.odb
 backend_script_3_chains := $(FLOW_DIR)/stage_chains.tcl
@@ -157,7 +162,13 @@ backend_vars_$(1)_route := $(backend_round_vars) BACKEND_ECO_INPUT=$(1) BACKEND_
 backend_extra_$(1)_route := $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/eco_round_procs.tcl
 endef
 $(foreach round,5_eco2 5_eco3,$(eval $(call backend_round,$(round))))
-backend_input_6_final := $(BACKEND_DB)/5_eco3_route.odb
+# Threshold-voltage swap on the last routed stage, which keeps every wire
+# (flow/stage_eco_vt.tcl, runs/21-vt-swap.rst)
+backend_input_5_eco_vt := $(BACKEND_DB)/5_eco3_route.odb
+backend_script_5_eco_vt := $(FLOW_DIR)/stage_eco_vt.tcl
+backend_vars_5_eco_vt := BACKEND_ECO_INPUT=5_eco3_route BACKEND_ECO_OUTPUT=5_eco_vt \
+	BACKEND_ECO_VT_SETUP_MARGIN=$(BACKEND_ECO_VT_SETUP_MARGIN) BACKEND_ECO_VT_HOLD_GUARD=$(BACKEND_ECO_VT_HOLD_GUARD)
+backend_input_6_final := $(BACKEND_DB)/5_eco_vt.odb
 backend_script_6_final := $(FLOW_DIR)/stage_final.tcl
 
 BACKEND_STAGE_VARS = FLOW_DIR=$(FLOW_DIR) FLOW_DB=$(BACKEND_DB) FLOW_SDC=$(FLOW_ROOT)/constraints/func.sdc \
@@ -272,7 +283,7 @@ backend-chains: $(BACKEND_DB)/3_chains.odb
 backend-cts: $(BACKEND_DB)/4_cts.odb
 backend-grt: $(BACKEND_DB)/5_grt.odb
 backend-route: $(BACKEND_DB)/5_route.odb
-backend-eco: $(BACKEND_DB)/5_eco3_route.odb
+backend-eco: $(BACKEND_DB)/5_eco_vt.odb
 backend-final: $(BACKEND_DB)/6_final.odb
 
 # GDS, streamed by the platform's def2stream from the final DEF in the results folder

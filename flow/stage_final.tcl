@@ -2,7 +2,7 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/backend_procs.tcl
 
-load_stage 5_eco3_route
+load_stage 5_eco_vt
 set ::clock_tree_built 1
 load_constraints
 set reports $::env(BACKEND_REPORTS)
@@ -15,7 +15,8 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# Count the router's markers again on the final database
+# Count the router's markers of the last route (the swap stage after it
+# routes nothing) again on the final database
 set markers 0
 set channel [open [file join $reports 5_eco3_route_drc.rpt] r]
 foreach line [split [read $channel] "\n"] {
