@@ -167,7 +167,8 @@ $(foreach round,5_eco2 5_eco3,$(eval $(call backend_round,$(round))))
 backend_input_5_eco_vt := $(BACKEND_DB)/5_eco3_route.odb
 backend_script_5_eco_vt := $(FLOW_DIR)/stage_eco_vt.tcl
 backend_vars_5_eco_vt := BACKEND_ECO_INPUT=5_eco3_route BACKEND_ECO_OUTPUT=5_eco_vt \
-	BACKEND_ECO_VT_SETUP_MARGIN=$(BACKEND_ECO_VT_SETUP_MARGIN) BACKEND_ECO_VT_HOLD_GUARD=$(BACKEND_ECO_VT_HOLD_GUARD)
+	BACKEND_ECO_VT_SETUP_MARGIN=$(BACKEND_ECO_VT_SETUP_MARGIN) BACKEND_ECO_VT_HOLD_GUARD=$(BACKEND_ECO_VT_HOLD_GUARD) \
+	BACKEND_ECO_VT_SPEF=$(BACKEND_REPORTS)/5_eco3_route.spef
 backend_input_6_final := $(BACKEND_DB)/5_eco_vt.odb
 backend_script_6_final := $(FLOW_DIR)/stage_final.tcl
 
@@ -263,7 +264,17 @@ endef
 
 $(foreach stage,5_eco 5_eco_hold 5_eco2 5_eco2_route 5_eco3 6_final,$(eval $(call backend_timing_compare,$(stage))))
 
+# The last routed stage's parasitics, extracted in a session that saves no
+# database (flow/extract_spef.tcl), for the swap stage
+$(BACKEND_REPORTS)/5_eco3_route.spef: $(BACKEND_DB)/5_eco3_route.odb $(FLOW_DIR)/extract_spef.tcl
+	@echo "backend: extracting 5_eco3_route"
+	@$(BACKEND_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/extract_spef.tcl RUN_LOG_NAME_STEM=5_eco3_route_extract \
+		$(BACKEND_STAGE_VARS) SPEF_STAGE=5_eco3_route SPEF_PATH=$@ > $(BACKEND_LOGS)/5_eco3_route_extract.log 2>&1 \
+		|| { tail -30 $(BACKEND_LOGS)/5_eco3_route_extract.log; echo "backend: FAIL extraction of 5_eco3_route"; exit 1; }
+	@tail -1 $(BACKEND_LOGS)/5_eco3_route_extract.log
+
 # No ECO stage starts on a stage that lost a met class
+$(BACKEND_STAMPS)/5_eco_vt.inputs: | $(BACKEND_REPORTS)/5_eco3_route.spef
 $(BACKEND_STAMPS)/5_eco_hold.inputs: | $(BACKEND_REPORTS)/5_eco_timing_compare.txt
 $(BACKEND_STAMPS)/5_eco_shift.inputs: | $(BACKEND_REPORTS)/5_eco_hold_timing_compare.txt
 $(BACKEND_STAMPS)/5_eco2_route.inputs: | $(BACKEND_REPORTS)/5_eco2_timing_compare.txt

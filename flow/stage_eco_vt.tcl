@@ -25,15 +25,14 @@ set reports $::env(BACKEND_REPORTS)
 
 load_stage $input
 set db [ord::get_db]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef [file join $reports $output.spef]
-write_spef $spef
+# The routed parasitics come from a session of their own
+# (flow/extract_spef.tcl): this session saves its database, and extraction
+# would drop the router's patches from it.
 # The parasitics ahead of the SDC, so that the port budgets take the
 # register nearest the routed mean arrival, as sign-off does
 source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner $::env(BACKEND_ECO_VT_SPEF)
 }
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
