@@ -14,8 +14,8 @@ sigatoka,exceptions,8
 sigatoka,hold_slack_ns,0.002292
 sigatoka,max_delays_ns,3
 sigatoka,period_ns,1
-sigatoka,power_mw,66.6218
-sigatoka,setup_slack_ns,-0.007823
+sigatoka,power_mw,66.6225
+sigatoka,setup_slack_ns,0.002437
 sigatoka,synth_cells,46689
 sigatoka,timed_endpoints,58431
 sigatoka,wire_length_um,604124
