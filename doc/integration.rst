@@ -8,10 +8,10 @@ specified in :doc:`interface`. This page gives what you must provide around
 the block and what its views show.
 
 The views in ``views/`` were built from the final database of the release
-run (run 20, ``runs/20-read-enable.rst``). A figure marked "run 20" comes
+run (run 21, ``runs/21-vt-swap.rst``). A figure marked "run 21" comes
 from that run's sign-off, own checks or views. A figure marked "run 19"
 was read on the build of ``runs/19-tree-balance.rst`` and not read again
-for run 20, and a figure marked "final run" on the final database of
+for run 21, and a figure marked "final run" on the final database of
 ``runs/17-closure.rst``; placement and routing differ, so each stands as
 that run's figure only.
 
@@ -62,23 +62,23 @@ What the chip must provide
    * - Supply
      - VDD and VSS at 0.70 V, six bumps a rail
      - 66.6 mW at the workload, TT
-     - run 20 (``runs/20-read-enable.rst``)
+     - run 21 (``runs/21-vt-swap.rst``)
    * - IR share
      - The block's own static drop from the bumps, per rail
      - 2.4% at the workload (3% at 1.25 times it). Measured VDD 1.77%
        (12.4 mV), VSS 2.30% (16.1 mV)
-     - ``signoff/sigatoka.limits.toml``, run 20 (``runs/20-read-enable.rst``)
+     - ``signoff/sigatoka.limits.toml``, run 21 (``runs/21-vt-swap.rst``)
    * - Core clock
      - ``clk`` from the root that also clocks the link layer's and the
        memory controller's port registers, at 1000 ps
      - Port registers of both neighbours clocked at 270.4 ps (SS) after
        ``clk``
-     - run 20 (``runs/20-read-enable.rst``)
+     - run 21 (``runs/21-vt-swap.rst``)
    * - AXI clock
      - The master divides ``clk`` by a register that loads the block's own
        ``axi_phase`` net
      - Master's AXI registers clocked at 248.2 ps (SS) after ``clk``
-     - run 20 (``runs/20-read-enable.rst``)
+     - run 21 (``runs/21-vt-swap.rst``)
    * - Resets
      - ``rst_n`` and ``axi_rst_n`` low with the clocks running
      - 3 cycles of ``clk``, 3 of ``axi_clk``
@@ -150,13 +150,13 @@ straps at 6.004 and 16.004 um, and a VSS bump there on 11.004 and 21.004 um.
 Each die corner lies 24.2 um from the nearest bump and 66.6 um from the
 nearest bump of the other net.
 
-Power at the workload is 66.6 mW (run 20, ``runs/20-read-enable.rst``, TT,
+Power at the workload is 66.6 mW (run 21, ``runs/21-vt-swap.rst``, TT,
 functional mode, 1580 to 2780 ns of the workload test; :doc:`power`). Of
 this, 14.3 mW is in registers, 16.0 mW in combinational cells, 9.7 mW in
 the clock network and 26.6 mW in the register files, whose figure is an
 estimate. Leakage is 0.15 mW. The block may drop 3% per rail from its bumps
 to its cells at 1.25 times this power, which is 2.4% at the workload. Run
-20 measured 1.77% (12.4 mV) on VDD and 2.30% (16.1 mV) on VSS with the
+21 measured 1.77% (12.4 mV) on VDD and 2.30% (16.1 mV) on VSS with the
 array above. An
 earlier array of two columns gave 2.75% on VSS, over the limit, so the
 array must keep all three columns. The rest of the supply budget belongs
@@ -217,7 +217,7 @@ M5 pins 0.024 by 0.084 um and M7 pins 0.032 by 0.069 um. The ``clk`` pin is
 Layers
 ------
 
-Signals use M2 to M7 (wire length 604,124 um in run 20; 600,355 um in the
+Signals use M2 to M7 (wire length 604,124 um in run 21; 600,355 um in the
 final run, of which 14,440 um was on M7 and none on M8 and M9). The power grid uses M1 and M2
 rails, straps on M5 to M7 and the 1.6 um straps on M8 and M9
 (``flow/pdn.tcl``). The LEF obstructs M1 to M9 and the threshold-voltage
@@ -234,13 +234,13 @@ Drive ``clk`` from the root that also clocks the port registers of the link
 layer and of the memory controller. The port budgets count from the mean
 clock arrival at this block's registers, so those neighbours' port registers
 must be clocked at that arrival, measured from this block's ``clk`` pin.
-Run 20 (``runs/20-read-enable.rst``) measured the block's own port
+Run 21 (``runs/21-vt-swap.rst``) measured the block's own port
 registers within 32.1 ps of the mean of 270.4 ps at SS (3,849 registers;
 28.7 ps around 218.5 ps at TT and 27.3 ps around 191.3 ps at FF), within
 the 50 ps limit, and the AXI port registers within 3.8 ps of 248.2 ps
 (52 registers).
 
-.. list-table:: Clock arrival after the block's clock pin, ps (run 20)
+.. list-table:: Clock arrival after the block's clock pin, ps (run 21)
    :header-rows: 1
 
    * - Corner
@@ -270,13 +270,13 @@ the 50 ps limit, and the AXI port registers within 3.8 ps of 248.2 ps
 
 The falling-edge figures of ``max_clock_tree_path`` are 341.3, 276.3 and
 242.1 ps. The means are sign-off's, and the Liberty figures come from the
-committed views. The block's own clock-tree check on run 20's final
+committed views. The block's own clock-tree check on run 21's final
 database (``make checks-final``, ``scripts/clock_tree.py`` on routed
 parasitics) puts the core clock pins, register files included, at 245.6
 to 320.6 ps at SS (74.9 ps of skew; 62.8 ps at TT, 56.4 ps at FF), within
 the 350 ps and 80 ps targets, and the AXI registers at 255.0 to 262.1 ps,
 within their 420 ps target. No ECO delay is on a register-file clock in
-run 20.
+run 21.
 
 The block divides ``clk`` by two with a register that loads ``axi_phase`` on
 every rising edge of ``clk``, and ``axi_clk`` is high in the core cycle after
@@ -285,7 +285,7 @@ a register that loads the same ``axi_phase`` net on the same edge, for
 example from one toggle register beside both blocks. ``axi_phase`` must
 toggle while ``clk`` runs, in reset too. It is timed to ``clk`` with the
 500 ps budget. Clock the master's AXI registers at the block's mean
-``axi_clk`` arrival (248.2 ps at SS in run 20), because the AXI budgets count from it.
+``axi_clk`` arrival (248.2 ps at SS in run 21), because the AXI budgets count from it.
 A master whose divider restarts on its own reset release can come up a core
 cycle away from the block, and then the AXI paths get 1 ns instead of 2.
 
@@ -389,12 +389,17 @@ and cell and net delays are derated by 5% (10% on the register files).
      - 4000, 0
      - 4000, 0
 
+.. Generated part: the table below was printed by
+   ``python3 scripts/liberty_budgets.py views/sigatoka_slow.lib views/sigatoka_fast.lib 270.4 191.3``
+   on the committed views of run 21, with M from that run's sign-off.
+
 The Liberty arcs are referred to the ``clk`` pin. For an input with budget
 B, setup S and hold H, the margins are 1000 - 30 - M - B - S and M - 10 - H,
-where M is the mean ``core_clk`` arrival. For an output with delay D at
-10 fF they are 1000 + M - B - 30 - D and D - M - 10. The worst ports give:
+where M is the mean ``core_clk`` arrival (270.4 ps at SS and 191.3 ps at FF
+in run 21). For an output with delay D at 10 fF they are 1000 + M - B - 30 - D
+and D - M - 10. The worst ports give:
 
-.. list-table:: Liberty against the budgets (the final run's ``views/sigatoka_*.lib`` and M, not read again for the views of runs 19 and 20), ps
+.. list-table:: Liberty against the budgets (the committed views and M of run 21, ``scripts/liberty_budgets.py``), ps
    :header-rows: 1
 
    * - Ports
@@ -405,46 +410,50 @@ where M is the mean ``core_clk`` arrival. For an output with delay D at
      - Hold margin, FF
    * - ``link_*`` inputs (516)
      - 350
-     - 217.4 (``link_tx_ready``)
-     - 97.0
-     - 165.3 (``link_rx_data[144]``)
-     - 53.4
+     - 172.6 (``link_tx_ready``)
+     - 177.0
+     - 144.0 (``link_rx_data[80]``)
+     - 37.3
    * - ``link_*`` outputs (514)
      - 350
-     - 698.3 (``link_tx_sof``)
-     - 227.3
-     - 281.1 (``link_tx_data[323]``)
-     - 42.4
+     - 661.8 (``link_tx_data[14]``)
+     - 228.6
+     - 254.6 (``link_tx_data[336]``)
+     - 53.3
    * - ``mc_*`` inputs (571)
      - 500
-     - 120.3 (``mc_drs_data[406]``)
-     - 44.1
-     - 184.3 (``mc_drs_data[309]``)
-     - 34.4
+     - 144.4 (``mc_req_ready``)
+     - 55.2
+     - 147.2 (``mc_drs_data[174]``)
+     - 34.1
    * - ``mc_*`` outputs (593)
      - 500
-     - 649.6 (``mc_req_data[181]``)
-     - 126.0
-     - 295.7 (``mc_req_data[458]``)
-     - 57.0
+     - 602.1 (``mc_req_data[470]``)
+     - 138.3
+     - 266.3 (``mc_req_data[360]``)
+     - 65.0
    * - ``axi_phase``
      - 500
-     - -8.5
-     - 172.9
-     - 27.2
-     - 191.5
+     - -10.3
+     - 209.9
+     - 28.8
+     - 152.5
    * - ``scan_in``, 15 of 16
      - 500
-     - 106.2 (``scan_in[9]``)
-     - 58.3
-     - 145.0 (``scan_in[2]``)
-     - 73.7
+     - 61.0 (``scan_in[4]``)
+     - 138.6
+     - 112.6 (``scan_in[11]``)
+     - 68.7
 
-Every margin is positive at SS, TT and FF. Sign-off, which times the
-netlist with its parasitics and the derates, read -7.8 ps of setup at SS
-from ``mc_req_ready`` to seven clock-gate enables of the scheduler's head
-register in run 20 (``signoff/pending``).
-``rst_n`` has a setup arc of -91.8 ps at SS. The ``s_axi_*`` ports,
+Every margin in the table is positive; TT was not read. The views carry
+no derate and count from the mean arrival, while sign-off derates cell and
+net delays by 5% and times each input from the register nearest the mean
+(292.3 ps at SS in run 21, derated): ``mc_req_ready`` has 55.2 ps of setup
+margin in the table and 2.4 ps in sign-off, whose path to the head
+register's clock-gate enables is the worst of the design at SS. The
+chip's own timing on the netlist and SPEF sees the derated figure.
+
+``rst_n`` has a setup arc of -70.5 ps at SS. The ``s_axi_*`` ports,
 ``axi_rst_n``, ``scan_in[3]`` (the AXI chain), ``scan_out``, ``scan_en``,
 ``test_mode`` and ``scan_clk`` have no arc, so the AXI budget of 900 ps
 cannot be checked from the Liberty.
@@ -494,7 +503,7 @@ all. To test the block:
 In shift mode the AXI registers reach ``scan_clk`` through the divider's
 bypass and arrive after the core reference register, so the timing ECO
 puts delay cells behind the port buffers of the AXI inputs and the resets
-where shift-mode hold is short. Run 20 (``runs/20-read-enable.rst``) met
+where shift-mode hold is short. Run 21 (``runs/21-vt-swap.rst``) met
 shift-mode hold at every corner (+15.8, +16.9 and +2.3 ps at SS, TT and
 FF), outputs included.
 
@@ -502,7 +511,7 @@ What the views show
 -------------------
 
 The views were rebuilt by ``make views`` from the final database, and in
-run 20 (``runs/20-read-enable.rst``) sign-off found all 6 committed views
+run 21 (``runs/21-vt-swap.rst``) sign-off found all 6 committed views
 equal to that build (``[[rebuilt]]``). The findings below apply to
 these views.
 

@@ -5,23 +5,28 @@ Release 1.0 of Sigatoka-MUX is the LD-ID flit demultiplexer and response
 merger with four LDs, laid out flat on ASAP7 at 127.008 x 190.080 um with
 14 register files, and delivered with its GDS, LEF, Liberty at SS, TT and
 FF, netlist, SPEF and the SDC of both modes. The release is commit
-``3a71dc1``. Its layout was built in run 20
-(:doc:`../runs/20-read-enable`): a clean clone of ``d61af04`` with an
-empty ``build/`` and ``HOME`` built everything; the clone was then
-fast-forwarded to ``24127bd``, which changes three ECO steps and the ECO
-stage gate, and ``make signoff`` rebuilt the back end from the shift ECO
-stage on. The commits after it add the views built by that run, the
-pending list and the recorded figures, and ``make signoff`` rebuilt
-nothing at ``6ee83b1``. The release was not rebuilt from a clean clone of
-its own commit.
+``d2b94c7``, built in run 21 (:doc:`../runs/21-vt-swap`) from a clean
+clone of that commit with an empty ``build/`` and an empty ``HOME``.
+The commits after it add the recorded figures (``runs/signoff.csv``), the
+power page and documents; none of them changes a file that the build
+reads.
 
-The release bar is not met. The recorded sign-off at ``6ee83b1`` ended
-SIGNOFF OPEN with slack open, and ``signoff run --release`` at
-``3a71dc1`` ended::
+The release bar is met. The recorded sign-off of that build ended::
 
-    SIGNOFF FAIL sigatoka (not signed off): 30 passed; failed: slack; not applicable: frozen, antenna, levels
+    SIGNOFF PASS sigatoka: 30 passed; not applicable: frozen, antenna, levels, record
+
+and ``signoff run signoff/sigatoka.toml --release`` on the same build, at
+``c3823c8``, which adds only the recorded figures, ended (the record check
+found all 22 figures equal to ``runs/signoff.csv``)::
+
+    SIGNOFF PASS sigatoka: 31 passed; not applicable: frozen, antenna, levels
 
 The project's own checks (``make checks-final``) all pass.
+
+A build named 1.0 at ``3a71dc1`` (run 20, :doc:`../runs/20-read-enable`)
+did not meet the release bar (setup at SS -7.8 ps at the scheduler's head
+gate enables) and was not built from a clean clone of its own commit; it
+is withdrawn and replaced by this release.
 
 Building the release
 --------------------
@@ -31,17 +36,20 @@ From a clean clone, with the tools of the README installed:
 .. code-block:: sh
 
    make signoff THREADS=12 SIGNOFF_FLAGS=--record
+   signoff run signoff/sigatoka.toml --release -j 12 --out build/signoff/release
 
-Synthesis to placement took about 9 minutes and the back end to GDS and
-views about 1 h 40 min at 12 threads in run 20's first build. The
-sign-off takes about 15 minutes and ``make checks-final`` about 5 more.
-When the sign-off ends SIGNOFF FAIL (rather than OPEN), ``make`` stops
-before the checks; run ``make checks-final`` then.
+In run 21, ``make signoff`` started at 02:44 UTC: synthesis to placement
+took about 16 minutes (beside another sign-off on three cores), the back
+end to GDS and views about 1 h 40 min at 12 threads (detailed route
+1,025 s, the three ECO routes 1,199, 1,192 and 1,179 s), the sign-off
+about 15 minutes and ``make checks-final`` about 8 more; it ended at
+05:06. When the sign-off ends SIGNOFF FAIL (rather than OPEN or PASS),
+``make`` stops before the checks; run ``make checks-final`` then.
 
 What is signed off
 ------------------
 
-The recorded sign-off at ``6ee83b1`` passed 29 checks in both modes at
+The recorded sign-off passed every check that applies, in both modes at
 SS, TT and FF. The main figures are below, and the README's target table
 gives the rest.
 
@@ -62,11 +70,11 @@ gives the rest.
    * - Clocks
      - Port-register skew 32.1 ps at SS against 50; clock-pin slew 40.1 ps
        at TT against 60
+   * - Setup, functional mode
+     - +2.4, +95.2 and +141.9 ps at SS, TT and FF
    * - Hold, both modes
      - Functional +29.7, +20.9 and +2.3 ps at SS, TT and FF; shift +15.8,
        +16.9 and +2.3 ps
-   * - Setup at TT and FF
-     - +89.3 and +138.5 ps
    * - Electrical
      - Slew at most 0.280 ns against 0.32 at every corner
    * - Power and IR drop
@@ -78,31 +86,16 @@ gives the rest.
    * - Planted faults
      - 6 of 6
    * - Own checks (``make checks-final``)
-     - SLVT 6.31%; utilization 48.19% and 59.48%; reset check and scan
+     - SLVT 6.32%; utilization 48.19% and 59.48%; reset check and scan
        flush pass; core insertion 320.6 ps and skew 74.9 ps at SS
-
-Items listed as missed
-----------------------
-
-The item stands in ``signoff/pending`` with its figure and cause.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure
-     - Cause
-   * - Setup at SS
-     - -7.8 ps at seven clock-gate enables, 36.5 ps in all
-     - The head register of the scheduler loads on the handshake, so its
-       gate enable takes ``mc_req_ready`` with its 500 ps budget through
-       four gates and three long-wire buffers to gate copies whose clock
-       pins are 75 ps ahead of the registers; the last ECO round repaired
-       it to +29.2 ps and its route took it to -7.8 ps
 
 Known limitations
 -----------------
 
+- Setup at SS has 2.4 ps of margin, at the head register's clock-gate
+  enables from ``mc_req_ready``. The last ECO round's route leaves that
+  path at -8.0 ps in the flow's timing; the swap stage ``5_eco_vt`` gives
+  three buffers on those paths their SLVT twins (:doc:`../runs/21-vt-swap`).
 - The register files are the kit's fake register files. Their timing views
   are typical only, and their power is the specification's 2.0 and 1.2 mW,
   so the paths that touch them and the IR figures are estimates.
@@ -116,7 +109,8 @@ Known limitations
   (:doc:`verification`).
 - The Liberty views have no arcs at the AXI ports, whose clock is generated
   inside the block, so the AXI budgets cannot be checked from them
-  (:doc:`integration`).
+  (:doc:`integration`). They carry no derate either, so the port margins
+  read from them are larger than sign-off's (:doc:`integration`).
 - ``LD_COUNT`` must be 4. Other values stop elaboration.
 - The line buffer's register files read at every pick, also at a pick
   whose header carries no line, and the scheduler's tail buffer entry
@@ -124,6 +118,3 @@ Known limitations
   Both cost power that the design before run 20 did not spend; the
   workload's power of 66.6 mW (65.4 mW in run 19) was read with them
   (:doc:`power`, :doc:`units`).
-- The back end of release 1.0 was rebuilt from the shift ECO stage in the
-  clone of a clean build of ``d61af04``; a clean build of ``3a71dc1``
-  itself was not made.

@@ -168,9 +168,9 @@ branch not reached is the saturating arm of the NDR count in
 
 The mutant check caught 29 of 30 mutants over all modules and 20 of 20 in
 control logic (``runs/03-mutants.rst``, and the release runs
-``runs/19-tree-balance.rst`` and ``runs/20-read-enable.rst``, the latter on
-the RTL with the line buffer's read at every pick and the scheduler's tail
-entry loaded at every read). Run 18d caught 28 of 30 (below). The
+``runs/19-tree-balance.rst``, ``runs/20-read-enable.rst`` and
+``runs/21-vt-swap.rst``, the last two on the RTL with the line buffer's
+read at every pick and the scheduler's tail entry loaded at every read). Run 18d caught 28 of 30 (below). The
 survivor inverts the clock at the gate of staging entry 31 in
 ``slot_crossbar``::
 

@@ -234,11 +234,29 @@ named. A dash means that the stage does not give the figure.
      - 0
      - 0; DRC, LVS and routing passed
      - 9,557.5
-   * - :doc:`20-read-enable`, release run (run of record)
+   * - :doc:`20-read-enable`, release run (run of record until run 21)
      - first build's clone fast-forwarded to ``24127bd``, from ``5_eco_shift``; signed off at ``6ee83b1``
      - ECO stages from ``5_eco_shift``, GDS, views, full sign-off
      - -7.8 (sign-off)
      - -36.5
+     - +2.3 (sign-off, FF)
+     - 0
+     - 0; DRC, LVS and routing passed
+     - 9,557.5
+   * - :doc:`21-vt-swap`, trials
+     - run 20's release clone fast-forwarded to ``df730b3`` and ``f4ddede``
+     - ``5_eco_vt`` to GDS and views, sign-off
+     - +2.4 (sign-off)
+     - 0
+     - +2.3 (sign-off, FF)
+     - 0
+     - first trial: LVS, DRC and routing failed (router patches lost); second: SIGNOFF PASS
+     - 9,557.5
+   * - :doc:`21-vt-swap`, release run (run of record)
+     - clean clone of ``d2b94c7``
+     - everything from synthesis, GDS, views, full sign-off, ``--release``
+     - +2.4 (sign-off)
+     - 0
      - +2.3 (sign-off, FF)
      - 0
      - 0; DRC, LVS and routing passed

@@ -12,49 +12,46 @@ clocked at 1.0 GHz, with four LDs (`LD_COUNT` = 4).
 <img src="doc/images/routed.png" width="240" alt="Routed layout: register files (orange), read channels (hatched green), VDD bumps (red) and VSS bumps (blue) over the M7 wiring and the pins on the edges">
 
 The picture is the routed design of the release run
-[20](runs/20-read-enable.rst), drawn by `make layout-picture`
+[21](runs/21-vt-swap.rst), drawn by `make layout-picture`
 (`scripts/layout_picture.py`) from the final DEF: the register files in
 orange, their fenced read channels hatched green, the VDD and VSS bump
 footprints in red and blue, and M7 with the pins on the west, east and
 south edges.
 
-The design is **not signed off**, and release 1.0 does not meet the
-release bar ([doc/release.rst](doc/release.rst)). The release run (run 20,
-`runs/20-read-enable.rst`) built the design from a clean clone of commit
-`d61af04` with an empty `build/`; after two ECO changes and a change of the ECO stage gate the clone
-was fast-forwarded to `24127bd` and `make signoff` rebuilt the back end
-from the shift ECO stage on. Its recorded sign-off at `6ee83b1` (which adds
-only the views built by that run and the pending list) passed 29 checks,
-among them DRC, LVS, routing, equivalence, the register comparison (rtl),
-crossings, gate-level simulation, clocks, electrical, power, IR drop, the
-committed views and the planted faults, and ended SIGNOFF OPEN on one
-class: slack, with setup -7.8 ps at SS at seven clock-gate enables of the
-scheduler's head register from `mc_req_ready` (hold is met in both modes).
-The project's own checks (`make checks-final`) all pass, the clock tree
-among them (core 245.6 to 320.6 ps, 74.9 ps of skew at SS).
+The design is **signed off**. Release 1.0 is commit `d2b94c7`
+([doc/release.rst](doc/release.rst)). The release run (run 21,
+[runs/21-vt-swap.rst](runs/21-vt-swap.rst)) built it from a clean clone
+of that commit with an empty `build/` and an empty `HOME`. `make signoff
+THREADS=12 SIGNOFF_FLAGS=--record` ended SIGNOFF PASS (30 checks passed;
+frozen, antenna, levels and record not applicable), and `signoff run
+signoff/sigatoka.toml --release` on the same build, at `c3823c8`, which
+adds only the recorded figures, ended SIGNOFF PASS (31 checks passed, the
+record check among them). Nothing stands in `signoff/pending`. The
+project's own checks (`make checks-final`) all pass, the clock tree among
+them (core 245.6 to 320.6 ps, 74.9 ps of skew at SS).
 
 ## Targets
 
-Figures are from the release run [20](runs/20-read-enable.rst) (signed
-off at `6ee83b1`) unless a row names another source. Slacks are
-sign-off's, on its own extraction.
+Figures are from the release run [21](runs/21-vt-swap.rst) (recorded
+sign-off at `d2b94c7`, clean clone) unless a row names another source.
+Slacks are sign-off's, on its own extraction.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Inbound rate (`bench_rx_cycles_per_flit`) | at most 4.0 | 4.000 | sign-off `bench` |
 | Outbound rate (`bench_tx_cycles_per_flit`) | at most 4.0 | 4.000 | sign-off `bench` |
 | Request latency, uncontended (`bench_request_latency_cycles`) | at most 10 | 8 | sign-off `bench` |
-| Core clock 1.0 GHz, setup at SS, TT, FF, 5% OCV | slack at least 0 | **-7.8 ps at SS** (7 endpoints, `mc_req_ready` to the head register's clock-gate enables), +89.3 ps at TT, +138.5 ps at FF | sign-off `slack` |
+| Core clock 1.0 GHz, setup at SS, TT, FF, 5% OCV | slack at least 0 | +2.4 ps at SS (`mc_req_ready` to the head register's clock-gate enables), +95.2 ps at TT, +141.9 ps at FF | sign-off `slack` |
 | Hold, functional mode | slack at least 0 | +29.7 ps at SS, +20.9 ps at TT, +2.3 ps at FF | sign-off `slack` |
 | Scan shift 100 MHz, shift mode | setup and hold at least 0 | setup met; hold +15.8 ps at SS, +16.9 ps at TT, +2.3 ps at FF | sign-off `slack` |
-| AXI clock 500 MHz, synchronous | setup and hold at least 0 | no `axi_clk` path among the misses at SS, TT and FF | sign-off `slack` |
+| AXI clock 500 MHz, synchronous | setup and hold at least 0 | met at SS, TT and FF | sign-off `slack` |
 | Insertion delay, core / AXI | 350 / 420 ps | 320.6 / 262.1 ps at SS | `make checks-final` (`scripts/clock_tree.py`, routed parasitics) |
 | Clock skew | at most 80 ps | core 74.9 ps at SS, 62.8 at TT, 56.4 at FF; AXI 7.1 ps | `make checks-final` |
 | Clock-pin slew at TT | at most 60 ps (sign-off) | 40.1 ps | sign-off `clocks` |
 | Port-register skew | 50 ps | 32.1 ps at SS, 28.7 ps at TT, 27.3 ps at FF | sign-off `clocks` |
 | Outline | 1.5 times as tall as wide, 48%, die at most 24,200 um2 | die 127.008 x 190.080 um (24,141.7 um2), 48.19% with taps at the floorplan, 59.48% final | `make checks-final`, sign-off `goals` |
 | Signal layers | M1 to M7 | M2 to M7, clock nets M4 to M7 | `flow/config.mk`, `flow/backend.mk` |
-| SLVT share | at most 28% | 8.55% synthesized, 6.31% final | `make checks-final` |
+| SLVT share | at most 28% | 8.55% synthesized, 6.32% final | `make checks-final` |
 | Static IR drop | 3% per rail at 1.25 times the workload power (2.4% at it) | VDD 1.77%, VSS 2.30% at 66.6 mW | sign-off `ir`, [doc/power.rst](doc/power.rst) |
 | Slew, capacitance, fanout | Liberty and SDC limits | met at every corner (slew at most 0.280 ns against 0.32) | sign-off `electrical` |
 | Cells | about 48,000 (ceiling 96,000) | 46,689 synthesized, 59,827 placed at the end | sign-off `size`, `make checks-final` |
@@ -62,7 +59,7 @@ sign-off's, on its own extraction.
 | Mutants caught | 85% of 30, 70% of 20 | 96.7% (29 of 30), 100% | sign-off `mutants` |
 | DRC, LVS, routing | no violation beyond a stock block's | DRC, LVS and routing pass, 0 router violations | sign-off |
 
-Bold figures miss their limit. The IR figure uses the specification's
+No figure misses its limit. The IR figure uses the specification's
 macro power, since the macros carry no power data of their own.
 
 ## Using the repository
@@ -79,8 +76,8 @@ also needs Debian's `rumur`.
 | `make bench` | The testbench under `signoff` |
 | `make model` | The two Murphi models (outside CI) |
 | `make flow-place` | Synthesis through global placement |
-| `make backend` | Scan chains, clock trees (functional and shift), global and detailed routing, the timing ECO and two further ECO rounds on routed parasitics, each routing only the nets it changed, fill, GDS and views (`flow/backend.mk`), about two hours on 12 threads; each ECO stage and the final one are timed in both modes at slow and fast and stop the build if a met class regresses |
-| `make signoff` | The back end to GDS and `make views`, the final stage's timing comparison (printed; it does not stop the sign-off, and in the release run it reports setup at SS lost), then the full `signoff run` with `SIGNOFF_FLAGS` (for example `--record`; about 13 minutes at 12 threads) and the project's checks on the final database (`make checks-final`). From a clean clone it took about two hours at 12 threads before sign-off |
+| `make backend` | Scan chains, clock trees (functional and shift), global and detailed routing, the timing ECO and two further ECO rounds on routed parasitics, each routing only the nets it changed, a threshold-voltage swap on the last routed database that changes no wire, fill, GDS and views (`flow/backend.mk`), about two hours on 12 threads; each ECO stage and the final one are timed in both modes at slow and fast and stop the build if a met class regresses |
+| `make signoff` | The back end to GDS and `make views`, the final stage's timing comparison (printed; it does not stop the sign-off), then the full `signoff run` with `SIGNOFF_FLAGS` (for example `--record`; about 13 minutes at 12 threads) and the project's checks on the final database (`make checks-final`). From a clean clone it took about two hours at 12 threads before sign-off |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of both modes, with headed copies for review; `make views-commit` copies those into `views/`, which sign-off's `rebuilt` check compares |
 | `make layout-picture` | The layout picture above, from the final DEF |
 | `make checks` | The project's own checks: SLVT share, utilization, four-state reset, clock tree, clock slew, scan flush |
@@ -124,29 +121,20 @@ the mutants stay in CI.
 
 ## Release 1.0
 
-Release 1.0 is the design at commit `3a71dc1`, built in run
-[20](runs/20-read-enable.rst): a clean clone of `d61af04`, fast-forwarded
-to `24127bd` with the back end rebuilt from the shift ECO stage, and
-signed off at `6ee83b1` and `3a71dc1` (views, pending list and record
-only). It does not meet the release bar: `signoff run --release` at
-`3a71dc1` ended SIGNOFF FAIL on slack alone (30 checks passed, the record
-check among them), and the recorded run without it ended SIGNOFF OPEN.
-The release was not rebuilt from a clean clone of its own commit. The
-release notes are in [doc/release.rst](doc/release.rst).
+Release 1.0 is the design at commit `d2b94c7`, built in run
+[21](runs/21-vt-swap.rst) from a clean clone of that commit with an
+empty `build/` and `HOME` (`make signoff THREADS=12
+SIGNOFF_FLAGS=--record`, then `signoff run signoff/sigatoka.toml
+--release`). The commits after it add the recorded figures
+(`runs/signoff.csv`), the power page and documents; none changes a file
+that the build reads. A build named 1.0 at `3a71dc1`
+(run [20](runs/20-read-enable.rst)) did not meet the release bar and is
+withdrawn. The release notes are in [doc/release.rst](doc/release.rst).
 
 ## Open items
 
-Every sign-off miss stands in `signoff/pending` with its figure, and
-[20](runs/20-read-enable.rst) gives the tool's lines, the diagnosis and
-what was tried; runs 16 to 19 hold the earlier attempts.
+Nothing stands in `signoff/pending`. The limitations of release 1.0:
 
-- Slack: setup -7.8 ps at SS (36.5 ps in all) at seven clock-gate enables
-  of the scheduler's head register from `mc_req_ready`. The head register
-  loads on the handshake, so its gate enable takes `mc_req_ready` (500 ps
-  budget) through four gates and three long-wire buffers to gate copies
-  whose clock pins stand 75 ps ahead of the registers. The last ECO round
-  repaired it to +29.2 ps and its route took it to -7.8. The same class of
-  path missed by 2.0 to 4.2 ps in runs 18d and 19.
 - NDR packing after long stalls: the `backpressure` run found that after
   the link stalls behind a flit, a flit can carry two NDR while three or
   more have waited about 30 cycles, against the interface's rule that a
@@ -159,8 +147,13 @@ what was tried; runs 16 to 19 hold the earlier attempts.
   the reason and the check that would see it.
 - The Liberty views carry no arcs at the AXI ports, whose clock is generated
   inside the block ([doc/integration.rst](doc/integration.rst)).
+- Setup at SS has 2.4 ps of margin at the head register's clock-gate
+  enables from `mc_req_ready`. The last ECO round leaves it at -8.0 ps in
+  the flow's timing, and the swap stage (`5_eco_vt`) brings it back by
+  giving three buffers on those paths their SLVT twins, without a route
+  ([21](runs/21-vt-swap.rst)). Every cell left on those paths is SLVT.
 - `make signoff` stops before `make checks-final` when the sign-off fails
-  (as opposed to OPEN); the checks were then run by hand.
+  (as opposed to OPEN or PASS); in run 20 the checks were run by hand.
 - The project's clock-path slew check (`scripts/clock_slew.py`)
   reports not applicable, since no SDC sets a clock-path transition
   limit; clock-pin slew is judged by sign-off's `clocks` check.
