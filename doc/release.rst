@@ -16,8 +16,8 @@ The release bar is met. The recorded sign-off of that build ended::
     SIGNOFF PASS sigatoka: 30 passed; not applicable: frozen, antenna, levels, record
 
 and ``signoff run signoff/sigatoka.toml --release`` on the same build, at
-``c3823c8``, which adds only the recorded figures, ended (the record check
-found all 22 figures equal to ``runs/signoff.csv``)::
+``c3823c8``, which adds only the recorded figures, ended (its record
+check passed 22 of 22 items against ``runs/signoff.csv``)::
 
     SIGNOFF PASS sigatoka: 31 passed; not applicable: frozen, antenna, levels
 
@@ -37,6 +37,10 @@ From a clean clone, with the tools of the README installed:
 
    make signoff THREADS=12 SIGNOFF_FLAGS=--record
    signoff run signoff/sigatoka.toml --release -j 12 --out build/signoff/release
+
+The recorded run rewrites ``runs/signoff.csv``, which the ``--release``
+run's record check reads; in run 21 it was committed (``c3823c8``) and the
+clone fast-forwarded to it before the ``--release`` run.
 
 In run 21, ``make signoff`` started at 02:44 UTC: synthesis to placement
 took about 16 minutes (beside another sign-off on three cores), the back
