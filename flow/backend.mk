@@ -313,7 +313,7 @@ BACKEND_VIEW_CORNERS := slow typ fast
 # The typical corner's cells, which the flow's own configuration leaves out
 BACKEND_TYP_LIBS = TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(FLOW_MACRO_LIBS)'
 
-$(BACKEND_VIEWS)/sigatoka.lef: $(BACKEND_DB)/6_final.odb $(FLOW_DIR)/stage_views.tcl
+$(BACKEND_VIEWS)/sigatoka.lef: $(BACKEND_DB)/6_final.odb $(FLOW_DIR)/stage_views.tcl $(FLOW_DIR)/view_sdc.tcl
 	@mkdir -p $(BACKEND_VIEWS)
 	@for corner in $(BACKEND_VIEW_CORNERS); do \
 		echo "backend: views at $$corner"; \

@@ -51,16 +51,16 @@ write_def [file join $results 6_final.def]
 write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL_NAME)] [file join $results 6_final.v]
 write_sdc [file join $results 6_final.sdc]
 
-# Extract and report with the routed parasitics
+# Extract the routed parasitics
 # ASAP7 has one set of extraction rules, so one SPEF serves both corners.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef [file join $results 6_final.spef]
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner [file join $results 6_final.spef]
-}
-report_insertion 6_final
-stage_summary 6_final [list router_violations $markers]
-report_checks -corner slow -path_delay max -group_path_count 5 -digits 1 > [file join $reports 6_final_setup.rpt]
-report_checks -corner fast -path_delay min -group_path_count 5 -digits 1 > [file join $reports 6_final_hold.rpt]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports 6_final_electrical.rpt]
+
+# Report area, utilization and the router's markers. The stage's timing is
+# read one corner a session by 6_final_timing_check, with the parasitics
+# ahead of the SDC: read here after the SDC and with both corners loaded,
+# the port budgets counted from the unrouted mean arrival, and core_clk
+# setup at SS read -11.5 ps for sign-off's +2.4 (runs/22-ndr-eco.rst).
+lassign [cell_area] cells macros utilization
+puts [format "summary: 6_final, cell_area %.1f um2, utilization %.1f%%, router_violations %d" $cells $utilization $markers]

@@ -1,5 +1,6 @@
 # Hand-off views, one corner a session
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/view_sdc.tcl
 
 set corner $::env(CORNERS)
 if {[llength $corner] != 1} {
@@ -43,6 +44,6 @@ puts "views: wrote sigatoka_$corner.lib"
 if {$corner == [lindex $::env(BACKEND_VIEW_CORNERS) 0]} {
     write_abstract_lef -bloat_occupied_layers [file join $views sigatoka.lef]
     write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL_NAME)] [file join $views sigatoka.v]
-    write_sdc [file join $views sigatoka.sdc]
+    write_view_sdc [file join $views sigatoka.sdc]
     puts "views: wrote sigatoka.lef, sigatoka.v and sigatoka.sdc"
 }

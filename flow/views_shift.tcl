@@ -1,5 +1,6 @@
 # Shift-mode SDC view
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/view_sdc.tcl
 
 load_stage 6_final
 
@@ -25,5 +26,5 @@ read_spef [file join $::env(BACKEND_RESULTS) 6_final.spef]
 set ::clock_tree_built 1
 read_sdc $view_sdc
 
-write_sdc [file join $::env(BACKEND_VIEWS) sigatoka_shift.sdc]
+write_view_sdc [file join $::env(BACKEND_VIEWS) sigatoka_shift.sdc]
 puts "views: wrote sigatoka_shift.sdc"
