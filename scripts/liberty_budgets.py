@@ -6,33 +6,38 @@ prints the worst setup (inputs) or clock-to-output delay at the load of
 the budgets (outputs) from the slow view, the least hold or delay from the
 fast view, and the margins against the budget:
 
-    input:  setup 1000 - 30 - M_slow - B - S     hold M_fast - 10 - H
-    output: setup 1000 + M_slow - B - 30 - D     hold D_min - M_fast - 10
+    input:  setup P - 30 - M_slow - B - S     hold M_fast - 10 - H
+    output: setup P + M_slow - B - 30 - D     hold D_min - M_fast - 10
 
-where M is the mean core_clk arrival at the block's registers after its
-clk pin (sign-off's `clocks` figure), B the budget, 30 and 10 ps the
-uncertainties. The groups and budgets follow constraints/func.sdc
-(doc/integration.rst). Stops on a port group with no arc, an arc that it
-cannot read, or a view that it cannot parse.
+where P is the cycle of the group's clock (1000 ps for core_clk, 2000 ps
+for axi_clk), M the mean arrival of that clock at the block's registers
+after its clk pin (sign-off's `clocks` figure), B the budget, 30 and 10 ps
+the uncertainties. Every arc is related to clk, and the s_axi_* arcs
+belong to the clk edges on which axi_clk rises. The groups and budgets
+follow constraints/func.sdc (doc/integration.rst). Stops on a port group
+with no arc, an arc that it cannot read, or a view that it cannot parse.
 
-Usage: liberty_budgets.py SLOW.lib FAST.lib M_SLOW M_FAST
+Usage: liberty_budgets.py SLOW.lib FAST.lib M_SLOW M_FAST M_AXI_SLOW M_AXI_FAST
 """
 import re
 import sys
 
 LOAD_FF = 10.0
-PERIOD = 1000.0
+PERIODS = {"core_clk": 1000.0, "axi_clk": 2000.0}
 SETUP_UNCERTAINTY = 30.0
 HOLD_UNCERTAINTY = 10.0
 
-# (label, direction, name pattern, budget ps)
+# (label, direction, name pattern, budget ps, clock)
 GROUPS = [
-    ("link_* inputs", "input", r"link_", 350.0),
-    ("link_* outputs", "output", r"link_", 350.0),
-    ("mc_* inputs", "input", r"mc_", 500.0),
-    ("mc_* outputs", "output", r"mc_", 500.0),
-    ("axi_phase", "input", r"axi_phase$", 500.0),
-    ("scan_in, 15 of 16", "input", r"scan_in\[", 500.0),
+    ("link_* inputs", "input", r"link_", 350.0, "core_clk"),
+    ("link_* outputs", "output", r"link_", 350.0, "core_clk"),
+    ("mc_* inputs", "input", r"mc_", 500.0, "core_clk"),
+    ("mc_* outputs", "output", r"mc_", 500.0, "core_clk"),
+    ("axi_phase", "input", r"axi_phase$", 500.0, "core_clk"),
+    # scan_in[3] starts the AXI chain, whose first flop is clocked by axi_clk
+    ("scan_in, 15 of 16", "input", r"scan_in\[(?!3\])", 500.0, "core_clk"),
+    ("s_axi_* inputs", "input", r"s_axi_", 900.0, "axi_clk"),
+    ("s_axi_* outputs", "output", r"s_axi_", 900.0, "axi_clk"),
 ]
 
 
@@ -121,31 +126,39 @@ def read_view(path):
 
 
 def main():
-    if len(sys.argv) != 5:
+    if len(sys.argv) != 7:
         raise SystemExit(__doc__)
     slow = read_view(sys.argv[1])
     fast = read_view(sys.argv[2])
-    mean_slow = float(sys.argv[3])
-    mean_fast = float(sys.argv[4])
-    print(f"liberty_budgets: {sys.argv[1]} and {sys.argv[2]}, M {mean_slow} ps (slow), {mean_fast} ps (fast), load {LOAD_FF} fF")
+    means = {"core_clk": (float(sys.argv[3]), float(sys.argv[4])),
+             "axi_clk": (float(sys.argv[5]), float(sys.argv[6]))}
+    print(f"liberty_budgets: {sys.argv[1]} and {sys.argv[2]}, load {LOAD_FF} fF")
+    for clock, (mean_slow, mean_fast) in means.items():
+        print(f"liberty_budgets: {clock} cycle {PERIODS[clock]:.0f} ps, M {mean_slow} ps (slow), {mean_fast} ps (fast)")
     print(f"{'ports':<20} {'count':>5} {'budget':>6}  {'worst, slow':<32} {'margin':>7}  {'least, fast':<32} {'margin':>7}")
-    for label, direction, pattern, budget in GROUPS:
+    for label, direction, pattern, budget, clock in GROUPS:
+        period = PERIODS[clock]
+        mean_slow, mean_fast = means[clock]
         names = [name for (name, kind) in slow if kind == direction and re.match(pattern, name)]
         if not names:
             raise SystemExit(f"liberty_budgets: no arc for {label}")
         if direction == "input":
             worst = max(names, key=lambda name: max(slow[(name, direction)].get("setup_rising", [float("-inf")])))
             setup = max(slow[(worst, direction)]["setup_rising"])
-            setup_margin = PERIOD - SETUP_UNCERTAINTY - mean_slow - budget - setup
+            setup_margin = period - SETUP_UNCERTAINTY - mean_slow - budget - setup
             holds = [name for name in names if (name, direction) in fast and "hold_rising" in fast[(name, direction)]]
+            if not holds:
+                raise SystemExit(f"liberty_budgets: no hold arc for {label} in {sys.argv[2]}")
             least = max(holds, key=lambda name: max(fast[(name, direction)]["hold_rising"]))
             hold = max(fast[(least, direction)]["hold_rising"])
             hold_margin = mean_fast - HOLD_UNCERTAINTY - hold
         else:
             worst = max(names, key=lambda name: max(slow[(name, direction)]["rising_edge"]))
             setup = max(slow[(worst, direction)]["rising_edge"])
-            setup_margin = PERIOD + mean_slow - budget - SETUP_UNCERTAINTY - setup
+            setup_margin = period + mean_slow - budget - SETUP_UNCERTAINTY - setup
             delays = [name for name in names if (name, direction) in fast and "rising_edge" in fast[(name, direction)]]
+            if not delays:
+                raise SystemExit(f"liberty_budgets: no clock-to-output arc for {label} in {sys.argv[2]}")
             least = min(delays, key=lambda name: min(fast[(name, direction)]["rising_edge"]))
             hold = min(fast[(least, direction)]["rising_edge"])
             hold_margin = hold - mean_fast - HOLD_UNCERTAINTY
