@@ -94,8 +94,10 @@ eco_input_7_buffer := $(ECO_DB)/7_cones.odb
 eco_script_7_buffer := $(FLOW_ROOT)/eco/stage_buffer.tcl
 eco_extra_7_buffer := $(FLOW_ROOT)/eco/eco_procs.tcl $(FLOW_DIR)/eco_round_procs.tcl
 eco_input_7_route := $(ECO_DB)/7_buffer.odb
-eco_script_7_route := $(FLOW_ROOT)/eco/stage_route.tcl
-eco_vars_7_route := ECO_INPUT=7_buffer ECO_OUTPUT=7_route ECO_NETS=$(ECO_REPORTS)/7_buffer_nets.txt
+eco_script_7_route := $(FLOW_ROOT)/eco/stage_route.py
+eco_extra_7_route := $(FLOW_ROOT)/eco/wires.py
+eco_vars_7_route := ECO_INPUT=7_buffer ECO_OUTPUT=7_route ECO_NETS=$(ECO_REPORTS)/7_buffer_nets.txt \
+	ECO_RECORD=$(ECO_REPORTS)/7_cones_before.txt
 eco_repair_extra = $(FLOW_ROOT)/eco/eco_procs.tcl $(FLOW_DIR)/eco_round_procs.tcl $(ECO_REPORTS)/7_route.spef \
 	$(FLOW_ROOT)/constraints/shift.sdc
 eco_input_7_setup := $(ECO_DB)/7_route.odb
@@ -114,11 +116,13 @@ eco_extra_7_hold_shift = $(eco_repair_extra)
 eco_vars_7_hold_shift := ECO_INPUT=7_hold ECO_OUTPUT=7_hold_shift ECO_CHECK=hold ECO_MODE=shift CORNERS=fast \
 	ECO_MARGIN=$(ECO_HOLD_MARGIN) ECO_SPEF=$(ECO_REPORTS)/7_route.spef ECO_SDC=$(FLOW_ROOT)/constraints/shift.sdc
 eco_input_7_reroute := $(ECO_DB)/7_hold_shift.odb
-eco_script_7_reroute := $(FLOW_ROOT)/eco/stage_route.tcl
-eco_vars_7_reroute := ECO_INPUT=7_hold_shift ECO_OUTPUT=7_reroute ECO_RECORD=$(ECO_REPORTS)/7_route_netlist.txt
+eco_script_7_reroute := $(FLOW_ROOT)/eco/stage_route.py
+eco_extra_7_reroute := $(FLOW_ROOT)/eco/wires.py
+eco_vars_7_reroute := ECO_INPUT=7_hold_shift ECO_OUTPUT=7_reroute ECO_NETS=$(ECO_REPORTS)/7_hold_shift_nets.txt \
+	ECO_RECORD=$(ECO_REPORTS)/7_route_netlist.txt
 eco_input_6_final := $(ECO_DB)/7_reroute.odb
 eco_script_6_final := $(FLOW_ROOT)/eco/stage_final.tcl
-eco_vars_6_final := ECO_FINAL_INPUT=7_reroute
+eco_vars_6_final := ECO_FINAL_INPUT=7_reroute ECO_ROUTES="7_route 7_reroute"
 
 define eco_stage
 $(ECO_STAMPS)/$(1).inputs: $(eco_input_$(1)) $(eco_extra_$(1)) FORCE_ECO

@@ -15,15 +15,17 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# Count the router's markers of the ECO route
+# Count the router's markers of the ECO's routes
 set markers 0
-set channel [open [file join $reports $::env(ECO_FINAL_INPUT)_drc.rpt] r]
-foreach line [split [read $channel] "\n"] {
-    if {[string match "violation type:*" $line]} {
-        incr markers
+foreach route $::env(ECO_ROUTES) {
+    set channel [open [file join $reports ${route}_drc.rpt] r]
+    foreach line [split [read $channel] "\n"] {
+        if {[string match "violation type:*" $line]} {
+            incr markers
+        }
     }
+    close $channel
 }
-close $channel
 
 # Write the database, DEF and netlist before extraction, which drops the
 # router's patches

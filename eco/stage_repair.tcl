@@ -48,4 +48,7 @@ foreach clock $clocks {
 
 set changed [legalize_new_cells $before]
 puts "eco: $changed cells added or resized for $check at $corner"
+
+# List the nets that the repairs changed since the route, for the reroute
+write_changed_nets [file join $reports 7_route_netlist.txt] [file join $reports ${output}_nets.txt]
 save_stage $output

@@ -1,0 +1,296 @@
+# ECO route of listed nets
+#
+# The detailed router routes every regular net again, even on a routed
+# database, and follows only the guides (runs/18-guided-eco.rst). So every
+# net that is not routed here is held as a special net, with its wire as
+# fixed special shapes, while the listed nets are routed globally and in
+# detail. The result is then copied into a fresh read of the input, so that
+# the other nets keep their own wires and guides exactly.
+
+import os
+import re
+import sys
+import time
+
+import odb
+from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import wires
+
+stage = os.environ["ECO_OUTPUT"]
+input_path = os.path.join(os.environ["FLOW_DB"], os.environ["ECO_INPUT"] + ".odb")
+nets_path = os.environ["ECO_NETS"]
+record_path = os.environ["ECO_RECORD"]
+output_path = os.path.join(os.environ["FLOW_DB"], stage + ".odb")
+reports = os.environ["BACKEND_REPORTS"]
+os.makedirs(reports, exist_ok=True)
+drc_report = os.path.join(reports, f"{stage}_drc.rpt")
+start = time.time()
+
+# Layers on which a held wire can block the pins of a new cell
+PIN_LAYERS = {"M1", "V1", "M2", "V2", "M3"}
+PIN_MARGIN_UM = 0.3
+ATTEMPTS = 3
+
+
+def progress(message):
+    print(f"eco_route: {message} ({time.time() - start:.0f} s)", flush=True)
+
+
+def fail(message):
+    print(f"eco_route: FAIL {message}", flush=True)
+    sys.exit(1)
+
+
+# Each read keeps its Tech object alive here: the design's block goes with it
+techs = []
+
+
+def load():
+    # The design object has a thread count of its own
+    tech = Tech()
+    techs.append(tech)
+    design = Design(tech)
+    design.evalTclString("set_thread_count $::env(NUM_CORES)")
+    design.evalTclString("source $::env(FLOW_DIR)/load.tcl")
+    design.evalTclString("source $::env(FLOW_DIR)/backend_procs.tcl")
+    design.evalTclString("read_corner_libraries")
+    design.readDb(input_path)
+    design.evalTclString("set ::clock_tree_built 1")
+    design.evalTclString("load_constraints")
+    return design
+
+
+def read_names(path):
+    names = []
+    with open(path) as handle:
+        for line in handle:
+            name = line.strip()
+            if name and not name.startswith("#"):
+                names.append(name)
+    return names
+
+
+# Instances that are not in the record of release 1.0's database with the
+# same master and place
+def new_instances(block):
+    recorded = {}
+    with open(record_path) as handle:
+        for line in handle:
+            if line.startswith("inst "):
+                fields = line.split()
+                recorded[fields[1].strip("{}")] = fields[2:6]
+    if not recorded:
+        fail(f"{record_path} holds no instance")
+    found = []
+    for inst in block.getInsts():
+        x, y = inst.getLocation()
+        if recorded.get(inst.getName()) != [inst.getMaster().getName(), str(x), str(y), inst.getOrient()]:
+            found.append(inst)
+    return found
+
+
+# Nets whose wires cross a new cell's pins on the lower layers
+def nets_over_new_cells(block, listed):
+    margin = int(PIN_MARGIN_UM * block.getDbUnitsPerMicron())
+    boxes = []
+    for inst in new_instances(block):
+        box = inst.getBBox()
+        boxes.append((box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin))
+    step = 2 * block.getDbUnitsPerMicron()
+    grid = {}
+    for index, box in enumerate(boxes):
+        for gx in range(box[0] // step, box[2] // step + 1):
+            for gy in range(box[1] // step, box[3] // step + 1):
+                grid.setdefault((gx, gy), []).append(index)
+    region = (min(box[0] for box in boxes), min(box[1] for box in boxes),
+              max(box[2] for box in boxes), max(box[3] for box in boxes)) if boxes else None
+    slack = 20 * block.getDbUnitsPerMicron()
+    crossing = set()
+    for net in block.getNets():
+        if region is None:
+            break
+        if net.isSpecial() or net.getName() in listed or net.getWire() is None:
+            continue
+        # Skip a net whose pins lie far outside the new cells' region
+        pins = [iterm.getBBox() for iterm in net.getITerms()] + [bterm.getBBox() for bterm in net.getBTerms()]
+        if pins and (max(pin.xMax() for pin in pins) + slack < region[0]
+                     or region[2] < min(pin.xMin() for pin in pins) - slack
+                     or max(pin.yMax() for pin in pins) + slack < region[1]
+                     or region[3] < min(pin.yMin() for pin in pins) - slack):
+            continue
+        for layer, shape in wires.wire_boxes(net.getWire()):
+            if layer not in PIN_LAYERS:
+                continue
+            hit = False
+            for gx in range(shape[0] // step, shape[2] // step + 1):
+                for gy in range(shape[1] // step, shape[3] // step + 1):
+                    for index in grid.get((gx, gy), ()):
+                        box = boxes[index]
+                        if shape[0] < box[2] and box[0] < shape[2] and shape[1] < box[3] and box[1] < shape[3]:
+                            hit = True
+                            break
+                    if hit:
+                        break
+                if hit:
+                    break
+            if hit:
+                crossing.add(net.getName())
+                break
+    return len(boxes), crossing
+
+
+# The nets named in the router's markers
+def marker_nets(path):
+    names = set()
+    with open(path) as handle:
+        for line in handle:
+            if line.strip().startswith("srcs:"):
+                for source in line.split()[1:]:
+                    if source.startswith("net:"):
+                        names.add(source[4:].replace("\\", ""))
+    return names
+
+
+def route(names, end_iter, attempt):
+    design = load()
+    block = design.getBlock()
+    listed = {}
+    for name in names:
+        net = block.findNet(name)
+        if net is None:
+            fail(f"{name} is not in the design")
+        if net.isSpecial():
+            fail(f"the special net {name} cannot be routed here")
+        listed[name] = net
+
+    # Take the listed nets' old wires off
+    stale = 0
+    for net in listed.values():
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+            stale += 1
+
+    # Hold every other signal net as special
+    held = 0
+    held_shapes = 0
+    for net in block.getNets():
+        if net.isSpecial() or net.getName() in listed:
+            continue
+        held_shapes += wires.hold_as_special(net)
+        held += 1
+    progress(f"attempt {attempt}: {len(listed)} nets to route ({stale} had wires), {held} held as special,"
+             f" {held_shapes} shapes")
+
+    # Set layers and their capacity adjustments as the global route stage does
+    design.evalTclString("set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)"
+                         " -clock $::env(BACKEND_CLOCK_LAYERS)")
+    adjustments = os.environ["BACKEND_LAYER_ADJUSTMENT"].split()
+    for layer, adjustment in zip(adjustments[::2], adjustments[1::2]):
+        design.evalTclString(f"set_global_routing_layer_adjustment {layer} {adjustment}")
+
+    # Route the listed nets globally
+    congestion = os.path.join(reports, f"{stage}_congestion.rpt")
+    overflow = int(design.evalTclString(f"route_and_count_overflow -congestion_report_file {congestion} -verbose"))
+    progress(f"attempt {attempt}: global route, total overflow {overflow}")
+    if overflow > 0:
+        fail(f"{overflow} overflow in the global route, see {congestion}")
+    unguided = [name for name, net in listed.items()
+                if net.getITermCount() + net.getBTermCount() > 1 and not net.getGuides()]
+    if unguided:
+        fail(f"{len(unguided)} listed nets have no guide after the global route (first {unguided[0]})")
+
+    # Clear the access points that the input's route left in the database.
+    # The router writes its own at the end, and over the old ones it crashed
+    # in dbITerm::setAccessPoint after routing.
+    access_indices = {}
+    for inst in block.getInsts():
+        access_indices.setdefault(inst.getMaster().getName(), (inst.getMaster(), set()))[1].add(inst.getPinAccessIdx())
+        for iterm in inst.getITerms():
+            iterm.clearPrefAccessPoints()
+    for master, indices in access_indices.values():
+        for index in indices:
+            if index >= 0:
+                master.clearPinAccess(index)
+    for access_point in block.getAccessPoints():
+        odb.dbAccessPoint.destroy(access_point)
+
+    # Route the listed nets in detail
+    if os.path.exists(drc_report):
+        os.remove(drc_report)
+    design.evalTclString(f"detailed_route -output_drc {drc_report} -drc_report_iter_step 5"
+                         f" -droute_end_iter {end_iter} -verbose 1")
+    if not os.path.exists(drc_report):
+        fail("the router wrote no DRC report")
+    with open(drc_report) as handle:
+        markers = sum(1 for line in handle if line.startswith("violation type:"))
+    progress(f"attempt {attempt}: detailed route, {markers} violations left")
+    return design, listed, held, markers
+
+
+# Read the net list
+names = read_names(nets_path)
+if not names:
+    design = load()
+    odb.write_db(design.getBlock().getDb(), output_path + ".tmp")
+    os.replace(output_path + ".tmp", output_path)
+    with open(drc_report, "w") as handle:
+        handle.write(f"# {stage}: no net to route\n")
+    print(f"eco_route: {nets_path} lists no net; wrote {output_path} unchanged")
+    sys.exit(0)
+progress(f"{len(names)} nets listed in {nets_path}")
+
+# Route the nets whose wires cross the new cells' pins again too, since the
+# router cannot move a held wire off a pin that it must reach
+design = load()
+cells, crossing = nets_over_new_cells(design.getBlock(), set(names))
+progress(f"{len(crossing)} held nets cross the pins of {cells} new or moved cells and are routed again")
+released = sorted(crossing)
+del design
+
+# Route, and route the nets of any marker again with the listed ones
+final_iterations = int(os.environ["BACKEND_ROUTE_ITERATIONS"])
+for attempt in range(1, ATTEMPTS + 1):
+    end_iter = final_iterations if attempt == ATTEMPTS else 10
+    design, listed, held, markers = route(names + released, end_iter, attempt)
+    if not markers:
+        break
+    blocking = sorted(name for name in marker_nets(drc_report) - set(listed)
+                      if design.getBlock().findNet(name) is not None)
+    if attempt == ATTEMPTS or not blocking:
+        fail(f"{markers} violations left, see {drc_report}")
+    progress(f"attempt {attempt}: {len(blocking)} held nets in the markers are routed again")
+    released = sorted(set(released) | set(blocking))
+    del design
+
+# Copy the new wires and guides into a fresh read of the input
+output_db = odb.dbDatabase.create()
+odb.read_db(output_db, input_path)
+output_block = output_db.getChip().getBlock()
+copied = 0
+for name, net in listed.items():
+    target = output_block.findNet(name)
+    if net.getWire() is None:
+        if net.getITermCount() + net.getBTermCount() > 1:
+            fail(f"the router left {name} without a wire")
+        if target.getWire() is not None:
+            odb.dbWire_destroy(target.getWire())
+        continue
+    wires.copy_wire(net, target)
+    wires.copy_guides(net, target)
+    copied += 1
+    if wires.describe_net(net) != wires.describe_net(target):
+        fail(f"the copy of {name} differs from its route")
+progress(f"wires and guides of {copied} nets copied into a fresh read of {input_path}")
+
+# List the routed nets for the run record
+with open(os.path.join(reports, f"{stage}_routed.txt"), "w") as handle:
+    handle.write(f"# Nets routed by {stage} (eco/stage_route.py): listed, then held nets routed again\n")
+    for name in sorted(listed):
+        handle.write(f"{'listed' if name in names else 'released'} {name}\n")
+
+odb.write_db(output_db, output_path + ".tmp")
+os.replace(output_path + ".tmp", output_path)
+print(f"eco_route: {len(names)} listed nets and {len(listed) - len(names)} released nets routed, {held} held,"
+      f" 0 violations; wrote {output_path}")
