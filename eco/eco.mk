@@ -89,7 +89,8 @@ eco_input_7_cones := $(ECO_START)
 eco_script_7_cones := $(FLOW_ROOT)/eco/stage_eco_cones.tcl
 eco_extra_7_cones := $(ECO_BACKEND)/cones.txt
 eco_vars_7_cones := ECO_START_DB=$(ECO_START) ECO_CONES=$(ECO_BACKEND)/cones.txt ECO_PREFIX=$(ECO_PREFIX) \
-	ECO_OUTPUT=7_cones ECO_TIE_HIGH=TIEHIx1_ASAP7_75t_L ECO_TIE_LOW=TIELOx1_ASAP7_75t_L
+	ECO_OUTPUT=7_cones ECO_TIE_HIGH=TIEHIx1_ASAP7_75t_L ECO_TIE_LOW=TIELOx1_ASAP7_75t_L \
+	ECO_LEAF_BUFFER=BUFx4f_ASAP7_75t_SL ECO_LEAF_DISTANCE_UM=10
 eco_input_7_buffer := $(ECO_DB)/7_cones.odb
 eco_script_7_buffer := $(FLOW_ROOT)/eco/stage_buffer.tcl
 eco_extra_7_buffer := $(FLOW_ROOT)/eco/eco_procs.tcl $(FLOW_DIR)/eco_round_procs.tcl

@@ -139,10 +139,84 @@ proc leaf_net {reference} {
     error "eco: unknown net kind in $reference"
 }
 
-set nets [dict create]
-dict for {name reference} $references {
-    dict set nets $name [leaf_net $reference]
+# Find the centre of the changed endpoints' instances
+set sum_x 0
+set sum_y 0
+set count 0
+foreach endpoint $endpoints {
+    set inst [$block findInst [lindex $endpoint 1]]
+    if {$inst != "NULL"} {
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
 }
+if {!$count} {
+    error "eco: no endpoint instance found in the database"
+}
+set centre_x [expr {$sum_x / $count}]
+set centre_y [expr {$sum_y / $count}]
+
+# Take a leaf from the buffered copy of its net whose buffer stands nearest
+# the endpoints. A register's output net can be the root of a buffer tree
+# (the core reset's is): new loads and a new route there moved the
+# scheduler's reset paths by 24 ps at SS in a trial, while a local copy
+# carries the same value near the new cells.
+proc nearest_copy {net} {
+    global centre_x centre_y
+    set best $net
+    set best_distance -1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            set best_distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        }
+    }
+    set pending [list $net]
+    set seen [dict create]
+    while {[llength $pending]} {
+        set current [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$current getName]]} {
+            continue
+        }
+        dict set seen [$current getName] 1
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [$inst findITerm Y]
+            if {$output == "NULL" || [$output getNet] == "NULL"} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best [$output getNet]
+                set best_distance $distance
+            }
+            lappend pending [$output getNet]
+        }
+    }
+    return $best
+}
+
+set nets [dict create]
+set copies 0
+dict for {name reference} $references {
+    set net [leaf_net $reference]
+    if {[lindex $reference 0] in {register port} && [lindex $net 0] != "constant"} {
+        set copy [nearest_copy $net]
+        if {$copy != $net} {
+            incr copies
+        }
+        set net $copy
+    }
+    dict set nets $name $net
+}
+puts "eco: $copies leaves taken from a buffered copy of their net nearer the endpoints"
 
 # Connect a pin to a reference, with a tie cell of its own for a constant
 proc connect_pin {iterm name} {
@@ -154,8 +228,46 @@ proc connect_pin {iterm name} {
     $iterm connect $net
 }
 
-# Build the new cells
-foreach cell $cells {
+# Find a gate of the database with the function of a new cell on the same
+# input nets, and return its output net. The patched netlist restructures
+# logic next to the leaves: a new AND2 on the core reset synchronizer's
+# output, where the database already had one, moved that net from 0.25 to
+# 6.1 fF and the scheduler's reset paths by 24 ps at SS in a trial.
+proc function_of {master_name} {
+    return [regsub {x[0-9p]+[a-z]*_ASAP7_75t_[A-Z]+$} $master_name ""]
+}
+
+proc existing_gate_net {master output_pin inputs} {
+    global nets
+    set first [dict get $nets [lindex $inputs 1]]
+    if {[lindex $first 0] == "constant"} {
+        return ""
+    }
+    foreach load [$first getITerms] {
+        set other [$load getInst]
+        if {[function_of [[$other getMaster] getName]] != [function_of [$master getName]]} {
+            continue
+        }
+        set same 1
+        foreach {pin reference} $inputs {
+            set net [dict get $nets $reference]
+            set other_pin [$other findITerm $pin]
+            if {[lindex $net 0] == "constant" || $other_pin == "NULL" || [$other_pin getNet] != $net} {
+                set same 0
+                break
+            }
+        }
+        set output [$other findITerm $output_pin]
+        if {$same && $output != "NULL" && [$output getNet] != "NULL"} {
+            return [$output getNet]
+        }
+    }
+    return ""
+}
+
+# Build the new cells, drivers first, reusing the database's equal gates
+set reused 0
+foreach cell [lreverse $cells] {
     set pins [lassign $cell name master_name]
     set master [$db findMaster $master_name]
     if {$master == "NULL"} {
@@ -163,6 +275,27 @@ foreach cell $cells {
     }
     if {[$block findInst $name] != "NULL"} {
         error "eco: instance $name exists already"
+    }
+    set inputs {}
+    set outputs {}
+    foreach {pin reference} $pins {
+        if {[[$master findMTerm $pin] getIoType] == "OUTPUT"} {
+            lappend outputs $pin $reference
+        } else {
+            lappend inputs $pin $reference
+        }
+    }
+    if {[llength $outputs] == 2 && [llength $inputs]} {
+        set existing [existing_gate_net $master [lindex $outputs 0] $inputs]
+        if {$existing != ""} {
+            set placeholder [dict get $nets [lindex $outputs 1]]
+            if {![llength [$placeholder getITerms]] && ![llength [$placeholder getBTerms]]} {
+                odb::dbNet_destroy $placeholder
+            }
+            dict set nets [lindex $outputs 1] $existing
+            incr reused
+            continue
+        }
     }
     set inst [odb::dbInst_create $block $master $name]
     lappend added $inst
@@ -175,7 +308,7 @@ foreach cell $cells {
     }
 }
 set new_cells [llength $added]
-puts "eco: $new_cells cells built ([elapsed])"
+puts "eco: $new_cells cells built, $reused taken from equal gates of the database ([elapsed])"
 
 # Move each endpoint onto its new cone. A changed clock-gate enable reaches
 # the gate and every copy that the clock tree stage made of it, and an
@@ -380,6 +513,64 @@ if {[llength $unplaced]} {
     error "eco: [llength $unplaced] new cells have neither a placed load nor a placed driver: [lrange $unplaced 0 9]"
 }
 
+# Give a register leaf's new loads a buffer beside the register where they
+# lie far from it, so that the register's own net grows by one short pin.
+# Without it the core reset synchronizer's output net took two new gates
+# about 20 um away, grew from 0.25 to 6.1 fF, and every reset path of the
+# block slowed by up to 24 ps at SS in a trial.
+set leaf_buffer_master [$db findMaster $::env(ECO_LEAF_BUFFER)]
+set leaf_distance [expr {$::env(ECO_LEAF_DISTANCE_UM) * [$block getDbUnitsPerMicron]}]
+set new_names [dict create]
+foreach inst $added {
+    dict set new_names [$inst getName] 1
+}
+set leaf_buffers 0
+dict for {name reference} $references {
+    if {[lindex $reference 0] != "register"} {
+        continue
+    }
+    set net [dict get $nets $name]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[dict exists $new_names [[$iterm getInst] getName]]} {
+            lappend loads $iterm
+        }
+    }
+    if {$driver == "" || ![llength $loads]} {
+        continue
+    }
+    lassign [pin_point $driver] driver_x driver_y
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+        lassign [[$load getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set distance [expr {abs($sum_x / [llength $loads] - $driver_x) + abs($sum_y / [llength $loads] - $driver_y)}]
+    if {$distance <= $leaf_distance} {
+        continue
+    }
+    incr leaf_buffers
+    set buffer [odb::dbInst_create $block $leaf_buffer_master ${prefix}leaf_$leaf_buffers]
+    set buffered [odb::dbNet_create $block ${prefix}leaf_${leaf_buffers}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    foreach load $loads {
+        $load disconnect
+        $load connect $buffered
+    }
+    $buffer setLocation [expr {$driver_x - [$leaf_buffer_master getWidth] / 2}] \
+        [expr {$driver_y - [$leaf_buffer_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    lappend added $buffer
+    dict set targets [$buffer getName] [list $driver_x $driver_y]
+}
+puts "eco: $leaf_buffers register leaves buffered beside their register"
+
 # Legalize the new cells with every other cell held
 set held {}
 foreach inst [$block getInsts] {
@@ -433,7 +624,7 @@ foreach inst [$block getInsts] {
     }
 }
 close $report
-puts [format "eco: %d cells added (%d for the cones, %d tie cells), %d removed, %d moved; new cells at most %.2f um from their loads' centre" \
+puts [format "eco: %d cells added (%d for the cones, %d tie cells and leaf buffers), %d removed, %d moved; new cells at most %.2f um from their loads' centre" \
     [llength $added] $new_cells [expr {[llength $added] - $new_cells}] [llength $removed] [llength $moved] $worst]
 
 # List the nets that the routing stage must route again

@@ -31,7 +31,7 @@ start = time.time()
 # Layers on which a held wire can block the pins of a new cell
 PIN_LAYERS = {"M1", "V1", "M2", "V2", "M3"}
 PIN_MARGIN_UM = 0.3
-ATTEMPTS = 3
+ATTEMPTS = 2
 
 
 def progress(message):
@@ -141,6 +141,58 @@ def nets_over_new_cells(block, listed):
     return len(boxes), crossing
 
 
+# Nets of the clock trees: forward from the clock ports through every cell
+# but a register or register file (a clock gate from its CLK pin only), and
+# back from each register, gate and register-file clock pin through
+# single-input cells, which takes in the AXI tree behind its divider mux.
+# Their wires are never routed here, so that no clock arrival moves.
+SINK = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC_DFF)")
+CLOCK_PINS = {"CLK", "rclk", "wclk"}
+
+
+def clock_nets(block):
+    def is_sink(inst):
+        return inst.getMaster().isBlock() or SINK.match(inst.getMaster().getName())
+
+    found = set()
+    pending = [block.findBTerm(name).getNet() for name in ("clk", "scan_clk")
+               if block.findBTerm(name) is not None and block.findBTerm(name).getNet() is not None]
+    while pending:
+        net = pending.pop()
+        if net.getName() in found:
+            continue
+        found.add(net.getName())
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            if not iterm.isInputSignal() or is_sink(inst):
+                continue
+            if inst.getMaster().getName().startswith("ICG") and iterm.getMTerm().getName() != "CLK":
+                continue
+            for output in inst.getITerms():
+                if output.isOutputSignal() and output.getNet() is not None:
+                    pending.append(output.getNet())
+    pending = []
+    for inst in block.getInsts():
+        if not (is_sink(inst) or inst.getMaster().getName().startswith("ICG")):
+            continue
+        for iterm in inst.getITerms():
+            if iterm.getMTerm().getName() in CLOCK_PINS and iterm.getNet() is not None:
+                pending.append(iterm.getNet())
+    while pending:
+        net = pending.pop()
+        if net.isSpecial():
+            continue
+        found.add(net.getName())
+        for iterm in net.getITerms():
+            if not iterm.isOutputSignal():
+                continue
+            inputs = [other for other in iterm.getInst().getITerms()
+                      if other.isInputSignal() and other.getNet() is not None]
+            if len(inputs) == 1 and inputs[0].getNet().getName() not in found:
+                pending.append(inputs[0].getNet())
+    return found
+
+
 # The nets named in the router's markers
 def marker_nets(path):
     names = set()
@@ -244,20 +296,25 @@ progress(f"{len(names)} nets listed in {nets_path}")
 # Route the nets whose wires cross the new cells' pins again too, since the
 # router cannot move a held wire off a pin that it must reach
 design = load()
+clocks = clock_nets(design.getBlock())
+specials = {net.getName() for net in design.getBlock().getNets() if net.isSpecial()}
+clock_listed = sorted(set(names) & clocks)
+if clock_listed:
+    fail(f"{len(clock_listed)} listed nets are clock nets (first {clock_listed[0]})")
 cells, crossing = nets_over_new_cells(design.getBlock(), set(names))
-progress(f"{len(crossing)} held nets cross the pins of {cells} new or moved cells and are routed again")
-released = sorted(crossing)
+progress(f"{len(crossing - clocks)} held nets cross the pins of {cells} new or moved cells and are routed again;"
+         f" {len(crossing & clocks)} clock nets among them stay held")
+released = sorted(crossing - clocks)
 del design
 
 # Route, and route the nets of any marker again with the listed ones
 final_iterations = int(os.environ["BACKEND_ROUTE_ITERATIONS"])
 for attempt in range(1, ATTEMPTS + 1):
-    end_iter = final_iterations if attempt == ATTEMPTS else 10
-    design, listed, held, markers = route(names + released, end_iter, attempt)
+    design, listed, held, markers = route(names + released, final_iterations, attempt)
     if not markers:
         break
-    blocking = sorted(name for name in marker_nets(drc_report) - set(listed)
-                      if design.getBlock().findNet(name) is not None)
+    blocking = sorted(name for name in marker_nets(drc_report) - set(listed) - clocks
+                      if design.getBlock().findNet(name) is not None and name not in specials)
     if attempt == ATTEMPTS or not blocking:
         fail(f"{markers} violations left, see {drc_report}")
     progress(f"attempt {attempt}: {len(blocking)} held nets in the markers are routed again")
