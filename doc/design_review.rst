@@ -4,8 +4,10 @@ Design review
 The plan was reviewed before design work by working concrete cases through
 it. Each finding below has its failing case, its severity, the fix that was
 made or the reason for none, and the test or run that covers it. Rows R1 to
-R12 come from the review of the first plan, and rows R13 to R18 from a second
-review of the plan against the requirements. The status of each test or run
+R12 come from the review of the first plan, rows R13 to R18 from a second
+review of the plan against the requirements, and rows R19 to R21 from the
+review of release 1.1's change to the NDR fetch and count
+(``eco/ndr_packing.patch``), which found no fault in its RTL. The status of each test or run
 is in :doc:`verification` and in ``runs/``.
 
 .. list-table::
@@ -170,3 +172,31 @@ is in :doc:`verification` and in ``runs/``.
      - bench ``resets``: each reset alone mid-traffic; sign-off
        ``crossings``, passed on the routed netlist in the full runs
        (:doc:`../runs/14-first-signoff`, :doc:`../runs/16-signoff`)
+   * - R19
+     - The interface gave no time after which a taken NDR counts as
+       waiting, and the bench owed an NDR only 16 edges after it was taken.
+       A merger whose count at beat 0 left out the NDRs arriving in that
+       cycle passed the ``backpressure`` run at 16 edges and failed it at 2.
+     - minor
+     - The interface states two edges (Outbound flits), and release 1.1's
+       bench checks that bound; release 1.1's merger passes it.
+     - bench ``backpressure`` of release 1.1 (:doc:`verification`); the
+       weakened merger itself is not a planted fault
+   * - R20
+     - The interface says that a flit takes every DRS whose line is
+       complete when its beat 0 leaves. A beat 0 formed while the link
+       holds the previous flit's beat 3 keeps its DRS plan, so a DRS that
+       completes during the hold waits for the next flit, in release 1.0
+       and in 1.1. Release 1.1 tops up the NDR count in the same wait, so
+       the two sets are now fixed at different times.
+     - minor
+     - Open. The interface sentence and the DRS plan are unchanged, and the
+       bench checks DRS order and content but not when a DRS leaves.
+     - none yet; listed in :doc:`release`
+   * - R21
+     - With release 1.1's flit timing no run reaches the arms of
+       ``rtl/credit_pool.sv`` lines 190 and 191 that hold the owed credits
+       at zero; in 1.0 only the ``link`` run did, twice.
+     - minor
+     - Open. Coverage stays above its bar (99.3% of branches).
+     - coverage of release 1.1 (:doc:`verification`)

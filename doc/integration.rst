@@ -293,7 +293,9 @@ Create the clocks in the chip's SDC as below, with the chip's own names for
 the root and the master's divider register. When the block is read as its
 netlist with SPEF, also create ``axi_clk`` inside it on the divider mux
 output, which ``constraints/func.sdc`` finds from the AXI reset synchronizer
-(``_75241_`` in this netlist). The Liberty has no AXI arcs.
+(``_75241_`` in this netlist). When it is read as its Liberty view, the AXI
+ports have arcs to ``clk`` (see AXI arcs in the Liberty), and the multicycle
+paths below give them the AXI cycle.
 
 .. code-block:: tcl
 
@@ -308,10 +310,117 @@ output, which ``constraints/func.sdc`` finds from the AXI reset synchronizer
    create_generated_clock -name axi_clk -source [get_ports chip_clk] \
        -divide_by 2 [get_pins u_sigatoka/_75241_/Y]
 
+   # Only with the block's Liberty view, one AXI cycle on its AXI ports
+   set axi_inputs [get_pins u_sigatoka/s_axi_* -filter "direction == input"]
+   set axi_outputs [get_pins u_sigatoka/s_axi_* -filter "direction == output"]
+   set_multicycle_path -setup -end 2 -from [get_clocks master_axi_clk] \
+       -through $axi_inputs -to [get_clocks core_clk]
+   set_multicycle_path -hold -end 1 -from [get_clocks master_axi_clk] \
+       -through $axi_inputs -to [get_clocks core_clk]
+   set_multicycle_path -setup -start 2 -from [get_clocks core_clk] \
+       -through $axi_outputs -to [get_clocks master_axi_clk]
+   set_multicycle_path -hold -start 1 -from [get_clocks core_clk] \
+       -through $axi_outputs -to [get_clocks master_axi_clk]
+
    # Shift mode
    create_clock -name scan_clk -period 10000 [get_ports chip_scan_clk]
    set_case_analysis 1 [get_pins u_sigatoka/test_mode]
    set_case_analysis 1 [get_pins u_sigatoka/scan_en]
+
+AXI arcs in the Liberty
+-----------------------
+
+The Liberty views built by ``eco/views.tcl`` give the AXI ports the same
+kinds of arc as the other ports, all related to the rising edge of ``clk``:
+setup and hold arcs on the inputs and clock-to-output arcs on the outputs.
+Each arc counts the whole AXI clock path from the ``clk`` pin through the
+divider register and the divider mux to the AXI registers.
+
+An AXI arc applies only at the ``clk`` edges on which ``axi_clk`` rises.
+These are the edges at which the divider register loads a high
+``axi_phase``, that is, the edges that end a core cycle in which
+``axi_phase`` was high. At the other edges the AXI registers are not
+clocked, so an AXI input need not be stable there and an AXI output does not
+change.
+
+The Liberty cannot say which edges these are, so your timing takes them from
+your own divider. Because your divider and the block's load the same
+``axi_phase`` net on the same edge, the rising edges of your master's AXI
+clock are exactly the block's AXI edges. STA puts them at 0, 2000, 4000 ps
+and so on, and without further constraints it times each path between your
+AXI registers and an ``s_axi_*`` pin from one ``clk`` edge to the next, which
+gives 1000 ps instead of the 2000 ps AXI cycle. The multicycle paths in the
+SDC above restore the AXI cycle:
+
+.. list-table:: AXI multicycle paths
+   :header-rows: 1
+
+   * - Paths
+     - Setup
+     - Hold
+   * - Master's AXI registers to ``s_axi_*`` inputs
+     - ``-end 2``, so the ``clk`` edge 2000 ps after the launch captures
+     - ``-end 1``, so hold is checked at the launching edge
+   * - ``s_axi_*`` outputs to the master's AXI registers
+     - ``-start 2``, so the capture comes 2000 ps after the launching
+       ``clk`` edge
+     - ``-start 1``, so hold is checked at the launching edge
+
+Set the hold multicycles too, because with the setup multicycles alone STA
+checks the input hold against the ``clk`` edge 1000 ps after the launch.
+The multicycles are right only while both dividers load the same
+``axi_phase`` net (see Clocks above). STA cannot show a divider that runs a
+core cycle off.
+
+The margins of the AXI arcs follow the formulas of Port budgets below, with a
+cycle of 2000 ps and with M the mean ``axi_clk`` arrival (248.2 ps at SS and
+140.1 ps at FF in run 21). For an input they are 2000 - 30 - M - B - S and
+M - 10 - H, and for an output 2000 + M - B - 30 - D and D - M - 10.
+
+.. Generated part: the table below was printed by
+   ``python3 scripts/liberty_budgets.py build/backend/views_axi/sigatoka_slow.lib build/backend/views_axi/sigatoka_fast.lib 270.4 191.3 248.2 140.1``
+   on views built by eco/views.tcl from the final database and SPEF of run 21.
+
+.. list-table:: AXI arcs against the 900 ps budget (``eco/views.tcl`` on run 21's final database, ``scripts/liberty_budgets.py``), ps
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Worst setup or delay, SS
+     - Setup margin, SS
+     - Worst hold or least delay, FF
+     - Hold margin, FF
+   * - ``s_axi_*`` inputs (33)
+     - 900
+     - -30.9 (``s_axi_rready``)
+     - 852.7
+     - 94.2 (``s_axi_bready``)
+     - 35.9
+   * - ``s_axi_*`` outputs (24)
+     - 900
+     - 707.2 (``s_axi_wready``)
+     - 611.0
+     - 221.0 (``s_axi_rresp[1]``)
+     - 70.9
+
+Like the other arcs, these carry no derate. The other 49 ``s_axi_*`` ports
+have no arc, because no logic is behind them:
+
+.. list-table:: AXI ports without an arc
+   :header-rows: 1
+
+   * - Ports
+     - Reason
+   * - ``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``, ``s_axi_wdata[31:8]``,
+       ``s_axi_wstrb[3:0]``
+     - Unused input, with no load
+   * - ``s_axi_bresp[0]``, ``s_axi_rresp[0]``, ``s_axi_rdata[31:22]``,
+       ``s_axi_rdata[20:16]``
+     - Output tied low
+
+These views also give ``axi_rst_n`` a setup arc without a hold arc, as
+``rst_n`` has, and ``scan_in[3]``, which starts the AXI chain, setup and hold
+arcs. Both belong to the AXI edges like the ``s_axi_*`` arcs.
 
 Resets, link_up and mc_idle
 ---------------------------
@@ -390,8 +499,9 @@ and cell and net delays are derated by 5% (10% on the register files).
      - 4000, 0
 
 .. Generated part: the table below was printed by
-   ``python3 scripts/liberty_budgets.py views/sigatoka_slow.lib views/sigatoka_fast.lib 270.4 191.3``
-   on the committed views of run 21, with M from that run's sign-off.
+   ``python3 scripts/liberty_budgets.py views/sigatoka_slow.lib views/sigatoka_fast.lib 270.4 191.3 248.2 140.1``
+   on the committed views of run 21, with M from that run's sign-off. It
+   stops after these rows, because those views have no AXI arcs.
 
 The Liberty arcs are referred to the ``clk`` pin. For an input with budget
 B, setup S and hold H, the margins are 1000 - 30 - M - B - S and M - 10 - H,
@@ -456,7 +566,8 @@ chip's own timing on the netlist and SPEF sees the derated figure.
 ``rst_n`` has a setup arc of -70.5 ps at SS. The ``s_axi_*`` ports,
 ``axi_rst_n``, ``scan_in[3]`` (the AXI chain), ``scan_out``, ``scan_en``,
 ``test_mode`` and ``scan_clk`` have no arc, so the AXI budget of 900 ps
-cannot be checked from the Liberty.
+cannot be checked from the Liberty. Views built by ``eco/views.tcl`` have
+the AXI arcs (see AXI arcs in the Liberty).
 
 Scan test
 ---------

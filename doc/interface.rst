@@ -512,7 +512,11 @@ Headers fill a slot from header 0 upwards, and an unused header is zero.
 
 Responses leave in the order in which they were taken, DRS among DRS and NDR
 among NDR. A flit takes every DRS whose line is complete when its beat 0
-leaves, up to three, and the NDRs that are waiting, up to six.
+leaves, up to three, and the NDRs that are waiting, up to six. An NDR is
+waiting from the second edge after the one at which it was taken, so a flit
+carries every NDR taken two or more edges before its beat 0 is first
+offered, up to six. Release 1.0 does not meet the NDR rule after a stall
+of the link (:doc:`release`).
 ``mc_drs_ready`` is high while one of the four DRS staging lines is free, and a
 line frees as its last slot leaves. ``mc_ndr_ready`` is high while the NDR queue
 of 128 entries has room. A flit is always four beats, and beats of one flit

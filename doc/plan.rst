@@ -167,8 +167,16 @@ read before its credit can return.
 The DRS staging holds four lines: three for the flit being sent, whose codes
 are all in beat 0, and one being taken. A line frees as its last slot leaves,
 in beats 1, 2 and 3, so the next flit again finds three complete lines. The
-NDR queue has 128 entries in two banks and feeds a flop window, from which a
-flit takes up to six NDR.
+NDR queue has 128 entries in two banks and feeds a window of eight entries in
+flops, from which a flit takes up to six NDR. The window holds the NDRs of the
+flit being sent until its beat 3. From release 1.1 on, the fetch refills it
+at two entries a cycle from the cycle in which they shift out, and at beat 0
+a flit counts the entries held for it and up to four still in the queue,
+which all reach the window before beat 3. A beat 0 that waits in the
+outbound skid behind a held beat has not been seen by the link, so its count
+is topped up in every cycle that it waits. Release 1.0 counted only the
+entries already in the window and freed their room a cycle late, so a flit
+after a stall could carry two NDR while more had waited (:doc:`release`).
 
 Timing budgets
 --------------

@@ -23,6 +23,25 @@ check passed 22 of 22 items against ``runs/signoff.csv``)::
 
 The project's own checks (``make checks-final``) all pass.
 
+A later clean build of ``df7ecae`` (``make signoff THREADS=12`` with an
+empty ``build/`` and ``HOME``) ended::
+
+    FAIL  rebuilt      5 of 6 items passed, 3 s
+            fail views/sigatoka_shift.sdc: differs from build/backend/views/review/sigatoka_shift.sdc
+    SIGNOFF FAIL sigatoka (not signed off): 30 passed; failed: rebuilt; not applicable: frozen, antenna, levels
+
+The two files differed only in the order of the register files' derate
+lines, which ``write_sdc`` gives in an order that changes from session to
+session, one line for each loaded copy of a macro's library. The views
+generator now writes each macro derate once, in sorted order
+(``flow/view_sdc.tcl``), and the committed SDC views were rewritten from it
+(``cab5cc8``); the LEF and Liberty views did not change. Two builds of the
+views from the same database gave equal files. A clean clone of
+``eef90f8``, with its views at ``cab5cc8``, rebuilt 1.0 to SIGNOFF PASS
+with the same figures as run 21 (:doc:`../runs/22-ndr-eco`), so ``cab5cc8``
+is the commit that rebuilds release 1.0 to SIGNOFF PASS; ``d2b94c7`` holds
+the same design and database.
+
 A build named 1.0 at ``3a71dc1`` (run 20, :doc:`../runs/20-read-enable`)
 did not meet the release bar (setup at SS -7.8 ps at the scheduler's head
 gate enables) and was not built from a clean clone of its own commit; it
@@ -104,10 +123,16 @@ Known limitations
   are typical only, and their power is the specification's 2.0 and 1.2 mW,
   so the paths that touch them and the IR figures are estimates.
 - After the link stalls behind a flit, a flit can carry two NDR while
-  three or more have waited about 30 cycles. The interface says that a flit
-  takes the NDRs that are waiting, up to six. The flits after it catch up;
-  the bench checks packing only up to two NDR behind a stall
-  (:doc:`verification`).
+  three or more have waited about 30 cycles, and after a stall a full queue
+  drains at four NDR a flit. The interface says that a flit takes the NDRs
+  that are waiting, up to six. Release 1.0's bench checks packing only up to
+  two NDR behind a stall (:doc:`verification`). With the full stall case of
+  release 1.1's bench, the ``backpressure`` run fails on 1.0's RTL at its
+  limit of 40 errors, the first of them::
+
+      ERROR [239] flit offered at edge 235 carried 2 NDR, but 3 had waited 2 edges or more (ages 32 28 24)
+
+  Release 1.1 fixes it.
 - One mutant, a clock gate's clock inverted on one staging entry, survives
   every zero-delay run. Static timing is the check that sees it
   (:doc:`verification`).

@@ -211,34 +211,91 @@ as 2, so the merger fetches nothing in a cycle where exactly one slot is
 free and fetches the entry a cycle later. Responses still come out
 complete and in order, so the function checks of the other runs pass.
 
-The ``backpressure`` run now starts with an NDR packing phase, which you
-can also run alone with ``+test=ndrpack`` (not one of the listed runs,
-because sign-off allows twelve). The interface requires a flit to take
-the NDRs that are waiting, up to six, and gives no time for a taken NDR to
-start waiting. The bench therefore requires every flit to carry at least
-as many NDRs, up to six, as were taken 16 or more edges before its beat 0
-was first offered and have not left in an earlier flit. The phase stalls
-a flit that carries one NDR while six more are taken, lets the next flit,
-which carries the six, send its beat 0, and holds ``link_tx_ready`` low
-again behind it.
-One NDR, and in a second round two, are taken four edges apart during
-the stall, which lasts about 30 edges, and the next flit must carry them
-all. With the mutation applied by hand to ``rtl/response_merger.sv``
-(bit 0 of ``window_space`` forced to 0), the ``backpressure`` and
-``ndrpack`` runs failed::
+The ``backpressure`` run starts with an NDR packing phase, which you can also
+run alone with ``+test=ndrpack`` (not one of the listed runs, because
+sign-off allows twelve). The interface requires a flit to take the NDRs that
+are waiting, up to six. Release 1.0's bench requires every flit to carry
+at least as many NDRs, up to six, as were taken 16 or more edges before its
+beat 0 was first offered on the link and have not left in an earlier flit;
+release 1.1's bench requires the same of NDRs taken two or more edges
+before, the bound that the interface now states. At 16 edges a merger that
+left out the NDRs arriving in the cycle in which beat 0 is formed passed the
+``backpressure`` run; at two edges it fails.
+
+In the release 1.0 bench the phase stalls a flit that carries one NDR while
+six more are taken, lets the next flit, which carries the six, send its beat
+0, and holds ``link_tx_ready`` low again behind it. One NDR, and in a second
+round two, are taken four edges apart during the stall, which lasts about 30
+edges, and the next flit must carry them all. With the mutation applied by
+hand to ``rtl/response_merger.sv`` (bit 0 of ``window_space`` forced to 0),
+the ``backpressure`` and ``ndrpack`` runs failed::
 
     ERROR [192] flit offered at edge 188 carried 1 NDR, but 2 had waited 16 edges or more (ages 40 36)
 
-On the unchanged RTL every run passes. In the sign-off of the release run
-(``runs/19-tree-balance.rst``) the mutant check drew the same mutant as
-number 29 and the ``backpressure`` run caught it.
+On the release 1.0 RTL every run of that bench passes. In the sign-off of
+the release run (``runs/19-tree-balance.rst``) the mutant check drew the same
+mutant as number 29 and the ``backpressure`` run caught it.
 
-The same rule fails on the unchanged RTL when three or more NDRs are taken
+The same rule fails on the release 1.0 RTL when three or more NDRs are taken
 behind a stalled flit that carries six, or nine or more behind a stalled
 flit that carries one. The next flit then carries two NDRs although more
-have waited about 30 edges, and the flits after it catch up. The phase
-therefore takes at most two NDRs behind the stalled flit, and the bench
-does not check NDR packing after longer stalls.
+have waited about 30 edges, and the flits after it catch up. The 1.0 phase
+therefore takes at most two NDRs behind the stalled flit and does not check
+NDR packing after longer stalls.
+
+NDR packing after long stalls
+-----------------------------
+
+Release 1.1 changes how the response merger fetches and counts NDRs
+(``eco/ndr_packing.patch``), and its bench checks the same rule after stalls
+of any length. The phase has three parts.
+
+* Eight directed stalls of 30 to 70 edges behind a flit with six NDRs or with
+  one, with 1 to 16 NDRs and up to four DRS taken behind the held beat.
+* Twelve directed stalls of beat 3, from 4 to 100 edges. One to 12 NDRs are
+  taken during the hold, 1 to 12 edges apart, some with DRS among them. In
+  four of the stalls 3 to 20 NDRs are taken behind the flit's beat 0 first,
+  so that the queue still holds entries while beat 3 waits. The next flit's
+  beat 0 is first offered when the held beat 3 leaves, so it owes every NDR
+  taken two or more edges before that, up to six.
+* 60 random stalls of 3 to 100 edges, each begun at a queue fill level drawn
+  from five bands (empty, 1 to 31, 32 to 63, 64 to 95, and 96 or more), while
+  NDRs and DRS arrive at random rates. About half of them start as beat 2
+  leaves, so that they hold beat 3.
+
+The phase fails unless it held a flit with six NDRs and three taken behind
+it, a flit with one and nine behind it, a beat 3 with three or more taken
+behind it in both the directed and the random stalls, and a random stall in
+each band. With ``+test=ndrpack`` the bench prints each flit's NDR count, the
+edges for which each of its beats was held, and the NDRs taken behind its
+beat 3.
+
+``signoff run signoff/sigatoka.toml --only design,bench`` gave the following
+results with release 1.1's bench (the ``tb/`` part of the patch).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Response merger
+     - ``backpressure``
+     - First failing line
+   * - Release 1.0
+     - fails
+     - ``ERROR [239] flit offered at edge 235 carried 2 NDR, but 3 had
+       waited 2 edges or more (ages 32 28 24)``
+   * - Release 1.1
+     - passes
+     -
+   * - Release 1.1, without the count of NDRs taken while a formed beat 0
+       waits behind a held beat 3
+     - fails
+     - ``ERROR [760] flit offered at edge 756 carried 1 NDR, but 3 had
+       waited 2 edges or more (ages 29 25 21)``
+
+The other eleven runs pass on all three. In a build of the bench without the
+directed stalls of beat 3, the merger without that count still fails seven
+times in the random stalls.
 
 Planted faults
 --------------

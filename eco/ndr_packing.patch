@@ -127,10 +127,23 @@ index 1d07a6f..95e3359 100644
  
      always_ff @(posedge spare_clk) begin
 diff --git a/tb/sigatoka_tb.sv b/tb/sigatoka_tb.sv
-index 1066fb8..c4ec965 100644
+index 1066fb8..8bbf269 100644
 --- a/tb/sigatoka_tb.sv
 +++ b/tb/sigatoka_tb.sv
-@@ -277,6 +277,12 @@ module sigatoka_tb;
+@@ -267,16 +267,22 @@ module sigatoka_tb;
+   longint ndr_run_start = -1;
+   longint ndr_run_last = -2;
+ 
+-  // NDR packing, by the edges at which the unsent NDRs were taken. The interface gives no time
+-  // for a taken NDR to start waiting, so a flit owes only those taken 16 edges (four flits) before.
++  // NDR packing, by the edges at which the unsent NDRs were taken. A flit owes every NDR taken
++  // two or more edges before its beat 0 is first offered (doc/interface.rst, Outbound flits).
+   bit ndr_pack_checking = 0;
+   bit ndr_pack_trace = 0;
+-  int ndr_pack_margin = 16;
++  int ndr_pack_margin = 2;
+   longint ndr_take_edges[$];
+   longint tx_sof_offer_edge = -1;
    longint ndr_flit_offer_edge = -1;
    int ndr_flit_due = 0;
    int ndr_pack_flits = 0;

@@ -72,12 +72,13 @@ also needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff run --only lock,design,bench,mutants`, coverage, the flow through global placement, `signoff run --early` on the placed database, and `scripts/check_placed.py` |
+| `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants` on release 1.0 and on release 1.1's patched RTL and bench (`make verify`, `make verify-eco`), the flow through global placement, `signoff run --early` on the placed database, and `scripts/check_placed.py` |
 | `make bench` | The testbench under `signoff` |
 | `make model` | The two Murphi models (outside CI) |
 | `make flow-place` | Synthesis through global placement |
 | `make backend` | Scan chains, clock trees (functional and shift), global and detailed routing, the timing ECO and two further ECO rounds on routed parasitics, each routing only the nets it changed, a threshold-voltage swap on the last routed database that changes no wire, fill, GDS and views (`flow/backend.mk`), about two hours on 12 threads; each ECO stage and the final one are timed in both modes at slow and fast and stop the build if a met class regresses |
-| `make signoff` | The back end to GDS and `make views`, the final stage's timing comparison (printed; it does not stop the sign-off), then the full `signoff run` with `SIGNOFF_FLAGS` (for example `--record`; about 13 minutes at 12 threads) and the project's checks on the final database (`make checks-final`). From a clean clone it took about two hours at 12 threads before sign-off |
+| `make signoff` | Release 1.0's back end to GDS and views, its final timing comparison, its full `signoff run` with `SIGNOFF_FLAGS` (for example `--record`) and `make checks-final`; then the ECO of release 1.1 (`make eco`), its timing comparison against 1.0, its full `signoff run` on `signoff/sigatoka_eco1.toml` and `make checks-eco`. Every check runs, and the target fails at the end if one of them failed |
+| `make eco` | Release 1.1 (`eco/eco.mk`): `eco/ndr_packing.patch` applied to a copy of the sources under `build/eco/source`, that copy synthesized with 1.0's settings, the changed endpoints found (`eco/find_changed_endpoints.py`), their cones carried into a copy of 1.0's final database, buffered, routed with every other wire held (`eco/stage_route.py`), timing repair of the ECO's cells in both modes at SS and FF, fill, GDS and views with AXI arcs (`eco/views.tcl`); `make eco-views-commit` copies the views into `views/1.1/` |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of both modes, with headed copies for review; `make views-commit` copies those into `views/`, which sign-off's `rebuilt` check compares |
 | `make layout-picture` | The layout picture above, from the final DEF |
 | `make checks` | The project's own checks: SLVT share, utilization, four-state reset, clock tree, clock slew, scan flush |
