@@ -94,11 +94,25 @@ eco_vars_7_cones := ECO_START_DB=$(ECO_START) ECO_CONES=$(ECO_BACKEND)/cones.txt
 eco_input_7_buffer := $(ECO_DB)/7_cones.odb
 eco_script_7_buffer := $(FLOW_ROOT)/eco/stage_buffer.tcl
 eco_extra_7_buffer := $(FLOW_ROOT)/eco/eco_procs.tcl $(FLOW_DIR)/eco_round_procs.tcl
+# Nets of release 1.0's setup paths within 30 ps at SS, which the ECO's
+# routes keep their wires and neighbours (eco/stage_route.py)
+ECO_CRITICAL_SLACK ?= 30
+$(ECO_REPORTS)/critical_nets.txt: $(ECO_START) $(BACKEND_RESULTS)/6_final.spef $(FLOW_ROOT)/eco/critical_nets.tcl \
+		$(FLOW_ROOT)/constraints/func.sdc
+	@echo "eco: near-critical nets of release 1.0"
+	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
+	@$(ECO_ORFS) NUM_CORES=1 run RUN_SCRIPT=$(FLOW_ROOT)/eco/critical_nets.tcl RUN_LOG_NAME_STEM=critical_nets \
+		FLOW_DIR=$(FLOW_DIR) FLOW_DB=$(BACKEND_DB) FLOW_SDC=$(FLOW_ROOT)/constraints/func.sdc \
+		FLOW_MACRO_LIBS="$(FLOW_MACRO_LIBS)" CORNERS=slow ECO_BASE_SPEF=$(BACKEND_RESULTS)/6_final.spef \
+		ECO_CRITICAL_SLACK=$(ECO_CRITICAL_SLACK) ECO_CRITICAL_NETS=$@ > $(ECO_LOGS)/critical_nets.log 2>&1 \
+		|| { tail -20 $(ECO_LOGS)/critical_nets.log; echo "eco: FAIL near-critical nets"; exit 1; }
+	@grep '^critical_nets: ' $(ECO_LOGS)/critical_nets.log
+
 eco_input_7_route := $(ECO_DB)/7_buffer.odb
 eco_script_7_route := $(FLOW_ROOT)/eco/stage_route.py
-eco_extra_7_route := $(FLOW_ROOT)/eco/wires.py
+eco_extra_7_route := $(FLOW_ROOT)/eco/wires.py $(ECO_REPORTS)/critical_nets.txt
 eco_vars_7_route := ECO_INPUT=7_buffer ECO_OUTPUT=7_route ECO_NETS=$(ECO_REPORTS)/7_buffer_nets.txt \
-	ECO_RECORD=$(ECO_REPORTS)/7_cones_before.txt
+	ECO_RECORD=$(ECO_REPORTS)/7_cones_before.txt ECO_KEEP_NETS=$(ECO_REPORTS)/critical_nets.txt
 eco_repair_extra = $(FLOW_ROOT)/eco/eco_procs.tcl $(FLOW_DIR)/eco_round_procs.tcl $(ECO_REPORTS)/7_route.spef \
 	$(FLOW_ROOT)/constraints/shift.sdc
 eco_input_7_setup := $(ECO_DB)/7_route.odb
@@ -118,9 +132,9 @@ eco_vars_7_hold_shift := ECO_INPUT=7_hold ECO_OUTPUT=7_hold_shift ECO_CHECK=hold
 	ECO_MARGIN=$(ECO_HOLD_MARGIN) ECO_SPEF=$(ECO_REPORTS)/7_route.spef ECO_SDC=$(FLOW_ROOT)/constraints/shift.sdc
 eco_input_7_reroute := $(ECO_DB)/7_hold_shift.odb
 eco_script_7_reroute := $(FLOW_ROOT)/eco/stage_route.py
-eco_extra_7_reroute := $(FLOW_ROOT)/eco/wires.py
+eco_extra_7_reroute := $(FLOW_ROOT)/eco/wires.py $(ECO_REPORTS)/critical_nets.txt
 eco_vars_7_reroute := ECO_INPUT=7_hold_shift ECO_OUTPUT=7_reroute ECO_NETS=$(ECO_REPORTS)/7_hold_shift_nets.txt \
-	ECO_RECORD=$(ECO_REPORTS)/7_route_netlist.txt
+	ECO_RECORD=$(ECO_REPORTS)/7_route_netlist.txt ECO_KEEP_NETS=$(ECO_REPORTS)/critical_nets.txt
 eco_input_6_final := $(ECO_DB)/7_reroute.odb
 eco_script_6_final := $(FLOW_ROOT)/eco/stage_final.tcl
 eco_vars_6_final := ECO_FINAL_INPUT=7_reroute ECO_ROUTES="7_route 7_reroute"

@@ -193,6 +193,40 @@ def clock_nets(block):
     return found
 
 
+# Nets whose wires lie within KEEP_DISTANCE_UM of a near-critical net of
+# release 1.0 on the same layer. Routing them again moved the capacitance of
+# the scheduler's head gate enable by 0.8 fF in a trial and its path by
+# 3.8 ps, so they are held with the near-critical nets themselves.
+KEEP_DISTANCE_UM = 1.0
+
+
+def nets_near(block, keep_names):
+    margin = int(KEEP_DISTANCE_UM * block.getDbUnitsPerMicron())
+    step = 4 * block.getDbUnitsPerMicron()
+    grid = {}
+    for name in keep_names:
+        net = block.findNet(name)
+        if net is None or net.getWire() is None:
+            continue
+        for layer, shape in wires.wire_boxes(net.getWire()):
+            box = (shape[0] - margin, shape[1] - margin, shape[2] + margin, shape[3] + margin)
+            for gx in range(box[0] // step, box[2] // step + 1):
+                for gy in range(box[1] // step, box[3] // step + 1):
+                    grid.setdefault((layer, gx, gy), []).append(box)
+    near = set()
+    for net in block.getNets():
+        if net.isSpecial() or net.getWire() is None or net.getName() in keep_names:
+            continue
+        for layer, shape in wires.wire_boxes(net.getWire()):
+            if any(shape[0] < box[2] and box[0] < shape[2] and shape[1] < box[3] and box[1] < shape[3]
+                   for gx in range(shape[0] // step, shape[2] // step + 1)
+                   for gy in range(shape[1] // step, shape[3] // step + 1)
+                   for box in grid.get((layer, gx, gy), ())):
+                near.add(net.getName())
+                break
+    return near
+
+
 # The nets named in the router's markers
 def marker_nets(path):
     names = set()
@@ -301,10 +335,17 @@ specials = {net.getName() for net in design.getBlock().getNets() if net.isSpecia
 clock_listed = sorted(set(names) & clocks)
 if clock_listed:
     fail(f"{len(clock_listed)} listed nets are clock nets (first {clock_listed[0]})")
+keep = set(read_names(os.environ["ECO_KEEP_NETS"]))
+keep_listed = sorted(set(names) & keep)
+if keep_listed:
+    fail(f"{len(keep_listed)} listed nets are near-critical nets of release 1.0 (first {keep_listed[0]})")
+kept = keep | nets_near(design.getBlock(), keep)
+progress(f"{len(keep)} near-critical nets of release 1.0 and {len(kept) - len(keep)} nets beside them stay held")
 cells, crossing = nets_over_new_cells(design.getBlock(), set(names))
-progress(f"{len(crossing - clocks)} held nets cross the pins of {cells} new or moved cells and are routed again;"
-         f" {len(crossing & clocks)} clock nets among them stay held")
-released = sorted(crossing - clocks)
+progress(f"{len(crossing - clocks - kept)} held nets cross the pins of {cells} new or moved cells and are routed"
+         f" again; {len(crossing & clocks)} clock nets and {len((crossing - clocks) & kept)} near-critical ones"
+         f" among them stay held")
+released = sorted(crossing - clocks - kept)
 del design
 
 # Route, and route the nets of any marker again with the listed ones
@@ -313,7 +354,7 @@ for attempt in range(1, ATTEMPTS + 1):
     design, listed, held, markers = route(names + released, final_iterations, attempt)
     if not markers:
         break
-    blocking = sorted(name for name in marker_nets(drc_report) - set(listed) - clocks
+    blocking = sorted(name for name in marker_nets(drc_report) - set(listed) - clocks - kept
                       if design.getBlock().findNet(name) is not None and name not in specials)
     if attempt == ATTEMPTS or not blocking:
         fail(f"{markers} violations left, see {drc_report}")
