@@ -1,5 +1,30 @@
+Releases
+========
+
+Release 1.1, in development
+---------------------------
+
+Release 1.1 is release 1.0 with the response merger's NDR fetch and count
+fixed, so that after a stall of the link a flit carries the NDRs that are
+waiting, up to six, as the interface states (Outbound flits). It is made as
+a functional ECO on 1.0's routed database (``eco/``, ``make eco``), and
+its Liberty views give the AXI ports arcs related to ``clk``
+(:doc:`integration`).
+
+Release 1.1 is not released and not signed off. Its patched RTL and bench
+pass ``make verify-eco`` (bench 16 of 16 items, 100% of lines and 99.3% of
+branches, 29 of 30 and 20 of 20 mutants caught), and on the ECO's placed
+database sign-off's equivalence, structure and placement checks pass. The
+ECO's routed database did not yet keep release 1.0's setup at SS in its
+trials, so its repair, GDS and views were not built, and its sign-off
+(``signoff/sigatoka_eco1.toml``) and release run were not made
+(:doc:`../runs/22-ndr-eco`). Two findings of the change's review stay
+open: the interface's DRS rule when a beat 0 waits behind a held beat,
+and two credit-pool branches that no run reaches
+(:doc:`design_review`, R20 and R21).
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Sigatoka-MUX is the LD-ID flit demultiplexer and response
 merger with four LDs, laid out flat on ASAP7 at 127.008 x 190.080 um with
@@ -48,7 +73,7 @@ gate enables) and was not built from a clean clone of its own commit; it
 is withdrawn and replaced by this release.
 
 Building the release
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 From a clean clone, with the tools of the README installed:
 
@@ -70,7 +95,7 @@ about 15 minutes and ``make checks-final`` about 8 more; it ended at
 ``make`` stops before the checks; run ``make checks-final`` then.
 
 What is signed off
-------------------
+~~~~~~~~~~~~~~~~~~
 
 The recorded sign-off passed every check that applies, in both modes at
 SS, TT and FF. The main figures are below, and the README's target table
@@ -113,7 +138,7 @@ gives the rest.
        flush pass; core insertion 320.6 ps and skew 74.9 ps at SS
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 - Setup at SS has 2.4 ps of margin, at the head register's clock-gate
   enables from ``mc_req_ready``. The last ECO round's route leaves that

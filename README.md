@@ -132,17 +132,33 @@ that the build reads. A build named 1.0 at `3a71dc1`
 (run [20](runs/20-read-enable.rst)) did not meet the release bar and is
 withdrawn. The release notes are in [doc/release.rst](doc/release.rst).
 
+## Release 1.1, in development
+
+Release 1.1 fixes the NDR packing after link stalls as a functional ECO on
+release 1.0's routed database (`make eco`, [doc/release.rst](doc/release.rst)),
+with AXI arcs in its Liberty views. It is not released and not signed off:
+its patched RTL and bench pass `make verify-eco`, and sign-off's
+equivalence, structure and placement checks pass on the ECO's placed
+database, but the ECO's routed database did not yet keep 1.0's setup at SS
+in its trials, so its sign-off and release run were not made
+([22](runs/22-ndr-eco.rst)). The views generator now writes the register
+files' derates once and sorted, since a clean build of `df7ecae` failed
+the `rebuilt` check on their order; a clean clone of `eef90f8` with its
+views at `cab5cc8` rebuilt release 1.0 to SIGNOFF PASS with run 21's
+figures ([22](runs/22-ndr-eco.rst)).
+
 ## Open items
 
 Nothing stands in `signoff/pending`. The limitations of release 1.0:
 
-- NDR packing after long stalls: the `backpressure` run found that after
-  the link stalls behind a flit, a flit can carry two NDR while three or
-  more have waited about 30 cycles, against the interface's rule that a
-  flit takes the NDRs that are waiting, up to six. The flits after it catch
-  up, and the workload's rates are met. Neither the RTL nor the rule was
-  changed; the bench checks packing only up to two NDR behind a stall
-  ([doc/verification.rst](doc/verification.rst)).
+- NDR packing after long stalls: after the link stalls behind a flit, a
+  flit can carry two NDR while three or more have waited about 30 cycles,
+  against the interface's rule that a flit takes the NDRs that are waiting,
+  up to six. Release 1.0's bench checks packing only up to two NDR behind a
+  stall ([doc/verification.rst](doc/verification.rst)). Release 1.1's bench
+  (`eco/ndr_packing.patch`) checks the full case, and its `backpressure` run
+  fails on 1.0's RTL at its limit of 40 errors, the first
+  `ERROR [239] flit offered at edge 235 carried 2 NDR, but 3 had waited 2 edges or more (ages 32 28 24)`.
 - One mutant (a clock gate's clock inverted on one staging entry) survives
   every zero-delay run; [doc/verification.rst](doc/verification.rst) gives
   the reason and the check that would see it.
@@ -153,8 +169,6 @@ Nothing stands in `signoff/pending`. The limitations of release 1.0:
   the flow's timing, and the swap stage (`5_eco_vt`) brings it back by
   giving three buffers on those paths their SLVT twins, without a route
   ([21](runs/21-vt-swap.rst)). Every cell left on those paths is SLVT.
-- `make signoff` stops before `make checks-final` when the sign-off fails
-  (as opposed to OPEN or PASS); in run 20 the checks were run by hand.
 - The project's clock-path slew check (`scripts/clock_slew.py`)
   reports not applicable, since no SDC sets a clock-path transition
   limit; clock-pin slew is judged by sign-off's `clocks` check.
