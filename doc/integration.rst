@@ -293,9 +293,10 @@ Create the clocks in the chip's SDC as below, with the chip's own names for
 the root and the master's divider register. When the block is read as its
 netlist with SPEF, also create ``axi_clk`` inside it on the divider mux
 output, which ``constraints/func.sdc`` finds from the AXI reset synchronizer
-(``_75241_`` in this netlist). When it is read as its Liberty view, the AXI
-ports have arcs to ``clk`` (see AXI arcs in the Liberty), and the multicycle
-paths below give them the AXI cycle.
+(``_75241_`` in this netlist). Release 1.0's committed Liberty views have
+no AXI arcs. The views that ``eco/views.tcl`` writes, release 1.1's, give
+the AXI ports arcs to ``clk`` (see AXI arcs in the Liberty), and the
+multicycle paths below give them the AXI cycle.
 
 .. code-block:: tcl
 
@@ -330,7 +331,9 @@ paths below give them the AXI cycle.
 AXI arcs in the Liberty
 -----------------------
 
-The Liberty views built by ``eco/views.tcl`` give the AXI ports the same
+The Liberty views built by ``eco/views.tcl`` (release 1.1's views, not yet
+committed; the figures below come from views that it wrote from run 21's
+final database) give the AXI ports the same
 kinds of arc as the other ports, all related to the rising edge of ``clk``:
 setup and hold arcs on the inputs and clock-to-output arcs on the outputs.
 Each arc counts the whole AXI clock path from the ``clk`` pin through the

@@ -17,19 +17,23 @@ start = "build/backend/db/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "a functional ECO of the response merger's NDR fetch logic, which touches no port, pin, outline or clock-tree cell"
 
-# Bounds of the ECO (eco/)
+# Bounds of the ECO (eco/): the 23 changed endpoints' cones hold 270 cells,
+# of which equal gates of the database serve some, plus buffers at far
+# leaves and the repair's cells; every other cell is held in place; the
+# changed nets, those over the new cells' pins and those of a router
+# marker are routed again, a few percent of the 62,000 signal nets
 [[goal]]
 figure = "cells_added"
-max = 600
+max = 400
 
 [[goal]]
 figure = "cells_removed"
-max = 600
-
-[[goal]]
-figure = "cells_moved"
 max = 200
 
 [[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
 figure = "nets_rerouted"
-max = 1500
+max = 2000
