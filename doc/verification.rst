@@ -293,7 +293,12 @@ results with release 1.1's bench (the ``tb/`` part of the patch).
      - ``ERROR [760] flit offered at edge 756 carried 1 NDR, but 3 had
        waited 2 edges or more (ages 29 25 21)``
 
-The other eleven runs pass on all three. In a build of the bench without the
+The other eleven runs pass on all three. ``make verify-eco`` runs the
+bench, coverage and mutants on release 1.1's patched RTL; it passed 16 of
+16 bench items, 100% of lines and 99.3% of branches (``rtl/credit_pool.sv``
+lines 190 and 191, the owed credits held at zero, are no longer reached),
+and 29 of 30 mutants and 20 of 20 in control logic, with the same survivor
+as release 1.0. In a build of the bench without the
 directed stalls of beat 3, the merger without that count still fails seven
 times in the random stalls.
 
