@@ -348,13 +348,15 @@ progress(f"{len(crossing - clocks - kept)} held nets cross the pins of {cells} n
 released = sorted(crossing - clocks - kept)
 del design
 
-# Route, and route the nets of any marker again with the listed ones
+# Route, and route the held nets of any marker again with the listed ones,
+# those beside the near-critical nets too, but never a clock net or a
+# near-critical net itself
 final_iterations = int(os.environ["BACKEND_ROUTE_ITERATIONS"])
 for attempt in range(1, ATTEMPTS + 1):
     design, listed, held, markers = route(names + released, final_iterations, attempt)
     if not markers:
         break
-    blocking = sorted(name for name in marker_nets(drc_report) - set(listed) - clocks - kept
+    blocking = sorted(name for name in marker_nets(drc_report) - set(listed) - clocks - keep
                       if design.getBlock().findNet(name) is not None and name not in specials)
     if attempt == ATTEMPTS or not blocking:
         fail(f"{markers} violations left, see {drc_report}")
