@@ -196,7 +196,7 @@ def clock_nets(block):
 # Nets whose wires lie within KEEP_DISTANCE_UM of a near-critical net of
 # release 1.0 on the same layer. Routing them again moved the capacitance of
 # the scheduler's head gate enable by 0.8 fF in a trial and its path by
-# 3.8 ps, so they are held with the near-critical nets themselves.
+# 3.7 ps, so they are held with the near-critical nets themselves.
 KEEP_DISTANCE_UM = 1.0
 
 

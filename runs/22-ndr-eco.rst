@@ -7,8 +7,9 @@ have waited. A later clean build of ``df7ecae`` also ended SIGNOFF FAIL on
 the ``rebuilt`` check. This record covers the fix of the views generator
 and the clean rebuild of 1.0 with it, the cause of the packing miss and its
 RTL fix, and the ECO flow that carries the fix into 1.0's routed database,
-which is not finished: its routed database misses setup at SS, and neither
-its sign-off nor the release run of 1.1 was made.
+which is not finished: no route of it both ended without router markers
+and kept 1.0's setup at SS, and neither its sign-off nor the release run
+of 1.1 was made.
 
 Views generator and the final stage's summary
 ---------------------------------------------
@@ -145,6 +146,16 @@ equal those of the clean rebuild above):
      - 1,430
      - 11 after 30 iterations
      - not timed
+   * - Also release 1.0's near-critical nets and the 4,331 nets within
+       1 um of them held
+     - 1,312
+     - 2 after 30 iterations
+     - not timed
+   * - Also one of those neighbours routed again, from a marker
+     - 1,313
+     - 1 after 30 iterations: a short on M2 at (93.60, 44.15) um between
+       ``eco1_leaf_3_net`` and ``u_response_merger.beat_low[10]``
+     - not timed
 
 The causes read from those trials: the core reset synchronizer's output
 net took two new gates about 20 um away and grew from 0.25 to 6.1 fF,
@@ -152,18 +163,33 @@ which slowed every reset path; eleven clock-tree nets had been routed
 again in the second trial; and in the third the nets of the head gate
 path were not routed, but their capacitance grew with the new neighbours
 (``u_ld_scheduler.u_head_gate.enable`` 11.34 to 12.10 fF,
-``net2193`` 19.95 to 20.41 fF), which moved that path by 3.8 ps. The ECO's
+``net2193`` 19.95 to 20.41 fF), which moved that path by 3.7 ps. The ECO's
 own paths need the repair stages (``eco/stage_repair.tcl``), which were not
 reached.
+
+The last two trials keep the scheduler's near-critical nets (the nine
+nets of 1.0's setup paths within 30 ps at SS, all on the ``mc_req_ready``
+paths to the head gate copies, ``eco/critical_nets.tcl``) and their
+neighbours held, but the router then left markers where two of the new
+leaf buffers stand beside their registers in a dense spot at the east
+side, so neither reached the timing check. Each trial took 13 to 25
+minutes at 12 threads, most of it pin access and the stubborn-tile
+iterations of the detailed router.
 
 What was not done
 -----------------
 
-The ECO's routed database does not yet keep 1.0's setup at SS, so the
-repair, final, GDS and views stages of release 1.1, its sign-off
-(``signoff/sigatoka_eco1.toml``, with its ``[frozen]`` table and goals),
-``make checks-eco`` and the release run were not made, and ``views/1.1/``
-does not exist. The next step is to keep the route away from the
-scheduler's nets: hold the nets near the head gate path out of the set
-that is routed again, and route the changed nets with those held wires'
-neighbourhood blocked in the scratch session.
+No ECO route of the current scripts ended without markers, and none that
+did kept 1.0's setup at SS, so the repair, final, GDS and views stages of
+release 1.1, its sign-off (``signoff/sigatoka_eco1.toml``, with its
+``[frozen]`` table and goals), ``make checks-eco``, ``views/1.1/`` and the
+release run were not made. The next steps are to legalize the leaf
+buffers away from the dense spot (or let the marker release reach a
+routed net's neighbours on both sides), time the first route without
+markers, and then let the repair stages size the ECO's own cells, whose
+read-pointer paths missed by 18.3 ps in the third trial.
+
+All trials ran on a copy of run 21's build (``/var/cache`` dev build, not
+a clean clone), whose 1.0 databases equal the clean rebuild's. ``make ci``
+(``.ci/run`` with an empty ``HOME``, on a clean clone of ``2305c9b``)
+passed, with ``make verify-eco`` among its steps.

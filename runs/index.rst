@@ -261,6 +261,24 @@ named. A dash means that the stage does not give the figure.
      - 0
      - 0; DRC, LVS and routing passed
      - 9,557.5
+   * - :doc:`22-ndr-eco`, release 1.0 rebuilt
+     - clean clone of ``eef90f8``, views at ``cab5cc8``
+     - everything from synthesis, GDS, views, full sign-off, own checks
+     - +2.4 (sign-off)
+     - 0
+     - +2.3 (sign-off, FF)
+     - 0
+     - 0; DRC, LVS and routing passed
+     - 9,557.5
+   * - :doc:`22-ndr-eco`, ECO trials of release 1.1
+     - dev build (copy of run 21's), ``327b47b`` to ``3396910`` work trees
+     - ECO cones and route on 1.0's final database; no route both clean and timed
+     - -22.7 to -21.6 (flow, after the route)
+     - \-
+     - \-
+     - \-
+     - 0 to 32 router markers
+     - \-
 
 Records of runs that checked the function are :doc:`02-first-bench`,
 :doc:`03-mutants` and :doc:`06-reset-xcheck`.
