@@ -81,6 +81,10 @@ ECO_SETTINGS = $(FLOW_DIR)/config.mk $(FLOW_DIR)/load.tcl $(FLOW_DIR)/backend_pr
 # changed, and the final stage
 ECO_STAGES := 7_cones 7_buffer 7_route 7_setup 7_hold 7_hold_shift 7_reroute 6_final
 
+# Distance (um) from a register beyond which its new loads get a buffer
+# beside it (eco/stage_eco_cones.tcl)
+ECO_LEAF_DISTANCE_UM ?= 10
+
 # Margins of the ECO's repair, ps
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 10
@@ -90,7 +94,7 @@ eco_script_7_cones := $(FLOW_ROOT)/eco/stage_eco_cones.tcl
 eco_extra_7_cones := $(ECO_BACKEND)/cones.txt
 eco_vars_7_cones := ECO_START_DB=$(ECO_START) ECO_CONES=$(ECO_BACKEND)/cones.txt ECO_PREFIX=$(ECO_PREFIX) \
 	ECO_OUTPUT=7_cones ECO_TIE_HIGH=TIEHIx1_ASAP7_75t_L ECO_TIE_LOW=TIELOx1_ASAP7_75t_L \
-	ECO_LEAF_BUFFER=BUFx4f_ASAP7_75t_SL ECO_LEAF_DISTANCE_UM=10
+	ECO_LEAF_BUFFER=BUFx4f_ASAP7_75t_SL ECO_LEAF_DISTANCE_UM=$(ECO_LEAF_DISTANCE_UM)
 eco_input_7_buffer := $(ECO_DB)/7_cones.odb
 eco_script_7_buffer := $(FLOW_ROOT)/eco/stage_buffer.tcl
 eco_extra_7_buffer := $(FLOW_ROOT)/eco/eco_procs.tcl $(FLOW_DIR)/eco_round_procs.tcl
