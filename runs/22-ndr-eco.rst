@@ -110,9 +110,13 @@ endpoints are 21 register D pins (``ndr_read_pointer``, ``ndr_arrivals``,
 ``link_tx_data`` and ``spare_data``) and the read enables of both NDR
 register files. ``eco/stage_eco_cones.tcl`` builds their cones (270 cells)
 in a copy of 1.0's final database, sweeps the dead gates and places the
-new cells with every other cell locked; on that database and the next
-stage's, sign-off's ``equiv`` (6 of 6), ``structure`` and ``placement``
-checks passed.
+new cells with every other cell locked. On the buffer stage's database,
+sign-off's ``equiv`` (6 of 6), ``structure`` (7 of 7) and ``placement``
+(4 of 4) checks passed, with a scratch configuration made from
+``signoff/sigatoka_eco1.toml`` with ``files.odb`` set to that database and
+without its ``[frozen]`` table, goals and views; they passed again
+on the cones of the last trials (equal gates reused, eight register
+leaves buffered at ``ECO_LEAF_DISTANCE_UM=20``).
 
 ``eco/stage_route.py`` routes the changed nets with every other net held
 as a special net with its wire's shapes, and copies the new wires into a
