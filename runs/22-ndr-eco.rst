@@ -160,6 +160,11 @@ equal those of the clean rebuild above):
      - 1 after 30 iterations: a short on M2 at (93.60, 44.15) um between
        ``eco1_leaf_3_net`` and ``u_response_merger.beat_low[10]``
      - not timed
+   * - Leaves buffered only beyond 20 um (8 buffers)
+     - 1,292
+     - 2 after 30 iterations: shorts on M2 at (93.5 to 93.7, 44.15) um
+       between ``u_response_merger.beat_low[10]`` and two routed nets
+     - not timed
 
 The causes read from those trials: the core reset synchronizer's output
 net took two new gates about 20 um away and grew from 0.25 to 6.1 fF,
@@ -176,7 +181,8 @@ nets of 1.0's setup paths within 30 ps at SS, all on the ``mc_req_ready``
 paths to the head gate copies, ``eco/critical_nets.tcl``) and their
 neighbours held, but the router then left markers where two of the new
 leaf buffers stand beside their registers in a dense spot at the east
-side, so neither reached the timing check. Each trial took 13 to 25
+side, so none of them reached the timing check; with the leaves buffered
+only beyond 20 um the markers stayed at the same spot. Each trial took 13 to 25
 minutes at 12 threads, most of it pin access and the stubborn-tile
 iterations of the detailed router.
 
