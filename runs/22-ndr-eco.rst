@@ -176,7 +176,7 @@ path were not routed, but their capacitance grew with the new neighbours
 own paths need the repair stages (``eco/stage_repair.tcl``), which were not
 reached.
 
-The last two trials keep the scheduler's near-critical nets (the nine
+The last three trials keep the scheduler's near-critical nets (the nine
 nets of 1.0's setup paths within 30 ps at SS, all on the ``mc_req_ready``
 paths to the head gate copies, ``eco/critical_nets.tcl``) and their
 neighbours held, but the router then left markers where two of the new
