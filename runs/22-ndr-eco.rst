@@ -186,6 +186,22 @@ only beyond 20 um the markers stayed at the same spot. Each trial took 13 to 25
 minutes at 12 threads, most of it pin access and the stubborn-tile
 iterations of the detailed router.
 
+A separate trial of the special-net route, on a test case of 119 nets in
+a copy of run 21's database (100 nets of ``u_response_merger`` registers
+and the nets of six moved gates), ended with 0 router markers but failed
+sign-off's ``routing`` check with 34 corner-spacing violations on M2 and
+M3, each between a routed net and a held one: the detailed router does not
+check corner spacing against special shapes. So a route of
+``eco/stage_route.py`` without markers is not yet a clean route. Another
+method passed on the same case: keep every other net's wire as a regular
+wire with its guides taken off (the detailed router then leaves it alone),
+route the listed nets globally with the kept wires taken out of the
+capacity and in detail, and copy their wires into a fresh read of the
+input. It ended with 0 markers, every other net's wire unchanged (all
+127,105 other instances and nets compared as text), and ``PASS routing 5
+of 5 items`` in sign-off, but took 75 minutes at three threads, 32 of them
+in a pin access that used one thread. It was not put into the flow.
+
 What was not done
 -----------------
 
@@ -193,8 +209,10 @@ No ECO route of the current scripts ended without markers, and none that
 did kept 1.0's setup at SS, so the repair, final, GDS and views stages of
 release 1.1, its sign-off (``signoff/sigatoka_eco1.toml``, with its
 ``[frozen]`` table and goals), ``make checks-eco``, ``views/1.1/`` and the
-release run were not made. The next steps are to legalize the leaf
-buffers away from the dense spot (or let the marker release reach a
+release run were not made. The next steps are to move the route stage to
+the method that kept regular wires (the special-net route's clean results
+can still break corner spacing), to legalize the leaf buffers away from
+the dense spot (or let the marker release reach a
 routed net's neighbours on both sides), time the first route without
 markers, and then let the repair stages size the ECO's own cells, whose
 read-pointer paths missed by 18.3 ps in the third trial.
