@@ -50,11 +50,15 @@ signoff: backend-gds backend-views views
 	@failed=""; \
 	$(MAKE) --no-print-directory $(BACKEND_REPORTS)/6_final_timing_compare.txt || failed="$$failed final-timing"; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
-	$(MAKE) --no-print-directory checks-final || failed="$$failed checks-final"; \
+	mkdir -p build/checks build/eco/checks; \
+	$(MAKE) --no-print-directory checks-final 2>&1 | tee build/checks/checks-final.log; \
+	[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed checks-final"; \
 	$(MAKE) --no-print-directory eco || { echo "signoff: FAIL the ECO build stopped"; exit 1; }; \
 	$(MAKE) --no-print-directory eco-timing-compare || failed="$$failed eco-final-timing"; \
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed eco-signoff"; \
-	$(MAKE) --no-print-directory checks-eco || failed="$$failed checks-eco"; \
+	$(MAKE) --no-print-directory checks-eco 2>&1 | tee build/eco/checks/checks.log; \
+	[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed checks-eco"; \
+	$(MAKE) --no-print-directory eco-compare || failed="$$failed eco-compare"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
 	echo "signoff: PASS, both sign-offs and every check"
 

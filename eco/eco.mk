@@ -19,7 +19,7 @@ ECO_VIEWS_COMMITTED := $(FLOW_ROOT)/views/1.1
 ECO_START := $(BACKEND_DB)/6_final.odb
 ECO_BASE_SYNTH := $(FLOW_RESULTS)/1_synth.v
 
-.PHONY: eco eco-source eco-synth eco-views eco-views-commit eco-timing-compare checks-eco FORCE_ECO
+.PHONY: eco eco-source eco-synth eco-views eco-views-commit eco-timing-compare checks-eco eco-compare FORCE_ECO
 
 FORCE_ECO:
 
@@ -85,9 +85,13 @@ ECO_STAGES := 7_cones 7_buffer 7_route 7_setup 7_hold 7_hold_shift 7_reroute 6_f
 # beside it (eco/stage_eco_cones.tcl)
 ECO_LEAF_DISTANCE_UM ?= 10
 
-# Margins of the ECO's repair, ps
+# Margins of the ECO's repair, ps. Release 1.0's own hold endpoints lie
+# 2.3 ps above zero at FF and their cells are held, so a hold margin above
+# that made the repair insert buffers at held registers, which stopped it
+# (RSZ-3009 at u_response_merger.window_unclaimed[2], no free load); the
+# hold repair therefore mends the ECO's violations alone.
 ECO_SETUP_MARGIN ?= 10
-ECO_HOLD_MARGIN ?= 10
+ECO_HOLD_MARGIN ?= 0
 
 eco_input_7_cones := $(ECO_START)
 eco_script_7_cones := $(FLOW_ROOT)/eco/stage_eco_cones.tcl
@@ -274,3 +278,13 @@ ECO_CHECK_VARS = CHECKS_BUILD=$(ECO_BUILD)/checks CHECK_SYNTH=$(ECO_SYNTH) \
 
 checks-eco:
 	$(MAKE) --no-print-directory checks $(ECO_CHECK_VARS)
+
+# Before-and-after table of release 1.0 and the ECO from both sign-off
+# reports and the logs of both runs of the project's checks (make signoff
+# writes those logs)
+eco-compare:
+	$(FLOW_PYTHON) $(FLOW_ROOT)/eco/compare_releases.py \
+		--before $(FLOW_ROOT)/build/signoff/sigatoka/report.json \
+		--after $(FLOW_ROOT)/build/signoff/sigatoka-eco1/report.json \
+		--before-checks $(FLOW_ROOT)/build/checks/checks-final.log \
+		--after-checks $(ECO_BUILD)/checks/checks.log --out $(ECO_BUILD)/compare.rst

@@ -34,10 +34,11 @@ foreach clock $clocks {
 # Repair on the ECO's cells and nets alone
 hold_unchanged [file join $reports 7_cones_before.txt]
 if {$check == "setup"} {
-    # Size and swap only: the rebuffering move needs the global router's
-    # grid, which a session on a routed database does not have, and stopped
-    # with a segmentation fault in makeBufferedNetGroute
-    repair_timing -setup -setup_margin $::env(ECO_MARGIN) -skip_buffering -skip_gate_cloning
+    # Size and swap only: the rebuffering and buffer-removal moves need the
+    # global router's grid, which a session on a routed database does not
+    # have, and each stopped with a segmentation fault in
+    # makeBufferedNetGroute
+    repair_timing -setup -setup_margin $::env(ECO_MARGIN) -skip_buffering -skip_buffer_removal -skip_gate_cloning
 } else {
     unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
     repair_timing -hold -hold_margin $::env(ECO_MARGIN)

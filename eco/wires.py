@@ -176,86 +176,3 @@ def wire_boxes(wire):
         elif name == "RECT" and point is not None:
             yield layer, (point[0] + args[0], point[1] + args[1], point[0] + args[2], point[1] + args[3])
 
-
-# Turn a net's wire into special shapes of the same geometry. The path
-# iterator gives segments and vias; the router's patches (RECT) come from
-# the decoder, offset from the point before them.
-#
-# The router's checker does not merge a special net's patch with the via
-# enclosure that it only abuts, and then reports end-of-line and spacing
-# markers at the patch that the same regular wire does not have. So each
-# patch is stretched to its point wherever the added strip lies inside one
-# shape of the net on that layer, which leaves the net's outline unchanged.
-def hold_as_special(net):
-    wire = net.getWire()
-    shapes = 0
-    if wire is not None:
-        tech = net.getBlock().getTech()
-        swire = odb.dbSWire.create(net, "ROUTED")
-        outlines = {}
-        iterator = odb.dbWirePathItr()
-        iterator.begin(wire)
-        path = odb.dbWirePath()
-        while iterator.getNextPath(path):
-            shape = odb.dbWirePathShape()
-            while iterator.getNextShape(shape):
-                geometry = shape.shape
-                if geometry.isVia():
-                    via = geometry.getTechVia()
-                    if via is None:
-                        raise RuntimeError(f"hold_as_special: block via {geometry.getVia().getName()} in {net.getName()}")
-                    x, y = geometry.getViaXY()
-                    odb.dbSBox.create(swire, via, x, y, "NONE")
-                    for box in via.getBoxes():
-                        outlines.setdefault(box.getTechLayer().getName(), []).append(
-                            (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
-                else:
-                    odb.dbSBox.create(swire, geometry.getTechLayer(), geometry.xMin(), geometry.yMin(),
-                                      geometry.xMax(), geometry.yMax(), "NONE")
-                    outlines.setdefault(geometry.getTechLayer().getName(), []).append(
-                        (geometry.xMin(), geometry.yMin(), geometry.xMax(), geometry.yMax()))
-                shapes += 1
-        layer = None
-        point = None
-        for name, args in decoded_ops(wire):
-            if name == "PATH":
-                layer = args[0]
-                point = None
-            elif name in ("POINT", "POINT_EXT"):
-                point = args[:2]
-            elif name in ("TECH_VIA", "VIA"):
-                point = None
-            elif name == "RECT":
-                if point is None:
-                    raise RuntimeError(f"hold_as_special: a patch in {net.getName()} follows no point of its path")
-                patch = (point[0] + args[0], point[1] + args[1], point[0] + args[2], point[1] + args[3])
-                patch = stretch_patch(patch, point, outlines.get(layer, []))
-                odb.dbSBox.create(swire, tech.findLayer(layer), *patch, "NONE")
-                shapes += 1
-            elif name in ("JUNCTION", "SHORT", "VWIRE", "RULE"):
-                raise RuntimeError(f"hold_as_special: {name} in the wire of {net.getName()}")
-        odb.dbWire_destroy(wire)
-    net.clearGuides()
-    net.setSpecial()
-    for iterm in net.getITerms():
-        iterm.setSpecial()
-    return shapes
-
-
-def stretch_patch(patch, point, outlines):
-    x1, y1, x2, y2 = patch
-    stretched = (min(x1, point[0]), min(y1, point[1]), max(x2, point[0]), max(y2, point[1]))
-    strips = []
-    if stretched[0] < x1:
-        strips.append((stretched[0], stretched[1], x1, stretched[3]))
-    if stretched[2] > x2:
-        strips.append((x2, stretched[1], stretched[2], stretched[3]))
-    if stretched[1] < y1:
-        strips.append((stretched[0], stretched[1], stretched[2], y1))
-    if stretched[3] > y2:
-        strips.append((stretched[0], y2, stretched[2], stretched[3]))
-    for strip in strips:
-        if not any(box[0] <= strip[0] and box[1] <= strip[1] and strip[2] <= box[2] and strip[3] <= box[3]
-                   for box in outlines):
-            return patch
-    return stretched
