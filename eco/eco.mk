@@ -102,25 +102,43 @@ eco_vars_7_cones := ECO_START_DB=$(ECO_START) ECO_CONES=$(ECO_BACKEND)/cones.txt
 eco_input_7_buffer := $(ECO_DB)/7_cones.odb
 eco_script_7_buffer := $(FLOW_ROOT)/eco/stage_buffer.tcl
 eco_extra_7_buffer := $(FLOW_ROOT)/eco/eco_procs.tcl $(FLOW_DIR)/eco_round_procs.tcl
-# Nets of release 1.0's setup paths within 30 ps at SS, which the ECO's
-# routes keep their wires and neighbours (eco/stage_route.py)
+# Nets of release 1.0's setup paths within 30 ps at SS, whose wires the
+# ECO's routes keep, with their neighbours, and keep other routes away from
+# (eco/stage_route.py); and nets of its hold paths within 10 ps at FF in
+# each mode, whose wires and neighbours are kept too. One corner and mode a
+# session.
 ECO_CRITICAL_SLACK ?= 30
-$(ECO_REPORTS)/critical_nets.txt: $(ECO_START) $(BACKEND_RESULTS)/6_final.spef $(FLOW_ROOT)/eco/critical_nets.tcl \
-		$(FLOW_ROOT)/constraints/func.sdc
-	@echo "eco: near-critical nets of release 1.0"
+ECO_HOLD_CRITICAL_SLACK ?= 10
+ECO_CRITICAL_LISTS := critical_nets hold_nets_func hold_nets_shift
+eco_critical_critical_nets := CORNERS=slow ECO_CRITICAL_CHECK=setup ECO_CRITICAL_MODE=func \
+	ECO_CRITICAL_SDC=$(FLOW_ROOT)/constraints/func.sdc ECO_CRITICAL_SLACK=$(ECO_CRITICAL_SLACK)
+eco_critical_hold_nets_func := CORNERS=fast ECO_CRITICAL_CHECK=hold ECO_CRITICAL_MODE=func \
+	ECO_CRITICAL_SDC=$(FLOW_ROOT)/constraints/func.sdc ECO_CRITICAL_SLACK=$(ECO_HOLD_CRITICAL_SLACK)
+eco_critical_hold_nets_shift := CORNERS=fast ECO_CRITICAL_CHECK=hold ECO_CRITICAL_MODE=shift \
+	ECO_CRITICAL_SDC=$(FLOW_ROOT)/constraints/shift.sdc ECO_CRITICAL_SLACK=$(ECO_HOLD_CRITICAL_SLACK)
+
+define eco_critical
+$(ECO_REPORTS)/$(1).txt: $(ECO_START) $(BACKEND_RESULTS)/6_final.spef $(FLOW_ROOT)/eco/critical_nets.tcl \
+		$(FLOW_ROOT)/constraints/func.sdc $(FLOW_ROOT)/constraints/shift.sdc
+	@echo "eco: near-critical nets of release 1.0 ($(1))"
 	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
-	@$(ECO_ORFS) NUM_CORES=1 run RUN_SCRIPT=$(FLOW_ROOT)/eco/critical_nets.tcl RUN_LOG_NAME_STEM=critical_nets \
+	@$$(ECO_ORFS) NUM_CORES=1 run RUN_SCRIPT=$(FLOW_ROOT)/eco/critical_nets.tcl RUN_LOG_NAME_STEM=$(1) \
 		FLOW_DIR=$(FLOW_DIR) FLOW_DB=$(BACKEND_DB) FLOW_SDC=$(FLOW_ROOT)/constraints/func.sdc \
-		FLOW_MACRO_LIBS="$(FLOW_MACRO_LIBS)" CORNERS=slow ECO_BASE_SPEF=$(BACKEND_RESULTS)/6_final.spef \
-		ECO_CRITICAL_SLACK=$(ECO_CRITICAL_SLACK) ECO_CRITICAL_NETS=$@ > $(ECO_LOGS)/critical_nets.log 2>&1 \
-		|| { tail -20 $(ECO_LOGS)/critical_nets.log; echo "eco: FAIL near-critical nets"; exit 1; }
-	@grep '^critical_nets: ' $(ECO_LOGS)/critical_nets.log
+		FLOW_MACRO_LIBS="$(FLOW_MACRO_LIBS)" ECO_BASE_SPEF=$(BACKEND_RESULTS)/6_final.spef \
+		$(eco_critical_$(1)) ECO_CRITICAL_NETS=$$@ > $(ECO_LOGS)/$(1).log 2>&1 \
+		|| { tail -20 $(ECO_LOGS)/$(1).log; echo "eco: FAIL near-critical nets ($(1))"; exit 1; }
+	@grep '^critical_nets: ' $(ECO_LOGS)/$(1).log
+endef
+$(foreach list,$(ECO_CRITICAL_LISTS),$(eval $(call eco_critical,$(list))))
+ECO_CRITICAL_FILES := $(addprefix $(ECO_REPORTS)/,$(addsuffix .txt,$(ECO_CRITICAL_LISTS)))
+ECO_ROUTE_KEEP := ECO_KEEP_NETS=$(ECO_REPORTS)/critical_nets.txt \
+	ECO_HOLD_NETS="$(ECO_REPORTS)/hold_nets_func.txt $(ECO_REPORTS)/hold_nets_shift.txt"
 
 eco_input_7_route := $(ECO_DB)/7_buffer.odb
 eco_script_7_route := $(FLOW_ROOT)/eco/stage_route.py
-eco_extra_7_route := $(FLOW_ROOT)/eco/wires.py $(ECO_REPORTS)/critical_nets.txt
+eco_extra_7_route := $(FLOW_ROOT)/eco/wires.py $(ECO_CRITICAL_FILES)
 eco_vars_7_route := ECO_INPUT=7_buffer ECO_OUTPUT=7_route ECO_NETS=$(ECO_REPORTS)/7_buffer_nets.txt \
-	ECO_RECORD=$(ECO_REPORTS)/7_cones_before.txt ECO_KEEP_NETS=$(ECO_REPORTS)/critical_nets.txt
+	ECO_RECORD=$(ECO_REPORTS)/7_cones_before.txt $(ECO_ROUTE_KEEP)
 eco_repair_extra = $(FLOW_ROOT)/eco/eco_procs.tcl $(FLOW_DIR)/eco_round_procs.tcl $(ECO_REPORTS)/7_route.spef \
 	$(FLOW_ROOT)/constraints/shift.sdc
 eco_input_7_setup := $(ECO_DB)/7_route.odb
@@ -140,9 +158,9 @@ eco_vars_7_hold_shift := ECO_INPUT=7_hold ECO_OUTPUT=7_hold_shift ECO_CHECK=hold
 	ECO_MARGIN=$(ECO_HOLD_MARGIN) ECO_SPEF=$(ECO_REPORTS)/7_route.spef ECO_SDC=$(FLOW_ROOT)/constraints/shift.sdc
 eco_input_7_reroute := $(ECO_DB)/7_hold_shift.odb
 eco_script_7_reroute := $(FLOW_ROOT)/eco/stage_route.py
-eco_extra_7_reroute := $(FLOW_ROOT)/eco/wires.py $(ECO_REPORTS)/critical_nets.txt
+eco_extra_7_reroute := $(FLOW_ROOT)/eco/wires.py $(ECO_CRITICAL_FILES)
 eco_vars_7_reroute := ECO_INPUT=7_hold_shift ECO_OUTPUT=7_reroute ECO_NETS=$(ECO_REPORTS)/7_hold_shift_nets.txt \
-	ECO_RECORD=$(ECO_REPORTS)/7_route_netlist.txt ECO_KEEP_NETS=$(ECO_REPORTS)/critical_nets.txt
+	ECO_RECORD=$(ECO_REPORTS)/7_route_netlist.txt $(ECO_ROUTE_KEEP)
 eco_input_6_final := $(ECO_DB)/7_reroute.odb
 eco_script_6_final := $(FLOW_ROOT)/eco/stage_final.tcl
 eco_vars_6_final := ECO_FINAL_INPUT=7_reroute ECO_ROUTES="7_route 7_reroute"
@@ -288,3 +306,12 @@ eco-compare:
 		--after $(FLOW_ROOT)/build/signoff/sigatoka-eco1/report.json \
 		--before-checks $(FLOW_ROOT)/build/checks/checks-final.log \
 		--after-checks $(ECO_BUILD)/checks/checks.log --out $(ECO_BUILD)/compare.rst
+
+# Layout picture of release 1.1: the routed design's M7 and pins, the read
+# channels, the register files, the bump footprints and a frame round each
+# cell that the ECO added
+.PHONY: eco-layout-picture
+eco-layout-picture: $(ECO_RESULTS)/6_final.def
+	FLOW_HOME=$(FLOW_HOME) $(FLOW_PYTHON) $(FLOW_ROOT)/scripts/layout_picture.py $< $(FLOW_ROOT)/doc/images/routed_1_1.png \
+		--bumps $(FLOW_BUILD)/reports/asap7/sigatoka/base/bumps.txt --layers OUTLINE,REGIONS,M7,M4.PIN,M5.PIN,M6.PIN,M7.PIN \
+		--mark-prefix $(ECO_PREFIX)

@@ -40,7 +40,7 @@ start = time.time()
 # Layers on which a held wire can block the pins of a new cell
 PIN_LAYERS = {"M1", "V1", "M2", "V2", "M3"}
 PIN_MARGIN_UM = 0.3
-ATTEMPTS = 2
+ATTEMPTS = 3
 
 
 def progress(message):
@@ -405,8 +405,9 @@ if not names:
     sys.exit(0)
 progress(f"{len(names)} nets listed in {nets_path}")
 
-# Route the nets whose wires cross the new cells' pins again too, since the
-# router cannot move a held wire off a pin that it must reach
+# Nets that stay as they are: the clock nets, release 1.0's near-critical
+# setup nets (whose neighbourhood the global route also keeps clear) and
+# hold nets, and the nets beside those
 design = load()
 clocks = clock_nets(design.getBlock())
 specials = {net.getName() for net in design.getBlock().getNets() if net.isSpecial()}
@@ -414,16 +415,50 @@ clock_listed = sorted(set(names) & clocks)
 if clock_listed:
     fail(f"{len(clock_listed)} listed nets are clock nets (first {clock_listed[0]})")
 keep = set(read_names(os.environ["ECO_KEEP_NETS"]))
-keep_listed = sorted(set(names) & keep)
-if keep_listed:
-    fail(f"{len(keep_listed)} listed nets are near-critical nets of release 1.0 (first {keep_listed[0]})")
-kept = keep | nets_near(design.getBlock(), keep)
-progress(f"{len(keep)} near-critical nets of release 1.0 and {len(kept) - len(keep)} nets beside them stay held")
+hold = set()
+for path in os.environ["ECO_HOLD_NETS"].split():
+    hold |= set(read_names(path))
+protected = keep | hold
+protected_listed = sorted(set(names) & protected)
+if protected_listed:
+    fail(f"{len(protected_listed)} listed nets are near-critical nets of release 1.0 (first {protected_listed[0]})")
+kept = protected | nets_near(design.getBlock(), protected)
+progress(f"{len(keep)} near-critical setup nets and {len(hold - keep)} hold nets of release 1.0 and"
+         f" {len(kept) - len(protected)} nets beside them stay as they are")
+
+# Route the held nets whose wires cross the new cells' pins again too, since
+# the router rarely moves a held wire off a pin that it must reach: without
+# that, 351 nets still had 25 markers after 30 passes in a trial. The nets
+# from the input ports through their port buffers are left to the router,
+# since their hold at FF rests on the port budget and their own wire: routed
+# again, net2085 (mc_drs_data[55] to a line register) fell from 28.2 to
+# 18.5 fF in a trial, and its shift-mode hold at FF from beyond 30 ps to
+# 1.6 ps, under release 1.0's 2.3. The router may still rewire such a net
+# where it must, and routes it again when it stands in a marker.
+def port_input_nets(block):
+    found = set()
+    for bterm in block.getBTerms():
+        net = bterm.getNet()
+        if net is None or bterm.getIoType() != "INPUT" or net.isSpecial():
+            continue
+        found.add(net.getName())
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            outputs = [other for other in iterm.getInst().getITerms()
+                       if other.isOutputSignal() and other.getNet() is not None]
+            inputs = [other for other in iterm.getInst().getITerms() if other.isInputSignal()]
+            if len(inputs) == 1:
+                found.update(other.getNet().getName() for other in outputs)
+    return found
+
+
+ports = port_input_nets(design.getBlock())
 cells, crossing = nets_over_new_cells(design.getBlock(), set(names))
-progress(f"{len(crossing - clocks - kept)} held nets cross the pins of {cells} new or moved cells and are routed"
-         f" again; {len(crossing & clocks)} clock nets and {len((crossing - clocks) & kept)} near-critical ones"
-         f" among them stay held")
-released = sorted(crossing - clocks - kept)
+released = sorted(crossing - clocks - kept - ports)
+progress(f"{len(released)} held nets cross the pins of {cells} new or moved cells and are routed again;"
+         f" {len(crossing & clocks)} clock nets, {len((crossing - clocks) & kept)} near-critical ones and"
+         f" {len((crossing - clocks - kept) & ports)} port-input nets among them stay held")
 del design
 
 # Route, and route the held nets of any marker again with the listed ones,
@@ -434,7 +469,7 @@ for attempt in range(1, ATTEMPTS + 1):
     design, listed, held, markers = route(names + released, final_iterations, attempt)
     if not markers:
         break
-    blocking = sorted(name for name in marker_nets(drc_report) - set(listed) - clocks - keep
+    blocking = sorted(name for name in marker_nets(drc_report) - set(listed) - clocks - protected
                       if design.getBlock().findNet(name) is not None and name not in specials)
     if attempt == ATTEMPTS or not blocking:
         fail(f"{markers} violations left, see {drc_report}")
@@ -446,7 +481,7 @@ for attempt in range(1, ATTEMPTS + 1):
 output_db = odb.dbDatabase.create()
 odb.read_db(output_db, input_path)
 output_block = output_db.getChip().getBlock()
-rewired = check_kept(held, output_block, clocks | keep)
+rewired = check_kept(held, output_block, clocks | protected)
 copied = 0
 for net in rewired:
     wires.copy_wire(net, output_block.findNet(net.getName()))

@@ -15,6 +15,7 @@ parser.add_argument("--layers", default="OUTLINE,REGIONS,M4,M4.PIN,M5.PIN,M6.PIN
                     help="layers to show, by name")
 parser.add_argument("--bumps", help="bumps.txt of scripts/bumps.tcl, drawn as footprints")
 parser.add_argument("--footprint", type=float, default=20.0, help="bump footprint in um")
+parser.add_argument("--mark-prefix", help="draw a frame round each instance whose name starts with this prefix")
 args = parser.parse_args()
 
 # Read the DEF with the kit's technology, cell and macro LEFs
@@ -78,8 +79,20 @@ if args.bumps:
         raise SystemExit(f"picture: no bumps in {args.bumps}")
     print(f"picture: {count} bump footprints from {args.bumps}")
     extra += ["BUMPS_VDD", "BUMPS_VSS"]
+if args.mark_prefix:
+    mark_layer = layout.layer(db.LayerInfo(1004, 0, "MARKED"))
+    marked = 0
+    # The DEF reader keeps each instance's name as property 1
+    for instance in top.each_inst():
+        if str(instance.property(1) or "").startswith(args.mark_prefix):
+            frame(mark_layer, instance.bbox())
+            marked += 1
+    if not marked:
+        raise SystemExit(f"picture: no instance named {args.mark_prefix}*")
+    print(f"picture: {marked} instances named {args.mark_prefix}* framed")
+    extra += ["MARKED"]
 view.add_missing_layers()
-colours = {"MACROS": 0xffa000, "BUMPS_VDD": 0xd02020, "BUMPS_VSS": 0x2040d0}
+colours = {"MACROS": 0xffa000, "BUMPS_VDD": 0xd02020, "BUMPS_VSS": 0x2040d0, "MARKED": 0x00c0ff}
 
 # Show only the named layers and the drawn frames
 shown = set(args.layers.split(",")) | set(extra)
