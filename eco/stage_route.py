@@ -202,6 +202,43 @@ def clock_nets(block):
     return found
 
 
+# The clock trunks: nets within TRUNK_DEPTH cells of the clock ports, which
+# reach the core tree's level-2 nets (core_clock_level2_*). Their
+# coupling sets every register's clock arrival and the port budgets' mean
+# arrival. In a trial whose routes kept the clock wires but not their
+# neighbourhood, core_clock_source_net gained 0.65 fF and
+# core_clock_level2_4_net 0.74 fF, the core registers' mean arrival moved by
+# 2.1 ps at SS and the head gate's clock by 1.9 ps, and the head gate path
+# lost 0.4 ps. So their neighbours are kept and their neighbourhood kept
+# clear as the near-critical nets' are.
+TRUNK_DEPTH = 5
+
+
+def clock_trunk(block):
+    def is_sink(inst):
+        return inst.getMaster().isBlock() or SINK.match(inst.getMaster().getName())
+
+    depth = {}
+    frontier = [block.findBTerm(name).getNet() for name in ("clk", "scan_clk")
+                if block.findBTerm(name) is not None and block.findBTerm(name).getNet() is not None]
+    for level in range(TRUNK_DEPTH + 1):
+        following = []
+        for net in frontier:
+            if net.getName() in depth or net.isSpecial():
+                continue
+            depth[net.getName()] = level
+            for iterm in net.getITerms():
+                inst = iterm.getInst()
+                if not iterm.isInputSignal() or is_sink(inst):
+                    continue
+                if inst.getMaster().getName().startswith("ICG") and iterm.getMTerm().getName() != "CLK":
+                    continue
+                following += [output.getNet() for output in inst.getITerms()
+                              if output.isOutputSignal() and output.getNet() is not None]
+        frontier = following
+    return set(depth)
+
+
 # Nets whose wires lie within KEEP_DISTANCE_UM of a near-critical net of
 # release 1.0 on the same layer. Routing them again moved the capacitance of
 # the scheduler's head gate enable by 0.8 fF in a trial and its path by
@@ -249,8 +286,8 @@ def marker_nets(path):
 
 
 # Close the global router's cells within KEEP_DISTANCE_UM of a near-critical
-# net's wire on the wire's own layer, from M3 up, so that no routed net runs
-# beside it. In a trial without this, a changed net (_00970_) was routed
+# net's or a clock trunk's wire on the wire's own layer, from M3 up, so that
+# no routed net runs beside it. In a trial without this, a changed net (_00970_) was routed
 # for 7.3 um on the track next to net2193's M6 wire, which added 0.84 fF to
 # the head gate path and took 1.3 ps of its setup slack at SS. The regions
 # are obstructions for the global route alone, taken out again ahead of the
@@ -267,7 +304,7 @@ def keep_clear(block):
     die = block.getDieArea()
     tech = block.getTech()
     obstructions = []
-    for name in sorted(keep):
+    for name in sorted(keep | trunk):
         net = block.findNet(name)
         if net is None or net.getWire() is None:
             continue
@@ -318,8 +355,8 @@ def route(names, end_iter, attempt):
         design.evalTclString(f"set_global_routing_layer_adjustment {layer} {adjustment}")
     obstructions_before = len(list(block.getObstructions()))
     obstructions = keep_clear(block)
-    progress(f"attempt {attempt}: {len(obstructions)} regions beside release 1.0's near-critical wires closed"
-             f" to the global route")
+    progress(f"attempt {attempt}: {len(obstructions)} regions beside release 1.0's near-critical and clock trunk"
+             f" wires closed to the global route")
 
     # Route the listed nets globally
     congestion = os.path.join(reports, f"{stage}_congestion.rpt")
@@ -422,9 +459,11 @@ protected = keep | hold
 protected_listed = sorted(set(names) & protected)
 if protected_listed:
     fail(f"{len(protected_listed)} listed nets are near-critical nets of release 1.0 (first {protected_listed[0]})")
-kept = protected | nets_near(design.getBlock(), protected)
-progress(f"{len(keep)} near-critical setup nets and {len(hold - keep)} hold nets of release 1.0 and"
-         f" {len(kept) - len(protected)} nets beside them stay as they are")
+trunk = clock_trunk(design.getBlock())
+kept = protected | nets_near(design.getBlock(), protected | trunk)
+progress(f"{len(keep)} near-critical setup nets and {len(hold - keep)} hold nets of release 1.0, and"
+         f" {len(kept - protected - clocks)} nets beside those and beside the {len(trunk)} clock trunk nets,"
+         f" stay as they are")
 
 # Route the held nets whose wires cross the new cells' pins again too, since
 # the router rarely moves a held wire off a pin that it must reach: without
