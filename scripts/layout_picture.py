@@ -85,14 +85,18 @@ if args.mark_prefix:
     # The DEF reader keeps each instance's name as property 1
     for instance in top.each_inst():
         if str(instance.property(1) or "").startswith(args.mark_prefix):
-            frame(mark_layer, instance.bbox())
+            # The cells' LEF views load no drawn shapes, so a 2 um square
+            # at the instance's origin marks it
+            origin = instance.trans.disp
+            frame(mark_layer, db.Box(origin.x - int(1.0 / dbu), origin.y - int(1.0 / dbu),
+                                     origin.x + int(1.0 / dbu), origin.y + int(1.0 / dbu)))
             marked += 1
     if not marked:
         raise SystemExit(f"picture: no instance named {args.mark_prefix}*")
     print(f"picture: {marked} instances named {args.mark_prefix}* framed")
     extra += ["MARKED"]
 view.add_missing_layers()
-colours = {"MACROS": 0xffa000, "BUMPS_VDD": 0xd02020, "BUMPS_VSS": 0x2040d0, "MARKED": 0x00c0ff}
+colours = {"MACROS": 0xffa000, "BUMPS_VDD": 0xd02020, "BUMPS_VSS": 0x2040d0, "MARKED": 0xff00ff}
 
 # Show only the named layers and the drawn frames
 shown = set(args.layers.split(",")) | set(extra)
