@@ -19,3 +19,23 @@ sigatoka,setup_slack_ns,0.002437
 sigatoka,synth_cells,46689
 sigatoka,timed_endpoints,58431
 sigatoka,wire_length_um,604124
+sigatoka-eco1,bench_headers8_cycles_per_flit,10.024
+sigatoka-eco1,bench_headers8_requests_per_cycle,0.798
+sigatoka-eco1,bench_request_latency_cycles,8
+sigatoka-eco1,bench_rx_cycles_per_flit,4
+sigatoka-eco1,bench_tx_cycles_per_flit,4
+sigatoka-eco1,bench_window_end_ns,2780
+sigatoka-eco1,bench_window_start_ns,1580
+sigatoka-eco1,cell_area_um2,9568.56
+sigatoka-eco1,core_area_um2,22790.5
+sigatoka-eco1,die_area_um2,24141.7
+sigatoka-eco1,excepted_endpoints,14
+sigatoka-eco1,exceptions,8
+sigatoka-eco1,hold_slack_ns,0.002292
+sigatoka-eco1,max_delays_ns,3
+sigatoka-eco1,period_ns,1
+sigatoka-eco1,power_mw,66.7467
+sigatoka-eco1,setup_slack_ns,0.002505
+sigatoka-eco1,synth_cells,47041
+sigatoka-eco1,timed_endpoints,58433
+sigatoka-eco1,wire_length_um,605885
