@@ -294,7 +294,7 @@ the root and the master's divider register. When the block is read as its
 netlist with SPEF, also create ``axi_clk`` inside it on the divider mux
 output, which ``constraints/func.sdc`` finds from the AXI reset synchronizer
 (``_75241_`` in this netlist). Release 1.0's committed Liberty views have
-no AXI arcs. The views that ``eco/views.tcl`` writes, release 1.1's, give
+no AXI arcs. Release 1.1's views (``views/1.1/``, from ``eco/views.tcl``) give
 the AXI ports arcs to ``clk`` (see AXI arcs in the Liberty), and the
 multicycle paths below give them the AXI cycle.
 
@@ -331,9 +331,8 @@ multicycle paths below give them the AXI cycle.
 AXI arcs in the Liberty
 -----------------------
 
-The Liberty views built by ``eco/views.tcl`` (release 1.1's views, not yet
-committed; the figures below come from views that it wrote from run 21's
-final database) give the AXI ports the same
+The Liberty views of release 1.1 (``views/1.1/``, built by
+``eco/views.tcl`` from the ECO's final database) give the AXI ports the same
 kinds of arc as the other ports, all related to the rising edge of ``clk``:
 setup and hold arcs on the inputs and clock-to-output arcs on the outputs.
 Each arc counts the whole AXI clock path from the ``clk`` pin through the
@@ -376,15 +375,15 @@ The multicycles are right only while both dividers load the same
 core cycle off.
 
 The margins of the AXI arcs follow the formulas of Port budgets below, with a
-cycle of 2000 ps and with M the mean ``axi_clk`` arrival (248.2 ps at SS and
-140.1 ps at FF in run 21). For an input they are 2000 - 30 - M - B - S and
+cycle of 2000 ps and with M the mean ``axi_clk`` arrival (248.3 ps at SS and
+140.1 ps at FF in release 1.1's sign-off, 248.2 and 140.1 in 1.0's). For an input they are 2000 - 30 - M - B - S and
 M - 10 - H, and for an output 2000 + M - B - 30 - D and D - M - 10.
 
 .. Generated part: the table below was printed by
-   ``python3 scripts/liberty_budgets.py build/backend/views_axi/sigatoka_slow.lib build/backend/views_axi/sigatoka_fast.lib 270.4 191.3 248.2 140.1``
-   on views built by eco/views.tcl from the final database and SPEF of run 21.
+   ``python3 scripts/liberty_budgets.py views/1.1/sigatoka_slow.lib views/1.1/sigatoka_fast.lib 270.5 191.4 248.3 140.1``
+   on release 1.1's committed views, with the mean arrivals of its sign-off.
 
-.. list-table:: AXI arcs against the 900 ps budget (``eco/views.tcl`` on run 21's final database, ``scripts/liberty_budgets.py``), ps
+.. list-table:: AXI arcs against the 900 ps budget (``views/1.1/``, ``scripts/liberty_budgets.py``), ps
    :header-rows: 1
 
    * - Ports
@@ -396,15 +395,19 @@ M - 10 - H, and for an output 2000 + M - B - 30 - D and D - M - 10.
    * - ``s_axi_*`` inputs (33)
      - 900
      - -30.9 (``s_axi_rready``)
-     - 852.7
+     - 852.6
      - 94.2 (``s_axi_bready``)
      - 35.9
    * - ``s_axi_*`` outputs (24)
      - 900
      - 707.2 (``s_axi_wready``)
-     - 611.0
+     - 611.1
      - 221.0 (``s_axi_rresp[1]``)
      - 70.9
+
+The same arcs from views that ``eco/views.tcl`` wrote from release 1.0's
+final database gave the same delays (margins 852.7, 35.9, 611.0 and 70.9
+ps with 1.0's mean arrivals).
 
 Like the other arcs, these carry no derate. The other 49 ``s_axi_*`` ports
 have no arc, because no logic is behind them:

@@ -1,27 +1,133 @@
 Releases
 ========
 
-Release 1.1, in development
----------------------------
+Release 1.1
+-----------
 
 Release 1.1 is release 1.0 with the response merger's NDR fetch and count
 fixed, so that after a stall of the link a flit carries the NDRs that are
 waiting, up to six, as the interface states (Outbound flits). It is made as
 a functional ECO on 1.0's routed database (``eco/``, ``make eco``), and
 its Liberty views give the AXI ports arcs related to ``clk``
-(:doc:`integration`).
+(:doc:`integration`). The release is commit ``f4489fd``, built in run 23
+(:doc:`../runs/23-release-1-1`).
 
-Release 1.1 is not released and not signed off. Its patched RTL and bench
-pass ``make verify-eco`` (bench 16 of 16 items, 100% of lines and 99.3% of
-branches, 29 of 30 and 20 of 20 mutants caught), and on the ECO's placed
-database sign-off's equivalence, structure and placement checks pass. The
-ECO's routed database did not yet keep release 1.0's setup at SS in its
-trials, so its repair, GDS and views were not built, and its sign-off
-(``signoff/sigatoka_eco1.toml``) and release run were not made
-(:doc:`../runs/22-ndr-eco`). Two findings of the change's review stay
-open: the interface's DRS rule when a beat 0 waits behind a held beat,
-and two credit-pool branches that no run reaches
-(:doc:`design_review`, R20 and R21).
+What changed against 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- RTL and bench: ``eco/ndr_packing.patch``, which ``make`` applies to a
+  copy of the sources under ``build/eco/source``. The merger frees the
+  NDR window's room in the cycle in which entries shift out, counts at beat
+  0 the entries held for the flit and up to four still in the queue, and
+  tops up the count while a formed beat 0 waits in the outbound skid. It
+  adds no register and changes no port. The bench's ``backpressure`` run
+  checks the full stall case with no cap, and the interface states the
+  waiting bound (two edges). The cause of the miss is in
+  :doc:`../runs/22-ndr-eco`.
+- Layout: the changed registers' fan-in cones (23 endpoints, 249 new
+  cells with the leaf buffers) were carried into 1.0's final database with
+  every other cell held in place, and only the changed nets, the nets over
+  the new cells' pins and the nets of router markers were routed again
+  (``eco/stage_route.py``). Release 1.0's near-critical nets, the clock
+  trunks and their neighbours kept their wires, so that the ECO took none
+  of 1.0's setup or hold margin (:doc:`../runs/23-release-1-1`).
+- Views: ``views/1.1/``, with setup, hold and clock-to-output arcs at 57
+  ``s_axi_*`` ports related to ``clk``; 1.0's views in ``views/`` are
+  unchanged.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+The recorded sign-off of release 1.1 (``make signoff THREADS=12
+SIGNOFF_FLAGS=--record`` in a clean clone, run 23) ended::
+
+    SIGNOFF PASS sigatoka-eco1: 31 passed; not applicable: antenna, levels, record
+
+with release 1.0's sign-off in the same run::
+
+    SIGNOFF PASS sigatoka: 30 passed; not applicable: frozen, antenna, levels, record
+
+and ``signoff run signoff/sigatoka_eco1.toml --release`` on the same
+build, at ``f4489fd``, which adds only the recorded figures, ended::
+
+    SIGNOFF PASS sigatoka-eco1: 32 passed; not applicable: antenna, levels
+
+``make checks-final`` and ``make checks-eco`` passed. The clone's
+``build/`` held release 1.0's clean build from earlier that day (inputs
+equal to ``f4489fd``'s) and the ECO's synthesis and endpoint search, which
+``make`` reused; a release run from an empty ``build/`` is still to be
+made (:doc:`../runs/23-release-1-1`).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Function (``bench``, ``coverage``, ``mutants``)
+     - 16 runs pass with the full stall case; 100% of lines and 99.3% of
+       branches; 29 of 30 mutants and 20 of 20 in control logic caught
+   * - Equivalence and register comparison (``equiv``, ``rtl``)
+     - Pass against the patched RTL's netlist, 12,855 of 12,855 registers'
+       next states, compared with ``scan_en`` at 0
+   * - Gate-level simulation (``gatesim``)
+     - 24 of 24 on the patched netlist and the ECO's final netlist
+   * - Frozen against 1.0's final database (``frozen``)
+     - Ports, pins, pin order, outline and clock tree: 0 changes each
+   * - ECO goals
+     - 249 cells added (at most 400), 142 removed (200), 0 moved (0),
+       1,042 nets rerouted (2,000)
+   * - Setup, functional mode
+     - +2.5, +94.9 and +142.0 ps at SS, TT and FF (1.0: +2.4, +95.2,
+       +141.9)
+   * - Hold, both modes
+     - Functional +30.1, +20.9 and +2.3 ps at SS, TT and FF; shift +16.1,
+       +17.1 and +2.3 ps
+   * - Clocks
+     - Port-register skew 32.2 ps at SS against 50; clock-pin slew 40.5 ps
+       at TT against 60
+   * - Power and IR drop
+     - 66.7 mW at the workload (TT); VDD 1.77% and VSS 2.32% against 2.4%
+   * - DRC, LVS, routing
+     - Pass, with no router violation
+   * - Committed views (``rebuilt``)
+     - 6 of 6 in ``views/1.1/`` equal to the views just built
+   * - Own checks (``make checks-eco``)
+     - SLVT 6.40%; utilization 59.53%; reset check and scan flush pass;
+       core insertion 320.7 ps and skew 75.0 ps at SS
+
+The ECO took none of 1.0's binding margins: every slack class at SS, TT
+and FF in both modes, insertion, skew, IR drop, SLVT share and
+utilization, before and after, are in :doc:`../runs/23-release-1-1`. The
+largest losses are on paths from the reset synchronizer and ``rst_n``
+(output setup at SS 146.6 to 137.7 ps in functional mode, 1,633.2 to
+1,582.7 ps in shift mode), far from their limits.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- Two findings of the change's review: the interface's DRS rule when a
+  beat 0 waits behind a held beat, and two credit-pool branches that no run
+  reaches in 1.1 (:doc:`design_review`, R20 and R21).
+- ``window_unclaimed`` always equals ``window_keep`` in 1.1; the redundant
+  registers were kept to keep the change small.
+- The limitations of release 1.0 below apply to 1.1 as well, except the
+  NDR packing miss and the missing AXI arcs, which 1.1 fixes.
+
+Building release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+From a clean clone, with the tools of the README installed:
+
+.. code-block:: sh
+
+   make signoff THREADS=12 SIGNOFF_FLAGS=--record
+   signoff run signoff/sigatoka_eco1.toml --release -j 12 --out build/signoff/release-1.1
+
+``make signoff`` builds release 1.0, runs its sign-off and checks, then
+builds the ECO on 1.0's final database and runs the ECO's sign-off
+(``signoff/sigatoka_eco1.toml``) and checks, and writes the before-and-after
+table (``make eco-compare``). The recorded run rewrites
+``runs/signoff.csv``, which the ``--release`` run's record check reads.
 
 Release 1.0
 -----------

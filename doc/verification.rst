@@ -302,6 +302,14 @@ as release 1.0. In a build of the bench without the
 directed stalls of beat 3, the merger without that count still fails seven
 times in the random stalls.
 
+At gate level, sign-off's ``gatesim`` with release 1.1's bench fails the
+``backpressure`` run on release 1.0's synthesized and final netlists (a
+scratch configuration from ``signoff/sigatoka_eco1.toml`` with 1.0's
+``files.synth`` and ``files.odb``, ``signoff run --only design,gatesim``:
+22 of 24 items, both with the first error above, from all four starts),
+and passes 24 of 24 on release 1.1's patched and final netlists in the
+release run (:doc:`../runs/23-release-1-1`).
+
 Planted faults
 --------------
 

@@ -221,3 +221,10 @@ All trials ran on a copy of run 21's build (``/var/cache`` dev build, not
 a clean clone), whose 1.0 databases equal the clean rebuild's. ``make ci``
 (``.ci/run`` with an empty ``HOME``, on a clean clone of ``2305c9b``)
 passed, with ``make verify-eco`` among its steps.
+
+Later
+-----
+
+The route stage moved to the method that keeps regular wires, and the
+ECO's route was finished, signed off and released in
+:doc:`23-release-1-1`.

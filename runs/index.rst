@@ -279,6 +279,24 @@ named. A dash means that the stage does not give the figure.
      - \-
      - 0 to 32 router markers
      - \-
+   * - :doc:`23-release-1-1`, ECO route trials of release 1.1
+     - dev build (copy of run 21's), ``1bb6415`` to ``94fd3b1`` work trees
+     - ECO route to the ECO's final database, flow timing in both modes
+     - +1.1 to +2.5 (flow, ECO's 6_final or 7_setup)
+     - 0
+     - +1.6 to +2.3 (flow, FF, both modes)
+     - 0
+     - 0 to 43 router markers; sign-off's routing check passed on the first
+     - 9,568.6
+   * - :doc:`23-release-1-1`, release run of release 1.1
+     - clean clone at ``94fd3b1``, ``cbdd0e3`` for the ECO; ``--release`` at ``f4489fd``
+     - ECO on 1.0's final database to GDS and views, both full sign-offs, own checks, ``--release``
+     - +2.5 (sign-off; 1.0 +2.4)
+     - 0
+     - +2.3 (sign-off, FF, both modes)
+     - 0
+     - 0; DRC, LVS and routing passed
+     - 9,568.6
 
 Records of runs that checked the function are :doc:`02-first-bench`,
 :doc:`03-mutants` and :doc:`06-reset-xcheck`.

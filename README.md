@@ -9,55 +9,71 @@ controller's NDR and DRS responses into S2M flits that return M2S credits. It
 is one flat block of about 47,000 cells and 14 register-file macros in ASAP7,
 clocked at 1.0 GHz, with four LDs (`LD_COUNT` = 4).
 
-<img src="doc/images/routed.png" width="240" alt="Routed layout: register files (orange), read channels (hatched green), VDD bumps (red) and VSS bumps (blue) over the M7 wiring and the pins on the edges">
+<img src="doc/images/routed_1_1.png" width="240" alt="Routed layout of release 1.1: register files (orange), read channels (hatched green), VDD bumps (red) and VSS bumps (blue) over the M7 wiring and the pins on the edges, and the cells that the ECO added (magenta)">
 
-The picture is the routed design of the release run
-[21](runs/21-vt-swap.rst), drawn by `make layout-picture`
-(`scripts/layout_picture.py`) from the final DEF: the register files in
-orange, their fenced read channels hatched green, the VDD and VSS bump
-footprints in red and blue, and M7 with the pins on the west, east and
-south edges.
+The picture is the routed design of release 1.1, drawn by `make
+eco-layout-picture` (`scripts/layout_picture.py`) from the final DEF of
+the dev build's ECO, which was equal byte for byte to the release run's
+(run [23](runs/23-release-1-1.rst)); the picture drawn from the release
+run's DEF was equal to it too. It shows the register files in orange,
+their fenced read channels hatched green, the VDD and VSS bump footprints
+in red and blue, M7 with the pins on the west, east and south edges, and
+a magenta square at each of the 249 cells that the ECO added, in the
+response merger beside the NDR register files. Release 1.0's picture is
+`doc/images/routed.png`.
 
-The design is **signed off**. Release 1.0 is commit `d2b94c7`
-([doc/release.rst](doc/release.rst)). The release run (run 21,
-[runs/21-vt-swap.rst](runs/21-vt-swap.rst)) built it from a clean clone
-of that commit with an empty `build/` and an empty `HOME`. `make signoff
-THREADS=12 SIGNOFF_FLAGS=--record` ended SIGNOFF PASS (30 checks passed;
-frozen, antenna, levels and record not applicable), and `signoff run
-signoff/sigatoka.toml --release` on the same build, at `c3823c8`, which
-adds only the recorded figures, ended SIGNOFF PASS (31 checks passed, the
-record check among them). Nothing stands in `signoff/pending`. The
-project's own checks (`make checks-final`) all pass, the clock tree among
-them (core 245.6 to 320.6 ps, 74.9 ps of skew at SS).
+The design is **signed off**. The current release is 1.1, commit
+`f4489fd` ([doc/release.rst](doc/release.rst)): release 1.0 with the NDR
+packing fix carried into 1.0's routed database as a functional ECO, and
+with AXI arcs in its Liberty views (`views/1.1/`). Its release run (run
+23, [runs/23-release-1-1.rst](runs/23-release-1-1.rst)) ran `make signoff
+THREADS=12 SIGNOFF_FLAGS=--record` in a clean clone with an empty `HOME`:
+release 1.0's sign-off ended SIGNOFF PASS (30 checks passed; frozen,
+antenna, levels and record not applicable), the ECO's sign-off on
+`signoff/sigatoka_eco1.toml` ended SIGNOFF PASS (31 checks passed, its
+`[frozen]` table and goals among them; antenna, levels and record not
+applicable), and `make checks-final` and `make checks-eco` passed. Then
+`signoff run signoff/sigatoka_eco1.toml --release` at `f4489fd`, which
+adds only the recorded figures, ended SIGNOFF PASS (32 checks passed, its record check 22 of 22 items against `runs/signoff.csv` among them; antenna and levels not applicable). The clone's
+`build/` was not empty when `make signoff` started: it held release 1.0's
+clean build from earlier that day, whose inputs equal `f4489fd`'s, and
+the ECO's synthesis and endpoint search made in it a quarter of an hour
+before; `make` reused them, since a stage runs again only when its
+inputs' content changes. A release run from an empty `build/` is still to
+be made. Nothing stands in `signoff/pending`.
 
 ## Targets
 
-Figures are from the release run [21](runs/21-vt-swap.rst) (recorded
-sign-off at `d2b94c7`, clean clone) unless a row names another source.
-Slacks are sign-off's, on its own extraction.
+Figures are release 1.1's, from its release run [23](runs/23-release-1-1.rst)
+(recorded sign-off of `signoff/sigatoka_eco1.toml`, clean clone) unless a
+row names another source; release 1.0's are in
+[doc/release.rst](doc/release.rst), and both side by side in
+[runs/23-release-1-1.rst](runs/23-release-1-1.rst). Slacks are
+sign-off's, on its own extraction.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Inbound rate (`bench_rx_cycles_per_flit`) | at most 4.0 | 4.000 | sign-off `bench` |
 | Outbound rate (`bench_tx_cycles_per_flit`) | at most 4.0 | 4.000 | sign-off `bench` |
 | Request latency, uncontended (`bench_request_latency_cycles`) | at most 10 | 8 | sign-off `bench` |
-| Core clock 1.0 GHz, setup at SS, TT, FF, 5% OCV | slack at least 0 | +2.4 ps at SS (`mc_req_ready` to the head register's clock-gate enables), +95.2 ps at TT, +141.9 ps at FF | sign-off `slack` |
-| Hold, functional mode | slack at least 0 | +29.7 ps at SS, +20.9 ps at TT, +2.3 ps at FF | sign-off `slack` |
-| Scan shift 100 MHz, shift mode | setup and hold at least 0 | setup met; hold +15.8 ps at SS, +16.9 ps at TT, +2.3 ps at FF | sign-off `slack` |
+| Core clock 1.0 GHz, setup at SS, TT, FF, 5% OCV | slack at least 0 | +2.5 ps at SS (`mc_req_ready` to the head register's clock-gate enables; 1.0: +2.4), +94.9 ps at TT, +142.0 ps at FF | sign-off `slack` |
+| Hold, functional mode | slack at least 0 | +30.1 ps at SS, +20.9 ps at TT, +2.3 ps at FF | sign-off `slack` |
+| Scan shift 100 MHz, shift mode | setup and hold at least 0 | setup met; hold +16.1 ps at SS, +17.1 ps at TT, +2.3 ps at FF | sign-off `slack` |
 | AXI clock 500 MHz, synchronous | setup and hold at least 0 | met at SS, TT and FF | sign-off `slack` |
-| Insertion delay, core / AXI | 350 / 420 ps | 320.6 / 262.1 ps at SS | `make checks-final` (`scripts/clock_tree.py`, routed parasitics) |
-| Clock skew | at most 80 ps | core 74.9 ps at SS, 62.8 at TT, 56.4 at FF; AXI 7.1 ps | `make checks-final` |
-| Clock-pin slew at TT | at most 60 ps (sign-off) | 40.1 ps | sign-off `clocks` |
-| Port-register skew | 50 ps | 32.1 ps at SS, 28.7 ps at TT, 27.3 ps at FF | sign-off `clocks` |
-| Outline | 1.5 times as tall as wide, 48%, die at most 24,200 um2 | die 127.008 x 190.080 um (24,141.7 um2), 48.19% with taps at the floorplan, 59.48% final | `make checks-final`, sign-off `goals` |
+| Insertion delay, core / AXI | 350 / 420 ps | 320.7 / 262.1 ps at SS | `make checks-eco` (`scripts/clock_tree.py`, routed parasitics) |
+| Clock skew | at most 80 ps | core 75.0 ps at SS, 62.8 at TT, 56.4 at FF; AXI 7.1 ps | `make checks-eco` |
+| Clock-pin slew at TT | at most 60 ps (sign-off) | 40.5 ps | sign-off `clocks` |
+| Port-register skew | 50 ps | 32.2 ps at SS, 28.8 ps at TT, 27.3 ps at FF | sign-off `clocks` |
+| Outline | 1.5 times as tall as wide, 48%, die at most 24,200 um2 | die 127.008 x 190.080 um (24,141.7 um2), 48.19% with taps at the floorplan, 59.53% final | `make checks-eco`, sign-off `goals` |
 | Signal layers | M1 to M7 | M2 to M7, clock nets M4 to M7 | `flow/config.mk`, `flow/backend.mk` |
-| SLVT share | at most 28% | 8.55% synthesized, 6.32% final | `make checks-final` |
-| Static IR drop | 3% per rail at 1.25 times the workload power (2.4% at it) | VDD 1.77%, VSS 2.30% at 66.6 mW | sign-off `ir`, [doc/power.rst](doc/power.rst) |
+| SLVT share | at most 28% | 9.17% synthesized, 6.40% final | `make checks-eco` |
+| Static IR drop | 3% per rail at 1.25 times the workload power (2.4% at it) | VDD 1.77%, VSS 2.32% at 66.7 mW | sign-off `ir` |
 | Slew, capacitance, fanout | Liberty and SDC limits | met at every corner (slew at most 0.280 ns against 0.32) | sign-off `electrical` |
-| Cells | about 48,000 (ceiling 96,000) | 46,689 synthesized, 59,827 placed at the end | sign-off `size`, `make checks-final` |
-| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | sign-off `coverage` |
+| Cells | about 48,000 (ceiling 96,000) | 47,041 synthesized, 59,934 placed at the end | sign-off `size`, `make checks-eco` |
+| Coverage | 90% of lines and branches | 100% lines, 99.3% branches | sign-off `coverage` |
 | Mutants caught | 85% of 30, 70% of 20 | 96.7% (29 of 30), 100% | sign-off `mutants` |
 | DRC, LVS, routing | no violation beyond a stock block's | DRC, LVS and routing pass, 0 router violations | sign-off |
+| ECO bounds (1.1 only) | goals of `signoff/sigatoka_eco1.toml` | 249 cells added (at most 400), 142 removed (200), 0 moved (0), 1,042 nets rerouted (2,000); ports, pins, pin order, outline and clock tree unchanged | sign-off `goals`, `frozen` |
 
 No figure misses its limit. The IR figure uses the specification's
 macro power, since the macros carry no power data of their own.
@@ -77,10 +93,11 @@ also needs Debian's `rumur`.
 | `make model` | The two Murphi models (outside CI) |
 | `make flow-place` | Synthesis through global placement |
 | `make backend` | Scan chains, clock trees (functional and shift), global and detailed routing, the timing ECO and two further ECO rounds on routed parasitics, each routing only the nets it changed, a threshold-voltage swap on the last routed database that changes no wire, fill, GDS and views (`flow/backend.mk`), about two hours on 12 threads; each ECO stage and the final one are timed in both modes at slow and fast and stop the build if a met class regresses |
-| `make signoff` | Release 1.0's back end to GDS and views, its final timing comparison, its full `signoff run` with `SIGNOFF_FLAGS` (for example `--record`) and `make checks-final`; then the ECO of release 1.1 (`make eco`), its timing comparison against 1.0, its full `signoff run` on `signoff/sigatoka_eco1.toml` and `make checks-eco`. Every check runs, and the target fails at the end if one of them failed |
-| `make eco` | Release 1.1 (`eco/eco.mk`): `eco/ndr_packing.patch` applied to a copy of the sources under `build/eco/source`, that copy synthesized with 1.0's settings, the changed endpoints found (`eco/find_changed_endpoints.py`), their cones carried into a copy of 1.0's final database, buffered, routed with every other wire held (`eco/stage_route.py`), timing repair of the ECO's cells in both modes at SS and FF, fill, GDS and views with AXI arcs (`eco/views.tcl`); `make eco-views-commit` copies the views into `views/1.1/` |
+| `make signoff` | Release 1.0's back end to GDS and views, its final timing comparison, its full `signoff run` with `SIGNOFF_FLAGS` (for example `--record`) and `make checks-final`; then the ECO of release 1.1 (`make eco`), its timing comparison against 1.0, its full `signoff run` on `signoff/sigatoka_eco1.toml`, `make checks-eco` and the before-and-after table (`make eco-compare`, `eco/compare_releases.py`, into `build/eco/compare.rst`). Every check runs, and the target fails at the end if one of them failed |
+| `make eco` | Release 1.1 (`eco/eco.mk`): `eco/ndr_packing.patch` applied to a copy of the sources under `build/eco/source`, that copy synthesized with 1.0's settings, the changed endpoints found (`eco/find_changed_endpoints.py`), their cones carried into a copy of 1.0's final database, buffered, routed with every other wire kept as it is (`eco/stage_route.py`: release 1.0's near-critical nets, clock trunks and their neighbours untouched and their neighbourhood closed to the global route), timing repair of the ECO's cells in both modes at SS and FF, fill, GDS and views with AXI arcs (`eco/views.tcl`); `make eco-views-commit` copies the views into `views/1.1/` |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of both modes, with headed copies for review; `make views-commit` copies those into `views/`, which sign-off's `rebuilt` check compares |
-| `make layout-picture` | The layout picture above, from the final DEF |
+| `make layout-picture` | Release 1.0's layout picture (`doc/images/routed.png`), from the final DEF |
+| `make eco-layout-picture` | Release 1.1's layout picture above, with a frame at each cell that the ECO added |
 | `make checks` | The project's own checks: SLVT share, utilization, four-state reset, clock tree, clock slew, scan flush |
 | `make check-faults` | Each own check on its bad input under `tests/cases`, where it must fail |
 | `make -j3 power-report` | [doc/power.rst](doc/power.rst) and its drop maps from the final database and a full sign-off run (`POWER_ODB`, `POWER_SIGNOFF`), with the power check on other bench runs for comparison, about 13 minutes |
@@ -100,7 +117,7 @@ committed files.
 - [doc/floorplan.rst](doc/floorplan.rst): outline, pins, macros, power grid and bumps
 - [doc/power.rst](doc/power.rst): peak-workload power, static IR drop and bump currents (generated)
 - [doc/integration.rst](doc/integration.rst): what the integrator must provide
-- [doc/release.rst](doc/release.rst): release 1.0, what is signed off and what is not
+- [doc/release.rst](doc/release.rst): releases 1.1 and 1.0, what is signed off and what is not
 - [doc/design_review.rst](doc/design_review.rst): the review table
 - [doc/verification.rst](doc/verification.rst) and [doc/models.rst](doc/models.rst): bench and protocol models
 - [runs/](runs/index.rst): the run table and the records of the runs that decided something
@@ -120,6 +137,26 @@ missed setup by 4.2 ps at SS ([20](runs/20-read-enable.rst)). The bench
 passed 16 of 16 runs after each. Coverage (90% of lines and branches) and
 the mutants stay in CI.
 
+## Release 1.1
+
+Release 1.1 is commit `f4489fd`, built in run
+[23](runs/23-release-1-1.rst) (`make signoff THREADS=12
+SIGNOFF_FLAGS=--record` in a clean clone, then `signoff run
+signoff/sigatoka_eco1.toml --release`). It is release 1.0 with the
+response merger's NDR fetch and count fixed (`eco/ndr_packing.patch`), so
+that after a stall of the link a flit carries the NDRs that are waiting,
+up to six. The fix is a functional ECO on 1.0's final database: the
+changed registers' fan-in cones (249 new cells, 142 removed) were placed
+with every other cell held and only 1,042 nets were routed again, so
+that 1.0's ports, pins, outline and clock tree are unchanged and its
+setup and hold margins are kept (before-and-after table in
+[23](runs/23-release-1-1.rst)). Its views in `views/1.1/` give the AXI
+ports setup, hold and clock-to-output arcs related to `clk`
+([doc/integration.rst](doc/integration.rst)). The 1.1 bench fails on 1.0's
+RTL and on both of 1.0's netlists, and passes on 1.1's. The commits after
+`f4489fd` change documents only. The release notes are in
+[doc/release.rst](doc/release.rst).
+
 ## Release 1.0
 
 Release 1.0 is the design at commit `d2b94c7`, built in run
@@ -130,45 +167,37 @@ SIGNOFF_FLAGS=--record`, then `signoff run signoff/sigatoka.toml
 (`runs/signoff.csv`), the power page and documents; none changes a file
 that the build reads. A build named 1.0 at `3a71dc1`
 (run [20](runs/20-read-enable.rst)) did not meet the release bar and is
-withdrawn. The release notes are in [doc/release.rst](doc/release.rst).
-
-## Release 1.1, in development
-
-Release 1.1 fixes the NDR packing after link stalls as a functional ECO on
-release 1.0's routed database (`make eco`, [doc/release.rst](doc/release.rst)),
-with AXI arcs in its Liberty views. It is not released and not signed off:
-its patched RTL and bench pass `make verify-eco`, and sign-off's
-equivalence, structure and placement checks pass on the ECO's placed
-database, but the ECO's routed database did not yet keep 1.0's setup at SS
-in its trials, so its sign-off and release run were not made
-([22](runs/22-ndr-eco.rst)). The views generator now writes the register
-files' derates once and sorted, since a clean build of `df7ecae` failed
-the `rebuilt` check on their order; a clean clone of `eef90f8` with its
-views at `cab5cc8` rebuilt release 1.0 to SIGNOFF PASS with run 21's
-figures ([22](runs/22-ndr-eco.rst)).
+withdrawn. A later clean build of `df7ecae` failed sign-off's `rebuilt`
+check on the order of the register files' derate lines in the SDC views;
+with the views generator fixed, a clean clone of `eef90f8` with its views
+at `cab5cc8` rebuilt release 1.0 to SIGNOFF PASS with run 21's figures
+([22](runs/22-ndr-eco.rst)), and release 1.0's sign-off in run
+[23](runs/23-release-1-1.rst) passed again. The release notes are in
+[doc/release.rst](doc/release.rst).
 
 ## Open items
 
-Nothing stands in `signoff/pending`. The limitations of release 1.0:
+Nothing stands in `signoff/pending`. The limitations of release 1.1:
 
-- NDR packing after long stalls: after the link stalls behind a flit, a
-  flit can carry two NDR while three or more have waited about 30 cycles,
-  against the interface's rule that a flit takes the NDRs that are waiting,
-  up to six. Release 1.0's bench checks packing only up to two NDR behind a
-  stall ([doc/verification.rst](doc/verification.rst)). Release 1.1's bench
-  (`eco/ndr_packing.patch`) checks the full case, and its `backpressure` run
-  fails on 1.0's RTL at its limit of 40 errors, the first
-  `ERROR [239] flit offered at edge 235 carried 2 NDR, but 3 had waited 2 edges or more (ages 32 28 24)`.
+- Two findings of the NDR change's review stay open: the interface's DRS
+  rule when a beat 0 waits behind a held beat, and two credit-pool
+  branches that no run reaches in 1.1
+  ([doc/design_review.rst](doc/design_review.rst), R20 and R21).
 - One mutant (a clock gate's clock inverted on one staging entry) survives
   every zero-delay run; [doc/verification.rst](doc/verification.rst) gives
   the reason and the check that would see it.
-- The Liberty views carry no arcs at the AXI ports, whose clock is generated
-  inside the block ([doc/integration.rst](doc/integration.rst)).
 - Setup at SS has 2.4 ps of margin at the head register's clock-gate
-  enables from `mc_req_ready`. The last ECO round leaves it at -8.0 ps in
-  the flow's timing, and the swap stage (`5_eco_vt`) brings it back by
-  giving three buffers on those paths their SLVT twins, without a route
-  ([21](runs/21-vt-swap.rst)). Every cell left on those paths is SLVT.
+  enables from `mc_req_ready`, as in 1.0; every cell left on those paths
+  is SLVT ([21](runs/21-vt-swap.rst)). The ECO kept it by leaving those
+  nets, the clock trunks and their neighbours as they were
+  ([23](runs/23-release-1-1.rst)).
 - The project's clock-path slew check (`scripts/clock_slew.py`)
   reports not applicable, since no SDC sets a clock-path transition
   limit; clock-pin slew is judged by sign-off's `clocks` check.
+
+Release 1.0 keeps its own limitations ([doc/release.rst](doc/release.rst)):
+the NDR packing miss after long stalls, which its bench checks only up to
+two NDR behind a stall (1.1's bench fails on 1.0's RTL and on both of its
+netlists with `ERROR [239] flit offered at edge 235 carried 2 NDR, but 3
+had waited 2 edges or more (ages 32 28 24)`), and Liberty views without
+arcs at the AXI ports.
