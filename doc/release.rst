@@ -9,8 +9,12 @@ fixed, so that after a stall of the link a flit carries the NDRs that are
 waiting, up to six, as the interface states (Outbound flits). It is made as
 a functional ECO on 1.0's routed database (``eco/``, ``make eco``), and
 its Liberty views give the AXI ports arcs related to ``clk``
-(:doc:`integration`). The release is commit ``f4489fd``, built in run 23
-(:doc:`../runs/23-release-1-1`).
+(:doc:`integration`). The release is commit ``a720f92``, built in run 24
+(:doc:`../runs/24-release-1-1-empty-build`) from a clean clone with an
+empty ``build/`` and an empty ``HOME``. Its design, flow, views and
+sign-off files are those of ``f4489fd``, which run 23
+(:doc:`../runs/23-release-1-1`) built and released with equal results; the
+commits between them change documents only.
 
 What changed against 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -39,7 +43,8 @@ What is signed off
 ~~~~~~~~~~~~~~~~~~
 
 The recorded sign-off of release 1.1 (``make signoff THREADS=12
-SIGNOFF_FLAGS=--record`` in a clean clone, run 23) ended::
+SIGNOFF_FLAGS=--record`` in a clean clone of ``a720f92`` with an empty
+``build/`` and ``HOME``, run 24) ended::
 
     SIGNOFF PASS sigatoka-eco1: 31 passed; not applicable: antenna, levels, record
 
@@ -47,16 +52,17 @@ with release 1.0's sign-off in the same run::
 
     SIGNOFF PASS sigatoka: 30 passed; not applicable: frozen, antenna, levels, record
 
-and ``signoff run signoff/sigatoka_eco1.toml --release`` on the same
-build, at ``f4489fd``, which adds only the recorded figures, ended::
+and left ``runs/signoff.csv`` unchanged. ``signoff run
+signoff/sigatoka_eco1.toml --release`` on the same build then ended::
 
     SIGNOFF PASS sigatoka-eco1: 32 passed; not applicable: antenna, levels
 
-``make checks-final`` and ``make checks-eco`` passed. The clone's
-``build/`` held release 1.0's clean build from earlier that day (inputs
-equal to ``f4489fd``'s) and the ECO's synthesis and endpoint search, which
-``make`` reused; a release run from an empty ``build/`` is still to be
-made (:doc:`../runs/23-release-1-1`).
+``make checks-final`` and ``make checks-eco`` passed. Run 23 had given the
+same lines and figures at ``f4489fd`` from a clone whose ``build/`` held
+release 1.0's clean build of that day and the ECO's synthesis, which
+``make`` reused; the databases, DEF and netlists of both runs are equal
+byte for byte (:doc:`../runs/24-release-1-1-empty-build`). The figures
+below are those of both runs.
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +177,9 @@ views from the same database gave equal files. A clean clone of
 ``eef90f8``, with its views at ``cab5cc8``, rebuilt 1.0 to SIGNOFF PASS
 with the same figures as run 21 (:doc:`../runs/22-ndr-eco`), so ``cab5cc8``
 is the commit that rebuilds release 1.0 to SIGNOFF PASS; ``d2b94c7`` holds
-the same design and database.
+the same design and database. Release 1.0's sign-off in run 24, which built
+both releases from an empty ``build/`` at ``a720f92``, passed again with
+the same figures (:doc:`../runs/24-release-1-1-empty-build`).
 
 A build named 1.0 at ``3a71dc1`` (run 20, :doc:`../runs/20-read-enable`)
 did not meet the release bar (setup at SS -7.8 ps at the scheduler's head

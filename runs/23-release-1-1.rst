@@ -254,7 +254,9 @@ What was not done
 * The release run did not start from an empty ``build/``: release 1.0's
   stages and the ECO's synthesis and endpoint search were reused from the
   same clone, with equal inputs. A run from an empty ``build/`` takes
-  about three and a half hours and was not made.
+  about three and a half hours and was not made. (Later: run 24,
+  :doc:`24-release-1-1-empty-build`, made it at ``a720f92`` and got the
+  same databases and sign-off lines.)
 * The route stage's rule for held nets that cross the new cells' pins is
   a heuristic: it reroutes them whole, which can change their delay in
   either direction. The port-input nets are excluded for hold; other nets

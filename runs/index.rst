@@ -297,6 +297,15 @@ named. A dash means that the stage does not give the figure.
      - 0
      - 0; DRC, LVS and routing passed
      - 9,568.6
+   * - :doc:`24-release-1-1-empty-build`, release run of release 1.1 from an empty ``build/``
+     - clean clone at ``a720f92``
+     - both releases from synthesis to GDS and views, both full sign-offs, own checks, ``--release``
+     - +2.5 (sign-off; 1.0 +2.4)
+     - 0
+     - +2.3 (sign-off, FF, both modes)
+     - 0
+     - 0; DRC, LVS and routing passed
+     - 9,568.6
 
 Records of runs that checked the function are :doc:`02-first-bench`,
 :doc:`03-mutants` and :doc:`06-reset-xcheck`.

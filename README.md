@@ -23,28 +23,30 @@ response merger beside the NDR register files. Release 1.0's picture is
 `doc/images/routed.png`.
 
 The design is **signed off**. The current release is 1.1, commit
-`f4489fd` ([doc/release.rst](doc/release.rst)): release 1.0 with the NDR
+`a720f92` ([doc/release.rst](doc/release.rst)): release 1.0 with the NDR
 packing fix carried into 1.0's routed database as a functional ECO, and
 with AXI arcs in its Liberty views (`views/1.1/`). Its release run (run
-23, [runs/23-release-1-1.rst](runs/23-release-1-1.rst)) ran `make signoff
-THREADS=12 SIGNOFF_FLAGS=--record` in a clean clone with an empty `HOME`:
-release 1.0's sign-off ended SIGNOFF PASS (30 checks passed; frozen,
-antenna, levels and record not applicable), the ECO's sign-off on
-`signoff/sigatoka_eco1.toml` ended SIGNOFF PASS (31 checks passed, its
-`[frozen]` table and goals among them; antenna, levels and record not
-applicable), and `make checks-final` and `make checks-eco` passed. Then
-`signoff run signoff/sigatoka_eco1.toml --release` at `f4489fd`, which
-adds only the recorded figures, ended SIGNOFF PASS (32 checks passed, its record check 22 of 22 items against `runs/signoff.csv` among them; antenna and levels not applicable). The clone's
-`build/` was not empty when `make signoff` started: it held release 1.0's
-clean build from earlier that day, whose inputs equal `f4489fd`'s, and
-the ECO's synthesis and endpoint search made in it a quarter of an hour
-before; `make` reused them, since a stage runs again only when its
-inputs' content changes. A release run from an empty `build/` is still to
-be made. Nothing stands in `signoff/pending`.
+24, [runs/24-release-1-1-empty-build.rst](runs/24-release-1-1-empty-build.rst))
+ran `make signoff THREADS=12 SIGNOFF_FLAGS=--record` in a clean clone of
+`a720f92` with an empty `build/` and an empty `HOME`, building both
+releases from synthesis on: release 1.0's sign-off ended SIGNOFF PASS (30
+checks passed; frozen, antenna, levels and record not applicable), the
+ECO's sign-off on `signoff/sigatoka_eco1.toml` ended SIGNOFF PASS (31
+checks passed, its `[frozen]` table and goals among them; antenna, levels
+and record not applicable), and `make checks-final` and `make checks-eco`
+passed; the recorded figures equalled the committed `runs/signoff.csv`.
+Then `signoff run signoff/sigatoka_eco1.toml --release` on that build
+ended SIGNOFF PASS (32 checks passed, its record check 22 of 22 items
+among them; antenna and levels not applicable). Both releases' databases,
+DEF and netlists were equal byte for byte to those of the earlier release
+run at `f4489fd` (run [23](runs/23-release-1-1.rst)), whose `build/` had
+held parts of earlier builds; `a720f92` differs from `f4489fd` in
+documents only. Nothing stands in `signoff/pending`.
 
 ## Targets
 
-Figures are release 1.1's, from its release run [23](runs/23-release-1-1.rst)
+Figures are release 1.1's, from its release runs [23](runs/23-release-1-1.rst)
+and [24](runs/24-release-1-1-empty-build.rst), which gave equal figures
 (recorded sign-off of `signoff/sigatoka_eco1.toml`, clean clone) unless a
 row names another source; release 1.0's are in
 [doc/release.rst](doc/release.rst), and both side by side in
@@ -139,10 +141,13 @@ the mutants stay in CI.
 
 ## Release 1.1
 
-Release 1.1 is commit `f4489fd`, built in run
-[23](runs/23-release-1-1.rst) (`make signoff THREADS=12
-SIGNOFF_FLAGS=--record` in a clean clone, then `signoff run
-signoff/sigatoka_eco1.toml --release`). It is release 1.0 with the
+Release 1.1 is commit `a720f92`, built in run
+[24](runs/24-release-1-1-empty-build.rst) (`make signoff THREADS=12
+SIGNOFF_FLAGS=--record` in a clean clone with an empty `build/` and
+`HOME`, then `signoff run signoff/sigatoka_eco1.toml --release`). Its
+design, flow and sign-off files are those of `f4489fd`, which run
+[23](runs/23-release-1-1.rst) built and released with equal results from a
+clone whose `build/` held parts of earlier builds. It is release 1.0 with the
 response merger's NDR fetch and count fixed (`eco/ndr_packing.patch`), so
 that after a stall of the link a flit carries the NDRs that are waiting,
 up to six. The fix is a functional ECO on 1.0's final database: the
@@ -153,8 +158,8 @@ setup and hold margins are kept (before-and-after table in
 [23](runs/23-release-1-1.rst)). Its views in `views/1.1/` give the AXI
 ports setup, hold and clock-to-output arcs related to `clk`
 ([doc/integration.rst](doc/integration.rst)). The 1.1 bench fails on 1.0's
-RTL and on both of 1.0's netlists, and passes on 1.1's. The commits after
-`f4489fd` change documents only. The release notes are in
+RTL and on both of 1.0's netlists, and passes on 1.1's. The commits between
+`f4489fd` and `a720f92`, and after `a720f92`, change documents only. The release notes are in
 [doc/release.rst](doc/release.rst).
 
 ## Release 1.0
@@ -171,8 +176,9 @@ withdrawn. A later clean build of `df7ecae` failed sign-off's `rebuilt`
 check on the order of the register files' derate lines in the SDC views;
 with the views generator fixed, a clean clone of `eef90f8` with its views
 at `cab5cc8` rebuilt release 1.0 to SIGNOFF PASS with run 21's figures
-([22](runs/22-ndr-eco.rst)), and release 1.0's sign-off in run
-[23](runs/23-release-1-1.rst) passed again. The release notes are in
+([22](runs/22-ndr-eco.rst)), and release 1.0's sign-off in runs
+[23](runs/23-release-1-1.rst) and [24](runs/24-release-1-1-empty-build.rst)
+(from an empty `build/`, at `a720f92`) passed again with the same figures. The release notes are in
 [doc/release.rst](doc/release.rst).
 
 ## Open items
