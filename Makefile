@@ -2,20 +2,18 @@
 
 SHELL := /bin/bash
 CONFIG := signoff/sigatoka.toml
-ECO_CONFIG := signoff/sigatoka_eco1.toml
 THREADS ?= 8
 # Extra flags of the full sign-off run, such as --record. A --release run
 # compares its figures with the record, so it runs alone afterwards.
 SIGNOFF_FLAGS ?=
 
-.PHONY: all bench verify verify-eco model ci signoff clean
+.PHONY: all bench verify model ci signoff clean
 
 all: signoff
 
 include flow/flow.mk
 -include flow/backend.mk
 -include flow/views.mk
-include eco/eco.mk
 include scripts/checks.mk
 include scripts/power.mk
 
@@ -27,10 +25,6 @@ bench:
 verify:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/verify
 
-# The same on release 1.1's patched RTL and bench (eco/ndr_packing.patch)
-verify-eco: eco-source
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/verify-eco
-
 # Check the protocol models (outside CI)
 model:
 	$(MAKE) -f model/model.mk model
@@ -38,29 +32,21 @@ model:
 # Run everything that CI runs
 ci:
 	$(MAKE) verify
-	$(MAKE) verify-eco
 	$(MAKE) ci-flow
 
-# Rebuild every result to GDS and the views, release 1.0 and then the ECO of
-# release 1.1 on its database, and run the full sign-off of each and the
-# project's checks on each final database. A failed build stops the target;
+# Rebuild every result to GDS and the views, run the full sign-off and the
+# project's checks on the final database. A failed build stops the target;
 # a failed check does not, since every check is run, and the target fails
 # at the end if any of them did.
 signoff: backend-gds backend-views views
 	@failed=""; \
 	$(MAKE) --no-print-directory $(BACKEND_REPORTS)/6_final_timing_compare.txt || failed="$$failed final-timing"; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
-	mkdir -p build/checks build/eco/checks; \
+	mkdir -p build/checks; \
 	$(MAKE) --no-print-directory checks-final 2>&1 | tee build/checks/checks-final.log; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed checks-final"; \
-	$(MAKE) --no-print-directory eco || { echo "signoff: FAIL the ECO build stopped"; exit 1; }; \
-	$(MAKE) --no-print-directory eco-timing-compare || failed="$$failed eco-final-timing"; \
-	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed eco-signoff"; \
-	$(MAKE) --no-print-directory checks-eco 2>&1 | tee build/eco/checks/checks.log; \
-	[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed checks-eco"; \
-	$(MAKE) --no-print-directory eco-compare || failed="$$failed eco-compare"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
-	echo "signoff: PASS, both sign-offs and every check"
+	echo "signoff: PASS, the sign-off and every check"
 
 clean:
 	rm -rf build/*

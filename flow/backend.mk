@@ -307,21 +307,23 @@ $(BACKEND_RESULTS)/6_final.gds: $(BACKEND_DB)/6_final.odb
 
 backend-gds: $(BACKEND_RESULTS)/6_final.gds
 
-# Hand-off views, one openroad session for each corner
+# Hand-off views, one openroad session for each corner, with the AXI ports'
+# arcs related to clk (constraints/views_axi.sdc)
 BACKEND_VIEW_CORNERS := slow typ fast
 
 # The typical corner's cells, which the flow's own configuration leaves out
 BACKEND_TYP_LIBS = TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(FLOW_MACRO_LIBS)'
 
-$(BACKEND_VIEWS)/sigatoka.lef: $(BACKEND_DB)/6_final.odb $(FLOW_DIR)/stage_views.tcl $(FLOW_DIR)/view_sdc.tcl
+$(BACKEND_VIEWS)/sigatoka.lef: $(BACKEND_DB)/6_final.odb $(FLOW_DIR)/stage_views.tcl $(FLOW_DIR)/view_sdc.tcl \
+		$(FLOW_ROOT)/constraints/func.sdc $(FLOW_ROOT)/constraints/views_axi.sdc
 	@mkdir -p $(BACKEND_VIEWS)
 	@for corner in $(BACKEND_VIEW_CORNERS); do \
 		echo "backend: views at $$corner"; \
 		$(BACKEND_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/stage_views.tcl RUN_LOG_NAME_STEM=6_views_$$corner \
 			$(BACKEND_STAGE_VARS) $(BACKEND_TYP_LIBS) CORNERS=$$corner BACKEND_VIEWS=$(BACKEND_VIEWS) BACKEND_VIEW_CORNERS="$(BACKEND_VIEW_CORNERS)" \
-			> $(BACKEND_LOGS)/6_views_$$corner.log 2>&1 \
+			VIEWS_AXI_SDC=$(FLOW_ROOT)/constraints/views_axi.sdc > $(BACKEND_LOGS)/6_views_$$corner.log 2>&1 \
 			|| { tail -30 $(BACKEND_LOGS)/6_views_$$corner.log; echo "backend: FAIL views at $$corner"; exit 1; }; \
-		tail -1 $(BACKEND_LOGS)/6_views_$$corner.log; \
+		grep '^views: ' $(BACKEND_LOGS)/6_views_$$corner.log | tail -2; \
 	done
 
 backend-views: $(BACKEND_VIEWS)/sigatoka.lef

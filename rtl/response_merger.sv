@@ -116,6 +116,7 @@ module response_merger #(
     logic [3:0]  window_count;
     logic [3:0]  window_keep;
     logic [3:0]  window_reserved;
+    logic [3:0]  window_held;
     logic [3:0]  window_space;
     logic [2:0]  window_shift;
     logic [2:0]  window_shift_next;
@@ -146,9 +147,10 @@ module response_merger #(
     // Read only entries written before this cycle, so that no entry is read as it is written
     assign ndr_stored = ndr_write_pointer - ndr_read_pointer;
 
-    // Reserve window room for reads in flight. Packed entries free their room a cycle late.
+    // Reserve window room for reads in flight. Packed entries free their room as they shift out.
     assign window_reserved = window_count + {2'b00, ndr_arrivals};
-    assign window_space = 4'(WINDOW) - window_reserved;
+    assign window_held = window_reserved - {1'b0, window_shift};
+    assign window_space = 4'(WINDOW) - window_held;
 
     // Fetch up to two entries, one from each bank
     always_comb begin
@@ -232,8 +234,8 @@ module response_merger #(
             window_keep <= 4'd0;
             window_shift <= 3'd0;
         end else begin
-            window_count <= window_reserved - {1'b0, window_shift};
-            window_keep <= window_reserved - {1'b0, window_shift} - {1'b0, window_shift_next};
+            window_count <= window_held;
+            window_keep <= window_held - {1'b0, window_shift_next};
             window_shift <= window_shift_next;
         end
     end
@@ -323,11 +325,14 @@ module response_merger #(
     logic [LINES-1:0] plan_line [3];
     logic [2:0]       drs_present;
     logic [2:0]       ndr_count;
+    logic [2:0]       flit_ndr_count;
     logic [3:0]       window_unclaimed;
+    logic [3:0]       ndr_reachable;
     logic             credits_waiting;
     logic             flit_start;
     logic             flit_active;
     logic             spare_valid;
+    logic             spare_sof;
     logic             beat_advance;
     logic             beat_zero;
     logic             packer_write;
@@ -339,15 +344,19 @@ module response_merger #(
         assign drs_present[place] = |plan_line[place];
     end
 
-    // Count the window entries that no flit has claimed yet
+    // Count the NDRs that are in the window by beat 3. Besides the entries held for this flit or
+    // unclaimed, the fetch brings up to four more from the queue in this cycle and the next.
+    assign ndr_reachable = window_held + ((ndr_stored > 8'd4) ? 4'd4 : ndr_stored[3:0]);
+    assign ndr_count = (ndr_reachable > 4'd6) ? 3'd6 : ndr_reachable[2:0];
+
+    // Count the window entries that no finished flit has claimed. The flit being sent stays in the
+    // count until its beat 3, which is harmless because flit_start matters only between flits.
     always_ff @(posedge clk) begin
         if (reset || flush)
             window_unclaimed <= 4'd0;
         else
-            window_unclaimed <= window_unclaimed + {2'd0, ndr_arrivals} - (beat_zero ? {1'b0, ndr_count} : 4'd0);
+            window_unclaimed <= window_unclaimed + {2'd0, ndr_arrivals} - {1'b0, window_shift_next};
     end
-
-    assign ndr_count = (window_unclaimed > 4'd6) ? 3'd6 : window_unclaimed[2:0];
 
     // Register the credit test to keep the credit pool off the start path. The pool lowers its
     // counts only at a take or while quiet, and no flit starts within three cycles of a take.
@@ -372,7 +381,6 @@ module response_merger #(
     logic [LINES-1:0] lower_select;
     logic [LINES-1:0] pending_line;
     logic             ndr_select;
-    logic [2:0]       flit_ndr_count;
 
     assign drs_release = beat_advance ? upper_select : '0;
 
@@ -412,6 +420,9 @@ module response_merger #(
                 flit_active <= 1'b0;
                 flit_ndr_count <= 3'd0;
             end
+        end else if (spare_valid && spare_sof) begin
+            // Top up the NDR count while beat 0 waits in the spare, since the link has not seen it
+            flit_ndr_count <= ndr_count;
         end
     end
 
@@ -486,8 +497,8 @@ module response_merger #(
     logic         head_open;
     logic         head_enable;
     logic         head_clk;
-    logic         spare_sof;
     logic [511:0] spare_data;
+    logic [511:0] spare_beat;
     logic         spare_clk;
 
     assign link_tx_valid = head_valid & ~reset;
@@ -511,9 +522,18 @@ module response_merger #(
         .gated_clk   (spare_clk)
     );
 
+    // Give a waiting beat 0 the codes of slots 14 and 15 for its latest NDR count
+    always_comb begin
+        spare_beat = spare_data;
+        if (spare_sof) begin
+            spare_beat[26] = ndr_count >= 3'd1;
+            spare_beat[28] = ndr_count >= 3'd4;
+        end
+    end
+
     always_ff @(posedge head_clk) begin
         head_sof <= spare_valid ? spare_sof : ~flit_active;
-        head_data <= spare_valid ? spare_data : beat_data;
+        head_data <= spare_valid ? spare_beat : beat_data;
     end
 
     always_ff @(posedge spare_clk) begin
