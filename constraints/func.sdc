@@ -3,32 +3,9 @@
 # Core clock
 create_clock -name core_clk -period 1000 [get_ports clk]
 
-# Find the AXI divider's output cell by walking back from the AXI reset
-# synchronizer over single-input cells (clock buffers after the tree is built)
-# to the divider mux, whose cells synthesis leaves without a wrapper name.
-set axi_clock_pin [lindex [get_pins u_axi_reset.*/CLK] 0]
-for {set step 0} {$step < 64} {incr step} {
-    set axi_clock_pin [get_pins -of_objects [get_nets -of_objects $axi_clock_pin] -filter "direction == output"]
-    if {[llength $axi_clock_pin] != 1} { error "func.sdc: no single driver on the AXI clock net" }
-    set driver_inputs [get_pins -of_objects [get_cells -of_objects $axi_clock_pin] -filter "direction == input"]
-    if {[llength $driver_inputs] > 1} break
-    set axi_clock_pin $driver_inputs
-}
-
-# Check that the divider register feeds that cell
-set divider_fanin [get_cells -of_objects $axi_clock_pin]
-set fanin_level $divider_fanin
-for {set step 0} {$step < 3} {incr step} {
-    set input_nets [get_nets -quiet -of_objects [get_pins -of_objects $fanin_level -filter "direction == input"]]
-    set fanin_level [get_cells -quiet -of_objects [get_pins -quiet -of_objects $input_nets -filter "direction == output"]]
-    set divider_fanin [concat $divider_fanin $fanin_level]
-}
-if {![llength [get_cells -quiet $divider_fanin -filter "full_name =~ u_clock_divider.*"]]} {
-    error "func.sdc: [get_full_name $axi_clock_pin] is not fed by the u_clock_divider register"
-}
-
-# AXI clock on the divider mux output, which follows axi_phase at half the core rate
-create_generated_clock -name axi_clk -source [get_ports clk] -master_clock core_clk -divide_by 2 $axi_clock_pin
+# AXI clock on the divider's select cell, which follows axi_phase at half the core rate
+create_generated_clock -name axi_clk -source [get_ports clk] -master_clock core_clk -divide_by 2 \
+    [get_pins u_clock_divider.u_select/Y]
 
 # Propagated clocks once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

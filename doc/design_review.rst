@@ -5,9 +5,11 @@ The plan was reviewed before design work by working concrete cases through
 it. Each finding below has its failing case, its severity, the fix that was
 made or the reason for none, and the test or run that covers it. Rows R1 to
 R12 come from the review of the first plan, rows R13 to R18 from a second
-review of the plan against the requirements, and rows R19 to R21 from the
+review of the plan against the requirements, rows R19 to R21 from the
 review of release 1.1's change to the NDR fetch and count
-(``eco/ndr_packing.patch``), which found no fault in its RTL. The status of each test or run
+(``eco/ndr_packing.patch`` at ``a720f92``), which found no fault in its RTL,
+and rows R22 to R25 from the review of the plan for release 2.0. Rows R26
+and R27 are the base-layer fixes of release 2.0, each found in a report. The status of each test or run
 is in :doc:`verification` and in ``runs/``.
 
 .. list-table::
@@ -200,3 +202,66 @@ is in :doc:`verification` and in ``runs/``.
      - minor
      - Open. Coverage stays above its bar (99.3% of branches).
      - coverage of release 1.1 (:doc:`verification`)
+   * - R22
+     - With release 1.1's bench in the sources, a clone of ``d2b94c7`` or
+       ``a720f92`` that is compared with the sources' bench fails
+       ``lock`` on ``tb/sigatoka_tb.sv``, and 1.0's RTL fails 1.1's bench,
+       so the old releases could not be rebuilt as their records say.
+     - serious
+     - Old releases are rebuilt in a folder of their own with nothing beside
+       the clone, where ``lock`` has nothing to compare and reports not
+       applicable. The README gives the steps and the verdicts to expect.
+     - clones of ``a720f92`` and ``d2b94c7`` made as the README says:
+       ``signoff lock`` gave ``LOCK N/A`` in both; ``--release`` of 1.1 on
+       run 24's build in the clone of ``a720f92``
+   * - R23
+     - A release goal that is missed after every well-founded attempt
+       leaves no end to the release, since ``--release`` allows nothing
+       open, and the slack goals stand at release 1.1's own figures.
+     - serious
+     - The recorded run then ends SIGNOFF OPEN on that goal alone, the
+       ``--release`` run is still made and recorded as failing on it alone,
+       and the README says that 2.0 is not signed off against that goal and
+       that 1.1 stays the signed-off release. No bound is changed.
+     - release run record of 2.0 (not made yet)
+   * - R24
+     - Only release 1.1's ECO build wrote AXI arcs into the Liberty views,
+       so once that build left main, 2.0's views would be written without
+       them and ``rebuilt`` would still pass.
+     - serious
+     - The AXI-arc step is part of the main views stage
+       (``flow/stage_views.tcl``, ``constraints/views_axi.sdc``), which
+       stops if an AXI port that is not tied or unused has no arc.
+     - the main views stage run on release 1.1's final database wrote
+       Liberty, LEF and SDC views equal to ``views/1.1/`` line for line;
+       2.0's committed Liberty (not built yet)
+   * - R25
+     - Spare flip-flops outside the scan chains, or with a tied scan
+       enable, fail ``scripts/check_placed.py`` and leave a register that a
+       metal-only fix brings into use outside every chain.
+     - serious
+     - Spare flip-flops are scan flops on ``scan_en``, clocked from a nearby
+       leaf and stitched into the chains by leaf like the others, with only
+       the data input tied.
+     - ``scripts/check_placed.py``, the scan flush and the chain table on
+       2.0's database (not built yet)
+   * - R26
+     - The worst setup path at SS in releases 1.0 and 1.1 (+2.4 and
+       +2.5 ps) runs from the input ``mc_req_ready`` through eight cells to
+       the enables of the head register's clock-gate copies, so a small
+       change of placement or routing breaks it.
+     - serious
+     - Open. The output queue is to be restructured so that no input port
+       drives a clock-gate enable through a long cone.
+     - sign-off ``slack`` of 2.0 (not built yet)
+   * - R27
+     - ``constraints/func.sdc`` found the AXI clock's source by walking the
+       netlist back from the AXI reset synchronizer, because synthesis left
+       the divider's mux without a name (``_75241_`` in release 1.1).
+     - minor
+     - The divider's select is a kit cell, ``u_clock_divider.u_select``,
+       which synthesis and the flow keep, and ``axi_clk`` is created on its
+       output pin with no netlist walk.
+     - bench 16 of 16 and the synthesized netlist holding
+       ``u_clock_divider.u_select``; sign-off ``sdc`` and ``slack`` of 2.0
+       (not built yet)

@@ -293,9 +293,10 @@ results with release 1.1's bench (the ``tb/`` part of the patch).
      - ``ERROR [760] flit offered at edge 756 carried 1 NDR, but 3 had
        waited 2 edges or more (ages 29 25 21)``
 
-The other eleven runs pass on all three. ``make verify-eco`` runs the
-bench, coverage and mutants on release 1.1's patched RTL; it passed 16 of
-16 bench items, 100% of lines and 99.3% of branches (``rtl/credit_pool.sv``
+The other eleven runs pass on all three. Release 1.1's patch is now part
+of the sources, so ``make verify`` runs the bench, coverage and mutants on
+1.1's RTL (at ``a720f92`` this was ``make verify-eco`` on a patched copy);
+it passed 16 of 16 bench items, 100% of lines and 99.3% of branches (``rtl/credit_pool.sv``
 lines 190 and 191, the owed credits held at zero, are no longer reached),
 and 29 of 30 mutants and 20 of 20 in control logic, with the same survivor
 as release 1.0. In a build of the bench without the

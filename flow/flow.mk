@@ -18,6 +18,8 @@ FLOW_STAMPS := $(FLOW_BUILD)/stamps
 # Scripts of the floorplan stage, replaceable from the command line
 FLOORPLAN_TCL ?= $(FLOW_DIR)/floorplan.tcl
 PINS_TCL ?= $(FLOW_DIR)/pins.tcl
+# Die, rows, pins and register files of release 1.1, whose pins the block keeps
+FOOTPRINT_DEF ?= $(FLOW_DIR)/footprint_1_1.def
 MACROS_TCL ?= $(FLOW_DIR)/macros.tcl
 PDN_TCL_FILE ?= $(FLOW_DIR)/pdn.tcl
 IR_FLOORPLAN_TCL ?= $(FLOW_DIR)/ir_floorplan.tcl
@@ -81,7 +83,7 @@ FLOW_STAGES := 2_floorplan 2_pins 2_macros 2_taps 2_pdn 2_scan 3_place
 flow_input_2_floorplan := $(FLOW_RESULTS)/1_synth.v
 flow_script_2_floorplan := $(FLOW_DIR)/stage_floorplan.tcl $(FLOORPLAN_TCL) $(OUTLINE_PY)
 flow_input_2_pins := $(FLOW_DB)/2_floorplan.odb
-flow_script_2_pins := $(FLOW_DIR)/stage_pins.tcl $(PINS_TCL)
+flow_script_2_pins := $(FLOW_DIR)/stage_pins.tcl $(PINS_TCL) $(FOOTPRINT_DEF)
 flow_input_2_macros := $(FLOW_DB)/2_pins.odb
 flow_script_2_macros := $(FLOW_DIR)/stage_macros.tcl $(MACROS_TCL)
 flow_input_2_taps := $(FLOW_DB)/2_macros.odb
@@ -95,7 +97,7 @@ flow_script_3_place := $(FLOW_DIR)/stage_place.tcl $(FLOW_ROOT)/constraints/func
 
 FLOW_STAGE_VARS = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_RESULTS)/1_synth.v FLOW_DB=$(FLOW_DB) FLOW_REPORTS=$(FLOW_REPORTS) \
 	FLOW_SDC=$(FLOW_ROOT)/constraints/func.sdc \
-	FLOORPLAN_TCL=$(FLOORPLAN_TCL) PINS_TCL=$(PINS_TCL) MACROS_TCL=$(MACROS_TCL) \
+	FLOORPLAN_TCL=$(FLOORPLAN_TCL) PINS_TCL=$(PINS_TCL) FOOTPRINT_DEF=$(FOOTPRINT_DEF) MACROS_TCL=$(MACROS_TCL) \
 	PDN_TCL_FILE=$(PDN_TCL_FILE) IR_FLOORPLAN_TCL=$(IR_FLOORPLAN_TCL) OUTLINE_PY=$(OUTLINE_PY)
 
 define flow_stage

@@ -1,6 +1,6 @@
 # Sigatoka pins
 #
-# Reads: the floorplan in the database, nothing else
+# Reads: the floorplan in the database and the footprint DEF (FOOTPRINT_DEF)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -13,22 +13,48 @@ set west_split [format %.3f [expr { 0.30 * $die_height }]]
 set east_split [format %.3f [expr { 0.40 * $die_height }]]
 set top [format %.3f $die_height]
 
-# Put the link layer on the west edge
-set_io_pin_constraint -pin_names {link_rx_* link_up} -region left:$west_split-$top
-set_io_pin_constraint -pin_names {link_tx_*} -region left:0-$west_split
+# Place every signal pin where the footprint has it. The footprint is the
+# released layout's, so that the block keeps its pins whatever the netlist.
+set tech [ord::get_db_tech]
+set channel [open $::env(FOOTPRINT_DEF) r]
+set text [read $channel]
+close $channel
+if { ![regexp {\nPINS (\d+) ;\n(.*)\nEND PINS\n} $text -> declared pins_text] } {
+  error "pins: no PINS section in $::env(FOOTPRINT_DEF)"
+}
+set placed_pins 0
+foreach statement [split [string map [list " ;\n" \x01] "$pins_text\n"] \x01] {
+  set statement [string trim $statement]
+  if { $statement == "" || [string match "*+ SPECIAL*" $statement] } {
+    continue
+  }
+  if { ![regexp {^- (\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N$} \
+          $statement -> name layer_name x1 y1 x2 y2 status x y] } {
+    error "pins: unparsed footprint pin: [string range $statement 0 120]"
+  }
+  set name [string map {\\ ""} $name]
+  set bterm [$block findBTerm $name]
+  if { $bterm == "NULL" } {
+    error "pins: the footprint has $name, the netlist has no such port"
+  }
+  if { [llength [$bterm getBPins]] } {
+    error "pins: $name is in the footprint twice"
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer_name] [expr { $x + $x1 }] [expr { $y + $y1 }] [expr { $x + $x2 }] [expr { $y + $y2 }]
+  $bpin setPlacementStatus [expr { $status == "FIXED" ? "FIRM" : "PLACED" }]
+  incr placed_pins
+}
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]] } {
+    error "pins: [$bterm getName] has no pin in the footprint"
+  }
+}
+puts "pins: $placed_pins signal pins placed from [file tail $::env(FOOTPRINT_DEF)]"
 
-# Put the memory controller on the east edge
-set_io_pin_constraint -pin_names {mc_req_*} -region right:$east_split-$top
-set_io_pin_constraint -pin_names {mc_ndr_* mc_drs_* mc_idle} -region right:0-$east_split
-
-# Put AXI, test, clock and reset on the south edge
-set_io_pin_constraint -pin_names {s_axi_* axi_phase rst_n axi_rst_n scan_* test_mode} -region bottom:*
-
-# Fix clk on the M5 track nearest the middle of the south edge
-set clk_x [expr { 0.012 + round(($die_width / 2 - 0.012) / 0.048) * 0.048 }]
-place_pin -pin_name clk -layer M5 -location [list $clk_x 0] -pin_size {0.024 0.288} -force_to_die_boundary
-
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+# Find clk, which stands on the M5 track nearest the middle of the south edge
+set clk_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set clk_x [expr { double([$clk_box xCenter]) / $dbu }]
 
 # Count the pins of a segment against its tracks
 proc count_segment_pins { name side low high patterns layers } {

@@ -11,9 +11,9 @@ clocked at 1.0 GHz, with four LDs (`LD_COUNT` = 4).
 
 <img src="doc/images/routed_1_1.png" width="240" alt="Routed layout of release 1.1: register files (orange), read channels (hatched green), VDD bumps (red) and VSS bumps (blue) over the M7 wiring and the pins on the edges, and the cells that the ECO added (magenta)">
 
-The picture is the routed design of release 1.1, drawn by `make
-eco-layout-picture` (`scripts/layout_picture.py`) from the final DEF of
-the dev build's ECO, which was equal byte for byte to the release run's
+The picture is the routed design of release 1.1, drawn at `a720f92` by
+`make eco-layout-picture` (`scripts/layout_picture.py`) from the final DEF
+of the dev build's ECO, which was equal byte for byte to the release run's
 (run [23](runs/23-release-1-1.rst)); the picture drawn from the release
 run's DEF was equal to it too. It shows the register files in orange,
 their fenced read channels hatched green, the VDD and VSS bump footprints
@@ -22,33 +22,32 @@ a magenta square at each of the 249 cells that the ECO added, in the
 response merger beside the NDR register files. Release 1.0's picture is
 `doc/images/routed.png`.
 
-The design is **signed off**. The current release is 1.1, commit
-`a720f92` ([doc/release.rst](doc/release.rst)): release 1.0 with the NDR
-packing fix carried into 1.0's routed database as a functional ECO, and
-with AXI arcs in its Liberty views (`views/1.1/`). Its release run (run
-24, [runs/24-release-1-1-empty-build.rst](runs/24-release-1-1-empty-build.rst))
+The signed-off release is **1.1**, commit `a720f92`
+([doc/release.rst](doc/release.rst)): release 1.0 with the NDR packing fix
+carried into 1.0's routed database as a functional ECO, and with AXI arcs
+in its Liberty views (`views/1.1/`). Its release run (run 24,
+[runs/24-release-1-1-empty-build.rst](runs/24-release-1-1-empty-build.rst))
 ran `make signoff THREADS=12 SIGNOFF_FLAGS=--record` in a clean clone of
-`a720f92` with an empty `build/` and an empty `HOME`, building both
-releases from synthesis on: release 1.0's sign-off ended SIGNOFF PASS (30
-checks passed; frozen, antenna, levels and record not applicable), the
-ECO's sign-off on `signoff/sigatoka_eco1.toml` ended SIGNOFF PASS (31
-checks passed, its `[frozen]` table and goals among them; antenna, levels
-and record not applicable), and `make checks-final` and `make checks-eco`
-passed; the recorded figures equalled the committed `runs/signoff.csv`.
-Then `signoff run signoff/sigatoka_eco1.toml --release` on that build
-ended SIGNOFF PASS (32 checks passed, its record check 22 of 22 items
-among them; antenna and levels not applicable). Both releases' databases,
-DEF and netlists were equal byte for byte to those of the earlier release
-run at `f4489fd` (run [23](runs/23-release-1-1.rst)), whose `build/` had
-held parts of earlier builds; `a720f92` differs from `f4489fd` in
-documents only. Nothing stands in `signoff/pending`.
+`a720f92` with an empty `build/` and an empty `HOME`: release 1.0's
+sign-off ended SIGNOFF PASS (30 checks passed), the ECO's sign-off on
+`signoff/sigatoka_eco1.toml` ended SIGNOFF PASS (31 passed, its
+`[frozen]` table and goals among them), and `signoff run
+signoff/sigatoka_eco1.toml --release` ended SIGNOFF PASS (32 passed).
+How to rebuild releases 1.0 and 1.1 is below.
+
+Main now holds **release 2.0 in progress**, which is not signed off: a new
+base layer of release 1.1 with 1.1's function in the sources, 1.1's
+footprint and pins, and power and cell area to be recovered. The ECO build
+of 1.1 is no longer at main. What 2.0 has and lacks is under
+[Release 2.0](#release-20-in-progress).
 
 ## Targets
 
-Figures are release 1.1's, from its release runs [23](runs/23-release-1-1.rst)
-and [24](runs/24-release-1-1-empty-build.rst), which gave equal figures
-(recorded sign-off of `signoff/sigatoka_eco1.toml`, clean clone) unless a
-row names another source; release 1.0's are in
+Figures are those of the signed-off release 1.1, from its release runs
+[23](runs/23-release-1-1.rst) and [24](runs/24-release-1-1-empty-build.rst),
+which gave equal figures (recorded sign-off of `signoff/sigatoka_eco1.toml`
+at `a720f92`, clean clone) unless a row names another source; no figure of
+2.0 is given yet; release 1.0's are in
 [doc/release.rst](doc/release.rst), and both side by side in
 [runs/23-release-1-1.rst](runs/23-release-1-1.rst). Slacks are
 sign-off's, on its own extraction.
@@ -62,7 +61,7 @@ sign-off's, on its own extraction.
 | Hold, functional mode | slack at least 0 | +30.1 ps at SS, +20.9 ps at TT, +2.3 ps at FF | sign-off `slack` |
 | Scan shift 100 MHz, shift mode | setup and hold at least 0 | setup met; hold +16.1 ps at SS, +17.1 ps at TT, +2.3 ps at FF | sign-off `slack` |
 | AXI clock 500 MHz, synchronous | setup and hold at least 0 | met at SS, TT and FF | sign-off `slack` |
-| Insertion delay, core / AXI | 350 / 420 ps | 320.7 / 262.1 ps at SS | `make checks-eco` (`scripts/clock_tree.py`, routed parasitics) |
+| Insertion delay, core / AXI | 350 / 420 ps | 320.7 / 262.1 ps at SS | `make checks-eco` at `a720f92` (`scripts/clock_tree.py`, routed parasitics) |
 | Clock skew | at most 80 ps | core 75.0 ps at SS, 62.8 at TT, 56.4 at FF; AXI 7.1 ps | `make checks-eco` |
 | Clock-pin slew at TT | at most 60 ps (sign-off) | 40.5 ps | sign-off `clocks` |
 | Port-register skew | 50 ps | 32.2 ps at SS, 28.8 ps at TT, 27.3 ps at FF | sign-off `clocks` |
@@ -75,7 +74,7 @@ sign-off's, on its own extraction.
 | Coverage | 90% of lines and branches | 100% lines, 99.3% branches | sign-off `coverage` |
 | Mutants caught | 85% of 30, 70% of 20 | 96.7% (29 of 30), 100% | sign-off `mutants` |
 | DRC, LVS, routing | no violation beyond a stock block's | DRC, LVS and routing pass, 0 router violations | sign-off |
-| ECO bounds (1.1 only) | goals of `signoff/sigatoka_eco1.toml` | 249 cells added (at most 400), 142 removed (200), 0 moved (0), 1,042 nets rerouted (2,000); ports, pins, pin order, outline and clock tree unchanged | sign-off `goals`, `frozen` |
+| ECO bounds (1.1 only) | goals of `signoff/sigatoka_eco1.toml` at `a720f92` | 249 cells added (at most 400), 142 removed (200), 0 moved (0), 1,042 nets rerouted (2,000); ports, pins, pin order, outline and clock tree unchanged | sign-off `goals`, `frozen` |
 
 No figure misses its limit. The IR figure uses the specification's
 macro power, since the macros carry no power data of their own.
@@ -90,16 +89,14 @@ also needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants` on release 1.0 and on release 1.1's patched RTL and bench (`make verify`, `make verify-eco`), the flow through global placement, `signoff run --early` on the placed database, and `scripts/check_placed.py` |
+| `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants` on the sources (`make verify`), the flow through global placement, `signoff run --early` on the placed database, and `scripts/check_placed.py` |
 | `make bench` | The testbench under `signoff` |
 | `make model` | The two Murphi models (outside CI) |
-| `make flow-place` | Synthesis through global placement |
+| `make flow-place` | Synthesis through global placement, with the pins placed where release 1.1 has them (`flow/footprint_1_1.def`) |
 | `make backend` | Scan chains, clock trees (functional and shift), global and detailed routing, the timing ECO and two further ECO rounds on routed parasitics, each routing only the nets it changed, a threshold-voltage swap on the last routed database that changes no wire, fill, GDS and views (`flow/backend.mk`), about two hours on 12 threads; each ECO stage and the final one are timed in both modes at slow and fast and stop the build if a met class regresses |
-| `make signoff` | Release 1.0's back end to GDS and views, its final timing comparison, its full `signoff run` with `SIGNOFF_FLAGS` (for example `--record`) and `make checks-final`; then the ECO of release 1.1 (`make eco`), its timing comparison against 1.0, its full `signoff run` on `signoff/sigatoka_eco1.toml`, `make checks-eco` and the before-and-after table (`make eco-compare`, `eco/compare_releases.py`, into `build/eco/compare.rst`). Every check runs, and the target fails at the end if one of them failed |
-| `make eco` | Release 1.1 (`eco/eco.mk`): `eco/ndr_packing.patch` applied to a copy of the sources under `build/eco/source`, that copy synthesized with 1.0's settings, the changed endpoints found (`eco/find_changed_endpoints.py`), their cones carried into a copy of 1.0's final database, buffered, routed with every other wire kept as it is (`eco/stage_route.py`: release 1.0's near-critical nets, clock trunks and their neighbours untouched and their neighbourhood closed to the global route), timing repair of the ECO's cells in both modes at SS and FF, fill, GDS and views with AXI arcs (`eco/views.tcl`); `make eco-views-commit` copies the views into `views/1.1/` |
-| `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of both modes, with headed copies for review; `make views-commit` copies those into `views/`, which sign-off's `rebuilt` check compares |
-| `make layout-picture` | Release 1.0's layout picture (`doc/images/routed.png`), from the final DEF |
-| `make eco-layout-picture` | Release 1.1's layout picture above, with a frame at each cell that the ECO added |
+| `make signoff` | The back end to GDS and views, the final timing comparison, the full `signoff run signoff/sigatoka.toml` with `SIGNOFF_FLAGS` (for example `--record`) and `make checks-final`. Every check runs, and the target fails at the end if one of them failed |
+| `make views` | GDS, LEF, Liberty at SS, TT and FF with setup, hold and clock-to-output arcs at the AXI ports related to `clk` (`flow/stage_views.tcl`, `constraints/views_axi.sdc`), netlist, SPEF and the SDC of both modes, with headed copies for review; `make views-commit` copies those into `views/`, which sign-off's `rebuilt` check compares |
+| `make layout-picture` | The layout picture (`doc/images/routed.png`), from the final DEF |
 | `make checks` | The project's own checks: SLVT share, utilization, four-state reset, clock tree, clock slew, scan flush |
 | `make check-faults` | Each own check on its bad input under `tests/cases`, where it must fail |
 | `make -j3 power-report` | [doc/power.rst](doc/power.rst) and its drop maps from the final database and a full sign-off run (`POWER_ODB`, `POWER_SIGNOFF`), with the power check on other bench runs for comparison, about 13 minutes |
