@@ -7,7 +7,7 @@ THREADS ?= 8
 # compares its figures with the record, so it runs alone afterwards.
 SIGNOFF_FLAGS ?=
 
-.PHONY: all bench verify model ci signoff clean
+.PHONY: all bench verify model ci signoff compare clean
 
 all: signoff
 
@@ -45,8 +45,17 @@ signoff: backend-gds backend-views views
 	mkdir -p build/checks; \
 	$(MAKE) --no-print-directory checks-final 2>&1 | tee build/checks/checks-final.log; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed checks-final"; \
+	$(MAKE) --no-print-directory compare || failed="$$failed compare"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
 	echo "signoff: PASS, the sign-off and every check"
+
+# Before-and-after table of release 1.1 (runs/release-1.1) and this build,
+# from the sign-off report and the checks log that make signoff writes
+compare:
+	python3 scripts/compare_releases.py --labels 1.1 2.0 \
+		--before runs/release-1.1/report.json --before-checks runs/release-1.1/checks.log \
+		--after build/signoff/sigatoka/report.json --after-checks build/checks/checks-final.log \
+		--out build/compare.rst
 
 clean:
 	rm -rf build/*

@@ -306,6 +306,15 @@ named. A dash means that the stage does not give the figure.
      - 0
      - 0; DRC, LVS and routing passed
      - 9,568.6
+   * - :doc:`25-cell-census`, census of release 1.1's added cells, hold repair and power
+     - run 24's release build, read only
+     - no flow stage; four timing sessions on 1.1's final database and one on 1.0's ``5_eco``
+     - +2.5 (reproduced path)
+     - -
+     - +2.29 (reproduced path, FF)
+     - -
+     - -
+     - 9,568.6
 
 Records of runs that checked the function are :doc:`02-first-bench`,
 :doc:`03-mutants` and :doc:`06-reset-xcheck`.
