@@ -18,9 +18,13 @@ BACKEND_VIEWS := $(BACKEND_BUILD)/views
 BACKEND_SETUP_MARGIN ?= 10
 BACKEND_HOLD_MARGIN ?= 5
 
-# Margins of the timing ECO on the routed database, in ps
+# Margins of the timing ECO on the routed database, in ps. Scan inputs (SI)
+# get a margin of their own: at 15 ps they took 5,395 of release 1.1's
+# 8,094 hold cells, and 5,527 of their 5,657 endpoints met hold without
+# them at +12.8 ps on average (runs/25-cell-census.rst).
 BACKEND_ECO_SETUP_MARGIN ?= 5
 BACKEND_ECO_HOLD_MARGIN ?= 15
+BACKEND_ECO_SCAN_HOLD_MARGIN ?= 5
 # Shift-mode hold repair in the ECO, 1 or 0 (runs/15-shift-hold.rst)
 BACKEND_ECO_SHIFT_HOLD ?= 0
 # Setup repair in the ECO, 1 or 0
@@ -128,7 +132,7 @@ backend_script_5_route := $(FLOW_DIR)/stage_drt.tcl
 backend_input_5_eco := $(BACKEND_DB)/5_route.odb
 backend_script_5_eco := $(FLOW_DIR)/stage_eco.tcl
 backend_vars_5_eco := BACKEND_ECO_SETUP_MARGIN=$(BACKEND_ECO_SETUP_MARGIN) BACKEND_ECO_HOLD_MARGIN=$(BACKEND_ECO_HOLD_MARGIN) \
-	BACKEND_ECO_SETUP=$(BACKEND_ECO_SETUP) BACKEND_CORE_INSERTION_TARGET=$(BACKEND_CORE_INSERTION_TARGET) \
+	BACKEND_ECO_SCAN_HOLD_MARGIN=$(BACKEND_ECO_SCAN_HOLD_MARGIN) BACKEND_ECO_SETUP=$(BACKEND_ECO_SETUP) BACKEND_CORE_INSERTION_TARGET=$(BACKEND_CORE_INSERTION_TARGET) \
 	BACKEND_CORE_SKEW_TARGET=$(BACKEND_CORE_SKEW_TARGET)
 backend_extra_5_eco := $(FLOW_DIR)/eco_procs.tcl
 backend_input_5_eco_hold := $(BACKEND_DB)/5_eco.odb

@@ -517,17 +517,127 @@ proc group_centre {group} {
     return [list [expr {int($sum_x / [llength $group])}] [expr {int($sum_y / [llength $group])}]]
 }
 
-# Put one clock buffer of a master at a place, driving a new clock net, and
-# return it
-proc place_clock_buffer {name master x y} {
+# Collect what a clock buffer must keep clear of, row by row: taps, the
+# register files with their halos, and the channel fences (kept apart, since
+# only the upper levels stay out of them)
+proc init_clock_spots {halo} {
+    set block [ord::get_db_block]
+    set ::clock_spot_rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend ::clock_spot_rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$row getOrient] \
+            [[$row getSite] getWidth]]
+    }
+    set ::clock_spot_blocks {}
+    set ::clock_spot_taken [dict create]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[[$inst getMaster] isBlock]} {
+            lappend ::clock_spot_blocks [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        } elseif {[$inst isFixed]} {
+            dict lappend ::clock_spot_taken [$box yMin] [list [$box xMin] [$box xMax]]
+        }
+    }
+    set ::clock_spot_fences {}
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            lappend ::clock_spot_fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+
+# Return the free place nearest x y for a cell of a master as {x y orient}
+proc clock_buffer_spot {master x y outside} {
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set best ""
+    set best_cost 0
+    set blocks $::clock_spot_blocks
+    if {$outside} {
+        set blocks [concat $blocks $::clock_spot_fences]
+    }
+    set near {}
+    foreach row $::clock_spot_rows {
+        set dy [expr {abs([lindex $row 1] + $height / 2 - $y)}]
+        if {$dy <= 60000} {
+            lappend near [list $dy $row]
+        }
+    }
+    foreach entry [lsort -integer -index 0 $near] {
+        lassign $entry dy row
+        lassign $row row_x0 row_y0 row_x1 row_y1 orient site
+        if {$best != "" && $dy >= $best_cost} {
+            break
+        }
+        set taken [expr {[dict exists $::clock_spot_taken $row_y0] ? [dict get $::clock_spot_taken $row_y0] : {}}]
+        set start [expr {$row_x0 + round(double($x - $width / 2 - $row_x0) / $site) * $site}]
+        for {set step 0} {$step < 800} {incr step} {
+            set candidates [expr {$step ? [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] : [list $start]}]
+            set found ""
+            foreach left $candidates {
+                set right [expr {$left + $width}]
+                if {$left < $row_x0 || $right > $row_x1} {
+                    continue
+                }
+                set clear 1
+                foreach interval $taken {
+                    if {$left < [lindex $interval 1] && $right > [lindex $interval 0]} {
+                        set clear 0
+                        break
+                    }
+                }
+                foreach box $blocks {
+                    lassign $box bx0 by0 bx1 by1
+                    if {$clear && $left < $bx1 && $right > $bx0 && $row_y0 < $by1 && $row_y0 + $height > $by0} {
+                        set clear 0
+                    }
+                }
+                if {$clear} {
+                    set found $left
+                    break
+                }
+            }
+            set cost [expr {$dy + $step * $site}]
+            if {$best != "" && $cost >= $best_cost} {
+                break
+            }
+            if {$found != ""} {
+                set best [list $found $row_y0 $orient]
+                set best_cost $cost
+                break
+            }
+        }
+    }
+    if {$best == ""} {
+        error "clock_buffer_spot: no free place for [$master getName] near $x $y"
+    }
+    lassign $best left bottom
+    dict lappend ::clock_spot_taken $bottom [list $left [expr {$left + $width}]]
+    return $best
+}
+
+# Put one clock buffer of a master at the free place nearest x y, driving a
+# new clock net, and return it. The buffer is held FIRM, so that the
+# legalizer moves the cells around it rather than the buffer: a dense
+# channel had pushed tree buffers 30 to 60 um from their places.
+proc place_clock_buffer {name master x y {outside 0}} {
     set block [ord::get_db_block]
     set buffer [odb::dbInst_create $block $master $name]
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    lassign [clock_buffer_spot $master $x $y $outside] left bottom orient
+    $buffer setOrient $orient
+    $buffer setLocation $left $bottom
+    $buffer setPlacementStatus FIRM
     return $buffer
+}
+
+# Return the centre of an instance
+proc instance_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # Build the core clock tree by hand, with the clock gates at the depth of
@@ -537,8 +647,8 @@ proc place_clock_buffer {name master x y} {
 # buffer drives the last level, and a source buffer beside the root gate
 # drives the root buffer. Levels from the third up get the root buffer's
 # master. Each register file gets a leaf buffer of its
-# own beside its clock pins. Every buffer sits at the centre of what it
-# drives. The pins of the instances named in keep stay on the root net.
+# own beside its clock pins. Every buffer sits at the free place nearest the
+# centre of what it drives, and from level 2 up outside the channel fences. The pins of the instances named in keep stay on the root net.
 proc build_core_tree {root_name sizes buffer_name root_buffer_name keep} {
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -548,6 +658,7 @@ proc build_core_tree {root_name sizes buffer_name root_buffer_name keep} {
         error "build_core_tree: no $buffer_name or $root_buffer_name"
     }
     set root [$block findNet $root_name]
+    init_clock_spots 2000
     set ungated {}
     set drivers {}
     set macro_pins [dict create]
@@ -588,7 +699,7 @@ proc build_core_tree {root_name sizes buffer_name root_buffer_name keep} {
             $iterm disconnect
             $iterm connect $net
         }
-        lappend drivers [list $x $y [$buffer findITerm A]]
+        lappend drivers [concat [instance_centre $buffer] [$buffer findITerm A]]
         incr index
     }
     set counts [list leaf $index]
@@ -609,7 +720,7 @@ proc build_core_tree {root_name sizes buffer_name root_buffer_name keep} {
                 $iterm disconnect
                 $iterm connect $net
             }
-            lappend next [list $x $y [$buffer findITerm A]]
+            lappend next [concat [instance_centre $buffer] [$buffer findITerm A]]
             incr index
         }
         lappend counts level$level $index
@@ -629,7 +740,7 @@ proc build_core_tree {root_name sizes buffer_name root_buffer_name keep} {
     # pin's edge to the root buffer. The kept pins stay on the root gate.
     set root_driver [$root getFirstOutput]
     lassign [$root_driver getAvgXY] found x y
-    set source [place_clock_buffer core_clock_source $root_master $x $y]
+    set source [place_clock_buffer core_clock_source $root_master $x $y 1]
     [$source findITerm A] connect $root
     [$buffer findITerm A] connect [[$source findITerm Y] getNet]
     puts "build_core_tree: $root_name: [llength $ungated] ungated registers, [dict size $macro_pins] register files,\

@@ -32,9 +32,18 @@ puts "eco: [llength $macro_clock_pins] register-file clock pins with $::env(BACK
 
 # Keep 10 ps of setup: with none the repair left -1.3 ps at SS, one
 # endpoint, where the ECO before it had met setup (runs/17-closure.rst)
+# Repair the other inputs to the full margin with the scan inputs left out,
+# then the scan inputs to their own margin. Shift paths mostly join flops of
+# one leaf, and the full margin put hold cells on thousands of them that met
+# hold without (runs/25-cell-census.rst).
+set scan_pins [get_pins */SI]
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+set_false_path -hold -to $scan_pins
 repair_timing -hold -hold_margin $::env(BACKEND_ECO_HOLD_MARGIN) -setup_margin 10
+unset_path_exceptions -hold -to $scan_pins
+repair_timing -hold -hold_margin $::env(BACKEND_ECO_SCAN_HOLD_MARGIN) -setup_margin 10
 set_dont_use $::env(DONT_USE_CELLS)
+puts "eco: [llength $scan_pins] scan inputs repaired to $::env(BACKEND_ECO_SCAN_HOLD_MARGIN) ps, the rest to $::env(BACKEND_ECO_HOLD_MARGIN) ps"
 # Give the scan inputs' first flops a wider margin. Their paths are short
 # and end on one flop each, and after the design was routed again sign-off
 # read -13.6 ps at SI pins where this session had left +8 ps

@@ -41,7 +41,8 @@ puts "eco_round: [llength $hold_ends] core_clk endpoints within $margin ps of ho
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set hold_delays 0
 foreach endpoint $hold_ends {
-    incr hold_delays [delay_data_pin_for_hold $endpoint $margin ${output}_hold_delay]
+    set endpoint_margin [expr {[string match */SI $endpoint] ? $::env(BACKEND_ECO_SCAN_HOLD_MARGIN) : $margin}]
+    incr hold_delays [delay_data_pin_for_hold $endpoint $endpoint_margin ${output}_hold_delay]
 }
 set_dont_use $::env(DONT_USE_CELLS)
 puts "eco_round: $hold_delays delay cells ahead of hold endpoints"

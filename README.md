@@ -136,6 +136,76 @@ missed setup by 4.2 ps at SS ([20](runs/20-read-enable.rst)). The bench
 passed 16 of 16 runs after each. Coverage (90% of lines and branches) and
 the mutants stay in CI.
 
+## Release 2.0 (in progress)
+
+Release 2.0 is to be a new base layer of release 1.1: the same function,
+footprint, pins and hand-off views, with power and cell area recovered,
+two base-layer fixes and spare cells for later metal-only fixes. Its goals
+are the `[[goal]]` tables of `signoff/sigatoka.toml`, each with its reason:
+power at the workload at most 64.0 mW, cell area at most 9,400 um2,
+header-only traffic at least 0.798 requests a cycle
+(`bench_headers8_requests_per_cycle`), and setup and hold slack at least
+release 1.1's +2.5 and +2.29 ps. The `[frozen]` table compares the final
+layout with release 1.1's footprint (`flow/footprint_1_1.def`: die, rows,
+pins and register files).
+
+What stands at this commit:
+
+- Release 1.1's NDR fix is in `rtl/response_merger.sv` and its bench in
+  `tb/sigatoka_tb.sv`. `make verify` passed: bench 16 of 16, 100% of lines
+  and 99.3% of branches, 29 of 30 mutants and 20 of 20 in control logic.
+- The views stage writes the AXI arcs. Run on release 1.1's final database,
+  it wrote Liberty, LEF and SDC views equal to `views/1.1/` line for line.
+- The AXI divider's select is the kit cell `u_clock_divider.u_select`, and
+  `constraints/func.sdc` creates `axi_clk` on its output without walking
+  the netlist.
+- The pin stage places every signal pin from release 1.1's footprint, so
+  that a changed netlist cannot move a pin. After the pin stage all 2,339
+  signal pins equalled 1.1's in layer, shape and place. The stock pin
+  placer, run on the netlist of the commit before (`32f4b69`), had given
+  the same pins.
+  Sign-off's `frozen` check took the footprint as its start and passed on
+  1.1's own database, and failed with one pin moved by one track.
+
+Not done yet: the census of the cells and power added after synthesis,
+the fix of the head register's clock-gate enables from `mc_req_ready`,
+the spare cells, the full build, 2.0's views (`views/` still holds
+release 1.0's, so the `rebuilt` check of a full `make signoff` fails until
+2.0's are committed), its power page and its release run. No figure of 2.0
+is claimed.
+
+## Rebuilding releases 1.0 and 1.1
+
+Both releases are rebuilt from commit `a720f92`: its `make signoff` builds
+release 1.0 from synthesis on and then release 1.1 as an ECO on 1.0's
+final database. Clone it into a folder of its own, with nothing beside the
+clone. The commit's bench and sign-off then run as they did in its release
+runs, and `signoff lock` reports `LOCK N/A: there is no ../shared, so
+nothing was compared`, since there is nothing beside the clone to compare
+with. A clone beside a copy of later sources' locked files would fail
+`lock` on `tb/sigatoka_tb.sv`, because release 1.0's RTL does not pass 1.1's
+bench. The tools are those listed under Using the repository.
+
+```sh
+mkdir ~/sigatoka-1.1 && cd ~/sigatoka-1.1
+git clone REPOSITORY sigatoka && cd sigatoka && git checkout a720f92
+make signoff THREADS=12 SIGNOFF_FLAGS=--record
+signoff run signoff/sigatoka_eco1.toml --release -j 12 --out build/signoff/release-1.1
+signoff run signoff/sigatoka.toml --release -j 12 --out build/signoff/release-1.0
+```
+
+The verdicts to expect are those of run
+[24](runs/24-release-1-1-empty-build.rst), with `lock` not applicable
+where that run passed it: SIGNOFF PASS for release 1.0 and for the ECO in
+`make signoff`, and SIGNOFF PASS from each `--release` run. RELEASE_CHECK
+
+Release 1.0's own commit `d2b94c7` rebuilds release 1.0 alone in the same
+way (`make signoff`, then `signoff run signoff/sigatoka.toml --release`).
+Its views generator wrote the register files' derate lines of the SDC views
+in an order that changes from session to session, so its `rebuilt` check
+can fail on that order ([doc/release.rst](doc/release.rst)); `a720f92`
+carries the fixed generator and gives release 1.0's figures.
+
 ## Release 1.1
 
 Release 1.1 is commit `a720f92`, built in run
@@ -180,7 +250,10 @@ at `cab5cc8` rebuilt release 1.0 to SIGNOFF PASS with run 21's figures
 
 ## Open items
 
-Nothing stands in `signoff/pending`. The limitations of release 1.1:
+Nothing stands in `signoff/pending`. Release 2.0 is not built or signed
+off; its open work is listed under Release 2.0 above and in
+[doc/design_review.rst](doc/design_review.rst) (R23 to R26). The
+limitations of release 1.1:
 
 - Two findings of the NDR change's review stay open: the interface's DRS
   rule when a beat 0 waits behind a held beat, and two credit-pool
