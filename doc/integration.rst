@@ -624,6 +624,81 @@ where shift-mode hold is short. Run 21 (``runs/21-vt-swap.rst``) met
 shift-mode hold at every corner (+15.8, +16.9 and +2.3 ps at SS, TT and
 FF), outputs included.
 
+Spare cells
+-----------
+
+From release 2.0 on, the block carries 720 spare cells in 48 clusters for
+fixes in the metal layers alone. The kinds and the rules that they keep are
+in the specification (:doc:`plan`, Test). Every cluster holds two
+``NAND2x1``, two ``NOR2x1``, one each of ``AOI21x1``, ``AOI22x1``,
+``OAI21x1``, ``OAI22x1``, ``AO22x1`` and ``BUFx2``, two ``INVx2``, two
+``SDFHx1`` scan flops and one ``TIELOx1``, all LVT, which gives 576 gates,
+96 flops and 48 tie cells, 94.5 um2 in all. The flow places them in its own
+stage between the scan swap and global placement (``flow/stage_spares.tcl``,
+settings ``SPARE_*`` in ``flow/config.mk``). It spreads the cluster centres
+over the logic area by k-means on a 2 um grid of free points, then puts each
+cluster in two rows at the free sites nearest its centre and fixes it
+(``FIRM``), so that placement and legalization leave it in place.
+
+.. table:: Cluster centres from the die's south-west corner (``make flow-place``, ``build/flow/reports/2_spares.txt``)
+
+   =======  ========  ========  =======  ========  ========  =======  ========  ========
+   Cluster  x (um)    y (um)    Cluster  x (um)    y (um)    Cluster  x (um)    y (um)
+   =======  ========  ========  =======  ========  ========  =======  ========  ========
+   0        7.155     9.180     16       29.781    43.200    32       12.717    117.180
+   1        110.889   9.180     17       13.581    51.030    33       29.673    121.230
+   2        89.721    10.260    18       113.913   53.730    34       113.157   126.090
+   3        55.971    12.960    19       29.781    54.270    35       12.879    131.760
+   4        28.107    13.230    20       11.475    63.180    36       29.673    135.540
+   5        72.711    13.500    21       29.295    66.150    37       113.157   141.210
+   6        114.939   24.030    22       112.833   68.580    38       9.639     147.420
+   7        7.155     24.030    23       13.203    75.600    39       20.925    150.120
+   8        96.741    24.570    24       29.835    79.380    40       32.751    151.470
+   9        26.865    32.130    25       113.157   83.160    41       113.157   155.250
+   10       58.509    34.020    26       12.609    89.100    42       12.069    164.430
+   11       74.493    34.560    27       29.511    93.150    43       29.187    166.860
+   12       90.423    38.880    28       113.157   97.200    44       113.157   169.290
+   13       11.529    38.880    29       12.609    103.140   45       12.393    180.090
+   14       110.511   39.150    30       29.511    107.190   46       29.403    181.440
+   15       44.847    39.150    31       113.157   111.240   47       113.157   182.250
+   =======  ========  ========  =======  ========  ========  =======  ========  ========
+
+The south band holds 17 clusters around the NDR register files, the west
+band 21 and the east band 10. None stands between the macro columns, which
+the read channels fill.
+
+Each spare gate has every input on its cluster's tie net
+``spare_<cluster>_low`` and its output open. The gates and the tie cells
+are marked dont-touch, so that the resizer neither removes nor resizes
+them. Each spare flop has D on the tie net, SE on ``scan_en``, CLK
+on the core clock and its SI and QN in a scan chain. The spare flops are
+therefore part of the chains in ``build/backend/reports/chains.txt`` and
+of the scan flush, and each capture cycle loads a 0 into them. With the
+spares, ``make backend-chains`` cut 15 core chains of 856 or 857 flops and
+the AXI chain of 103, 12,947 scan flops in all, and every core chain holds
+2 to 12 spare flops. The chain lengths in Scan test above are release
+1.1's, which had no spares.
+
+To use a spare cell in a metal-only fix:
+
+#. Clear the dont-touch flag of a spare gate in the database
+   (``setDoNotTouch 0``), because odb refuses to connect or disconnect its
+   pins while the flag is set.
+#. Disconnect the inputs that the fix needs from the tie net and connect
+   them to the new signals. Leave the unused inputs on the tie net.
+#. Connect the output to its loads. For a spare flop, rewire D and add the
+   loads to the net of QN, which also feeds the next flop of its chain, so
+   the chain stays whole. SDFH has only QN, so take a true output through a
+   spare inverter of the same cluster.
+#. Route only the changed nets and keep every cell in place, so that the
+   base layers stay as they are.
+
+A spare flop is clocked on every cycle, because it hangs on the ungated
+clock. A register that must hold its value therefore needs a feedback path
+through the cluster's ``AO22x1`` and an inverter. A fix changes what the
+spare flops capture, so the test patterns must be generated again from the
+fixed netlist.
+
 What the views show
 -------------------
 

@@ -211,6 +211,96 @@ their own, and no chain ends on a synchronizer stage. Clock gates take
 ``scan_en`` on their test enable. A scan-shift simulation of the routed
 netlist flushes every chain.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 2.0 on, the layout carries spare cells, so that a later fix can
+be made in the metal layers alone. They take about 1% of the cell area and
+stand in 48 clusters spread over the logic area. No cluster lies inside a
+macro, its halo or a read channel. Every cluster holds the LVT cells
+below, and its ``TIELOx1`` ties every input of the cluster low. The gate
+outputs are left open. Each spare instance is named
+``spare_<cluster>_<kind>_<n>``, and the tie net of a cluster is
+``spare_<cluster>_low``.
+
+.. list-table:: Cells of one spare cluster
+   :header-rows: 1
+
+   * - Cell
+     - Kind in the name
+     - Count
+     - Area in the cluster (um2)
+   * - ``NAND2x1_ASAP7_75t_L``
+     - ``nand2``
+     - 2
+     - 0.175
+   * - ``NOR2x1_ASAP7_75t_L``
+     - ``nor2``
+     - 2
+     - 0.175
+   * - ``AOI21x1_ASAP7_75t_L``
+     - ``aoi21``
+     - 1
+     - 0.117
+   * - ``OAI21x1_ASAP7_75t_L``
+     - ``oai21``
+     - 1
+     - 0.117
+   * - ``AOI22x1_ASAP7_75t_L``
+     - ``aoi22``
+     - 1
+     - 0.146
+   * - ``OAI22x1_ASAP7_75t_L``
+     - ``oai22``
+     - 1
+     - 0.146
+   * - ``INVx2_ASAP7_75t_L``
+     - ``inv``
+     - 2
+     - 0.117
+   * - ``BUFx2_ASAP7_75t_L``
+     - ``buf``
+     - 1
+     - 0.073
+   * - ``AO22x1_ASAP7_75t_L``
+     - ``ao22``
+     - 1
+     - 0.131
+   * - ``SDFHx1_ASAP7_75t_L``
+     - ``sdfh``
+     - 2
+     - 0.729
+   * - ``TIELOx1_ASAP7_75t_L``
+     - ``tielo``
+     - 1
+     - 0.044
+
+The kit has no MUX2, so ``AO22x1`` stands in for a mux.
+
+A cluster takes 1.968 um2, so the 48 clusters take 94.5 um2 in 720 cells,
+0.99% of release 1.1's final cell area of 9,568.6 um2. The spare flops are
+the same scan flop that the other registers became. Each one takes
+``scan_en`` on SE and the ungated core clock net ``core_clk`` on CLK, so the
+clock tree takes it among the ungated registers under a leaf buffer, and the
+chain stage stitches it like any other ``core_clk`` flop. Only D is tied. A fix that rewires D and QN therefore
+leaves the chains whole.
+
+``scripts/check_placed.py`` holds the placed design to these rules:
+
+* Every cluster holds each kind above and a tie cell.
+* The spare area is 0.8% to 1.5% of the standard-cell area, taps and fill
+  aside. The share is higher at placement than at the end, because repair
+  and the clock tree add cells later.
+* Every spare cell is ``FIRM`` on a free site of a row, outside the macros,
+  their halos and the read channels.
+* No point of the logic area, sampled every 2 um, is more than 25 um
+  (Manhattan) from a cluster centre.
+* Every spare flop is an SDFH with SE on ``scan_en`` or its buffers, D on
+  a tie net, and CLK on ``core_clk`` or on a tree buffer or clock gate
+  below it.
+* Every input of a spare gate is on a tie net, and no gate output drives a
+  load.
+
 Verification
 ------------
 

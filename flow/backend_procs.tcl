@@ -660,6 +660,7 @@ proc build_core_tree {root_name sizes buffer_name root_buffer_name keep} {
     set root [$block findNet $root_name]
     init_clock_spots 2000
     set ungated {}
+    set spares {}
     set drivers {}
     set macro_pins [dict create]
     foreach iterm [$root getITerms] {
@@ -678,6 +679,8 @@ proc build_core_tree {root_name sizes buffer_name root_buffer_name keep} {
             dict lappend macro_pins [$inst getName] [list $x $y $iterm]
         } elseif {[string match ICG* [[$inst getMaster] getName]]} {
             lappend drivers [list $x $y $iterm]
+        } elseif {[string match spare_* [$inst getName]]} {
+            lappend spares [list $x $y $iterm]
         } else {
             lappend ungated [list $x $y $iterm]
         }
@@ -690,6 +693,7 @@ proc build_core_tree {root_name sizes buffer_name root_buffer_name keep} {
         lappend groups $pins
     }
     set index 0
+    set leaves {}
     foreach group $groups {
         lassign [group_centre $group] x y
         set buffer [place_clock_buffer core_clock_leaf_$index $buffer_master $x $y]
@@ -700,9 +704,28 @@ proc build_core_tree {root_name sizes buffer_name root_buffer_name keep} {
             $iterm connect $net
         }
         lappend drivers [concat [instance_centre $buffer] [$buffer findITerm A]]
+        lappend leaves $buffer
         incr index
     }
     set counts [list leaf $index]
+
+    # Hang each spare flop on the nearest leaf of ungated registers. Grouped
+    # with the registers by count, the scattered spares had stretched leaves
+    # over up to 134 um.
+    foreach point $spares {
+        lassign $point x y iterm
+        set nearest ""
+        foreach buffer [lrange $leaves 0 [expr {[llength $groups] - [dict size $macro_pins] - 1}]] {
+            lassign [instance_centre $buffer] bx by
+            set distance [expr {abs($bx - $x) + abs($by - $y)}]
+            if {$nearest == "" || $distance < $nearest_distance} {
+                set nearest $buffer
+                set nearest_distance $distance
+            }
+        }
+        $iterm disconnect
+        $iterm connect [[$nearest findITerm Y] getNet]
+    }
 
     # Upper levels, then the root buffer
     set level_inputs $drivers
@@ -743,8 +766,8 @@ proc build_core_tree {root_name sizes buffer_name root_buffer_name keep} {
     set source [place_clock_buffer core_clock_source $root_master $x $y 1]
     [$source findITerm A] connect $root
     [$buffer findITerm A] connect [[$source findITerm Y] getNet]
-    puts "build_core_tree: $root_name: [llength $ungated] ungated registers, [dict size $macro_pins] register files,\
-        $gates clock gates; buffers $counts, one root buffer and one source buffer"
+    puts "build_core_tree: $root_name: [llength $ungated] ungated registers, [llength $spares] spare flops,\
+        [dict size $macro_pins] register files, $gates clock gates; buffers $counts, one root buffer and one source buffer"
 }
 
 # Map a point of a 2^order grid to its distance along a Hilbert curve

@@ -53,6 +53,17 @@ export MACRO_ROWS_HALO_Y = $(MACRO_HALO_UM)
 # each well, in the short rows beside the macros too.
 export TAP_DISTANCE_UM = 25
 
+# Spare cells
+# Each cluster holds these cells and one tie cell for their inputs. 48
+# clusters give about 95 um2, 1% of the final cell area.
+export SPARE_CLUSTERS = 48
+export SPARE_CLUSTER_ROWS = 2
+export SPARE_CELLS = NAND2x1 NAND2x1 NOR2x1 NOR2x1 AOI21x1 AOI22x1 OAI21x1 OAI22x1 INVx2 INVx2 BUFx2 AO22x1 SDFHx1 SDFHx1
+export SPARE_TIE = TIELOx1
+export SPARE_FLAVOUR = L
+export SPARE_SAMPLE_UM = 2
+export SPARE_SEARCH_UM = 6
+
 # Placement
 # The density is set above the placer's lower bound by this share of the
 # remaining free space, because scan and port buffers leave the cells

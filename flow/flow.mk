@@ -78,7 +78,7 @@ $(FLOW_RESULTS)/1_synth.v: $(FLOW_STAMPS)/synth.inputs
 flow-synth: $(FLOW_RESULTS)/1_synth.v
 
 # Stages after synthesis, each an openroad session on the previous database
-FLOW_STAGES := 2_floorplan 2_pins 2_macros 2_taps 2_pdn 2_scan 3_place
+FLOW_STAGES := 2_floorplan 2_pins 2_macros 2_taps 2_pdn 2_scan 2_spares 3_place
 
 flow_input_2_floorplan := $(FLOW_RESULTS)/1_synth.v
 flow_script_2_floorplan := $(FLOW_DIR)/stage_floorplan.tcl $(FLOORPLAN_TCL) $(OUTLINE_PY)
@@ -92,7 +92,9 @@ flow_input_2_pdn := $(FLOW_DB)/2_taps.odb
 flow_script_2_pdn := $(FLOW_DIR)/stage_pdn.tcl $(PDN_TCL_FILE) $(IR_FLOORPLAN_TCL) $(FLOW_ROOT)/scripts/bumps.tcl
 flow_input_2_scan := $(FLOW_DB)/2_pdn.odb
 flow_script_2_scan := $(FLOW_DIR)/stage_scan.tcl
-flow_input_3_place := $(FLOW_DB)/2_scan.odb
+flow_input_2_spares := $(FLOW_DB)/2_scan.odb
+flow_script_2_spares := $(FLOW_DIR)/stage_spares.tcl
+flow_input_3_place := $(FLOW_DB)/2_spares.odb
 flow_script_3_place := $(FLOW_DIR)/stage_place.tcl $(FLOW_ROOT)/constraints/func.sdc
 
 FLOW_STAGE_VARS = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_RESULTS)/1_synth.v FLOW_DB=$(FLOW_DB) FLOW_REPORTS=$(FLOW_REPORTS) \
@@ -118,7 +120,7 @@ endef
 
 $(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(stage))))
 
-flow-floorplan: $(FLOW_DB)/2_scan.odb
+flow-floorplan: $(FLOW_DB)/2_spares.odb
 flow-place: $(FLOW_DB)/3_place.odb
 
 # Placement timing

@@ -1,7 +1,7 @@
 # Global placement stage
 source $::env(FLOW_DIR)/load.tcl
 
-load_stage 2_scan
+load_stage 2_spares
 load_constraints
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

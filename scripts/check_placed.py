@@ -25,6 +25,16 @@ PIN_SEGMENTS = [
 ]
 CLOCK_PIN_OFFSET = 0.05
 
+# Spare cells: kinds every cluster must hold, area share of the standard
+# cells in percent, and the farthest point of the logic area from a cluster
+SPARE_NAME = re.compile(r"^spare_(\d+)_([a-z0-9]+)_(\d+)$")
+SPARE_KINDS = ["nand2", "nor2", "aoi21", "aoi22", "oai21", "oai22", "inv", "buf", "ao22", "sdfh"]
+SPARE_SHARE = (0.8, 1.5)
+SPARE_REACH_UM = 25.0
+SPARE_SAMPLE_UM = 2.0
+CORE_CLOCK = "core_clk"
+FILL_TYPES = {"CORE_WELLTAP", "CORE_SPACER"}
+
 SETTINGS = ["CORE_UTILIZATION_TARGET", "CORE_ASPECT_RATIO_TARGET", "MIN_ROUTING_LAYER",
             "MAX_ROUTING_LAYER", "MACRO_HALO_UM"]
 
@@ -236,6 +246,171 @@ def check_placement(block):
            + (f", first {unconnected[0]}" if unconnected else ""))
 
 
+def keep_out_boxes(block):
+    boxes = []
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            box = inst.getBBox()
+            halo = inst.getHalo()
+            margins = (halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax()) if halo is not None else (0, 0, 0, 0)
+            boxes.append((box.xMin() - margins[0], box.yMin() - margins[1],
+                          box.xMax() + margins[2], box.yMax() + margins[3]))
+    for region in block.getRegions():
+        for box in region.getBoundaries():
+            boxes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    return boxes
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and a[2] > b[0] and a[1] < b[3] and a[3] > b[1]
+
+
+def tie_driven(net):
+    if net is None:
+        return False
+    return any(iterm.isOutputSignal() and iterm.getInst().getMaster().getName().startswith("TIE")
+               for iterm in net.getITerms())
+
+
+def on_core_clock(net):
+    # Follow the clock back through tree buffers and clock gates
+    for _ in range(32):
+        if net is None:
+            return False
+        if net.getName() == CORE_CLOCK:
+            return True
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            return False
+        inst = drivers[0].getInst()
+        master = inst.getMaster().getName()
+        pin = "CLK" if master.startswith("ICG") else "A" if master.startswith("BUF") else None
+        if pin is None:
+            return False
+        net = inst.findITerm(pin).getNet()
+    return False
+
+
+def check_spares(block):
+    spares = [inst for inst in block.getInsts() if inst.getName().startswith("spare_")]
+    misnamed = [inst.getName() for inst in spares if not SPARE_NAME.match(inst.getName())]
+    clusters = {}
+    kinds = {}
+    for inst in spares:
+        match = SPARE_NAME.match(inst.getName())
+        if match:
+            clusters.setdefault(int(match.group(1)), []).append(inst)
+            kinds[match.group(2)] = kinds.get(match.group(2), 0) + 1
+    counts = ", ".join(f"{kinds.get(kind, 0)} {kind}" for kind in SPARE_KINDS + sorted(set(kinds) - set(SPARE_KINDS)))
+    report("spares", spares and not misnamed, f"{len(spares)} spare cells: {counts}"
+           + (f"; {len(misnamed)} misnamed, first {misnamed[0]}" if misnamed else ""))
+
+    # Check that every cluster holds each kind and a tie cell
+    incomplete = []
+    for number, members in sorted(clusters.items()):
+        held = {SPARE_NAME.match(inst.getName()).group(2) for inst in members}
+        missing = [kind for kind in SPARE_KINDS if kind not in held]
+        if missing or not any(inst.getMaster().getName().startswith("TIE") for inst in members):
+            incomplete.append(f"{number} ({' '.join(missing) or 'tie'})")
+    report("spares", clusters and not incomplete, f"{len(clusters)} clusters, {len(incomplete)} lack a kind"
+           + (f", first {incomplete[0]}" if incomplete else ""))
+
+    # Weigh the spare area against the standard cells
+    def area(inst):
+        master = inst.getMaster()
+        return microns(block, master.getWidth()) * microns(block, master.getHeight())
+    cell_area = sum(area(inst) for inst in block.getInsts()
+                    if not inst.getMaster().isBlock() and inst.getMaster().getType() not in FILL_TYPES)
+    spare_area = sum(area(inst) for inst in spares)
+    share = 100.0 * spare_area / cell_area if cell_area else 0.0
+    report("spares", SPARE_SHARE[0] <= share <= SPARE_SHARE[1], f"{spare_area:.1f} um2, {share:.2f}% of "
+           f"{cell_area:.1f} um2 of standard cells, {SPARE_SHARE[0]}% to {SPARE_SHARE[1]}% required")
+
+    # Check that each spare is fixed on a free row site, clear of macros, halos and fences
+    rows = {}
+    for row in block.getRows():
+        box = row.getBBox()
+        rows.setdefault(box.yMin(), []).append((box.xMin(), box.xMax(), row.getSite().getWidth(), row.getOrient()))
+    keep_outs = keep_out_boxes(block)
+    fixed = {}
+    for inst in block.getInsts():
+        if inst.isFixed() and not inst.getMaster().isBlock():
+            box = inst.getBBox()
+            fixed.setdefault(box.yMin(), []).append((box.xMin(), box.xMax(), inst.getName()))
+    misplaced = []
+    fenced = []
+    for inst in spares:
+        box = inst.getBBox()
+        name = inst.getName()
+        if inst.getPlacementStatus() not in ("FIRM", "LOCKED"):
+            misplaced.append(f"{name} {inst.getPlacementStatus()}")
+            continue
+        if not any(left <= box.xMin() and box.xMax() <= right and (box.xMin() - left) % site == 0
+                   and orient == inst.getOrient() for left, right, site, orient in rows.get(box.yMin(), [])):
+            misplaced.append(f"{name} off the rows")
+        if any(other != name and box.xMin() < right and box.xMax() > left
+               for left, right, other in fixed.get(box.yMin(), [])):
+            misplaced.append(f"{name} overlaps a fixed cell")
+        if inst.getGroup() is not None or any(overlaps((box.xMin(), box.yMin(), box.xMax(), box.yMax()), keep_out)
+                                              for keep_out in keep_outs):
+            fenced.append(name)
+    report("spares", not misplaced, f"{len(spares) - len(misplaced)} of {len(spares)} fixed on free sites of the rows"
+           + (f", first {misplaced[0]}" if misplaced else ""))
+    report("spares", not fenced, f"{len(fenced)} inside a macro halo or fence"
+           + (f", first {fenced[0]}" if fenced else ""))
+
+    # Find the point of the logic area farthest from a cluster
+    centres = []
+    for members in clusters.values():
+        boxes = [rect(inst.getBBox()) for inst in members]
+        centres.append((sum(box.xCenter() for box in boxes) / len(boxes),
+                        sum(box.yCenter() for box in boxes) / len(boxes)))
+    core = block.getCoreArea()
+    step = round(SPARE_SAMPLE_UM * block.getDbUnitsPerMicron())
+    farthest = (0.0, None)
+    for y in range(core.yMin() + step // 2, core.yMax(), step):
+        for x in range(core.xMin() + step // 2, core.xMax(), step):
+            if centres and not any(overlaps((x, y, x + 1, y + 1), keep_out) for keep_out in keep_outs):
+                distance = min(abs(x - cx) + abs(y - cy) for cx, cy in centres)
+                if distance > farthest[0]:
+                    farthest = (distance, (x, y))
+    reach = microns(block, farthest[0])
+    where = f" at ({microns(block, farthest[1][0]):.1f}, {microns(block, farthest[1][1]):.1f})" if farthest[1] else ""
+    report("spares", centres and reach <= SPARE_REACH_UM, f"logic area within {reach:.1f} um of a cluster{where}, "
+           f"at most {SPARE_REACH_UM:.0f} um (Manhattan)")
+
+    # Check the flops' scan pins and tied D, and the gates' tied inputs and open outputs
+    enable_nets = scan_enable_nets(block)
+    flops = [inst for inst in spares if inst.getMaster().isSequential()]
+    enables = {inst.getName(): inst.findITerm("SE").getNet() for inst in flops}
+    loose_enable = [name for name, net in enables.items() if net is None or net.getName() not in enable_nets]
+    loose_data = [inst.getName() for inst in flops if not tie_driven(inst.findITerm("D").getNet())]
+    loose_clock = [inst.getName() for inst in flops if not on_core_clock(inst.findITerm("CLK").getNet())]
+    plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("SDFH")]
+    report("spares", flops and not plain, f"{len(flops)} spare flops, {len(plain)} not SDFH"
+           + (f", first {plain[0]}" if plain else ""))
+    report("spares", not loose_enable, f"{len(loose_enable)} of {len(flops)} spare flops with SE off scan_en"
+           + (f", first {loose_enable[0]}" if loose_enable else ""))
+    report("spares", not loose_data, f"{len(loose_data)} of {len(flops)} spare flops with D not tied"
+           + (f", first {loose_data[0]}" if loose_data else ""))
+    report("spares", not loose_clock, f"{len(loose_clock)} of {len(flops)} spare flops with CLK off the core clock"
+           + (f", first {loose_clock[0]}" if loose_clock else ""))
+    untied = []
+    driving = []
+    for inst in spares:
+        if inst.getMaster().isSequential() or inst.getMaster().getName().startswith("TIE"):
+            continue
+        for iterm in inst.getITerms():
+            if iterm.isInputSignal() and not tie_driven(iterm.getNet()):
+                untied.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+            elif iterm.isOutputSignal() and iterm.getNet() is not None and \
+                    (len(iterm.getNet().getITerms()) > 1 or iterm.getNet().getBTerms()):
+                driving.append(inst.getName())
+    gates = len(spares) - len(flops) - len(clusters)
+    report("spares", not untied and not driving, f"{gates} spare gates, {len(untied)} inputs not tied, "
+           f"{len(driving)} outputs in use" + (f", first {(untied + driving)[0]}" if untied or driving else ""))
+
+
 def check_layers(settings):
     for name, expected in (("MIN_ROUTING_LAYER", "M2"), ("MAX_ROUTING_LAYER", "M7")):
         if name in settings:
@@ -258,6 +433,7 @@ def main():
     check_pins(block)
     check_scan(block)
     check_placement(block)
+    check_spares(block)
     check_layers(settings)
 
     if failures:

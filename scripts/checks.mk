@@ -125,4 +125,15 @@ check-faults:
 		--netlist $(CHECK_CASES_BUILD)/scan_flush/netlist.v \
 		--chains $(CHECK_CASES_BUILD)/scan_flush/chains_wrong_inversion.txt \
 		--out $(CHECK_CASES_BUILD)/scan_flush/inversion,flush: 1 of 16 chains failed)
+	@for fault in enable fence; do \
+		CASE_IN=$(CHECK_PLACED_DB) CASE_FAULT=$$fault CASE_OUT=$(CHECK_CASES_BUILD)/spares_$$fault.odb $(CHECKS_RUN) \
+			openroad -no_init -no_splash -exit $(CHECK_CASES)/spares_broken.tcl > $(CHECK_CASES_BUILD)/spares_$$fault.log 2>&1 \
+			|| { echo "check-faults: FAIL the spare $$fault case could not be written"; exit 1; }; \
+	done
+	$(call check_expect_fail,check_placed_spare_enable,$(CHECKS_ODB_PYTHON) $(CHECKS_SCRIPTS)/check_placed.py \
+		--floorplan $(CHECK_FLOORPLAN_DB) --odb $(CHECK_CASES_BUILD)/spares_enable.odb \
+		--settings $(CHECKS_ROOT)/flow/config.mk,FAIL spares: 1 of [0-9]* spare flops with SE off scan_en)
+	$(call check_expect_fail,check_placed_spare_fence,$(CHECKS_ODB_PYTHON) $(CHECKS_SCRIPTS)/check_placed.py \
+		--floorplan $(CHECK_FLOORPLAN_DB) --odb $(CHECK_CASES_BUILD)/spares_fence.odb \
+		--settings $(CHECKS_ROOT)/flow/config.mk,FAIL spares: 1 inside a macro halo or fence)
 	@echo "check-faults: PASS every check failed on its bad case"
