@@ -95,9 +95,11 @@ normally.
 Ports
 -----
 
-Every output is driven from a register, and every input that is not a clock
-or reset goes to a register through at most one level of logic, except the
-``ready`` inputs, which feed the skid or output queue of their port only.
+Every output is driven from a register, except the ``mc_req_`` request
+fields, which are selected from the output queue's entries by a registered
+head pointer. Every input that is not a clock or reset goes to a register
+through at most one level of logic, except the ``ready`` inputs, which feed
+the skid or output queue of their port only.
 Input and output delays are in the plan.
 
 .. list-table:: West edge, link layer (``core_clk``)

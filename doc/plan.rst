@@ -280,10 +280,10 @@ The kit has no MUX2, so ``AO22x1`` stands in for a mux.
 A cluster takes 1.968 um2, so the 48 clusters take 94.5 um2 in 720 cells,
 0.99% of release 1.1's final cell area of 9,568.6 um2. The spare flops are
 the same scan flop that the other registers became. Each one takes
-``scan_en`` on SE and the ungated core clock net ``core_clk`` on CLK, so the
-clock tree takes it among the ungated registers under a leaf buffer, and the
-chain stage stitches it like any other ``core_clk`` flop. Only D is tied. A fix that rewires D and QN therefore
-leaves the chains whole.
+``scan_en`` on SE and the ungated core clock net ``core_clk`` on CLK. The
+clock tree hangs it on the nearest leaf buffer of ungated registers, and the
+chain stage stitches it like any other ``core_clk`` flop. Only D is tied,
+so a fix that rewires D and QN leaves the chains whole.
 
 ``scripts/check_placed.py`` holds the placed design to these rules:
 

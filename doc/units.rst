@@ -42,7 +42,7 @@ Pipeline
      - read registers in the channel beside the macros
      - ``header_queue``, ``line_buffer``
    * - 8
-     - ``mc_req_`` output queue, whose head drives the ports
+     - ``mc_req_`` output queue, whose head entry drives the ports
      - ``ld_scheduler``
 
 The read path from pick to output queue never stalls. A pick reserves an
@@ -52,6 +52,33 @@ cycles from a pick to the first cycle in which its handshake can return the
 reservation, so picks can go on at one a cycle while ``mc_req_ready`` is high.
 A header entry and a line are released at the edge of their macro read
 (edge 6), not at the pick, and the free counts follow the release.
+
+Output queue
+------------
+
+The output queue is five entries of 590 bits (``{line, write, header}``),
+each behind its own clock gate, with a tail pointer, a one-hot head pointer
+and a head flag. An entry loads at ``read_ready`` from the read registers, at
+the tail pointer, and the tail pointer then moves on. The ports show the
+entry at the head pointer through an AND-OR selection, and ``mc_req_valid``
+is the head flag. A handshake moves the head pointer on and clears the head
+flag when the queue runs empty. The tail pointer counts 0 to 4 and wraps.
+
+The handshake changes no entry. Every gate enable comes from ``read_ready``
+and the tail pointer, and ``mc_req_ready`` reaches only the head pointer,
+the head flag and the reservation registers. A separate head register,
+loaded at the handshake, took ``mc_req_ready`` into the enables of its gate
+copies, and that was the worst setup path at SS in releases 1.0 and 1.1
+(runs/21-vt-swap.rst).
+
+The head pointer is held in four copies of five flops, and each copy selects
+one quarter of the 590 port bits, because a single copy reaching every bit
+along the east edge missed the 500 ps output budget at placement. The copies
+carry the ``keep`` attribute to avoid being merged in synthesis.
+
+The request fields change only at the edge after a handshake or after a load
+into an empty queue. While ``mc_req_valid`` is low they show an older entry,
+or an unknown value after reset.
 
 Banks and the staging FIFO
 --------------------------

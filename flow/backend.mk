@@ -71,10 +71,14 @@ BACKEND_ECO_VT_HOLD_GUARD ?= 10
 # hand-built core tree's group sizes from the leaves up, and its buffers.
 # The last size, 4, puts four level-3 buffers between the root and the 16
 # level-2 buffers: on one root net three of those arrived 27 to 78 ps late
-# at SS (runs/18-guided-eco.rst, runs/19-tree-balance.rst).
-BACKEND_GATE_SINKS ?= 20
+# at SS (runs/18-guided-eco.rst, runs/19-tree-balance.rst). Copies of 28
+# registers within 28 um, in place of 20 within 24, gave 1,430 copies in
+# place of 1,573 on 2.0's placement, with less clock-pin slew (47.0 ps at
+# the tree stage, against 51.3) and less spread at the leaf inputs; 32
+# within 36 um gave 1,157 copies but 68 ps of slew.
+BACKEND_GATE_SINKS ?= 28
 BACKEND_FENCED_GATE_SINKS ?= 8
-BACKEND_GATE_SPAN ?= 24
+BACKEND_GATE_SPAN ?= 28
 BACKEND_GATE_MASTER ?= ICGx5_ASAP7_75t_SL
 BACKEND_TREE_FANOUTS ?= 20 16 8 4
 # Group sizes of the scan enable tree from the loads up

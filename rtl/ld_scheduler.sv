@@ -195,83 +195,88 @@ module ld_scheduler #(
 
     assign incoming = {read_entry[77] ? read_line : 512'd0, read_entry};
 
-    logic [589:0] buffer [QUEUE_DEPTH-1];
-    logic [1:0]   buffer_head;
-    logic [1:0]   buffer_tail;
-    logic [2:0]   buffer_count;
-    logic         buffer_empty;
-    logic         head_load;
-    logic         head_from_buffer;
-    logic         buffer_push;
-    logic         buffer_pop;
+    localparam int SELECT_COPIES = 4;
 
-    assign buffer_empty = buffer_count == 3'd0;
-    assign head_load = !head_valid || handshake;
-    assign head_from_buffer = !buffer_empty;
-    assign buffer_pop = head_load && !buffer_empty;
-    assign buffer_push = read_ready && !(head_load && buffer_empty);
+    logic [589:0]                                entry [QUEUE_DEPTH];
+    logic [SELECT_COPIES-1:0][QUEUE_DEPTH-1:0]   head_select;
+    logic [QUEUE_DEPTH-1:0]                      select_next;
+    logic [2:0]                                  queue_tail;
+    logic [2:0]                                  tail_next;
+    logic [QUEUE_DEPTH-1:0]                      tail_select;
 
-    // The tail entry takes the incoming entry at every read_ready, also when
-    // it goes straight to the head: the buffer is then empty, so the tail
-    // entry is free, and buffer_tail does not move. The gate's enable so
-    // comes from registers alone; taken from buffer_push, it followed
-    // mc_req_ready through the handshake and missed setup by 4.2 ps at SS
-    // at its 32 copies after routing (runs/19-tree-balance.rst).
-    for (genvar index = 0; index < QUEUE_DEPTH - 1; index++) begin : g_buffer
-        logic buffer_clock;
+    assign select_next = {head_select[0][QUEUE_DEPTH-2:0], head_select[0][QUEUE_DEPTH-1]};
+    assign tail_next = queue_tail == 3'(QUEUE_DEPTH - 1) ? 3'd0 : queue_tail + 3'd1;
 
-        clock_gate u_buffer_gate (
+    always_comb begin
+        for (int index = 0; index < QUEUE_DEPTH; index++) begin
+            tail_select[index] = queue_tail == 3'(index);
+        end
+    end
+
+    // The ports read the head entry in place and a handshake only moves
+    // head_select, so every gate enable comes from registers. A head register
+    // loaded at the handshake took mc_req_ready into its gate enables, the
+    // worst setup path at SS after routing (runs/21-vt-swap.rst).
+    for (genvar index = 0; index < QUEUE_DEPTH; index++) begin : g_entry
+        logic entry_clock;
+
+        clock_gate u_entry_gate (
             .clk         (clk),
-            .enable      (read_ready && buffer_tail == 2'(index)),
+            .enable      (read_ready && tail_select[index]),
             .test_enable (scan_enable),
-            .gated_clk   (buffer_clock)
+            .gated_clk   (entry_clock)
         );
 
         logic [589:0] stored;
 
-        always_ff @(posedge buffer_clock) begin
+        always_ff @(posedge entry_clock) begin
             stored <= incoming;
         end
 
-        assign buffer[index] = stored;
+        assign entry[index] = stored;
     end
 
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            buffer_head <= 2'd0;
-            buffer_tail <= 2'd0;
-            buffer_count <= 3'd0;
-        end else begin
-            if (buffer_push) begin
-                buffer_tail <= buffer_tail + 2'd1;
+    // One-hot head pointer in four copies
+    // Each copy selects one quarter of the port bits. Keep the copies, which
+    // synthesis would merge, because a single pointer reaching all 590 bits
+    // along the east edge missed the 500 ps output budget at placement.
+    for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : g_select
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                head_select[copy] <= QUEUE_DEPTH'(1);
+            end else if (handshake) begin
+                head_select[copy] <= {head_select[copy][QUEUE_DEPTH-2:0], head_select[copy][QUEUE_DEPTH-1]};
             end
-            if (buffer_pop) begin
-                buffer_head <= buffer_head + 2'd1;
-            end
-            buffer_count <= buffer_count + {2'd0, buffer_push} - {2'd0, buffer_pop};
         end
     end
 
-    // Head register drives the ports
-    logic [589:0] head;
-    logic         head_clock;
-
-    clock_gate u_head_gate (
-        .clk         (clk),
-        .enable      (head_load && (head_from_buffer || read_ready)),
-        .test_enable (scan_enable),
-        .gated_clk   (head_clock)
-    );
-
-    always_ff @(posedge head_clock) begin
-        head <= head_from_buffer ? buffer[buffer_head] : incoming;
-    end
-
+    // Tail pointer and the head flag
     always_ff @(posedge clk) begin
         if (reset) begin
+            queue_tail <= 3'd0;
             head_valid <= 1'b0;
-        end else if (head_load) begin
-            head_valid <= head_from_buffer || read_ready;
+        end else begin
+            if (read_ready) begin
+                queue_tail <= tail_next;
+            end
+            if (read_ready) begin
+                head_valid <= 1'b1;
+            end else if (handshake && select_next == tail_select) begin
+                head_valid <= 1'b0;
+            end
+        end
+    end
+
+    // Head entry drives the ports
+    logic [589:0] head;
+
+    always_comb begin
+        head = '0;
+        for (int position = 0; position < 590; position++) begin
+            for (int index = 0; index < QUEUE_DEPTH; index++) begin
+                head[position] |= entry[index][position] && head_select[position * SELECT_COPIES / 590][index];
+            end
         end
     end
 
