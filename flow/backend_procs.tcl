@@ -709,13 +709,22 @@ proc build_core_tree {root_name sizes buffer_name root_buffer_name keep} {
     }
     set counts [list leaf $index]
 
-    # Hang each spare flop on the nearest leaf of ungated registers. Grouped
+    # Hang each spare cluster's flops on the nearest leaf of ungated
+    # registers, or on a small leaf of their own where none is near. Grouped
     # with the registers by count, the scattered spares had stretched leaves
-    # over up to 134 um.
+    # over up to 134 um, and some clusters lie 100 um from any leaf.
+    set register_leaves [lrange $leaves 0 [expr {[llength $groups] - [dict size $macro_pins] - 1}]]
+    set clusters [dict create]
     foreach point $spares {
-        lassign $point x y iterm
+        set name [[[lindex $point 2] getInst] getName]
+        dict lappend clusters [lindex [split $name _] 1] $point
+    }
+    set spare_master [$db findMaster $::env(BACKEND_SPARE_LEAF_BUFFER)]
+    set spare_leaves 0
+    dict for {cluster points} $clusters {
+        lassign [group_centre $points] x y
         set nearest ""
-        foreach buffer [lrange $leaves 0 [expr {[llength $groups] - [dict size $macro_pins] - 1}]] {
+        foreach buffer $register_leaves {
             lassign [instance_centre $buffer] bx by
             set distance [expr {abs($bx - $x) + abs($by - $y)}]
             if {$nearest == "" || $distance < $nearest_distance} {
@@ -723,9 +732,18 @@ proc build_core_tree {root_name sizes buffer_name root_buffer_name keep} {
                 set nearest_distance $distance
             }
         }
-        $iterm disconnect
-        $iterm connect [[$nearest findITerm Y] getNet]
+        if {$nearest_distance > $::env(BACKEND_SPARE_LEAF_DISTANCE) * 1000} {
+            set nearest [place_clock_buffer core_clock_leaf_spare_$cluster $spare_master $x $y]
+            lappend drivers [concat [instance_centre $nearest] [$nearest findITerm A]]
+            incr spare_leaves
+        }
+        foreach point $points {
+            set iterm [lindex $point 2]
+            $iterm disconnect
+            $iterm connect [[$nearest findITerm Y] getNet]
+        }
     }
+    lappend counts spare_leaf $spare_leaves
 
     # Upper levels, then the root buffer
     set level_inputs $drivers
