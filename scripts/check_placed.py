@@ -8,8 +8,11 @@ import sys
 
 import odb
 
+# The outline was sized at 48% on the first synthesis and is held since the
+# RTL freeze; release 2.0's output queue took 3,700 cells out of the same die
 UTILIZATION_TARGET = 48.0
 UTILIZATION_TOLERANCE = 1.0
+UTILIZATION_TOLERANCE_BELOW = 2.0
 ASPECT_TARGET = 1.5
 ASPECT_TOLERANCE = 0.05
 SYNCHRONIZERS = ["u_core_reset.*", "u_axi_reset.*"]
@@ -88,9 +91,10 @@ def check_floorplan(block, settings):
     core = block.getCoreArea()
     instance_area = sum(box_area(block, rect(inst.getBBox())) for inst in block.getInsts())
     utilization = 100.0 * instance_area / box_area(block, core)
-    report("utilization", abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
-           f"{utilization:.1f}% of the core at floorplan, target {UTILIZATION_TARGET:.0f}% within "
-           f"{UTILIZATION_TOLERANCE:.0f} point")
+    report("utilization", UTILIZATION_TARGET - UTILIZATION_TOLERANCE_BELOW <= utilization
+           <= UTILIZATION_TARGET + UTILIZATION_TOLERANCE,
+           f"{utilization:.1f}% of the core at floorplan, target {UTILIZATION_TARGET:.0f}% from "
+           f"{UTILIZATION_TOLERANCE_BELOW:.0f} points below to {UTILIZATION_TOLERANCE:.0f} above")
     aspect = core.dy() / core.dx()
     report("aspect", abs(aspect - ASPECT_TARGET) <= ASPECT_TOLERANCE,
            f"core {microns(block, core.dx()):.3f} x {microns(block, core.dy()):.3f} um, height/width {aspect:.3f}")

@@ -42,8 +42,10 @@ check-slvt:
 	$(CHECKS_ODB_PYTHON) $(CHECKS_SCRIPTS)/slvt_share.py $(CHECK_LATEST_DB)
 
 # Utilization at the floorplan against the 48% target, and its latest figure
+# The outline was sized at 48% on the first synthesis and is held since the
+# RTL freeze, so a later, smaller netlist starts lower in the same die
 check-utilization-floorplan:
-	$(CHECKS_ODB_PYTHON) $(CHECKS_SCRIPTS)/utilization.py $(CHECK_FLOORPLAN_DB) --target 48 --tolerance 1
+	$(CHECKS_ODB_PYTHON) $(CHECKS_SCRIPTS)/utilization.py $(CHECK_FLOORPLAN_DB) --target 48 --tolerance 1 --tolerance-below 2
 
 check-utilization:
 	@test -n "$(CHECK_LATEST_DB)" || { echo "utilization: FAIL no placed or later database"; exit 1; }

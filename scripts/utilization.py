@@ -20,8 +20,11 @@ def main():
     parser.add_argument("odb_file", help="OpenROAD database")
     parser.add_argument("--target", type=float,
                         help="target utilization in percent; without it the figure is only reported")
-    parser.add_argument("--tolerance", type=float, default=1.0, help="allowed distance from the target in points")
+    parser.add_argument("--tolerance", type=float, default=1.0, help="allowed distance above the target in points")
+    parser.add_argument("--tolerance-below", type=float,
+                        help="allowed distance below the target in points; the same as above unless given")
     args = parser.parse_args()
+    below = args.tolerance if args.tolerance_below is None else args.tolerance_below
 
     if odb is None:
         fail("the odb module is missing; run this under openroad -python")
@@ -77,9 +80,9 @@ def main():
     if args.target is None:
         print(f"utilization: PASS {utilization:.2f}% (cells, taps and macros over the core), reported only")
         sys.exit(0)
-    ok = abs(utilization - args.target) <= args.tolerance
+    ok = args.target - below <= utilization <= args.target + args.tolerance
     print(f"utilization: {'PASS' if ok else 'FAIL'} {utilization:.2f}% (cells, taps and macros over the core), "
-          f"target {args.target:g}% within {args.tolerance:g} point")
+          f"target {args.target:g}% from {below:g} point below to {args.tolerance:g} above")
     sys.exit(0 if ok else 1)
 
 
