@@ -102,14 +102,18 @@ proc adopt_channel_cells {} {
         }
         lappend fences [list $group [$box xMin] [$box yMin] $east [$box yMax]]
     }
+    # Take a cell's centre inside the core first: the repair can put a buffer
+    # on the core's edge above a channel, where no free row lies within the
+    # legalizer's reach outside the fence (DPL-0036 at 70.5, 187.9 um)
+    set core [$block getCoreArea]
     set adopted 0
     foreach inst [$block getInsts] {
         if {[$inst getGroup] != "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
             continue
         }
         set box [$inst getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1)}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1)}]
         foreach fence $fences {
             lassign $fence group west south east north
             if {$x >= $west && $x < $east && $y >= $south && $y < $north} {
