@@ -212,8 +212,11 @@ is in :doc:`verification` and in ``runs/``.
        the clone, where ``lock`` has nothing to compare and reports not
        applicable. The README gives the steps and the verdicts to expect.
      - clones of ``a720f92`` and ``d2b94c7`` made as the README says:
-       ``signoff lock`` gave ``LOCK N/A`` in both; ``--release`` of 1.1 on
-       run 24's build in the clone of ``a720f92``
+       ``signoff lock`` gave ``LOCK N/A`` in both, and ``signoff run
+       signoff/sigatoka_eco1.toml --release`` in the clone of ``a720f92``,
+       on run 24's build, ended ``SIGNOFF PASS sigatoka-eco1: 31 passed;
+       not applicable: lock, antenna, levels``. A full rebuild in such a
+       folder was not run.
    * - R23
      - A release goal that is missed after every well-founded attempt
        leaves no end to the release, since ``--release`` allows nothing
@@ -243,17 +246,23 @@ is in :doc:`verification` and in ``runs/``.
      - Spare flip-flops are scan flops on ``scan_en``, clocked from a nearby
        leaf and stitched into the chains by leaf like the others, with only
        the data input tied.
-     - ``scripts/check_placed.py``, the scan flush and the chain table on
-       2.0's database (not built yet)
+     - ``scripts/check_placed.py`` (which fails on a spare flop's SE off
+       ``scan_en`` and on one inside a fence), the scan flush and the chain
+       table on 2.0's databases (:doc:`../runs/26-release-2-0-first-build`)
    * - R26
      - The worst setup path at SS in releases 1.0 and 1.1 (+2.4 and
        +2.5 ps) runs from the input ``mc_req_ready`` through eight cells to
        the enables of the head register's clock-gate copies, so a small
        change of placement or routing breaks it.
      - serious
-     - Open. The output queue is to be restructured so that no input port
-       drives a clock-gate enable through a long cone.
-     - sign-off ``slack`` of 2.0 (not built yet)
+     - The output queue has no head register: its five entries are read in
+       place under a one-hot head pointer held in four copies, every entry's
+       gate enable comes from registers, and ``mc_req_ready`` reaches only
+       pointer, count and valid registers.
+     - bench 16 of 16 with latency 8, rates 4.000 and 0.798 requests a
+       cycle on header-only traffic; placement timing shows no path from an
+       input port to a gate enable through ``mc_req_ready``; sign-off
+       ``slack`` of 2.0 in :doc:`../runs/26-release-2-0-first-build`
    * - R27
      - ``constraints/func.sdc`` found the AXI clock's source by walking the
        netlist back from the AXI reset synchronizer, because synthesis left

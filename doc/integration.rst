@@ -291,12 +291,15 @@ cycle away from the block, and then the AXI paths get 1 ns instead of 2.
 
 Create the clocks in the chip's SDC as below, with the chip's own names for
 the root and the master's divider register. When the block is read as its
-netlist with SPEF, also create ``axi_clk`` inside it on the divider mux
-output, which ``constraints/func.sdc`` finds from the AXI reset synchronizer
-(``_75241_`` in this netlist). Release 1.0's committed Liberty views have
-no AXI arcs. Release 1.1's views (``views/1.1/``, from ``eco/views.tcl``) give
-the AXI ports arcs to ``clk`` (see AXI arcs in the Liberty), and the
-multicycle paths below give them the AXI cycle.
+netlist with SPEF, also create ``axi_clk`` inside it on the divider's
+select output. In releases 1.0 and 1.1 that is a cell without a wrapper
+name, ``_75241_`` in their netlists. From release 2.0 on it is the kit cell
+``u_clock_divider.u_select``, on whose ``Y`` pin ``constraints/func.sdc``
+creates the clock. Release 1.0's committed Liberty views have no AXI arcs.
+Release 1.1's views (``views/1.1/``, from ``eco/views.tcl`` at ``a720f92``)
+give the AXI ports arcs to ``clk`` (see AXI arcs in the Liberty), as the
+main views stage does from release 2.0 on, and the multicycle paths below
+give them the AXI cycle.
 
 .. code-block:: tcl
 
@@ -307,9 +310,10 @@ multicycle paths below give them the AXI cycle.
    set_case_analysis 0 [get_pins u_sigatoka/test_mode]
    set_case_analysis 0 [get_pins u_sigatoka/scan_en]
 
-   # Only with the block's netlist and SPEF, on its divider mux output
+   # Only with the block's netlist and SPEF, on its divider's select output
+   # (release 1.1: u_sigatoka/_75241_/Y)
    create_generated_clock -name axi_clk -source [get_ports chip_clk] \
-       -divide_by 2 [get_pins u_sigatoka/_75241_/Y]
+       -divide_by 2 [get_pins u_sigatoka/u_clock_divider.u_select/Y]
 
    # Only with the block's Liberty view, one AXI cycle on its AXI ports
    set axi_inputs [get_pins u_sigatoka/s_axi_* -filter "direction == input"]

@@ -1,6 +1,12 @@
 Releases
 ========
 
+The signed-off release is 1.1. Main is working toward release 2.0, a new
+base layer of 1.1 that is not built or signed off yet (README, Release 2.0).
+Since main carries 1.1's function in its sources and no longer holds the
+ECO build of 1.1, releases 1.0 and 1.1 are rebuilt from their own commits,
+each in a clone that stands in a folder of its own, as below.
+
 Release 1.1
 -----------
 
@@ -122,12 +128,19 @@ What stays open
 Building release 1.1
 ~~~~~~~~~~~~~~~~~~~~
 
-From a clean clone, with the tools of the README installed:
+Clone ``a720f92`` into a folder of its own, with nothing beside the clone,
+and with the tools of the README installed run:
 
 .. code-block:: sh
 
    make signoff THREADS=12 SIGNOFF_FLAGS=--record
    signoff run signoff/sigatoka_eco1.toml --release -j 12 --out build/signoff/release-1.1
+
+With nothing beside the clone, ``signoff lock`` reports ``LOCK N/A``,
+since there are no locked files to compare with, and the sign-offs list
+``lock`` as not applicable where runs 23 and 24 passed it. A clone that
+stands beside later sources' locked files fails ``lock`` on
+``tb/sigatoka_tb.sv``, since those hold 1.1's bench.
 
 ``make signoff`` builds release 1.0, runs its sign-off and checks, then
 builds the ECO on 1.0's final database and runs the ECO's sign-off

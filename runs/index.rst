@@ -310,11 +310,20 @@ named. A dash means that the stage does not give the figure.
      - run 24's release build, read only
      - no flow stage; four timing sessions on 1.1's final database and one on 1.0's ``5_eco``
      - +2.5 (reproduced path)
-     - -
+     - \-
      - +2.29 (reproduced path, FF)
-     - -
-     - -
+     - \-
+     - \-
      - 9,568.6
+   * - :doc:`26-release-2-0-first-build`, release 2.0's tree-stage trials and first full build
+     - clones of ``99bc203`` to ``adbd0a9``
+     - tree stage (tree placement, gate copies), placement (resizer kept), first full build stopped at ``5_grt`` (DPL-0036), fixed
+     - \-30.5 (flow, ``5_grt``)
+     - \-98.2 (flow, ``5_grt``)
+     - \-24.0 (flow, ``5_grt``, FF)
+     - 0
+     - not routed
+     - 8,838.0 (``5_grt``)
 
 Records of runs that checked the function are :doc:`02-first-bench`,
 :doc:`03-mutants` and :doc:`06-reset-xcheck`.

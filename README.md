@@ -152,27 +152,51 @@ pins and register files).
 What stands at this commit:
 
 - Release 1.1's NDR fix is in `rtl/response_merger.sv` and its bench in
-  `tb/sigatoka_tb.sv`. `make verify` passed: bench 16 of 16, 100% of lines
-  and 99.3% of branches, 29 of 30 mutants and 20 of 20 in control logic.
-- The views stage writes the AXI arcs. Run on release 1.1's final database,
-  it wrote Liberty, LEF and SDC views equal to `views/1.1/` line for line.
+  `tb/sigatoka_tb.sv`.
+- The output queue has no head register any more (`rtl/ld_scheduler.sv`):
+  its five entries are read in place under a one-hot head pointer, so
+  `mc_req_ready` drives no clock-gate enable (review row R26). `make
+  verify` passed: bench 16 of 16 with a request latency of 8 cycles, both
+  flit rates at 4.000 cycles and 0.798 requests a cycle on header-only
+  traffic, 100% of lines and 99.3% of branches, 29 of 30 mutants and 20 of
+  20 in control logic. Synthesis gives 42,882 standard cells in the flow's
+  summary, against 46,643 for the sources at `99bc203`.
 - The AXI divider's select is the kit cell `u_clock_divider.u_select`, and
   `constraints/func.sdc` creates `axi_clk` on its output without walking
-  the netlist.
+  the netlist (R27).
+- The views stage writes the AXI arcs (R24). Run on release 1.1's final
+  database, it wrote Liberty, LEF and SDC views equal to `views/1.1/` line
+  for line.
 - The pin stage places every signal pin from release 1.1's footprint, so
   that a changed netlist cannot move a pin. After the pin stage all 2,339
   signal pins equalled 1.1's in layer, shape and place. The stock pin
-  placer, run on the netlist of the commit before (`32f4b69`), had given
-  the same pins.
+  placer, run on the netlist of `32f4b69`, had given the same pins.
   Sign-off's `frozen` check took the footprint as its start and passed on
   1.1's own database, and failed with one pin moved by one track.
+- 720 spare cells (94.5 um2) stand in 48 clusters over the logic area
+  (`flow/stage_spares.tcl`, [doc/plan.rst](doc/plan.rst) and
+  [doc/integration.rst](doc/integration.rst)). Their 96 scan flops are in
+  the chains and on nearby clock leaves (R25).
+- The census of release 1.1's added cells and power
+  ([25](runs/25-cell-census.rst)) led to three flow changes, each judged at
+  the tree stage ([26](runs/26-release-2-0-first-build.rst)): tree buffers
+  held at the free site nearest their targets, clock-gate copies of up to
+  28 registers within 28 um, and a hold margin of 5 ps for scan inputs in
+  the ECO's repair in place of 15.
+- The die is release 1.1's, so the smaller netlist starts at 46.6%
+  utilization, not 48%. The outline was sized at 48% on the first
+  synthesis and has been held since the RTL freeze. The project's
+  starting-utilization checks now allow 2 points below 48% and 1 above.
 
-Not done yet: the census of the cells and power added after synthesis,
-the fix of the head register's clock-gate enables from `mc_req_ready`,
-the spare cells, the full build, 2.0's views (`views/` still holds
-release 1.0's, so the `rebuilt` check of a full `make signoff` fails until
-2.0's are committed), its power page and its release run. No figure of 2.0
-is claimed.
+The first full build with all of these (run
+[26](runs/26-release-2-0-first-build.rst)) stopped at the global-route
+stage, where the legalizer could not place one repair buffer that the
+repair had put on the core's edge above a read channel (DPL-0036). The
+channel adoption was fixed and the build started again; its figures are
+not in this commit. No 2.0 build has reached sign-off yet, so no figure of
+2.0 is claimed here, and the goals are not known to be met. `views/` still
+holds release 1.0's views, so a full `make signoff` at this commit fails
+the `rebuilt` check until 2.0's views are committed.
 
 ## Rebuilding releases 1.0 and 1.1
 
@@ -180,11 +204,10 @@ Both releases are rebuilt from commit `a720f92`: its `make signoff` builds
 release 1.0 from synthesis on and then release 1.1 as an ECO on 1.0's
 final database. Clone it into a folder of its own, with nothing beside the
 clone. The commit's bench and sign-off then run as they did in its release
-runs, and `signoff lock` reports `LOCK N/A: there is no ../shared, so
-nothing was compared`, since there is nothing beside the clone to compare
-with. A clone beside a copy of later sources' locked files would fail
-`lock` on `tb/sigatoka_tb.sv`, because release 1.0's RTL does not pass 1.1's
-bench. The tools are those listed under Using the repository.
+runs, and `signoff lock` reports `LOCK N/A`, since there are no locked
+files beside the clone to compare with. A clone that stands beside later
+sources' locked files fails `lock` on `tb/sigatoka_tb.sv`, because release
+1.0's RTL does not pass 1.1's bench. The tools are those listed under Using the repository.
 
 ```sh
 mkdir ~/sigatoka-1.1 && cd ~/sigatoka-1.1
