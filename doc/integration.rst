@@ -674,14 +674,17 @@ the read channels fill.
 Each spare gate has every input on its cluster's tie net
 ``spare_<cluster>_low`` and its output open. The gates and the tie cells
 are marked dont-touch, so that the resizer neither removes nor resizes
-them. Each spare flop has D on the tie net, SE on ``scan_en``, CLK
-on the core clock and its SI and QN in a scan chain. The spare flops are
-therefore part of the chains in ``build/backend/reports/chains.txt`` and
-of the scan flush, and each capture cycle loads a 0 into them. With the
-spares, ``make backend-chains`` cut 15 core chains of 856 or 857 flops and
-the AXI chain of 103, 12,947 scan flops in all, and every core chain holds
-2 to 12 spare flops. The chain lengths in Scan test above are release
-1.1's, which had no spares.
+them. Each spare flop has D on the tie net, SE on ``scan_en`` and its SI
+and QN in a scan chain. Its CLK is on the nearest leaf buffer of ungated
+registers, or, where no such leaf lies within 20 um of its cluster, on a
+small leaf buffer of the cluster's own. The spare flops are therefore part
+of the chains in ``build/backend/reports/chains.txt`` and of the scan
+flush, and each capture cycle loads a 0 into them. In a build of the spare
+stage on the sources before the output-queue change, ``make
+backend-chains`` cut 15 core chains of 856 or 857 flops and the AXI chain
+of 103, 12,947 scan flops in all, and every core chain held 2 to 12 spare
+flops; the placed design at this commit has 12,963 scan flops. The chain
+lengths in Scan test above are release 1.1's, which had no spares.
 
 To use a spare cell in a metal-only fix:
 
