@@ -215,8 +215,10 @@ is in :doc:`verification` and in ``runs/``.
        ``signoff lock`` gave ``LOCK N/A`` in both, and ``signoff run
        signoff/sigatoka_eco1.toml --release`` in the clone of ``a720f92``,
        on run 24's build, ended ``SIGNOFF PASS sigatoka-eco1: 31 passed;
-       not applicable: lock, antenna, levels``. A full rebuild in such a
-       folder was not run.
+       not applicable: lock, antenna, levels``, and ``signoff run
+       signoff/sigatoka.toml --release`` there ended ``SIGNOFF PASS
+       sigatoka: 30 passed; not applicable: lock, frozen, antenna,
+       levels``. A full rebuild in such a folder was not run.
    * - R23
      - A release goal that is missed after every well-founded attempt
        leaves no end to the release, since ``--release`` allows nothing

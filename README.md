@@ -220,7 +220,13 @@ signoff run signoff/sigatoka.toml --release -j 12 --out build/signoff/release-1.
 The verdicts to expect are those of run
 [24](runs/24-release-1-1-empty-build.rst), with `lock` not applicable
 where that run passed it: SIGNOFF PASS for release 1.0 and for the ECO in
-`make signoff`, and SIGNOFF PASS from each `--release` run. RELEASE_CHECK
+`make signoff`, and SIGNOFF PASS from each `--release` run. In a clone of
+`a720f92` made this way, on the build of run 24, `signoff run
+signoff/sigatoka_eco1.toml --release` ended `SIGNOFF PASS sigatoka-eco1:
+31 passed; not applicable: lock, antenna, levels`, and `signoff run
+signoff/sigatoka.toml --release` ended `SIGNOFF PASS sigatoka: 30 passed;
+not applicable: lock, frozen, antenna, levels`. The full rebuild from an
+empty `build/` was not repeated in such a folder.
 
 Release 1.0's own commit `d2b94c7` rebuilds release 1.0 alone in the same
 way (`make signoff`, then `signoff run signoff/sigatoka.toml --release`).
