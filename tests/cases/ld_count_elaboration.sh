@@ -6,13 +6,15 @@ cd "$(dirname "$0")/../.."
 
 out=build/checks/cases/ld_count
 mkdir -p "$out"
-liberty="${FLOW_HOME:?FLOW_HOME must name the OpenROAD-flow-scripts flow folder}/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib"
+kit="${FLOW_HOME:?FLOW_HOME must name the OpenROAD-flow-scripts flow folder}/platforms/asap7/lib/NLDM"
 files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 # Elaborate the top with one LD count. The kit's Liberty declares the clock
-# gate cell and the register file models stand in for the macros, as in synthesis.
+# gate and the AXI clock select cells, and the register file models stand in
+# for the macros, as in synthesis.
 elaborate() {
-    yosys -p "read_liberty -lib $liberty; read_verilog -lib macros/fakeregfile_128x64.v macros/fakeregfile_64x64.v;
+    yosys -p "read_liberty -lib $kit/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib; read_liberty -lib $kit/asap7sc7p5t_AO_LVT_TT_nldm_211120.lib.gz;
+              read_verilog -lib macros/fakeregfile_128x64.v macros/fakeregfile_64x64.v;
               read_slang -G LD_COUNT=$1 --top sigatoka $files" > "$out/ld_count_$1.log" 2>&1
 }
 
