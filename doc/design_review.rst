@@ -264,7 +264,9 @@ is in :doc:`verification` and in ``runs/``.
      - bench 16 of 16 with latency 8, rates 4.000 and 0.798 requests a
        cycle on header-only traffic; placement timing shows no path from an
        input port to a gate enable through ``mc_req_ready``; sign-off
-       ``slack`` of 2.0 in :doc:`../runs/26-release-2-0-first-build`
+       ``slack`` of 2.0's second build in
+       :doc:`../runs/26-release-2-0-first-build`: setup +17.8 ps at SS
+       (figure ``setup_slack_ns``), no worst path from ``mc_req_ready``
    * - R27
      - ``constraints/func.sdc`` found the AXI clock's source by walking the
        netlist back from the AXI reset synchronizer, because synthesis left

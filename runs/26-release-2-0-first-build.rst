@@ -188,15 +188,117 @@ and ended::
 
     summary: 5_grt, core_clk_setup_slow -30.5/-98.2, core_clk_hold_fast -24.0/-3224.0, ...
 
-against release 1.0's +16.0 and -17.6 ps at the same stage. The build was
-started again at ``adbd0a9``; its results are not part of this record.
+against release 1.0's +16.0 and -17.6 ps at the same stage.
+
+Second full build
+-----------------
+
+``make signoff THREADS=12`` in the clone at ``adbd0a9`` (05:32 to 08:17
+UTC) built 2.0 to GDS and views. The ECO's hold repair put 1,016 hold
+buffers where release 1.0's had put 5,846 (``eco: 12963 scan inputs
+repaired to 5 ps, the rest to 15 ps``), but left one register-file address
+input at -33.1 ps in its own session (``waddr_in[1]`` of ``g_word[7]``,
+with the stage's extra 20 ps of margin there), which the second ECO
+round's delay cells mended (``summary: 5_eco2_route, core_clk_hold_fast
+5.2/0.0``). The swap stage took setup at SS from -39.5 to +17.0 ps with
+four SLVT swaps. The views stage wrote arcs at all 57 used ``s_axi_*``
+ports at each corner. Sign-off ended::
+
+    SIGNOFF FAIL sigatoka (not signed off): 27 passed; failed: electrical, rebuilt, goals, faults, record; not applicable: antenna, levels
+
+.. list-table:: Sign-off figures, release 1.1 (run 24) and this build
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - 2.0 build
+   * - Synthesized cells (``synth_cells``)
+     - 47,041
+     - 42,882
+   * - Placed cells
+     - 59,934
+     - 52,043
+   * - Cell area (um2), goal at most 9,400
+     - 9,568.6
+     - 8,976.7
+   * - Power at the workload (mW), goal at most 64.0
+     - 66.75
+     - 66.31
+   * - of which clock, registers, combinational, register files
+     - 9.71, 14.39, 16.07, 26.58
+     - 9.35, 13.72, 16.61, 26.63
+   * - Setup at SS, TT, FF (ps), goal at least 2.5
+     - +2.5, +94.9, +142.0
+     - +17.8, +122.2, +168.2
+   * - Hold at SS, TT, FF (ps), both modes, goal at least 2.29
+     - +30.1, +20.9, +2.3 (shift +16.1, +17.1, +2.3)
+     - +25.4, +13.0, +4.8 (the same in shift mode)
+   * - Port-register skew at SS (ps), limit 50
+     - 32.2
+     - 49.0
+   * - Clock-pin slew at TT (ps)
+     - 40.5
+     - 41.8
+   * - IR drop, worse rail (%)
+     - 2.32
+     - 2.19
+   * - Header-only requests a cycle, goal at least 0.798
+     - 0.798
+     - 0.798
+
+The failures, each read from its report:
+
+* ``electrical``: three pins at SS over the 0.32 ns slew limit in both
+  modes, the worst ``eco_5_eco3_slew_414586/A`` at 0.3225 ns and
+  ``place9906/A`` at 0.3222 ns. The ECO rounds repair slew to 0.272 ns on
+  their own parasitics; why these three end higher on sign-off's
+  extraction was not traced.
+* ``rebuilt``: ``views/`` holds release 1.0's views, which this build's
+  views replace only when they are committed.
+* ``goals``: ``power_mw`` 66.305 against at most 64. Cell area, setup,
+  hold and the header-only rate met their goals.
+* ``faults``: the planted-fault case of the ``LD_COUNT`` guard could not
+  elaborate the clean sources, ``unknown module 'AO22x2_ASAP7_75t_L'``,
+  since the AXI divider's select is now a kit cell and the case read only
+  the sequential cells' Liberty. The case now reads the AO cells' Liberty
+  too; run alone, the clean sources elaborate and the unguarded patch fails
+  as before (``ld_count: FAIL LD_COUNT=8 elaborated``). Sign-off has not
+  been run again with it.
+* ``record``: ``cell_area_um2`` and ``synth_cells`` differ from the
+  recorded figures in ``runs/signoff.csv``, which are release 1.0's; a
+  recorded run of 2.0 writes its own.
+
+``make checks-final`` then passed the SLVT share (7.81% final), both
+utilization figures (47.32% with taps at the floorplan, 56.93% final), the
+four-state reset check and the scan flush (16 chains with the spare
+flops), and failed the clock tree::
+
+    clock_tree: SS     core_clk   12903     28    252.3    352.0    350     99.7     80 over
+    clock_tree: TT     core_clk   12903     28    203.9    292.5    350     88.6     80 over
+    clock_tree: FF     core_clk   12903     28    178.2    261.4    350     83.1     80 over
+
+The latest sink is a register file's read clock (``g_word[7]``, 352.0 ps
+at SS against 320.7 in 1.1) and the earliest a spare flop on a cluster's
+own small leaf (``spare_42_sdfh_0``, 252.3 ps). Both the specification's
+insertion limit of 350 ps and its skew limit of 80 ps are missed at SS,
+and the skew limit at TT and FF too. The spare leaves need the depth of the
+register leaves, and the register files' clock needs the margin it had.
+
+Power fell by 0.44 mW only. The clock and register groups gave 1.35 mW
+back, and the combinational group rose by 0.54 mW, which the output
+queue's selection of 590 bits from five entries accounts for in part (not
+split further). Power is the goal that the next attempts must meet: the
+census's remaining causes are the placement buffers (4.82 mW in 1.1), the
+port buffers (2.74 mW) and the clock tree's own buffers. The port-register
+skew is 1 ps inside its limit and needs a look at the port registers'
+leaves.
 
 What was not checked
 --------------------
 
-* No 2.0 build has reached routing, the ECO stages or sign-off, so the
-  goals (power, cell area, setup and hold slack) and the effect of the
-  scans inputs' 5 ps hold margin are not measured yet.
+* The second build is not a recorded run, and it ran with release 1.0's
+  views in ``views/``, so its verdict is not a release verdict.
+* Sign-off was not run again after the fix of the planted-fault case.
 * The tree-stage comparisons ran at 1, 6 and 8 threads from one
   placement; the clock power is OpenSTA's at TT on placement parasitics
   with default activity, not the workload's.

@@ -315,15 +315,15 @@ named. A dash means that the stage does not give the figure.
      - \-
      - \-
      - 9,568.6
-   * - :doc:`26-release-2-0-first-build`, release 2.0's tree-stage trials and first full build
+   * - :doc:`26-release-2-0-first-build`, release 2.0's tree-stage trials and first full builds
      - clones of ``99bc203`` to ``adbd0a9``
-     - tree stage (tree placement, gate copies), placement (resizer kept), first full build stopped at ``5_grt`` (DPL-0036), fixed
-     - \-30.5 (flow, ``5_grt``)
-     - \-98.2 (flow, ``5_grt``)
-     - \-24.0 (flow, ``5_grt``, FF)
+     - tree-stage trials; first build stopped at ``5_grt`` (DPL-0036); second build to sign-off (FAIL: electrical, rebuilt, goals on power, faults, record)
+     - +17.8 (sign-off)
      - 0
-     - not routed
-     - 8,838.0 (``5_grt``)
+     - +4.8 (sign-off, FF, both modes)
+     - 0
+     - 0; DRC, LVS and routing passed
+     - 8,976.7
 
 Records of runs that checked the function are :doc:`02-first-bench`,
 :doc:`03-mutants` and :doc:`06-reset-xcheck`.

@@ -190,13 +190,23 @@ What stands at this commit:
 
 The first full build with all of these (run
 [26](runs/26-release-2-0-first-build.rst)) stopped at the global-route
-stage, where the legalizer could not place one repair buffer that the
-repair had put on the core's edge above a read channel (DPL-0036). The
-channel adoption was fixed and the build started again; its figures are
-not in this commit. No 2.0 build has reached sign-off yet, so no figure of
-2.0 is claimed here, and the goals are not known to be met. `views/` still
-holds release 1.0's views, so a full `make signoff` at this commit fails
-the `rebuilt` check until 2.0's views are committed.
+stage on a legalization failure, which was fixed. The second, at
+`adbd0a9`, reached sign-off, which ended `SIGNOFF FAIL sigatoka: 27
+passed; failed: electrical, rebuilt, goals, faults, record`. Against
+release 1.1 it had 52,043 placed cells in place of 59,934, 8,976.7 um2 of
+cell area in place of 9,568.6 (goal at most 9,400), setup +17.8 ps and
+hold +4.8 ps (goals +2.5 and +2.29), and the same header-only rate, but
+66.31 mW at the workload against the goal of 64.0. Three pins were 2 to
+3 ps over the slew limit at SS, `views/` still holds release 1.0's views,
+the planted-fault case of the `LD_COUNT` guard lacked the new kit cell's
+Liberty (fixed since, not re-run under sign-off), and the recorded figures
+are still 1.0's. `make checks-final` failed the clock tree: core insertion
+352.0 ps at SS against 350, and core skew 99.7 ps at SS (88.6 at TT, 83.1
+at FF) against 80, between a register file's read clock and a spare flop
+on a small leaf of its own. **Release 2.0 is not signed off;** 1.1 stays
+the signed-off release. Power, the clock tree, the three slews and the
+port-register skew (49.0 ps at SS against 50) are the work that remains
+before its release run.
 
 ## Rebuilding releases 1.0 and 1.1
 
@@ -279,9 +289,11 @@ at `cab5cc8` rebuilt release 1.0 to SIGNOFF PASS with run 21's figures
 
 ## Open items
 
-Nothing stands in `signoff/pending`. Release 2.0 is not built or signed
-off; its open work is listed under Release 2.0 above and in
-[doc/design_review.rst](doc/design_review.rst) (R23 to R26). The
+Nothing stands in `signoff/pending`. Release 2.0 is not signed off; its
+second build missed the power goal, the clock tree's insertion and skew
+limits and the slew limit at three pins, as Release 2.0 above says, and
+its views, power page, layout picture and release run are not made
+([doc/design_review.rst](doc/design_review.rst), R23 to R25). The
 limitations of release 1.1:
 
 - Two findings of the NDR change's review stay open: the interface's DRS
