@@ -510,6 +510,38 @@ proc split_points {points max_size} {
         [split_points [lrange $sorted $half end] $max_size]]
 }
 
+# Split points as split_points does, and go on halving any group whose
+# bounding box spans more than max_span (half perimeter, DB units) while it
+# has two points or more. A max_span of 0 sets no bound.
+proc split_points_span {points max_size max_span} {
+    set groups {}
+    foreach group [split_points $points $max_size] {
+        lappend groups {*}[split_compact $group $max_span]
+    }
+    return $groups
+}
+
+proc split_compact {group max_span} {
+    if {$max_span <= 0 || [llength $group] < 2} {
+        return [list $group]
+    }
+    set xs {}
+    set ys {}
+    foreach point $group {
+        lappend xs [lindex $point 0]
+        lappend ys [lindex $point 1]
+    }
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$dx + $dy <= $max_span} {
+        return [list $group]
+    }
+    set sorted [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $group]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_compact [lrange $sorted 0 [expr {$half - 1}]] $max_span] \
+        [split_compact [lrange $sorted $half end] $max_span]]
+}
+
 # Return the centre of a group of points
 proc group_centre {group} {
     set sum_x 0.0
@@ -653,7 +685,7 @@ proc instance_centre {inst} {
 # master. Each register file gets a leaf buffer of its
 # own beside its clock pins. Every buffer sits at the free place nearest the
 # centre of what it drives, and from level 2 up outside the channel fences. The pins of the instances named in keep stay on the root net.
-proc build_core_tree {root_name sizes buffer_name root_buffer_name keep} {
+proc build_core_tree {root_name sizes buffer_name root_buffer_name keep {spans {}}} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set buffer_master [$db findMaster $buffer_name]
@@ -755,7 +787,11 @@ proc build_core_tree {root_name sizes buffer_name root_buffer_name keep} {
     foreach size [lrange $sizes 1 end] {
         set next {}
         set index 0
-        foreach group [split_points $level_inputs $size] {
+        set span [lindex $spans $level]
+        if {$span eq ""} {
+            set span 0
+        }
+        foreach group [split_points_span $level_inputs $size [expr {int($span * 1000)}]] {
             lassign [group_centre $group] x y
             set master [expr {$level >= 2 ? $root_master : $buffer_master}]
             set buffer [place_clock_buffer core_clock_level${level}_$index $master $x $y]

@@ -62,7 +62,7 @@ if {[$core_root getName] != "core_clk"} {
 
 # Build the core tree, then the AXI tree with the tree builder
 build_core_tree core_clk $::env(BACKEND_TREE_FANOUTS) $::env(BACKEND_CLOCK_BUFFER) $::env(BACKEND_ROOT_BUFFER) \
-    [list [get_full_name $divider]]
+    [list [get_full_name $divider]] $::env(BACKEND_TREE_SPANS)
 clock_tree_synthesis -clk_nets axi_clk -buf_list $::env(BACKEND_CLOCK_BUFFER) -root_buf $::env(BACKEND_CLOCK_BUFFER) \
     -repair_clock_nets -apply_ndr none {*}$::env(BACKEND_CTS_ARGS)
 

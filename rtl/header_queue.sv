@@ -70,12 +70,27 @@ module header_queue #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        for (int bank = 0; bank < 2; bank++) begin
-            if (write_valid[bank]) begin
-                write_flags[write_ld[bank]][{write_pointer[write_ld[bank]][bank], 1'(bank)}] <= write_data[bank][77];
+    // Each LD's flags are clocked only in a cycle that writes that LD
+    for (genvar ld = 0; ld < LD_COUNT; ld++) begin : g_flags
+        logic             flag_clock;
+        logic [SHARE-1:0] flags;
+
+        clock_gate u_flag_gate (
+            .clk         (clk),
+            .enable      ((write_valid[0] && write_ld[0] == LD_BITS'(ld)) || (write_valid[1] && write_ld[1] == LD_BITS'(ld))),
+            .test_enable (scan_enable),
+            .gated_clk   (flag_clock)
+        );
+
+        always_ff @(posedge flag_clock) begin
+            for (int bank = 0; bank < 2; bank++) begin
+                if (write_valid[bank] && write_ld[bank] == LD_BITS'(ld)) begin
+                    flags[{write_pointer[ld][bank], 1'(bank)}] <= write_data[bank][77];
+                end
             end
         end
+
+        assign write_flags[ld] = flags;
     end
 
     // Read side follows the same alternation

@@ -35,21 +35,29 @@ module line_assembler #(
         end
     end
 
-    // Hold the chunks that arrive with the header beat
-    logic held_clock;
+    // Hold the chunks that arrive with the header beat. Chunk k arrives there
+    // only when the header's lane p has p + k <= 2, and the finish takes it
+    // from the hold only then (k < 3 - p), so each chunk's register is clocked
+    // for those lines alone. Chunk 3 always arrives with the finish.
+    for (genvar chunk = 0; chunk < 3; chunk++) begin : g_held
+        logic         held_clock;
+        logic [127:0] held;
 
-    clock_gate u_held_gate (
-        .clk         (clk),
-        .enable      (start_valid),
-        .test_enable (scan_enable),
-        .gated_clk   (held_clock)
-    );
+        clock_gate u_held_gate (
+            .clk         (clk),
+            .enable      (start_valid & (start_lane <= 2'(2 - chunk))),
+            .test_enable (scan_enable),
+            .gated_clk   (held_clock)
+        );
 
-    always_ff @(posedge held_clock) begin
-        for (int chunk = 0; chunk < 4; chunk++) begin
-            held_chunk[chunk] <= start_chunk[chunk];
+        always_ff @(posedge held_clock) begin
+            held <= start_chunk[chunk];
         end
+
+        assign held_chunk[chunk] = held;
     end
+
+    assign held_chunk[3] = '0;
 
     // Line write register
     logic line_clock;

@@ -515,9 +515,16 @@ module response_merger #(
         .gated_clk   (head_clk)
     );
 
+    // Load the spare only with a beat that must wait in it: a beat written
+    // while the head is open goes to the head, and the spare's contents count
+    // only while spare_valid is set
+    logic         spare_load;
+
+    assign spare_load = packer_write & ~head_open;
+
     clock_gate u_spare_gate (
         .clk         (clk),
-        .enable      (packer_write),
+        .enable      (spare_load),
         .test_enable (scan_enable),
         .gated_clk   (spare_clk)
     );
