@@ -65,6 +65,16 @@ BACKEND_ECO_CLOCK_PIN_BUFFER ?= BUFx4f_ASAP7_75t_SL
 # cell's paths must keep
 BACKEND_ECO_VT_SETUP_MARGIN ?= 15
 BACKEND_ECO_VT_HOLD_GUARD ?= 10
+# Power recovery after the swap stage: the setup slack (ps at SS) and hold
+# slack (ps at FF) that every endpoint keeps, or the worst slack before less
+# BACKEND_ECO_POWER_GIVE if that is lower; the tiers of cell slack (ps)
+# swapped to RVT one after another; and the slew (ps at SS) that a swapped
+# cell's outputs must stay under (sign-off's limit is 320)
+BACKEND_ECO_POWER_SETUP_MARGIN ?= 20
+BACKEND_ECO_POWER_HOLD_MARGIN ?= 10
+BACKEND_ECO_POWER_GIVE ?= 0.5
+BACKEND_ECO_POWER_TIERS ?= 200 120 80
+BACKEND_ECO_POWER_SLEW_GUARD ?= 250
 
 # Clock tree: clock gates cloned to at most this many registers a copy, and
 # to registers within this span (um, half perimeter), the
@@ -131,7 +141,7 @@ $(BACKEND_DB)/3_place.odb: $(BACKEND_STAMPS)/3_place.inputs
 	cp $(BACKEND_PLACED) $@.tmp && mv $@.tmp $@
 
 # Stages, each an openroad session on the previous database
-BACKEND_STAGES := 3_chains 4_cts 4_cts_shift 5_grt 5_route 5_eco 5_eco_hold 5_eco_shift 5_eco2 5_eco2_route 5_eco3 5_eco3_route 5_eco_vt 6_final
+BACKEND_STAGES := 3_chains 4_cts 4_cts_shift 5_grt 5_route 5_eco 5_eco_hold 5_eco_shift 5_eco2 5_eco2_route 5_eco3 5_eco3_route 5_eco_vt 5_eco_power 6_final
 
 backend_input_3_chains := $(BACKEND_DB)/3_place.odb
 backend_script_3_chains := $(FLOW_DIR)/stage_chains.tcl
@@ -189,7 +199,16 @@ backend_script_5_eco_vt := $(FLOW_DIR)/stage_eco_vt.tcl
 backend_vars_5_eco_vt := BACKEND_ECO_INPUT=5_eco3_route BACKEND_ECO_OUTPUT=5_eco_vt \
 	BACKEND_ECO_VT_SETUP_MARGIN=$(BACKEND_ECO_VT_SETUP_MARGIN) BACKEND_ECO_VT_HOLD_GUARD=$(BACKEND_ECO_VT_HOLD_GUARD) \
 	BACKEND_ECO_VT_SPEF=$(BACKEND_REPORTS)/5_eco3_route.spef
-backend_input_6_final := $(BACKEND_DB)/5_eco_vt.odb
+# Power recovery on the same routed database: LVT cells with setup slack to
+# spare at SS take their RVT twin, which keeps every wire
+# (flow/stage_eco_power.tcl, runs/27-release-2-0-power.rst)
+backend_input_5_eco_power := $(BACKEND_DB)/5_eco_vt.odb
+backend_script_5_eco_power := $(FLOW_DIR)/stage_eco_power.tcl
+backend_vars_5_eco_power := BACKEND_ECO_INPUT=5_eco_vt BACKEND_ECO_OUTPUT=5_eco_power \
+	BACKEND_ECO_POWER_SETUP_MARGIN=$(BACKEND_ECO_POWER_SETUP_MARGIN) BACKEND_ECO_POWER_HOLD_MARGIN=$(BACKEND_ECO_POWER_HOLD_MARGIN) \
+	BACKEND_ECO_POWER_GIVE=$(BACKEND_ECO_POWER_GIVE) BACKEND_ECO_POWER_TIERS="$(BACKEND_ECO_POWER_TIERS)" \
+	BACKEND_ECO_POWER_SLEW_GUARD=$(BACKEND_ECO_POWER_SLEW_GUARD) BACKEND_ECO_POWER_SPEF=$(BACKEND_REPORTS)/5_eco3_route.spef
+backend_input_6_final := $(BACKEND_DB)/5_eco_power.odb
 backend_script_6_final := $(FLOW_DIR)/stage_final.tcl
 
 BACKEND_STAGE_VARS = FLOW_DIR=$(FLOW_DIR) FLOW_DB=$(BACKEND_DB) FLOW_SDC=$(FLOW_ROOT)/constraints/func.sdc \
@@ -296,6 +315,7 @@ $(BACKEND_REPORTS)/5_eco3_route.spef: $(BACKEND_DB)/5_eco3_route.odb $(FLOW_DIR)
 
 # No ECO stage starts on a stage that lost a met class
 $(BACKEND_STAMPS)/5_eco_vt.inputs: | $(BACKEND_REPORTS)/5_eco3_route.spef
+$(BACKEND_STAMPS)/5_eco_power.inputs: | $(BACKEND_REPORTS)/5_eco3_route.spef
 $(BACKEND_STAMPS)/5_eco_hold.inputs: | $(BACKEND_REPORTS)/5_eco_timing_compare.txt
 $(BACKEND_STAMPS)/5_eco_shift.inputs: | $(BACKEND_REPORTS)/5_eco_hold_timing_compare.txt
 $(BACKEND_STAMPS)/5_eco2_route.inputs: | $(BACKEND_REPORTS)/5_eco2_timing_compare.txt
