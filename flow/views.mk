@@ -53,8 +53,9 @@ views-commit: views
 	done
 
 # Layout picture for the README: the routed design's M7 and pins, the read
-# channels, the register files and the bump footprints
+# channels, the register files, the bump footprints and the spare cells
 .PHONY: layout-picture
 layout-picture: $(BACKEND_RESULTS)/6_final.def
 	FLOW_HOME=$(FLOW_HOME) $(FLOW_PYTHON) $(FLOW_ROOT)/scripts/layout_picture.py $< $(FLOW_ROOT)/doc/images/routed.png \
-		--bumps $(FLOW_BUILD)/reports/asap7/sigatoka/base/bumps.txt --layers OUTLINE,REGIONS,M7,M4.PIN,M5.PIN,M6.PIN,M7.PIN
+		--bumps $(FLOW_BUILD)/reports/asap7/sigatoka/base/bumps.txt --layers OUTLINE,REGIONS,M7,M4.PIN,M5.PIN,M6.PIN,M7.PIN \
+		--mark-prefix spare_
