@@ -100,9 +100,12 @@ BACKEND_SPARE_LEAF_BUFFER ?= BUFx4f_ASAP7_75t_SL
 # and the farthest level-1 input came 35 ps late with 115 ps of slew at SS
 # after routing. With level-2 groups of at most 60 um, 23 level-2 buffers
 # share 4 level-3 buffers; with 8 level-3 buffers the root's spread grew to
-# 96 ps at global route (runs/27-release-2-0-power.rst).
+# 96 ps at global route. A leaf of ungated registers that joined the output
+# queue's head flops with credit-pool flops 47 um away spanned 91 um; the
+# ECO rounds buffered its clock pins, and the head flops' clock came 120 ps
+# late at SS, so leaves are bounded at 40 um (runs/27-release-2-0-power.rst).
 BACKEND_TREE_FANOUTS ?= 20 16 8 6
-BACKEND_TREE_SPANS ?= 0 0 60 0
+BACKEND_TREE_SPANS ?= 40 0 60 0
 # Group sizes of the scan enable tree from the loads up
 BACKEND_SCAN_ENABLE_FANOUTS ?= 32 16 4 2 2 2
 BACKEND_CLOCK_BUFFER ?= BUFx16f_ASAP7_75t_SL

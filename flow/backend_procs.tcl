@@ -724,7 +724,11 @@ proc build_core_tree {root_name sizes buffer_name root_buffer_name keep {spans {
     set gates [llength $drivers]
 
     # Leaf buffers for the ungated registers, and one for each register file
-    set groups [split_points $ungated [lindex $sizes 0]]
+    set leaf_span [lindex $spans 0]
+    if {$leaf_span eq ""} {
+        set leaf_span 0
+    }
+    set groups [split_points_span $ungated [lindex $sizes 0] [expr {int($leaf_span * 1000)}]]
     dict for {name pins} $macro_pins {
         lappend groups $pins
     }
