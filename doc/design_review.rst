@@ -9,7 +9,8 @@ review of the plan against the requirements, rows R19 to R21 from the
 review of release 1.1's change to the NDR fetch and count
 (``eco/ndr_packing.patch`` at ``a720f92``), which found no fault in its RTL,
 and rows R22 to R25 from the review of the plan for release 2.0. Rows R26
-and R27 are the base-layer fixes of release 2.0, each found in a report. The status of each test or run
+and R27 are the base-layer fixes of release 2.0, and rows R28 to R30 its
+power and clock-tree fixes, each found in a report. The status of each test or run
 is in :doc:`verification` and in ``runs/``.
 
 .. list-table::
@@ -278,3 +279,45 @@ is in :doc:`verification` and in ``runs/``.
      - bench 16 of 16 and the synthesized netlist holding
        ``u_clock_divider.u_select``; sign-off ``sdc`` and ``slack`` of 2.0
        (not built yet)
+   * - R28
+     - Sign-off's power of 2.0's second build showed three register groups
+       clocked in most cycles whose values were used in few: the response
+       merger's spare (512 flops, 1.10 mW, loaded at every beat though
+       used only when the head is full), the line assembler's held chunks
+       (384 flops, 0.65 mW) and the header flags (256 flops, 0.32 mW, a
+       hold multiplexer with no gate).
+     - serious (power goal)
+     - Each group is clocked only in the cycles whose value is used later:
+       the spare's gate takes ``packer_write & ~head_open``, each held
+       chunk its own gate for the header lanes that leave it in the first
+       beat, and each LD's flags a gate of their own. No output changes in
+       any cycle (:doc:`../runs/27-release-2-0-power`).
+     - bench 16 of 16, coverage 100% and 99.3%, mutants 29 of 30 and 19 of
+       20 (survivor 97 listed in :doc:`verification`); sign-off ``power``
+       of 2.0's third build (:doc:`../runs/27-release-2-0-power`)
+   * - R29
+     - 2.0's second build missed the specification's core insertion and
+       skew limits (352.0 ps and 99.7 ps at SS): a level-2 tree net over
+       the register-file columns spread eight loads over 56 by 48 um, and
+       its farthest level-1 buffer saw 115 ps of slew.
+     - serious
+     - Tree groups at level 2 are halved until their loads span at most
+       60 um (``BACKEND_TREE_SPANS``), with up to six level-2 buffers on
+       each level-3 buffer. Judged at global route on the second build's
+       placement: leaf inputs spread 48.1 ps against 75.2.
+     - ``scripts/clock_tree.py`` in ``make checks-final`` of 2.0's third
+       build (:doc:`../runs/27-release-2-0-power`)
+   * - R30
+     - After setup closure most logic cells and all scan flops of 2.0 stay
+       LVT, though most have over 80 ps of setup slack at SS; the kit's TT
+       tables give RVT flops about 14% less internal power, and the flops'
+       internal power was 11.2 mW of the second build's 39.9 mW.
+     - serious (power goal)
+     - Stage ``5_eco_power`` gives LVT cells with slack to spare their RVT
+       twin on the routed database, keeping every endpoint at 20 ps of
+       setup at SS and 10 ps of hold at FF, or at its worst before less
+       0.5 ps, and every swapped output under 250 ps of slew.
+     - on the second build's routed database: 17,084 cells swapped, setup
+       at SS unchanged, hold at FF +4.8 to +6.6 ps; sign-off ``power``,
+       ``slack`` and ``electrical`` of 2.0's third build
+       (:doc:`../runs/27-release-2-0-power`)

@@ -199,8 +199,11 @@ Timing budgets
    * - ``mc_req_ready``, ``link_tx_ready``
      - into the output queue and skid only
 
-SLVT cells stay at or below 28% of all cells. LVT is the primary flavour for
-registers and the clock tree.
+SLVT cells stay at or below 28% of all cells. Synthesis maps registers to
+LVT; the tree buffers and clock gates are SLVT. From release 2.0, the last
+stage before the final one gives the LVT cells with setup slack to spare,
+most registers among them, their RVT twins for power
+(``flow/stage_eco_power.tcl``).
 
 Test
 ----

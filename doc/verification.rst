@@ -303,6 +303,29 @@ as release 1.0. In a build of the bench without the
 directed stalls of beat 3, the merger without that count still fails seven
 times in the random stalls.
 
+Release 2.0's power changes (:doc:`../runs/27-release-2-0-power`) gate the
+response merger's spare, the held chunks and the header flags. ``make
+verify`` on them (commit ``246fc3c``) passed 16 of 16 bench items, 100% of
+lines and 99.3% of branches, 29 of 30 mutants over all modules and 19 of 20
+in control logic. The first survivor is the clock-gate inversion above. The
+second is new::
+
+    rtl/header_queue.sv:87: 'write_ld[bank] == LD_BITS'(ld)' stuck at 1 in 'write_valid[bank] && write_ld[bank] == LD_BITS'(ld)', in the logic of u_header_queue.g_flags[2].flags
+
+With it, a cycle that writes LD 2 on one bank and another LD on the other
+also writes LD 2's flag at LD 2's next entry of the second bank. That entry
+is written again before the reader reaches it, unless LD 2's queue is full,
+when the next entry is the oldest one still waiting. So only a full queue
+for one LD, with writes to two LDs in one cycle, can show the mutant, and
+no run of the locked bench fills an LD's queue that way. The bench cannot
+be changed in this release, so the survivor stays listed; a run that fills
+one LD's 64 entries while the other bank writes another LD would catch it.
+A first version of the change wrote the flags of all LDs into one array,
+from which Yosys inferred a memory; sign-off then could not prove the
+control draw's mutant 109 equivalent and listed it as a survivor. The flags
+now sit in one vector per LD; the draw on the final RTL holds another
+mutant as number 109, which the ``latency`` run caught.
+
 At gate level, sign-off's ``gatesim`` with release 1.1's bench fails the
 ``backpressure`` run on release 1.0's synthesized and final netlists (a
 scratch configuration from ``signoff/sigatoka_eco1.toml`` with 1.0's

@@ -204,9 +204,42 @@ are still 1.0's. `make checks-final` failed the clock tree: core insertion
 352.0 ps at SS against 350, and core skew 99.7 ps at SS (88.6 at TT, 83.1
 at FF) against 80, between a register file's read clock and a spare flop
 on a small leaf of its own. **Release 2.0 is not signed off;** 1.1 stays
-the signed-off release. Power, the clock tree, the three slews and the
-port-register skew (49.0 ps at SS against 50) are the work that remains
-before its release run.
+the signed-off release.
+
+Run record [27](runs/27-release-2-0-power.rst) reads that build's power and
+clock tree and makes three changes, each from a report:
+
+- **Registers clocked to no purpose** (review row R28). Sign-off's power
+  showed the response merger's spare (1.10 mW), the line assembler's held
+  chunks (0.65 mW) and the header flags (0.32 mW) clocked in most cycles
+  while their values were used in few. Each is now clocked only in the
+  cycles whose value is used later, with no output changed in any cycle.
+  `make verify` passed 16 of 16 bench items, 100% of lines and 99.3% of
+  branches, 29 of 30 mutants and 19 of 20 in control logic; the new
+  survivor (mutant 97) needs a full header queue for one LD, which the
+  locked bench does not reach ([doc/verification.rst](doc/verification.rst)).
+- **Tree groups bounded by span** (R29). The register-file clock that set
+  the 352.0 ps hung on a level-2 net whose loads spread over 56 by 48 um.
+  Level-2 groups are now halved until they span at most 60 um, and leaves
+  at most 40 um.
+- **Power recovery by threshold** (R30). Stage `5_eco_power` gives LVT
+  cells with setup slack to spare their RVT twins on the routed database,
+  keeping the worst setup and hold slack. On run 26's database it swapped
+  17,084 cells (12,584 of them scan flops) with setup at SS unchanged and
+  hold at FF +4.8 to +6.6 ps.
+
+The third build (`246fc3c`, with the first two changes and level-2 spans
+only) ended `SIGNOFF FAIL sigatoka: 26 passed; failed: slack, clocks,
+electrical, rebuilt, goals, record`. Its power was 64.45 mW (goal 64.0).
+One leaf of 91 um, whose clock pins the ECO rounds then buffered, made the
+output queue's head flops clock 80 ps late, which failed setup at SS
+(-59.0 ps at `mc_req_*`), hold (-49.2 ps at FF), the clock checks and the
+project's clock-tree check (373.9 ps); without that leaf's 16 sinks the
+core tree ran from 239.9 to 296.3 ps at SS. Eleven pins on long nets were
+over the slew limit at SS, up to 400.6 ps. The fourth build, at
+`0ae2fbc` with the leaf bound and the power-recovery stage, was started at
+12:27 UTC; run record 27 gives its result. Release 2.0 is not signed off,
+and 1.1 stays the signed-off release.
 
 ## Rebuilding releases 1.0 and 1.1
 
@@ -290,11 +323,13 @@ at `cab5cc8` rebuilt release 1.0 to SIGNOFF PASS with run 21's figures
 ## Open items
 
 Nothing stands in `signoff/pending`. Release 2.0 is not signed off; its
-second build missed the power goal, the clock tree's insertion and skew
-limits and the slew limit at three pins, as Release 2.0 above says, and
-its views, power page, layout picture and release run are not made
-([doc/design_review.rst](doc/design_review.rst), R23 to R25). The
-limitations of release 1.1:
+third build missed the power goal by 0.45 mW, setup, hold and the clock
+checks through one wide leaf, and the slew limit at eleven pins on long
+nets, as Release 2.0 above says, and its views, power page, layout picture
+and release run are not made ([doc/design_review.rst](doc/design_review.rst),
+R23 to R25, R28 to R30). A threshold swap of the drivers did not mend the
+slews; a repair that buffers those nets needs a route after the last ECO
+round. The limitations of release 1.1:
 
 - Two findings of the NDR change's review stay open: the interface's DRS
   rule when a beat 0 waits behind a held beat, and two credit-pool
