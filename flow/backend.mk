@@ -213,6 +213,7 @@ backend_vars_5_eco_power := BACKEND_ECO_INPUT=5_eco_vt BACKEND_ECO_OUTPUT=5_eco_
 	BACKEND_ECO_POWER_SLEW_GUARD=$(BACKEND_ECO_POWER_SLEW_GUARD) BACKEND_ECO_POWER_SPEF=$(BACKEND_REPORTS)/5_eco3_route.spef
 backend_input_6_final := $(BACKEND_DB)/5_eco_power.odb
 backend_script_6_final := $(FLOW_DIR)/stage_final.tcl
+backend_vars_6_final := BACKEND_ECO_INPUT=5_eco_power
 
 BACKEND_STAGE_VARS = FLOW_DIR=$(FLOW_DIR) FLOW_DB=$(BACKEND_DB) FLOW_SDC=$(FLOW_ROOT)/constraints/func.sdc \
 	FLOW_MACRO_LIBS="$(FLOW_MACRO_LIBS)" BACKEND_REPORTS=$(BACKEND_REPORTS) BACKEND_RESULTS=$(BACKEND_RESULTS) \
@@ -338,7 +339,7 @@ backend-chains: $(BACKEND_DB)/3_chains.odb
 backend-cts: $(BACKEND_DB)/4_cts.odb
 backend-grt: $(BACKEND_DB)/5_grt.odb
 backend-route: $(BACKEND_DB)/5_route.odb
-backend-eco: $(BACKEND_DB)/5_eco_vt.odb
+backend-eco: $(BACKEND_DB)/5_eco_power.odb
 backend-final: $(BACKEND_DB)/6_final.odb
 
 # GDS, streamed by the platform's def2stream from the final DEF in the results folder

@@ -2,7 +2,10 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/backend_procs.tcl
 
-load_stage 5_eco_vt
+# The input stage comes from the make rule, which also stamps it: the
+# fourth build of release 2.0 named 5_eco_power in the rule but loaded
+# 5_eco_vt here, and lost the power stage's swaps (runs/27-release-2-0-power.rst)
+load_stage $::env(BACKEND_ECO_INPUT)
 set ::clock_tree_built 1
 load_constraints
 set reports $::env(BACKEND_REPORTS)
