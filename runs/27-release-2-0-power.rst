@@ -314,6 +314,52 @@ Fourth build: leaves bounded, power recovery
 synthesis and placement stages, whose inputs are unchanged and whose stamps
 hold no absolute path; they were not run again), started at 12:27 UTC.
 
+The tree at global route matched the trial above. The ECO rounds held: the
+routed timing checks read setup at SS -6.0 ps after ``5_eco_shift``,
++24.0 ps after ``5_eco2_route`` and +23.4 ps after ``5_eco3_route``, and
+hold at FF +3.6 ps. The setup swap swapped nothing (no endpoint under
+15 ps). The power stage swapped 16,858 cells to RVT with setup at SS
+unchanged (+24.0 ps in its session) and hold at FF -4.8 to -5.1 ps in its
+two-corner session, where the AXI clock's hold reads -4.9 ps already after
+the last route (the divided clock's latencies mix between corners there; the
+final timing, one corner a session, read +3.9 ps at FF).
+
+Its sign-off, from 14:18 to 14:32 UTC, ended::
+
+    SIGNOFF FAIL sigatoka (not signed off): 28 passed; failed: electrical, rebuilt, goals, record; not applicable: antenna, levels
+
+``slack`` passed all 36 items: setup +23.4 ps at SS, +127.1 at TT and
++184.2 at FF; hold +3.9 ps at FF, +10.4 at TT and +22.1 at SS in
+functional mode, +3.9, +10.4 and +19.3 ps in shift mode. ``clocks`` passed
+(clock-pin slew 39.5 ps at TT, port-register skew 34.8 ps), and so did
+DRC, LVS, routing, IR (2.32%), gatesim, mutants (29 of 30, 19 of 20) and
+the planted faults. ``make checks-final`` passed everything, the clock tree
+among them::
+
+    clock_tree: SS     core_clk   12906     28    237.6    280.3    350     42.7     80
+    clock_tree: TT     core_clk   12906     28    187.6    222.1    350     34.5     80
+    clock_tree: FF     core_clk   12906     28    161.2    193.2    350     31.9     80
+
+The failures:
+
+* ``electrical``: one net over the slew limit at SS in both modes, the
+  output of ``u_line_buffer.read_line[169]`` (an LVT ``SDFHx1``) over
+  127.5 um of wire to ``_44479_/B`` (0.3548 ns) and to the scan input of
+  ``read_line[166]`` (0.3434 ns). The third build's worst net was of the
+  same kind (``read_line[460]``, 140 um).
+* ``goals``: ``power_mw`` 64.398 against at most 64; every other goal met
+  (cell area 8,937.8 um2, setup +23.4 ps, hold +3.85 ps, 0.798 requests a
+  cycle).
+* ``rebuilt`` and ``record``: release 1.0's views and figures.
+
+The power was 64.40 mW, the third build's figure, because the final stage
+had loaded ``5_eco_vt`` and not ``5_eco_power``: the final database held
+all 12,893 scan flops in LVT, where ``5_eco_power.odb`` held 11,894 of
+them in RVT. The make rule named the new stage as the input, and the script
+named the old one. ``flow/stage_final.tcl`` now loads the stage that the
+rule passes (``d035306``), and the build went on from ``6_final`` at
+14:36 UTC.
+
 What was not checked
 --------------------
 
