@@ -294,7 +294,8 @@ is in :doc:`verification` and in ``runs/``.
        any cycle (:doc:`../runs/27-release-2-0-power`).
      - bench 16 of 16, coverage 100% and 99.3%, mutants 29 of 30 and 19 of
        20 (survivor 97 listed in :doc:`verification`); sign-off ``power``
-       of 2.0's third build (:doc:`../runs/27-release-2-0-power`)
+       of 2.0's third build, 64.45 mW against 66.31
+       (:doc:`../runs/27-release-2-0-power`)
    * - R29
      - 2.0's second build missed the specification's core insertion and
        skew limits (352.0 ps and 99.7 ps at SS): a level-2 tree net over
@@ -305,8 +306,10 @@ is in :doc:`verification` and in ``runs/``.
        60 um (``BACKEND_TREE_SPANS``), with up to six level-2 buffers on
        each level-3 buffer. Judged at global route on the second build's
        placement: leaf inputs spread 48.1 ps against 75.2.
-     - ``scripts/clock_tree.py`` in ``make checks-final`` of 2.0's third
-       build (:doc:`../runs/27-release-2-0-power`)
+     - ``scripts/clock_tree.py`` in ``make checks-final``: the third build
+       still failed through one 91 um leaf, so leaves are bounded at 40 um
+       too; the fourth build passed, core sinks 237.6 to 280.2 ps and
+       42.7 ps of skew at SS (:doc:`../runs/27-release-2-0-power`)
    * - R30
      - After setup closure most logic cells and all scan flops of 2.0 stay
        LVT, though most have over 80 ps of setup slack at SS; the kit's TT
@@ -318,6 +321,6 @@ is in :doc:`verification` and in ``runs/``.
        setup at SS and 10 ps of hold at FF, or at its worst before less
        0.5 ps, and every swapped output under 250 ps of slew.
      - on the second build's routed database: 17,084 cells swapped, setup
-       at SS unchanged, hold at FF +4.8 to +6.6 ps; sign-off ``power``,
-       ``slack`` and ``electrical`` of 2.0's third build
-       (:doc:`../runs/27-release-2-0-power`)
+       at SS unchanged, hold at FF +4.8 to +6.6 ps; in the fourth build
+       16,858 cells, and sign-off read 63.67 mW (goal met), setup +24.0 ps
+       and hold +4.94 ps (:doc:`../runs/27-release-2-0-power`)

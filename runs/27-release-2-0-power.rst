@@ -358,7 +358,109 @@ all 12,893 scan flops in LVT, where ``5_eco_power.odb`` held 11,894 of
 them in RVT. The make rule named the new stage as the input, and the script
 named the old one. ``flow/stage_final.tcl`` now loads the stage that the
 rule passes (``d035306``), and the build went on from ``6_final`` at
-14:36 UTC.
+14:36 UTC in the same clone, pulled to ``d035306``; every stage before
+``6_final`` was up to date and was not run again.
+
+The final timing (one corner a session) read setup at SS +24.0 ps and hold
+at FF +4.9 ps. Sign-off, from 14:43 to 14:57 UTC, ended::
+
+    SIGNOFF FAIL sigatoka (not signed off): 29 passed; failed: electrical, rebuilt, record; not applicable: antenna, levels
+
+.. list-table:: Sign-off figures, release 1.1 (run 24), the second build (run 26) and the fourth build
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - second build
+     - fourth build
+   * - Synthesized cells (``synth_cells``)
+     - 47,041
+     - 42,882
+     - 43,145
+   * - Placed cells
+     - 59,934
+     - 52,043
+     - 51,740
+   * - Cell area (um2), goal at most 9,400
+     - 9,568.6
+     - 8,976.7
+     - 8,937.8
+   * - Power at the workload (mW), goal at most 64.0
+     - 66.75
+     - 66.31
+     - 63.67
+   * - of which clock, registers, combinational, register files
+     - 9.71, 14.39, 16.07, 26.58
+     - 9.35, 13.72, 16.61, 26.63
+     - 8.98, 11.68, 16.39, 26.63
+   * - Setup at SS, TT, FF (ps), goal at least 2.5
+     - +2.5, +94.9, +142.0
+     - +17.8, +122.2, +168.2
+     - +24.0, +127.0, +183.9
+   * - Hold at SS, TT, FF (ps), functional mode, goal at least 2.29
+     - +30.1, +20.9, +2.3
+     - +25.4, +13.0, +4.8
+     - +25.7, +13.5, +4.9
+   * - Hold at SS, TT, FF (ps), shift mode
+     - +16.1, +17.1, +2.3
+     - the same as functional
+     - +16.1, +13.5, +4.9
+   * - Port-register skew at SS (ps), limit 50
+     - 32.2
+     - 49.0
+     - 31.3
+   * - Clock-pin slew at TT (ps), limit 60
+     - 40.5
+     - 41.8
+     - 39.3
+   * - IR drop, worse rail (%)
+     - 2.32
+     - 2.19
+     - 2.31
+   * - Header-only requests a cycle, goal at least 0.798
+     - 0.798
+     - 0.798
+     - 0.798
+
+Every goal passed: power 63.67 mW (at most 64.0), cell area 8,937.8 um2,
+setup +24.0 ps, hold +4.94 ps and 0.798 requests a cycle, with the bench's
+rates and latency. Against the third build the threshold swap took the
+register group from 12.20 to 11.68 mW and the combinational group from
+16.67 to 16.39 mW, 0.78 mW in all, less than half of what the table ratios
+had suggested. The failures:
+
+* ``electrical``: the one net of the first sign-off, ``read_line[169]``'s
+  output, 0.3545 ns at ``_44479_/B`` and 0.3431 ns at ``read_line[166]/SI``
+  at SS in both modes. Its driver stayed LVT. The read-line registers sit
+  in the fenced read channels and their outputs cross to the response
+  merger; the ECO rounds repair slew on their own parasitics before their
+  routes, and this net ends over the limit on sign-off's extraction after
+  the last route.
+* ``rebuilt``: ``views/`` held release 1.0's views. This build's views are
+  now committed.
+* ``record``: cell area, power, setup and synthesized cells differ from
+  release 1.0's recorded figures; a recorded run of 2.0 writes its own.
+
+``make checks-final`` passed everything: SLVT share, utilization (47.42% at
+the floorplan, 56.76% final), the four-state reset check, the scan flush of
+16 chains, and the clock tree::
+
+    clock_tree: SS     axi_clk      105      0    303.3    309.0    420      5.7     80
+    clock_tree: SS     core_clk   12906     28    237.6    280.2    350     42.7     80
+    clock_tree: TT     core_clk   12906     28    187.6    222.0    350     34.5     80
+    clock_tree: FF     core_clk   12906     28    161.2    193.1    350     31.9     80
+
+The AXI clock's insertion at SS rose from 261.0 to 266.6 ps in the first
+sign-off to 303.3 to 309.0 ps here. The power stage swapped the AXI
+divider's register, inverter and select cell to RVT: their outputs carry
+the divided clock only from the select's output on, where the generated
+clock is defined, so they are not clock pins to the timer, and the stage's
+rule that keeps cells driving a clock net did not keep them. Sign-off's
+slack and clock checks passed with it, and the views carry the later AXI
+latency; keeping the divider's cells as they are is left to the next build.
+
+The layout picture (``doc/images/routed.png``, ``make layout-picture``)
+and the views (``views/``) are this build's.
 
 What was not checked
 --------------------
@@ -373,3 +475,7 @@ What was not checked
   run was written for it, since the bench is locked.
 * The tree trials ran at 6 threads from the second build's placement; the
   builds at 12.
+* The fourth build is not a recorded run and not a release run: its
+  ``build/flow`` came from the third build's clone, its final stage was run
+  a second time after a fix, and ``views/`` held release 1.0's views during
+  its sign-off. The power page (``make power-report``) was not made for it.

@@ -326,13 +326,13 @@ named. A dash means that the stage does not give the figure.
      - 8,976.7
    * - :doc:`27-release-2-0-power`, release 2.0's third and fourth builds
      - clones of ``246fc3c`` and ``0ae2fbc``
-     - third build to sign-off (FAIL: slack, clocks, electrical, rebuilt, goals on power, setup and hold, record); fourth build: see the record
-     - -59.0 (sign-off, third build)
-     - 67 endpoints
-     - -49.2 (sign-off, third build, FF)
+     - third build to sign-off (FAIL: slack, clocks, electrical, rebuilt, goals on power, setup and hold, record); fourth build to sign-off (FAIL: electrical at one net, rebuilt, record; every goal met, 63.67 mW)
+     - -59.0 (third build), +24.0 (fourth build), sign-off
+     - 67 endpoints (third build), 0 (fourth build)
+     - -49.2 (third build), +4.9 (fourth build), sign-off, FF
      - 0
-     - 0; DRC, LVS and routing passed
-     - 8,945.3
+     - 0; DRC, LVS and routing passed in both
+     - 8,945.3 (third build), 8,937.8 (fourth build)
 
 Records of runs that checked the function are :doc:`02-first-bench`,
 :doc:`03-mutants` and :doc:`06-reset-xcheck`.

@@ -19,8 +19,9 @@ run's DEF was equal to it too. It shows the register files in orange,
 their fenced read channels hatched green, the VDD and VSS bump footprints
 in red and blue, M7 with the pins on the west, east and south edges, and
 a magenta square at each of the 249 cells that the ECO added, in the
-response merger beside the NDR register files. Release 1.0's picture is
-`doc/images/routed.png`.
+response merger beside the NDR register files. `doc/images/routed.png`
+is release 2.0's fourth build, which is not signed off (see Release 2.0);
+release 1.0's picture is that file at `d2b94c7`.
 
 The signed-off release is **1.1**, commit `a720f92`
 ([doc/release.rst](doc/release.rst)): release 1.0 with the NDR packing fix
@@ -236,10 +237,35 @@ output queue's head flops clock 80 ps late, which failed setup at SS
 (-59.0 ps at `mc_req_*`), hold (-49.2 ps at FF), the clock checks and the
 project's clock-tree check (373.9 ps); without that leaf's 16 sinks the
 core tree ran from 239.9 to 296.3 ps at SS. Eleven pins on long nets were
-over the slew limit at SS, up to 400.6 ps. The fourth build, at
-`0ae2fbc` with the leaf bound and the power-recovery stage, was started at
-12:27 UTC; run record 27 gives its result. Release 2.0 is not signed off,
-and 1.1 stays the signed-off release.
+over the slew limit at SS, up to 400.6 ps.
+
+The fourth build, at `0ae2fbc` with the leaf bound and the power-recovery
+stage, and its final stage run again at `d035306` (the final stage had
+loaded the database before the power stage), ended `SIGNOFF FAIL sigatoka:
+29 passed; failed: electrical, rebuilt, record`. Every goal passed: power
+63.67 mW at the workload (goal at most 64.0; 1.1: 66.75), cell area
+8,937.8 um2 (at most 9,400; 1.1: 9,568.6), setup +24.0 ps at SS and hold
++4.94 ps at FF (at least +2.5 and +2.29), and 0.798 header-only requests a
+cycle. Slack, clocks, DRC, LVS, routing, IR (2.31%), gatesim, mutants and
+the planted faults passed, and `make checks-final` passed everything: the
+core tree ran from 237.6 to 280.2 ps at SS with 42.7 ps of skew (limits
+350 and 80). What failed:
+
+- **One net's slew at SS**: `read_line[169]`'s output over 127.5 um of
+  wire, 0.3545 ns against 0.32, from a read-line register in a fenced read
+  channel. The ECO rounds repair slew on their own parasitics before their
+  routes; this net ends over the limit on sign-off's extraction after the
+  last route. A repair needs a buffer and a route after the last round.
+- `rebuilt` and `record`: `views/` held release 1.0's views during that
+  sign-off, and the recorded figures are 1.0's. The views in `views/` are
+  now this build's (the LEF's outline and all 2,341 pins equal
+  `views/1.1/sigatoka.lef`; 3,409 timing groups in the SS Liberty, as in
+  1.1), and a recorded run writes 2.0's figures.
+
+The layout picture `doc/images/routed.png` is this build's, with the spare
+cells in magenta. The power page, the before-and-after table of `make
+compare` and the release run from a clean clone are not made yet.
+**Release 2.0 is not signed off,** and 1.1 stays the signed-off release.
 
 ## Rebuilding releases 1.0 and 1.1
 
@@ -322,14 +348,17 @@ at `cab5cc8` rebuilt release 1.0 to SIGNOFF PASS with run 21's figures
 
 ## Open items
 
-Nothing stands in `signoff/pending`. Release 2.0 is not signed off; its
-third build missed the power goal by 0.45 mW, setup, hold and the clock
-checks through one wide leaf, and the slew limit at eleven pins on long
-nets, as Release 2.0 above says, and its views, power page, layout picture
-and release run are not made ([doc/design_review.rst](doc/design_review.rst),
-R23 to R25, R28 to R30). A threshold swap of the drivers did not mend the
-slews; a repair that buffers those nets needs a route after the last ECO
-round. The limitations of release 1.1:
+Nothing stands in `signoff/pending`. Release 2.0 is not signed off: its
+fourth build met every goal and failed the slew limit at one net at SS, as
+Release 2.0 above says, and its power page and release run are not made
+([doc/design_review.rst](doc/design_review.rst), R23, R28 to R30). A
+threshold swap of the drivers did not mend such slews in the third build;
+a repair that buffers those nets needs a route after the last ECO round.
+The power stage also swapped the AXI divider's cells, which made the AXI
+clock 42 ps later at SS with every check passing; keeping them is left to
+the next build. Mutant 97 survives the locked bench
+([doc/verification.rst](doc/verification.rst)). The limitations of release
+1.1:
 
 - Two findings of the NDR change's review stay open: the interface's DRS
   rule when a beat 0 waits behind a held beat, and two credit-pool
