@@ -460,7 +460,9 @@ slack and clock checks passed with it, and the views carry the later AXI
 latency; keeping the divider's cells as they are is left to the next build.
 
 The layout picture (``doc/images/routed.png``, ``make layout-picture``)
-and the views (``views/``) are this build's.
+and the views (``views/``) are this build's. With them committed
+(``afa865d``), ``signoff run signoff/sigatoka.toml --only rebuilt`` on this
+build passed 6 of 6.
 
 What was not checked
 --------------------
