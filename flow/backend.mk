@@ -51,6 +51,9 @@ BACKEND_CORE_SKEW_TARGET ?= 80
 # (runs/19-tree-balance.rst).
 BACKEND_ECO_ROUND_ROUTED_SLEW ?= 272
 BACKEND_ECO_SLEW_BUFFER ?= BUFx6f_ASAP7_75t_R
+# Sign-off's slew limit (ns 0.32 at every corner): the final stage names
+# each pin over it on its own extraction
+BACKEND_ECO_SLEW_LIMIT ?= 320
 # Clock delay (ps) that a round may give a clock gate whose enable misses
 # the setup margin, where the registers behind it have slack to give; the
 # step is one buffer of about 27 ps at SS
@@ -144,7 +147,7 @@ $(BACKEND_DB)/3_place.odb: $(BACKEND_STAMPS)/3_place.inputs
 	cp $(BACKEND_PLACED) $@.tmp && mv $@.tmp $@
 
 # Stages, each an openroad session on the previous database
-BACKEND_STAGES := 3_chains 4_cts 4_cts_shift 5_grt 5_route 5_eco 5_eco_hold 5_eco_shift 5_eco2 5_eco2_route 5_eco3 5_eco3_route 5_eco_vt 5_eco_power 6_final
+BACKEND_STAGES := 3_chains 4_cts 4_cts_shift 5_grt 5_route 5_eco 5_eco_hold 5_eco_shift 5_eco2 5_eco2_route 5_eco3 5_eco3_route 5_eco_vt 5_eco_power 5_eco_slew 6_final
 
 backend_input_3_chains := $(BACKEND_DB)/3_place.odb
 backend_script_3_chains := $(FLOW_DIR)/stage_chains.tcl
@@ -211,9 +214,17 @@ backend_vars_5_eco_power := BACKEND_ECO_INPUT=5_eco_vt BACKEND_ECO_OUTPUT=5_eco_
 	BACKEND_ECO_POWER_SETUP_MARGIN=$(BACKEND_ECO_POWER_SETUP_MARGIN) BACKEND_ECO_POWER_HOLD_MARGIN=$(BACKEND_ECO_POWER_HOLD_MARGIN) \
 	BACKEND_ECO_POWER_GIVE=$(BACKEND_ECO_POWER_GIVE) BACKEND_ECO_POWER_TIERS="$(BACKEND_ECO_POWER_TIERS)" \
 	BACKEND_ECO_POWER_SLEW_GUARD=$(BACKEND_ECO_POWER_SLEW_GUARD) BACKEND_ECO_POWER_SPEF=$(BACKEND_REPORTS)/5_eco3_route.spef
-backend_input_6_final := $(BACKEND_DB)/5_eco_power.odb
+# Last slew repair and route of the nets that it changed
+# (flow/stage_eco_slew.tcl, runs/28-release-2-0-slew.rst)
+backend_input_5_eco_slew := $(BACKEND_DB)/5_eco_power.odb
+backend_script_5_eco_slew := $(FLOW_DIR)/stage_eco_slew.tcl
+backend_vars_5_eco_slew := BACKEND_ECO_INPUT=5_eco_power BACKEND_ECO_OUTPUT=5_eco_slew CORNERS=slow \
+	BACKEND_ECO_ROUND_ROUTED_SLEW=$(BACKEND_ECO_ROUND_ROUTED_SLEW) BACKEND_ECO_SLEW_BUFFER=$(BACKEND_ECO_SLEW_BUFFER) \
+	BACKEND_ECO_DRC_INPUT=5_eco3_route_drc.rpt
+backend_extra_5_eco_slew := $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/eco_round_procs.tcl
+backend_input_6_final := $(BACKEND_DB)/5_eco_slew.odb
 backend_script_6_final := $(FLOW_DIR)/stage_final.tcl
-backend_vars_6_final := BACKEND_ECO_INPUT=5_eco_power
+backend_vars_6_final := BACKEND_ECO_INPUT=5_eco_slew BACKEND_ECO_SLEW_LIMIT=$(BACKEND_ECO_SLEW_LIMIT)
 
 BACKEND_STAGE_VARS = FLOW_DIR=$(FLOW_DIR) FLOW_DB=$(BACKEND_DB) FLOW_SDC=$(FLOW_ROOT)/constraints/func.sdc \
 	FLOW_MACRO_LIBS="$(FLOW_MACRO_LIBS)" BACKEND_REPORTS=$(BACKEND_REPORTS) BACKEND_RESULTS=$(BACKEND_RESULTS) \
@@ -339,7 +350,7 @@ backend-chains: $(BACKEND_DB)/3_chains.odb
 backend-cts: $(BACKEND_DB)/4_cts.odb
 backend-grt: $(BACKEND_DB)/5_grt.odb
 backend-route: $(BACKEND_DB)/5_route.odb
-backend-eco: $(BACKEND_DB)/5_eco_power.odb
+backend-eco: $(BACKEND_DB)/5_eco_slew.odb
 backend-final: $(BACKEND_DB)/6_final.odb
 
 # GDS, streamed by the platform's def2stream from the final DEF in the results folder

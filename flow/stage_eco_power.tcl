@@ -7,8 +7,8 @@
 # neither legalization nor a new route.
 #
 # Left as they are: clock gates and clock-tree buffers, every cell that drives
-# a clock net, the registers beside the port budgets' reference pins, the
-# spare cells, and SLVT cells (which the setup swap chose). Cells are swapped
+# a clock net or makes a generated clock, the registers beside the port
+# budgets' reference pins, the spare cells, and SLVT cells (which the setup swap chose). Cells are swapped
 # in tiers of falling slack. After each tier, every endpoint under the setup
 # floor at the slow corner, and every endpoint under the hold floor at the
 # fast corner, has the swapped cells that can move its worst path put back
@@ -158,6 +158,31 @@ foreach variable {::core_outside ::axi_outside} {
     puts "eco_power: $variable counts from [get_full_name $reference]"
 }
 
+# The cells that make a generated clock: its source cell and that cell's
+# fanin cone back to the registers and ports. The timer counts none of them
+# as a clock cell, since the clock is defined on the source's output; in the
+# fourth build of release 2.0 this stage swapped the AXI divider's register
+# and select cell to RVT, and the AXI clock came 42 ps later at SS
+# (runs/28-release-2-0-slew.rst)
+set generator_cells [dict create]
+foreach clock [all_clocks] {
+    if {![get_property $clock is_generated]} {
+        continue
+    }
+    foreach source [get_property $clock sources] {
+        foreach cell [get_fanin -to $source -flat -only_cells] {
+            set name [get_full_name $cell]
+            if {$name ne ""} {
+                dict set generator_cells $name 1
+            }
+        }
+    }
+}
+if {![dict size $generator_cells]} {
+    error "eco_power: no cell makes a generated clock; the SDC defines axi_clk on the divider's select cell"
+}
+puts "eco_power: [dict size $generator_cells] cells make the generated clocks: [lsort [dict keys $generator_cells]]"
+
 # Candidates: LVT cells with an RVT twin, each {name cell old_master twin}
 set candidates {}
 set left 0
@@ -169,7 +194,7 @@ foreach cell [get_cells *] {
     }
     if {[regexp {^(ICG|TAP|FILL|DECAP|TIE)} $base] || [string match spare_* $name] \
             || [string match core_clock_* $name] || [dict exists $clock_cells $name] \
-            || [dict exists $reference_cells $name]} {
+            || [dict exists $reference_cells $name] || [dict exists $generator_cells $name]} {
         incr left
         continue
     }

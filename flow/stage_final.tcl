@@ -18,10 +18,11 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# Count the router's markers of the last route (the swap stage after it
-# routes nothing) again on the final database
+# Count the router's markers of the last route (the slew stage's report,
+# which is the third round's when that stage routed nothing) again on the
+# final database
 set markers 0
-set channel [open [file join $reports 5_eco3_route_drc.rpt] r]
+set channel [open [file join $reports 5_eco_slew_drc.rpt] r]
 foreach line [split [read $channel] "\n"] {
     if {[string match "violation type:*" $line]} {
         incr markers
@@ -65,5 +66,20 @@ write_spef [file join $results 6_final.spef]
 # ahead of the SDC: read here after the SDC and with both corners loaded,
 # the port budgets counted from the unrouted mean arrival, and core_clk
 # setup at SS read -11.5 ps for sign-off's +2.4 (runs/22-ndr-eco.rst).
+# Pins over sign-off's slew limit on this extraction, named for the run
+# record; sign-off's electrical check judges them on its own extraction
+set limit $::env(BACKEND_ECO_SLEW_LIMIT)
+set over {}
+foreach pin [get_pins -hierarchical *] {
+    set slew [get_property $pin slew_max]
+    if {$slew != "" && $slew > $limit} {
+        lappend over [list $slew [get_full_name $pin]]
+    }
+}
+foreach entry [lrange [lsort -real -decreasing -index 0 $over] 0 9] {
+    puts [format "final: %s at %.1f ps of slew" [lindex $entry 1] [lindex $entry 0]]
+}
+puts "summary: 6_final, [llength $over] pins over $limit ps of slew"
+
 lassign [cell_area] cells macros utilization
 puts [format "summary: 6_final, cell_area %.1f um2, utilization %.1f%%, router_violations %d" $cells $utilization $markers]
