@@ -200,10 +200,12 @@ Timing budgets
      - into the output queue and skid only
 
 SLVT cells stay at or below 28% of all cells. Synthesis maps registers to
-LVT; the tree buffers and clock gates are SLVT. From release 2.0, the last
-stage before the final one gives the LVT cells with setup slack to spare,
-most registers among them, their RVT twins for power
-(``flow/stage_eco_power.tcl``).
+LVT; the tree buffers and clock gates are SLVT. From release 2.0, a stage
+after the setup swap gives the LVT cells with setup slack to spare, most
+registers among them, their RVT twins for power
+(``flow/stage_eco_power.tcl``), and the stage before the final one repairs
+the nets over 272 ps of slew at SS on the routed parasitics and routes
+them again (``flow/stage_eco_slew.tcl``).
 
 Test
 ----
