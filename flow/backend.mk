@@ -147,7 +147,7 @@ $(BACKEND_DB)/3_place.odb: $(BACKEND_STAMPS)/3_place.inputs
 	cp $(BACKEND_PLACED) $@.tmp && mv $@.tmp $@
 
 # Stages, each an openroad session on the previous database
-BACKEND_STAGES := 3_chains 4_cts 4_cts_shift 5_grt 5_route 5_eco 5_eco_hold 5_eco_shift 5_eco2 5_eco2_route 5_eco3 5_eco3_route 5_eco_vt 5_eco_power 5_eco_slew 6_final
+BACKEND_STAGES := 3_chains 4_cts 4_cts_shift 5_grt 5_route 5_eco 5_eco_hold 5_eco_shift 5_eco2 5_eco2_route 5_eco3 5_eco3_route 5_eco_vt 5_eco_power 5_eco_slew 5_eco_slew2 6_final
 
 backend_input_3_chains := $(BACKEND_DB)/3_place.odb
 backend_script_3_chains := $(FLOW_DIR)/stage_chains.tcl
@@ -214,17 +214,25 @@ backend_vars_5_eco_power := BACKEND_ECO_INPUT=5_eco_vt BACKEND_ECO_OUTPUT=5_eco_
 	BACKEND_ECO_POWER_SETUP_MARGIN=$(BACKEND_ECO_POWER_SETUP_MARGIN) BACKEND_ECO_POWER_HOLD_MARGIN=$(BACKEND_ECO_POWER_HOLD_MARGIN) \
 	BACKEND_ECO_POWER_GIVE=$(BACKEND_ECO_POWER_GIVE) BACKEND_ECO_POWER_TIERS="$(BACKEND_ECO_POWER_TIERS)" \
 	BACKEND_ECO_POWER_SLEW_GUARD=$(BACKEND_ECO_POWER_SLEW_GUARD) BACKEND_ECO_POWER_SPEF=$(BACKEND_REPORTS)/5_eco3_route.spef
-# Last slew repair and route of the nets that it changed
-# (flow/stage_eco_slew.tcl, runs/28-release-2-0-slew.rst)
+# Last slew repair, in two passes, each on the parasitics of the route
+# before it and routing the nets that it changed
+# (flow/stage_eco_slew.tcl, runs/28-release-2-0-slew.rst). The power
+# stage changes no wire, so the first pass reads 5_eco3_route's SPEF.
+slew_vars = CORNERS=slow BACKEND_ECO_ROUND_ROUTED_SLEW=$(BACKEND_ECO_ROUND_ROUTED_SLEW) \
+	BACKEND_ECO_SLEW_BUFFER=$(BACKEND_ECO_SLEW_BUFFER)
 backend_input_5_eco_slew := $(BACKEND_DB)/5_eco_power.odb
 backend_script_5_eco_slew := $(FLOW_DIR)/stage_eco_slew.tcl
-backend_vars_5_eco_slew := BACKEND_ECO_INPUT=5_eco_power BACKEND_ECO_OUTPUT=5_eco_slew CORNERS=slow \
-	BACKEND_ECO_ROUND_ROUTED_SLEW=$(BACKEND_ECO_ROUND_ROUTED_SLEW) BACKEND_ECO_SLEW_BUFFER=$(BACKEND_ECO_SLEW_BUFFER) \
-	BACKEND_ECO_DRC_INPUT=5_eco3_route_drc.rpt
+backend_vars_5_eco_slew := BACKEND_ECO_INPUT=5_eco_power BACKEND_ECO_OUTPUT=5_eco_slew $(slew_vars) \
+	BACKEND_ECO_SLEW_SPEF=$(BACKEND_REPORTS)/5_eco3_route.spef BACKEND_ECO_DRC_INPUT=5_eco3_route_drc.rpt
 backend_extra_5_eco_slew := $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/eco_round_procs.tcl
-backend_input_6_final := $(BACKEND_DB)/5_eco_slew.odb
+backend_input_5_eco_slew2 := $(BACKEND_DB)/5_eco_slew.odb
+backend_script_5_eco_slew2 := $(FLOW_DIR)/stage_eco_slew.tcl
+backend_vars_5_eco_slew2 := BACKEND_ECO_INPUT=5_eco_slew BACKEND_ECO_OUTPUT=5_eco_slew2 $(slew_vars) \
+	BACKEND_ECO_SLEW_SPEF=$(BACKEND_REPORTS)/5_eco_slew.spef BACKEND_ECO_DRC_INPUT=5_eco_slew_drc.rpt
+backend_extra_5_eco_slew2 := $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/eco_round_procs.tcl
+backend_input_6_final := $(BACKEND_DB)/5_eco_slew2.odb
 backend_script_6_final := $(FLOW_DIR)/stage_final.tcl
-backend_vars_6_final := BACKEND_ECO_INPUT=5_eco_slew BACKEND_ECO_SLEW_LIMIT=$(BACKEND_ECO_SLEW_LIMIT)
+backend_vars_6_final := BACKEND_ECO_INPUT=5_eco_slew2 BACKEND_ECO_SLEW_LIMIT=$(BACKEND_ECO_SLEW_LIMIT)
 
 BACKEND_STAGE_VARS = FLOW_DIR=$(FLOW_DIR) FLOW_DB=$(BACKEND_DB) FLOW_SDC=$(FLOW_ROOT)/constraints/func.sdc \
 	FLOW_MACRO_LIBS="$(FLOW_MACRO_LIBS)" BACKEND_REPORTS=$(BACKEND_REPORTS) BACKEND_RESULTS=$(BACKEND_RESULTS) \
@@ -328,9 +336,18 @@ $(BACKEND_REPORTS)/5_eco3_route.spef: $(BACKEND_DB)/5_eco3_route.odb $(FLOW_DIR)
 		|| { tail -30 $(BACKEND_LOGS)/5_eco3_route_extract.log; echo "backend: FAIL extraction of 5_eco3_route"; exit 1; }
 	@tail -1 $(BACKEND_LOGS)/5_eco3_route_extract.log
 
+$(BACKEND_REPORTS)/5_eco_slew.spef: $(BACKEND_DB)/5_eco_slew.odb $(FLOW_DIR)/extract_spef.tcl
+	@echo "backend: extracting 5_eco_slew"
+	@$(BACKEND_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/extract_spef.tcl RUN_LOG_NAME_STEM=5_eco_slew_extract \
+		$(BACKEND_STAGE_VARS) SPEF_STAGE=5_eco_slew SPEF_PATH=$@ > $(BACKEND_LOGS)/5_eco_slew_extract.log 2>&1 \
+		|| { tail -30 $(BACKEND_LOGS)/5_eco_slew_extract.log; echo "backend: FAIL extraction of 5_eco_slew"; exit 1; }
+	@tail -1 $(BACKEND_LOGS)/5_eco_slew_extract.log
+
 # No ECO stage starts on a stage that lost a met class
 $(BACKEND_STAMPS)/5_eco_vt.inputs: | $(BACKEND_REPORTS)/5_eco3_route.spef
 $(BACKEND_STAMPS)/5_eco_power.inputs: | $(BACKEND_REPORTS)/5_eco3_route.spef
+$(BACKEND_STAMPS)/5_eco_slew.inputs: | $(BACKEND_REPORTS)/5_eco3_route.spef
+$(BACKEND_STAMPS)/5_eco_slew2.inputs: | $(BACKEND_REPORTS)/5_eco_slew.spef
 $(BACKEND_STAMPS)/5_eco_hold.inputs: | $(BACKEND_REPORTS)/5_eco_timing_compare.txt
 $(BACKEND_STAMPS)/5_eco_shift.inputs: | $(BACKEND_REPORTS)/5_eco_hold_timing_compare.txt
 $(BACKEND_STAMPS)/5_eco2_route.inputs: | $(BACKEND_REPORTS)/5_eco2_timing_compare.txt
@@ -350,7 +367,7 @@ backend-chains: $(BACKEND_DB)/3_chains.odb
 backend-cts: $(BACKEND_DB)/4_cts.odb
 backend-grt: $(BACKEND_DB)/5_grt.odb
 backend-route: $(BACKEND_DB)/5_route.odb
-backend-eco: $(BACKEND_DB)/5_eco_slew.odb
+backend-eco: $(BACKEND_DB)/5_eco_slew2.odb
 backend-final: $(BACKEND_DB)/6_final.odb
 
 # GDS, streamed by the platform's def2stream from the final DEF in the results folder

@@ -18,11 +18,11 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# Count the router's markers of the last route (the slew stage's report,
-# which is the third round's when that stage routed nothing) again on the
-# final database
+# Count the router's markers of the last route (the last slew pass's
+# report, which is the route's before it when that pass routed nothing)
+# again on the final database
 set markers 0
-set channel [open [file join $reports 5_eco_slew_drc.rpt] r]
+set channel [open [file join $reports 5_eco_slew2_drc.rpt] r]
 foreach line [split [read $channel] "\n"] {
     if {[string match "violation type:*" $line]} {
         incr markers
@@ -67,7 +67,13 @@ write_spef [file join $results 6_final.spef]
 # the port budgets counted from the unrouted mean arrival, and core_clk
 # setup at SS read -11.5 ps for sign-off's +2.4 (runs/22-ndr-eco.rst).
 # Pins over sign-off's slew limit on this extraction, named for the run
-# record; sign-off's electrical check judges them on its own extraction
+# record; sign-off's electrical check judges them on its own extraction.
+# The SPEF is read back for each corner: read straight after
+# extract_parasitics, without it, the slews of the fifth build of 2.0 put
+# no pin over 320 ps where sign-off found eight (runs/28-release-2-0-slew.rst).
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner [file join $results 6_final.spef]
+}
 set limit $::env(BACKEND_ECO_SLEW_LIMIT)
 set over {}
 foreach pin [get_pins -hierarchical *] {
