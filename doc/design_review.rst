@@ -9,8 +9,9 @@ review of the plan against the requirements, rows R19 to R21 from the
 review of release 1.1's change to the NDR fetch and count
 (``eco/ndr_packing.patch`` at ``a720f92``), which found no fault in its RTL,
 and rows R22 to R25 from the review of the plan for release 2.0. Rows R26
-and R27 are the base-layer fixes of release 2.0, and rows R28 to R30 its
-power and clock-tree fixes, each found in a report. The status of each test or run
+and R27 are the base-layer fixes of release 2.0, rows R28 to R30 its
+power and clock-tree fixes and rows R31 and R32 its slew and clock-divider
+fixes, each found in a report. The status of each test or run
 is in :doc:`verification` and in ``runs/``.
 
 .. list-table::
@@ -324,3 +325,31 @@ is in :doc:`verification` and in ``runs/``.
        at SS unchanged, hold at FF +4.8 to +6.6 ps; in the fourth build
        16,858 cells, and sign-off read 63.67 mW (goal met), setup +24.0 ps
        and hold +4.94 ps (:doc:`../runs/27-release-2-0-power`)
+   * - R31
+     - 2.0's fourth build failed sign-off's slew limit at one net at SS
+       (0.3545 ns against 0.32): the third ECO round sized a read-line
+       flop for its own output, and the net into its scan input, routed
+       again, took 127.5 um of wire. Nothing read slew after the last
+       round's route.
+     - serious (sign-off)
+     - Stage ``5_eco_slew``, run twice after the threshold stages, each
+       pass on the SPEF of the route before it: each net over 272 ps at SS
+       gets a buffer beside its driver for the farther half of its loads,
+       no cell is sized, and only the changed nets get new guides. The
+       final stage names every pin over 320 ps on its SPEF read back.
+     - a first version that sized flops left eight pins over the limit
+       (worst 0.4469 ns); the second, on the fourth build's database,
+       added 11 and 7 buffers and sign-off's ``electrical`` passed 13 of
+       13 (:doc:`../runs/28-release-2-0-slew`)
+   * - R32
+     - The power stage swapped the AXI divider's register, its inverter
+       and the select cell to RVT, since the timer counts no cell ahead of
+       a generated clock's source as a clock cell; the AXI clock pins came
+       about 42 ps later at SS.
+     - minor
+     - The stage leaves every cell in the fan-in of a generated clock's
+       source pin (three cells) as it is.
+     - ``make checks-final`` on the sixth build of
+       :doc:`../runs/28-release-2-0-slew`: AXI clock pins at 262.4 to
+       268.1 ps at SS, against 303.3 to 309.0 ps in the fourth build
+       (1.1: up to 262.1); its power stage's log lists the three cells

@@ -7,13 +7,18 @@ and the chip connects to it through bumps on M9. The ports and registers are
 specified in :doc:`interface`. This page gives what you must provide around
 the block and what its views show.
 
-The views in ``views/`` were built from the final database of the release
-run (run 21, ``runs/21-vt-swap.rst``). A figure marked "run 21" comes
-from that run's sign-off, own checks or views. A figure marked "run 19"
-was read on the build of ``runs/19-tree-balance.rst`` and not read again
-for run 21, and a figure marked "final run" on the final database of
-``runs/17-closure.rst``; placement and routing differ, so each stands as
-that run's figure only.
+The views in ``views/`` are release 2.0's, built from the final database
+of its sixth build (``runs/28-release-2-0-slew.rst``, design and flow of
+``f0b496c``), which is not signed off; release 1.1's views are in
+``views/1.1/``, and release 1.0's are ``views/`` at ``d2b94c7``. Release
+2.0 keeps 1.1's outline, pins, pin order, layers, bumps and power pins.
+What changes for the chip is in Release 2.0 below, with 2.0's figures;
+every other figure on this page is release 1.0's or 1.1's, as marked. A
+figure marked "run 21" comes from that run's sign-off, own checks or
+views. A figure marked "run 19" was read on the build of
+``runs/19-tree-balance.rst`` and not read again for run 21, and a figure
+marked "final run" on the final database of ``runs/17-closure.rst``;
+placement and routing differ, so each stands as that run's figure only.
 
 .. list-table:: Views
    :header-rows: 1
@@ -43,6 +48,61 @@ that run's figure only.
 ``make views-commit`` copies the reviewed views into ``views/``, each headed
 with the target that made it, and sign-off compares them with the last build
 (``[[rebuilt]]``).
+
+Release 2.0
+-----------
+
+Figures from the sign-off and ``make checks-final`` of 2.0's sixth build
+(``runs/28-release-2-0-slew.rst``):
+
+- Clock arrival after the ``clk`` pin: the port budgets count from the
+  means below, so clock the neighbours' port registers at them. The
+  block's own port registers sit within 16.6 ps of the mean at SS (6,222
+  registers; 50 ps allowed), the AXI port registers within 2.9 ps (52
+  registers).
+
+  .. list-table:: Clock arrival after the block's clock pin, ps (2.0, sixth build)
+     :header-rows: 1
+
+     * - Corner
+       - Liberty ``min_clock_tree_path``, rise
+       - Liberty ``max_clock_tree_path``, rise
+       - ``core_clk`` mean
+       - ``axi_clk`` mean
+       - ``scan_clk`` mean after ``scan_clk``, shift
+     * - SS
+       - 48.5
+       - 273.2
+       - 251.9
+       - 256.5
+       - 324.8
+     * - TT
+       - 36.8
+       - 217.5
+       - 200.6
+       - 182.3
+       - 248.4
+     * - FF
+       - 30.6
+       - 188.4
+       - 173.6
+       - 142.0
+       - 207.5
+
+  The falling-edge figures of ``max_clock_tree_path`` are 294.8, 232.3
+  and 199.9 ps. The core clock pins, register files included, run from
+  237.4 to 280.3 ps at SS (42.9 ps of skew), the AXI clock pins from
+  262.4 to 268.1 ps.
+- ``axi_clk`` is created on ``u_clock_divider.u_select/Y``, a kit cell
+  that keeps its name (see Clocks).
+- Power at the workload is 63.7 mW (TT, functional mode): 8.98 mW in the
+  clock network, 11.67 mW in registers, 16.42 mW in logic and 26.63 mW in
+  the register files' fixed figure. Static IR drop at 1.25 times that
+  power is 2.31% on VDD and 2.16% on VSS, against 3%. The bump array and
+  power pins are 1.1's.
+- 720 spare cells stand in the logic area (Spare cells below).
+- The Liberty views in ``views/`` carry the AXI arcs as 1.1's do (AXI arcs
+  in the Liberty); their figures are 2.0's.
 
 What the chip must provide
 --------------------------

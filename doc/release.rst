@@ -1,11 +1,161 @@
 Releases
 ========
 
-The signed-off release is 1.1. Main is working toward release 2.0, a new
-base layer of 1.1 that is not built or signed off yet (README, Release 2.0).
-Since main carries 1.1's function in its sources and no longer holds the
-ECO build of 1.1, releases 1.0 and 1.1 are rebuilt from their own commits,
-each in a clone that stands in a folder of its own, as below.
+The signed-off release is 1.1. Main holds release 2.0, a new base layer of
+1.1, which is not signed off (below). Since main carries 1.1's function in
+its sources and no longer holds the ECO build of 1.1, releases 1.0 and 1.1
+are rebuilt from their own commits, each in a clone that stands in a
+folder of its own, as below.
+
+Release 2.0 (not signed off)
+----------------------------
+
+Release 2.0 is a new base layer of release 1.1: the same function,
+footprint, pins and hand-off views (AXI arcs included), with power and
+cell area recovered, two base-layer fixes and spare cells for later
+metal-only fixes. Its goals are the ``[[goal]]`` tables of
+``signoff/sigatoka.toml``. The design and flow are those of ``f0b496c``.
+Its last build before the release run, the sixth (:doc:`../runs/28-release-2-0-slew`,
+every stage up to the power stage reused from the fourth build of
+:doc:`../runs/27-release-2-0-power`), met every goal and every check but
+``rebuilt`` (the work tree's views were the fourth build's) and
+``record`` (the recorded figures are 1.0's). The release run from a clean
+clone, which records 2.0's figures, is not complete at this commit, so
+**release 2.0 is not signed off** and 1.1 stays the signed-off release.
+
+What changed against 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- RTL, each change with its report (:doc:`design_review`, R26 to R28):
+
+  - the output queue has no head register; its five entries are read in
+    place under a one-hot head pointer, so ``mc_req_ready`` drives no
+    clock-gate enable (R26);
+  - the AXI divider's select is the kit cell ``u_clock_divider.u_select``,
+    and ``constraints/func.sdc`` creates ``axi_clk`` on its ``Y`` pin
+    without walking the netlist (R27);
+  - the response merger's spare, the line assembler's held chunks and the
+    header flags are clocked only in the cycles whose value is used later
+    (R28).
+
+  The locked bench passes all 16 runs (request latency 8 cycles, both
+  flit rates 4.000 cycles a flit, 0.798 requests a cycle on header-only
+  traffic).
+- 720 spare cells (94.5 um2) in 48 clusters over the logic area, with 96
+  spare scan flops in the chains (:doc:`integration`, Spare cells).
+- Pins placed from release 1.1's footprint (``flow/footprint_1_1.def``);
+  sign-off's ``frozen`` check compares outline, pins, pin order and the
+  register files' places with it.
+- Flow: clock-gate copies of up to 28 registers within 28 um; tree
+  groups bounded by span (leaves 40 um, level 2 60 um); a threshold swap
+  to RVT for power after the setup swap (``5_eco_power``), which leaves the
+  clock cells and the AXI divider's cells; two last slew passes that buffer
+  long nets beside their drivers (``5_eco_slew``, ``5_eco_slew2``).
+- Views: ``views/`` holds 2.0's LEF, Liberty at SS, TT and FF with the AXI
+  arcs, and the SDC of both modes; 1.1's stay in ``views/1.1/``.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+``make compare`` (``scripts/compare_releases.py``) on the sixth build's
+sign-off report and checks log, against release 1.1's
+(``runs/release-1.1``), gave the table below; the full table is in
+:doc:`../runs/28-release-2-0-slew`'s build folder and is written by every
+``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - 2.0 (sixth build)
+   * - Power at the workload (mW)
+     - 66.7
+     - 63.7 (goal at most 64.0)
+   * - Cell area (um2)
+     - 9,568.6
+     - 8,940.5 (goal at most 9,400)
+   * - Synthesized / placed cells
+     - 47,041 / 59,934
+     - 43,145 / 51,758
+   * - Setup, functional, SS / TT / FF, worst of every class (ps)
+     - +2.5 / +94.9 / +142.0
+     - +21.7 / +132.2 / +189.1
+   * - Hold, functional, SS / TT / FF (ps)
+     - +30.1 / +20.9 / +2.3
+     - +25.3 / +13.5 / +4.9
+   * - Hold, shift, SS / TT / FF (ps)
+     - +16.1 / +17.1 / +2.3
+     - +25.3 / +13.5 / +4.9
+   * - Output setup, functional, SS (ps)
+     - +137.7
+     - +25.8
+   * - Core insertion at SS, earliest to latest; skew (ps)
+     - 245.7 to 320.7; 75.0
+     - 237.4 to 280.3; 42.9
+   * - AXI insertion at SS, earliest to latest; skew (ps)
+     - 255.1 to 262.1; 7.1
+     - 262.4 to 268.1; 5.7
+   * - Port-register skew, functional, SS (ps)
+     - 32.2
+     - 16.6
+   * - IR drop, VDD / VSS (%)
+     - 1.77 / 2.32
+     - 2.31 / 2.16
+   * - SLVT share, final (%)
+     - 6.40
+     - 8.41
+   * - Utilization, final (%)
+     - 59.53
+     - 56.78
+   * - Wire length (um)
+     - 605,885
+     - 602,260
+
+Figures that got worse, and why:
+
+- **Output setup at SS, +137.7 to +25.8 ps** (``head_select[7]`` to
+  ``mc_req_data[141]``): the output queue's entries are now read in
+  place, so the request ports leave through the one-hot select after the
+  registers (R26). The output budget is met; this is the cost of taking
+  ``mc_req_ready`` off the clock-gate enables, which gave setup at SS
+  +21.7 ps against 1.1's +2.5.
+- **Hold at SS and TT, functional** (+30.1 to +25.3 ps and +20.9 to
+  +13.5 ps): the hold repair works to its margin at FF, the binding
+  corner, which rose from +2.3 to +4.9 ps.
+- **IR drop on VDD, 1.77 to 2.31%**: within the 3% limit at 1.25 times the
+  workload power; the cause of the shift between the rails was not traced.
+- **SLVT share, 6.40 to 8.41%**, within 28%; not traced by cell kind.
+- **AXI insertion at SS, 262.1 to 268.1 ps**, within 420 ps.
+- Shift-mode output setup at SS fell from 1,582.7 to 1,523.6 ps, and the
+  minimum pulse width at SS from 424.1 to 418.0 ps, far from their limits.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- The release run from a clean clone with an empty ``build/`` and
+  ``HOME``, and with it the recorded figures of 2.0.
+- The two findings of 1.1's review (:doc:`design_review`, R20 and R21).
+- Two mutants survive the locked bench: a clock gate's clock inverted on
+  one staging entry (every zero-delay run), and a header-flag write enable
+  that only a full queue for one LD shows (:doc:`verification`).
+- Starting utilization is 47.42% against the specification's 48%: the
+  die is 1.1's, sized at 48% on the first synthesis, and 2.0's netlist is
+  smaller. The project's floorplan check allows 2 points below.
+
+Building release 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+From a clean clone of main, with an empty ``build/`` and ``HOME`` and the
+tools of the README installed:
+
+.. code-block:: sh
+
+   make signoff THREADS=12 SIGNOFF_FLAGS=--record
+   signoff run signoff/sigatoka.toml --release -j 12 --out build/signoff/release-2.0
+
+The recorded run rewrites ``runs/signoff.csv`` with 2.0's figures, which
+the ``--release`` run's ``record`` check reads.
 
 Release 1.1
 -----------

@@ -333,6 +333,15 @@ named. A dash means that the stage does not give the figure.
      - 0
      - 0; DRC, LVS and routing passed in both
      - 8,945.3 (third build), 8,937.8 (fourth build)
+   * - :doc:`28-release-2-0-slew`, release 2.0's fifth and sixth builds
+     - fourth build's clone with the flow files of ``c13fb13`` and ``f0b496c``, from ``5_eco_power``
+     - fifth build to sign-off (FAIL: electrical at 8 pins, rebuilt, record); sixth build to sign-off (FAIL: rebuilt, record; every goal met, 63.69 mW)
+     - +21.1 (fifth build), +21.7 (sixth build), sign-off
+     - 0
+     - +4.4 (fifth build), +4.9 (sixth build), sign-off, FF
+     - 0
+     - 0; DRC, LVS and routing passed in both
+     - 8,939.1 (fifth build), 8,940.5 (sixth build)
 
 Records of runs that checked the function are :doc:`02-first-bench`,
 :doc:`03-mutants` and :doc:`06-reset-xcheck`.

@@ -9,6 +9,8 @@ POWER_RUN := taskset -c $(POWER_CPUS)
 # Inputs: the final database and the full sign-off run made from it
 POWER_ODB ?= build/backend/db/6_final.odb
 POWER_SIGNOFF ?= build/signoff/sigatoka
+# The build that the database comes from, named on the page (optional)
+POWER_LABEL ?=
 power_path = $(abspath $(if $(filter /%,$(1)),$(1),$(POWER_ROOT)/$(1)))
 POWER_ODB_PATH := $(call power_path,$(POWER_ODB))
 POWER_SIGNOFF_PATH := $(call power_path,$(POWER_SIGNOFF))
@@ -87,4 +89,5 @@ power-report: power-inputs $(POWER_COMPARE_REPORTS) $(POWER_BUILD)/layout/bumps.
 	$(POWER_RUN) $(POWER_PYTHON) $(POWER_SCRIPTS)/power_report.py --root $(POWER_ROOT) \
 		--odb $(POWER_ODB_PATH) --signoff $(POWER_SIGNOFF_PATH) --layout $(POWER_BUILD)/layout \
 		$(foreach name,$(power_names),--compare $(POWER_RUNS)/power-$(name)) \
-		--pdn $(POWER_ROOT)/flow/pdn.tcl --page $(POWER_PAGE) --images $(POWER_IMAGES)
+		--pdn $(POWER_ROOT)/flow/pdn.tcl --page $(POWER_PAGE) --images $(POWER_IMAGES) \
+		$(if $(POWER_LABEL),--label "$(POWER_LABEL)")

@@ -20,8 +20,10 @@ their fenced read channels hatched green, the VDD and VSS bump footprints
 in red and blue, M7 with the pins on the west, east and south edges, and
 a magenta square at each of the 249 cells that the ECO added, in the
 response merger beside the NDR register files. `doc/images/routed.png`
-is release 2.0's fourth build, which is not signed off (see Release 2.0);
-release 1.0's picture is that file at `d2b94c7`.
+is release 2.0's sixth build, drawn by `scripts/layout_picture.py` with the
+options of `make layout-picture` from that build's final DEF, which is not
+signed off (see Release 2.0); release 1.0's picture is that file at
+`d2b94c7`.
 
 The signed-off release is **1.1**, commit `a720f92`
 ([doc/release.rst](doc/release.rst)): release 1.0 with the NDR packing fix
@@ -40,7 +42,7 @@ Main now holds **release 2.0 in progress**, which is not signed off: a new
 base layer of release 1.1 with 1.1's function in the sources, 1.1's
 footprint and pins, and power and cell area to be recovered. The ECO build
 of 1.1 is no longer at main. What 2.0 has and lacks is under
-[Release 2.0](#release-20-in-progress).
+[Release 2.0](#release-20-not-signed-off).
 
 ## Targets
 
@@ -137,7 +139,7 @@ missed setup by 4.2 ps at SS ([20](runs/20-read-enable.rst)). The bench
 passed 16 of 16 runs after each. Coverage (90% of lines and branches) and
 the mutants stay in CI.
 
-## Release 2.0 (in progress)
+## Release 2.0 (not signed off)
 
 Release 2.0 is to be a new base layer of release 1.1: the same function,
 footprint, pins and hand-off views, with power and cell area recovered,
@@ -240,32 +242,44 @@ core tree ran from 239.9 to 296.3 ps at SS. Eleven pins on long nets were
 over the slew limit at SS, up to 400.6 ps.
 
 The fourth build, at `0ae2fbc` with the leaf bound and the power-recovery
-stage, and its final stage run again at `d035306` (the final stage had
-loaded the database before the power stage), ended `SIGNOFF FAIL sigatoka:
-29 passed; failed: electrical, rebuilt, record`. Every goal passed: power
-63.67 mW at the workload (goal at most 64.0; 1.1: 66.75), cell area
-8,937.8 um2 (at most 9,400; 1.1: 9,568.6), setup +24.0 ps at SS and hold
-+4.94 ps at FF (at least +2.5 and +2.29), and 0.798 header-only requests a
-cycle. Slack, clocks, DRC, LVS, routing, IR (2.31%), gatesim, mutants and
-the planted faults passed, and `make checks-final` passed everything: the
-core tree ran from 237.6 to 280.2 ps at SS with 42.7 ps of skew (limits
-350 and 80). What failed:
+stage, and its final stage run again at `d035306`, ended `SIGNOFF FAIL
+sigatoka: 29 passed; failed: electrical, rebuilt, record` with every goal
+met (63.67 mW, 8,937.8 um2, setup +24.0 ps, hold +4.94 ps). One net was
+over the slew limit at SS (0.3545 ns against 0.32): the third ECO round
+had sized a read-line flop, and the net into its scan input, routed again,
+took 127.5 um of wire. Its power stage had also swapped the AXI divider's
+cells to RVT, and the AXI clock pins came about 42 ps later at SS.
 
-- **One net's slew at SS**: `read_line[169]`'s output over 127.5 um of
-  wire, 0.3545 ns against 0.32, from a read-line register in a fenced read
-  channel. The ECO rounds repair slew on their own parasitics before their
-  routes; this net ends over the limit on sign-off's extraction after the
-  last route. A repair needs a buffer and a route after the last round.
-- `rebuilt` and `record`: `views/` held release 1.0's views during that
-  sign-off, and the recorded figures are 1.0's. The views in `views/` are
-  now this build's (the LEF's outline and all 2,341 pins equal
-  `views/1.1/sigatoka.lef`; 3,409 timing groups in the SS Liberty, as in
-  1.1), and a recorded run writes 2.0's figures.
+Run record [28](runs/28-release-2-0-slew.rst) makes two changes, each
+tried on the fourth build's database from the power stage on:
 
-The layout picture `doc/images/routed.png` is this build's, with the spare
-cells in magenta. The power page, the before-and-after table of `make
-compare` and the release run from a clean clone are not made yet.
-**Release 2.0 is not signed off,** and 1.1 stays the signed-off release.
+- **Last slew passes** (review row R31). Stages `5_eco_slew` and
+  `5_eco_slew2` each read the SPEF of the route before them and give
+  every net over 272 ps at SS a buffer beside its driver for its farther
+  loads; they size no cell, so that no other net is routed again. A
+  first version that sized flops as the ECO rounds do left eight pins over
+  the limit (worst 0.4469 ns) in the fifth build.
+- **The AXI divider's cells stay as they are** (R32): the power stage
+  leaves every cell in the fan-in of a generated clock's source.
+
+The sixth build, with both at `f0b496c`, ended `SIGNOFF FAIL sigatoka
+(not signed off): 30 passed; failed: rebuilt, record`: `electrical`
+passed, every goal passed (power 63.689 mW against at most 64.0, cell area
+8,940.5 um2 against at most 9,400, setup +21.7 ps at SS and hold +4.87 ps
+at FF against at least +2.5 and +2.29, 0.798 header-only requests a
+cycle), and `make checks-final` passed everything (core clock pins 237.4
+to 280.3 ps at SS with 42.9 ps of skew, AXI 262.4 to 268.1 ps). `rebuilt`
+compared the fourth build's views, which its work tree still held, and
+`record` the recorded figures of 1.0. `views/` now holds the sixth
+build's views. The before-and-after table of 1.1 and 2.0, with the figures
+that got worse and why, is in [doc/release.rst](doc/release.rst).
+
+The layout picture `doc/images/routed.png` is the sixth build's, with the
+spare cells in magenta. The release run from a clean clone with an empty
+`build/` and `HOME` (`make signoff THREADS=12 SIGNOFF_FLAGS=--record`,
+then `signoff run signoff/sigatoka.toml --release`), which records 2.0's
+figures, is not complete at this commit. **Release 2.0 is not signed
+off,** and 1.1 stays the signed-off release.
 
 ## Rebuilding releases 1.0 and 1.1
 
@@ -349,15 +363,13 @@ at `cab5cc8` rebuilt release 1.0 to SIGNOFF PASS with run 21's figures
 ## Open items
 
 Nothing stands in `signoff/pending`. Release 2.0 is not signed off: its
-fourth build met every goal and failed the slew limit at one net at SS, as
-Release 2.0 above says, and its power page and release run are not made
-([doc/design_review.rst](doc/design_review.rst), R23, R28 to R30). A
-threshold swap of the drivers did not mend such slews in the third build;
-a repair that buffers those nets needs a route after the last ECO round.
-The power stage also swapped the AXI divider's cells, which made the AXI
-clock 42 ps later at SS with every check passing; keeping them is left to
-the next build. Mutant 97 survives the locked bench
-([doc/verification.rst](doc/verification.rst)). The limitations of release
+sixth build passed every check but `rebuilt` and `record`, for the
+reasons that Release 2.0 above gives, and its release run from a clean
+clone is not complete ([doc/release.rst](doc/release.rst),
+[doc/design_review.rst](doc/design_review.rst) R23, R28 to R32). Mutant
+97 survives the locked bench ([doc/verification.rst](doc/verification.rst)).
+The starting utilization of 2.0 is 47.42% against 48%, since the die is
+1.1's and the netlist is smaller. The limitations of release
 1.1:
 
 - Two findings of the NDR change's review stay open: the interface's DRS
