@@ -230,7 +230,9 @@ is in :doc:`verification` and in ``runs/``.
        ``--release`` run is still made and recorded as failing on it alone,
        and the README says that 2.0 is not signed off against that goal and
        that 1.1 stays the signed-off release. No bound is changed.
-     - release run record of 2.0 (not made yet)
+     - not needed: 2.0's release run met every goal
+       (:doc:`../runs/28-release-2-0-slew`, SIGNOFF PASS with
+       ``--release``)
    * - R24
      - Only release 1.1's ECO build wrote AXI arcs into the Liberty views,
        so once that build left main, 2.0's views would be written without

@@ -7,9 +7,11 @@ and the chip connects to it through bumps on M9. The ports and registers are
 specified in :doc:`interface`. This page gives what you must provide around
 the block and what its views show.
 
-The views in ``views/`` are release 2.0's, built from the final database
-of its sixth build (``runs/28-release-2-0-slew.rst``, design and flow of
-``f0b496c``), which is not signed off; release 1.1's views are in
+The views in ``views/`` are release 2.0's (``f0b496c``), built from the
+final database of its sixth build (``runs/28-release-2-0-slew.rst``); the
+release run's sign-off found them equal to the views that it built
+(``rebuilt``, 6 of 6), and its final database is equal to the sixth
+build's byte for byte. Release 1.1's views are in
 ``views/1.1/``, and release 1.0's are ``views/`` at ``d2b94c7``. Release
 2.0 keeps 1.1's outline, pins, pin order, layers, bumps and power pins.
 What changes for the chip is in Release 2.0 below, with 2.0's figures;
@@ -52,8 +54,8 @@ with the target that made it, and sign-off compares them with the last build
 Release 2.0
 -----------
 
-Figures from the sign-off and ``make checks-final`` of 2.0's sixth build
-(``runs/28-release-2-0-slew.rst``):
+Figures from the sign-off and ``make checks-final`` of 2.0's release run
+(``runs/28-release-2-0-slew.rst``), equal to its sixth build's:
 
 - Clock arrival after the ``clk`` pin: the port budgets count from the
   means below, so clock the neighbours' port registers at them. The
@@ -61,7 +63,7 @@ Figures from the sign-off and ``make checks-final`` of 2.0's sixth build
   registers; 50 ps allowed), the AXI port registers within 2.9 ps (52
   registers).
 
-  .. list-table:: Clock arrival after the block's clock pin, ps (2.0, sixth build)
+  .. list-table:: Clock arrival after the block's clock pin, ps (2.0, release run)
      :header-rows: 1
 
      * - Corner

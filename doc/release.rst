@@ -1,27 +1,45 @@
 Releases
 ========
 
-The signed-off release is 1.1. Main holds release 2.0, a new base layer of
-1.1, which is not signed off (below). Since main carries 1.1's function in
-its sources and no longer holds the ECO build of 1.1, releases 1.0 and 1.1
-are rebuilt from their own commits, each in a clone that stands in a
-folder of its own, as below.
+The signed-off release is 2.0, built from a clean clone of ``f0b496c``
+(:doc:`../runs/28-release-2-0-slew`). Release 1.1 stays available from its
+commit. Since main carries 1.1's function in its sources and no longer
+holds the ECO build of 1.1, releases 1.0 and 1.1 are rebuilt from their
+own commits, each in a clone that stands in a folder of its own, as below.
 
-Release 2.0 (not signed off)
-----------------------------
+Release 2.0
+-----------
 
 Release 2.0 is a new base layer of release 1.1: the same function,
 footprint, pins and hand-off views (AXI arcs included), with power and
 cell area recovered, two base-layer fixes and spare cells for later
 metal-only fixes. Its goals are the ``[[goal]]`` tables of
-``signoff/sigatoka.toml``. The design and flow are those of ``f0b496c``.
-Its last build before the release run, the sixth (:doc:`../runs/28-release-2-0-slew`,
-every stage up to the power stage reused from the fourth build of
-:doc:`../runs/27-release-2-0-power`), met every goal and every check but
-``rebuilt`` (the work tree's views were the fourth build's) and
-``record`` (the recorded figures are 1.0's). The release run from a clean
-clone, which records 2.0's figures, is not complete at this commit, so
-**release 2.0 is not signed off** and 1.1 stays the signed-off release.
+``signoff/sigatoka.toml``. The release is commit ``f0b496c``, built in the
+release run of :doc:`../runs/28-release-2-0-slew` from a clean clone with
+an empty ``build/`` and an empty ``HOME``. The commits after it add the
+recorded figures (``runs/signoff.csv``), the power page with a fix to its
+scripts (``scripts/power_config.py``, ``scripts/power_report.py``,
+``scripts/power.mk``, which ``make signoff`` does not run) and documents.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+The recorded sign-off (``make signoff THREADS=12 SIGNOFF_FLAGS=--record``)
+ended::
+
+    SIGNOFF PASS sigatoka: 31 passed; not applicable: antenna, levels, record
+
+with ``make checks-final`` and ``make compare`` passing, and ``signoff run
+signoff/sigatoka.toml --release`` on the same build then ended::
+
+    SIGNOFF PASS sigatoka: 32 passed; not applicable: antenna, levels
+
+Every goal is met: power 63.689 mW at the workload (at most 64.0), cell
+area 8,940.5 um2 (at most 9,400), setup +21.7 ps at SS (at least +2.5),
+hold +4.87 ps at FF (at least +2.29) and 0.798 requests a cycle on
+header-only traffic (at least 0.798). The final database, DEF and netlist
+are equal byte for byte to those of the sixth build of the same record,
+whose figures are below.
 
 What changed against 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -57,18 +75,18 @@ What changed against 1.1
 Before and after
 ~~~~~~~~~~~~~~~~
 
-``make compare`` (``scripts/compare_releases.py``) on the sixth build's
-sign-off report and checks log, against release 1.1's
-(``runs/release-1.1``), gave the table below; the full table is in
-:doc:`../runs/28-release-2-0-slew`'s build folder and is written by every
-``make signoff``.
+``make compare`` (``scripts/compare_releases.py``) on the sign-off report
+and checks log of the release run, against release 1.1's
+(``runs/release-1.1``), gave the table below (equal to the sixth build's);
+the full table, every slack class by mode and corner, is written by every
+``make signoff`` to ``build/compare.rst``.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - 1.1
-     - 2.0 (sixth build)
+     - 2.0
    * - Power at the workload (mW)
      - 66.7
      - 63.7 (goal at most 64.0)
@@ -123,9 +141,14 @@ Figures that got worse, and why:
 - **Hold at SS and TT, functional** (+30.1 to +25.3 ps and +20.9 to
   +13.5 ps): the hold repair works to its margin at FF, the binding
   corner, which rose from +2.3 to +4.9 ps.
-- **IR drop on VDD, 1.77 to 2.31%**: within the 3% limit at 1.25 times the
-  workload power; the cause of the shift between the rails was not traced.
+- **IR drop on VDD, 1.77 to 2.31%** against 2.4% at the workload (3% at
+  1.25 times it), with less power: the worst point is now at the core
+  clock's root buffer in the middle of the die (``core_clock_root``,
+  16.1 mV); 1.1's worst point was not compared, and the cause was not
+  traced further. VSS fell from 2.32 to 2.16%.
 - **SLVT share, 6.40 to 8.41%**, within 28%; not traced by cell kind.
+- **Worst slew** is 0.3116 ns at SS against 0.32 (``_66985_/A1``); 1.1's
+  was at most 0.280 ns.
 - **AXI insertion at SS, 262.1 to 268.1 ps**, within 420 ps.
 - Shift-mode output setup at SS fell from 1,582.7 to 1,523.6 ps, and the
   minimum pulse width at SS from 424.1 to 418.0 ps, far from their limits.
@@ -133,8 +156,6 @@ Figures that got worse, and why:
 What stays open
 ~~~~~~~~~~~~~~~
 
-- The release run from a clean clone with an empty ``build/`` and
-  ``HOME``, and with it the recorded figures of 2.0.
 - The two findings of 1.1's review (:doc:`design_review`, R20 and R21).
 - Two mutants survive the locked bench: a clock gate's clock inverted on
   one staging entry (every zero-delay run), and a header-flag write enable
@@ -142,6 +163,8 @@ What stays open
 - Starting utilization is 47.42% against the specification's 48%: the
   die is 1.1's, sized at 48% on the first synthesis, and 2.0's netlist is
   smaller. The project's floorplan check allows 2 points below.
+- The worst slew is 0.3116 ns at SS against 0.32, after two slew passes
+  whose routes move other nets' slew; nothing repairs after the last one.
 
 Building release 2.0
 ~~~~~~~~~~~~~~~~~~~~
@@ -155,7 +178,9 @@ tools of the README installed:
    signoff run signoff/sigatoka.toml --release -j 12 --out build/signoff/release-2.0
 
 The recorded run rewrites ``runs/signoff.csv`` with 2.0's figures, which
-the ``--release`` run's ``record`` check reads.
+the ``--release`` run's ``record`` check reads. The release run took 2 h
+28 min for ``make signoff`` (17:42 to 20:10 UTC) and 12 minutes for the
+``--release`` run, and gave the verdicts above.
 
 Release 1.1
 -----------

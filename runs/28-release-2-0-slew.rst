@@ -1,14 +1,16 @@
-Release 2.0's last slew repair and the AXI divider's cells
-==========================================================
+Release 2.0's last slew repair, the AXI divider's cells and the release run
+==========================================================================
 
 Release 2.0's fourth build (:doc:`27-release-2-0-power`, clone of
 ``0ae2fbc``, final stage again at ``d035306``) met every goal and failed
 sign-off's slew limit at one net at SS. Its power stage had also swapped
 the AXI divider's cells to RVT, which made the AXI clock later at SS with
 every check passing. This record traces the slew to its cause, gives the
-two changes, and the builds that tried them, each on the fourth build's
+two changes, the builds that tried them, each on the fourth build's
 database from the power stage on (``/work/run28``, its ``build/`` a link
-to a folder under ``/var/cache``, 12 threads on cores 0 to 11).
+to a folder under ``/var/cache``, 12 threads on cores 0 to 11), and the
+release run from a clean clone, which ended SIGNOFF PASS with
+``--release``.
 
 Where the slew came from
 ------------------------
@@ -230,12 +232,63 @@ list; on a configuration with no such table it fails
 (``power_config: FAIL ... has no [power] table with a workload and no
 include``).
 
+Release run
+-----------
+
+Set-up:
+
+* ``git clone /work/main /work/rel20`` at ``f0b496c``, whose design,
+  flow, constraints, views and sign-off files are the sixth build's (the
+  views were copied from that build's review folder).
+* ``build`` a link to a new, empty folder under ``/var/cache``; ``HOME`` a
+  new, empty folder; the rest of the environment as the machine gives it.
+* 15 cores, 47 GB. For its first 25 minutes the sixth build's sign-off
+  and checks ran beside it, and a CI run of ``.ci/run`` (10 min 42 s) ran
+  beside its ``5_eco_shift`` stage.
+
+At 17:42 UTC::
+
+    make signoff THREADS=12 SIGNOFF_FLAGS=--record
+
+Every stage ran, from the macro views and synthesis on. Stage times in
+seconds: synthesis 54.6, ``3_place`` 300.4, ``4_cts`` 112.8, ``5_grt``
+242.7, ``5_route`` 903.0, ``5_eco_shift`` 1,057.3, ``5_eco2_route``
+1,009.4, ``5_eco3_route`` 1,035.4, ``5_eco_power`` 90.0, ``5_eco_slew``
+990.2, ``5_eco_slew2`` 1,001.4, ``6_final`` 76.9. The slew passes added 11
+and 7 buffers, as in the sixth build, and the final stage named no pin
+over 320 ps. The recorded sign-off ended::
+
+    SIGNOFF PASS sigatoka: 31 passed; not applicable: antenna, levels, record
+
+``make checks-final`` and ``make compare`` passed, and ``make signoff``
+ended ``signoff: PASS, the sign-off and every check`` at 20:10 UTC. The
+final database, DEF and netlist are equal byte for byte to the sixth
+build's; the GDS files differ, and were not compared further. Every
+figure of the sign-off report equals the sixth build's but the RTL
+simulation's run time, and the before-and-after table of ``make compare``
+is equal to the sixth build's. The recorded run rewrote
+``runs/signoff.csv`` with 2.0's figures (power 63.6893 mW, cell area
+8,940.47 um2, setup 0.021701 ns, hold 0.004865 ns, 43,145 synthesized
+cells, 602,260 um of wire).
+
+Then, in the same clone::
+
+    signoff run signoff/sigatoka.toml --release -j 12 --out build/signoff/release-2.0
+
+which ended at 20:22 UTC (its ``record`` check passed 22 of 22 items
+against the recorded ``runs/signoff.csv``)::
+
+    SIGNOFF PASS sigatoka: 32 passed; not applicable: antenna, levels
+
+Release 2.0 is signed off. ``runs/signoff.csv`` as the recorded run wrote
+it is committed after ``f0b496c``; the commits between ``f0b496c`` and it
+change documents, the power page's scripts and ``runs/`` only.
+
 Not checked
 -----------
 
-- The sixth build reused the fourth build's stages up to ``5_eco_power``;
-  the release run from a clean clone builds every stage again.
-- Each slew pass routes every net again on the kept guides, and that
-  moves other nets' slew by some tens of picoseconds; the last pass's
-  route is not followed by a further repair, and only the final stage's
-  report and sign-off read it.
+- Each slew pass routes every net again on the kept guides; after the
+  first pass six nets that it had not changed were over 272 ps. The last
+  pass's route is not followed by a further repair, and only the final
+  stage's report and sign-off read it. The worst slew is 0.3116 ns at SS
+  against 0.32.

@@ -342,6 +342,15 @@ named. A dash means that the stage does not give the figure.
      - 0
      - 0; DRC, LVS and routing passed in both
      - 8,939.1 (fifth build), 8,940.5 (sixth build)
+   * - :doc:`28-release-2-0-slew`, release run of release 2.0
+     - clean clone at ``f0b496c``
+     - synthesis to GDS and views, recorded sign-off (PASS, 31 passed), own checks, ``--release`` (PASS, 32 passed)
+     - +21.7 (sign-off)
+     - 0
+     - +4.9 (sign-off, FF, both modes)
+     - 0
+     - 0; DRC, LVS and routing passed
+     - 8,940.5
 
 Records of runs that checked the function are :doc:`02-first-bench`,
 :doc:`03-mutants` and :doc:`06-reset-xcheck`.

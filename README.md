@@ -9,75 +9,75 @@ controller's NDR and DRS responses into S2M flits that return M2S credits. It
 is one flat block of about 47,000 cells and 14 register-file macros in ASAP7,
 clocked at 1.0 GHz, with four LDs (`LD_COUNT` = 4).
 
-<img src="doc/images/routed_1_1.png" width="240" alt="Routed layout of release 1.1: register files (orange), read channels (hatched green), VDD bumps (red) and VSS bumps (blue) over the M7 wiring and the pins on the edges, and the cells that the ECO added (magenta)">
+<img src="doc/images/routed.png" width="240" alt="Routed layout of release 2.0: register files (orange), read channels (hatched green), VDD bumps (red) and VSS bumps (blue) over the M7 wiring and the pins on the edges, and the spare cells (magenta)">
 
-The picture is the routed design of release 1.1, drawn at `a720f92` by
-`make eco-layout-picture` (`scripts/layout_picture.py`) from the final DEF
-of the dev build's ECO, which was equal byte for byte to the release run's
-(run [23](runs/23-release-1-1.rst)); the picture drawn from the release
-run's DEF was equal to it too. It shows the register files in orange,
-their fenced read channels hatched green, the VDD and VSS bump footprints
-in red and blue, M7 with the pins on the west, east and south edges, and
-a magenta square at each of the 249 cells that the ECO added, in the
-response merger beside the NDR register files. `doc/images/routed.png`
-is release 2.0's sixth build, drawn by `scripts/layout_picture.py` with the
-options of `make layout-picture` from that build's final DEF, which is not
-signed off (see Release 2.0); release 1.0's picture is that file at
-`d2b94c7`.
+The picture is the routed design of release 2.0, drawn by `make
+layout-picture` (`scripts/layout_picture.py`) from the final DEF of the
+sixth build of run [28](runs/28-release-2-0-slew.rst); drawn from the
+release run's DEF, which is equal to that DEF byte for byte, it gave the
+same file. It shows the register files in orange, their fenced read
+channels hatched green, the VDD and VSS bump footprints in red and blue,
+M7 with the pins on the west, east and south edges, and a magenta frame
+at each of the 720 spare cells. Release 1.1's picture is
+`doc/images/routed_1_1.png`, and release 1.0's is `doc/images/routed.png`
+at `d2b94c7`.
 
-The signed-off release is **1.1**, commit `a720f92`
-([doc/release.rst](doc/release.rst)): release 1.0 with the NDR packing fix
-carried into 1.0's routed database as a functional ECO, and with AXI arcs
-in its Liberty views (`views/1.1/`). Its release run (run 24,
-[runs/24-release-1-1-empty-build.rst](runs/24-release-1-1-empty-build.rst))
-ran `make signoff THREADS=12 SIGNOFF_FLAGS=--record` in a clean clone of
-`a720f92` with an empty `build/` and an empty `HOME`: release 1.0's
-sign-off ended SIGNOFF PASS (30 checks passed), the ECO's sign-off on
-`signoff/sigatoka_eco1.toml` ended SIGNOFF PASS (31 passed, its
-`[frozen]` table and goals among them), and `signoff run
-signoff/sigatoka_eco1.toml --release` ended SIGNOFF PASS (32 passed).
-How to rebuild releases 1.0 and 1.1 is below.
+The signed-off release is **2.0**, commit `f0b496c`
+([doc/release.rst](doc/release.rst)): a new base layer of release 1.1 with
+1.1's function, footprint, pins and hand-off views (AXI arcs included),
+63.69 mW at the workload in place of 66.75, 8,940.5 um2 of cells in place
+of 9,568.6, setup +21.7 ps at SS in place of +2.5, two base-layer fixes
+and 720 spare cells for later metal-only fixes. Its release run
+([28](runs/28-release-2-0-slew.rst)) ran `make signoff THREADS=12
+SIGNOFF_FLAGS=--record` in a clean clone of `f0b496c` with an empty
+`build/` and an empty `HOME`, which ended `SIGNOFF PASS sigatoka: 31
+passed` with every project check passed, and then `signoff run
+signoff/sigatoka.toml --release`, which ended `SIGNOFF PASS sigatoka: 32
+passed; not applicable: antenna, levels`. The commits after `f0b496c`
+add the recorded figures (`runs/signoff.csv`), the power page and its
+scripts' fix, and documents.
 
-Main now holds **release 2.0 in progress**, which is not signed off: a new
-base layer of release 1.1 with 1.1's function in the sources, 1.1's
-footprint and pins, and power and cell area to be recovered. The ECO build
-of 1.1 is no longer at main. What 2.0 has and lacks is under
-[Release 2.0](#release-20-not-signed-off).
+Release 1.1, commit `a720f92`, is release 1.0 with the NDR packing fix
+carried into 1.0's routed database as a functional ECO; its release run
+(run [24](runs/24-release-1-1-empty-build.rst)) ended SIGNOFF PASS. How to
+rebuild releases 1.0 and 1.1 from their commits is below.
 
 ## Targets
 
-Figures are those of the signed-off release 1.1, from its release runs
-[23](runs/23-release-1-1.rst) and [24](runs/24-release-1-1-empty-build.rst),
-which gave equal figures (recorded sign-off of `signoff/sigatoka_eco1.toml`
-at `a720f92`, clean clone) unless a row names another source; no figure of
-2.0 is given yet; release 1.0's are in
-[doc/release.rst](doc/release.rst), and both side by side in
-[runs/23-release-1-1.rst](runs/23-release-1-1.rst). Slacks are
-sign-off's, on its own extraction.
+Figures are those of release 2.0's release run
+([28](runs/28-release-2-0-slew.rst): recorded sign-off of
+`signoff/sigatoka.toml` at `f0b496c`, clean clone with an empty `build/`
+and `HOME`) unless a row names another source; release 1.1's are in
+[doc/release.rst](doc/release.rst), with the before-and-after table of
+both, and release 1.0's there too. Slacks are sign-off's, on its own
+extraction.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Inbound rate (`bench_rx_cycles_per_flit`) | at most 4.0 | 4.000 | sign-off `bench` |
 | Outbound rate (`bench_tx_cycles_per_flit`) | at most 4.0 | 4.000 | sign-off `bench` |
 | Request latency, uncontended (`bench_request_latency_cycles`) | at most 10 | 8 | sign-off `bench` |
-| Core clock 1.0 GHz, setup at SS, TT, FF, 5% OCV | slack at least 0 | +2.5 ps at SS (`mc_req_ready` to the head register's clock-gate enables; 1.0: +2.4), +94.9 ps at TT, +142.0 ps at FF | sign-off `slack` |
-| Hold, functional mode | slack at least 0 | +30.1 ps at SS, +20.9 ps at TT, +2.3 ps at FF | sign-off `slack` |
-| Scan shift 100 MHz, shift mode | setup and hold at least 0 | setup met; hold +16.1 ps at SS, +17.1 ps at TT, +2.3 ps at FF | sign-off `slack` |
+| Header-only rate (`bench_headers8_requests_per_cycle`, 2.0 goal) | at least 0.798 | 0.798 | sign-off `bench`, `goals` |
+| Core clock 1.0 GHz, setup at SS, TT, FF, 5% OCV | slack at least 0 (2.0 goal: +2.5 ps) | +21.7 ps at SS (`u_slot_crossbar.head[10]` to a header register), +132.2 ps at TT, +189.1 ps at FF | sign-off `slack`, `goals` |
+| Hold, functional mode | slack at least 0 (2.0 goal: +2.29 ps) | +25.3 ps at SS, +13.5 ps at TT, +4.9 ps at FF | sign-off `slack`, `goals` |
+| Scan shift 100 MHz, shift mode | setup and hold at least 0 | setup met; hold +25.3 ps at SS, +13.5 ps at TT, +4.9 ps at FF | sign-off `slack` |
 | AXI clock 500 MHz, synchronous | setup and hold at least 0 | met at SS, TT and FF | sign-off `slack` |
-| Insertion delay, core / AXI | 350 / 420 ps | 320.7 / 262.1 ps at SS | `make checks-eco` at `a720f92` (`scripts/clock_tree.py`, routed parasitics) |
-| Clock skew | at most 80 ps | core 75.0 ps at SS, 62.8 at TT, 56.4 at FF; AXI 7.1 ps | `make checks-eco` |
-| Clock-pin slew at TT | at most 60 ps (sign-off) | 40.5 ps | sign-off `clocks` |
-| Port-register skew | 50 ps | 32.2 ps at SS, 28.8 ps at TT, 27.3 ps at FF | sign-off `clocks` |
-| Outline | 1.5 times as tall as wide, 48%, die at most 24,200 um2 | die 127.008 x 190.080 um (24,141.7 um2), 48.19% with taps at the floorplan, 59.53% final | `make checks-eco`, sign-off `goals` |
+| Insertion delay, core / AXI | 350 / 420 ps | 280.3 / 268.1 ps at SS | `make checks-final` (`scripts/clock_tree.py`, routed parasitics) |
+| Clock skew | at most 80 ps | core 42.9 ps at SS, 34.8 at TT, 30.6 at FF; AXI 5.7 ps | `make checks-final` |
+| Clock-pin slew at TT | at most 60 ps (sign-off) | 39.6 ps | sign-off `clocks` |
+| Port-register skew | 50 ps | 16.6 ps at SS, 14.7 ps at TT, 13.9 ps at FF | sign-off `clocks` |
+| Outline | 1.5 times as tall as wide, 48%, die at most 24,200 um2 | die 127.008 x 190.080 um (24,141.7 um2), release 1.1's; 47.42% with taps at the floorplan (the netlist is smaller than 1.1's), 56.78% final | `make checks-final`, sign-off `goals`, `frozen` |
 | Signal layers | M1 to M7 | M2 to M7, clock nets M4 to M7 | `flow/config.mk`, `flow/backend.mk` |
-| SLVT share | at most 28% | 9.17% synthesized, 6.40% final | `make checks-eco` |
-| Static IR drop | 3% per rail at 1.25 times the workload power (2.4% at it) | VDD 1.77%, VSS 2.32% at 66.7 mW | sign-off `ir` |
-| Slew, capacitance, fanout | Liberty and SDC limits | met at every corner (slew at most 0.280 ns against 0.32) | sign-off `electrical` |
-| Cells | about 48,000 (ceiling 96,000) | 47,041 synthesized, 59,934 placed at the end | sign-off `size`, `make checks-eco` |
+| SLVT share | at most 28% | 10.70% synthesized, 8.41% final | `make checks-final` |
+| Static IR drop | 3% per rail at 1.25 times the workload power (2.4% at it) | VDD 2.31%, VSS 2.16% at 63.7 mW | sign-off `ir` |
+| Power at the workload (2.0 goal) | at most 64.0 mW | 63.69 mW | sign-off `power`, `goals` |
+| Cell area (2.0 goal) | at most 9,400 um2 | 8,940.5 um2 | sign-off `goals` |
+| Slew, capacitance, fanout | Liberty and SDC limits | met at every corner (slew at most 0.3116 ns against 0.32) | sign-off `electrical` |
+| Cells | about 48,000 (ceiling 96,000) | 43,145 synthesized, 51,758 placed at the end, 720 of them spare cells | sign-off `size`, `make checks-final` |
 | Coverage | 90% of lines and branches | 100% lines, 99.3% branches | sign-off `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 | 96.7% (29 of 30), 100% | sign-off `mutants` |
+| Mutants caught | 85% of 30, 70% of 20 | 96.7% (29 of 30), 95% (19 of 20) | sign-off `mutants` |
 | DRC, LVS, routing | no violation beyond a stock block's | DRC, LVS and routing pass, 0 router violations | sign-off |
-| ECO bounds (1.1 only) | goals of `signoff/sigatoka_eco1.toml` at `a720f92` | 249 cells added (at most 400), 142 removed (200), 0 moved (0), 1,042 nets rerouted (2,000); ports, pins, pin order, outline and clock tree unchanged | sign-off `goals`, `frozen` |
+| Footprint (2.0) | release 1.1's outline, pins, pin order and register-file places | 0 changes each | sign-off `frozen` |
 
 No figure misses its limit. The IR figure uses the specification's
 macro power, since the macros carry no power data of their own.
@@ -139,9 +139,9 @@ missed setup by 4.2 ps at SS ([20](runs/20-read-enable.rst)). The bench
 passed 16 of 16 runs after each. Coverage (90% of lines and branches) and
 the mutants stay in CI.
 
-## Release 2.0 (not signed off)
+## Release 2.0
 
-Release 2.0 is to be a new base layer of release 1.1: the same function,
+Release 2.0 is a new base layer of release 1.1: the same function,
 footprint, pins and hand-off views, with power and cell area recovered,
 two base-layer fixes and spare cells for later metal-only fixes. Its goals
 are the `[[goal]]` tables of `signoff/sigatoka.toml`, each with its reason:
@@ -152,7 +152,7 @@ release 1.1's +2.5 and +2.29 ps. The `[frozen]` table compares the final
 layout with release 1.1's footprint (`flow/footprint_1_1.def`: die, rows,
 pins and register files).
 
-What stands at this commit:
+What it holds:
 
 - Release 1.1's NDR fix is in `rtl/response_merger.sv` and its bench in
   `tb/sigatoka_tb.sv`.
@@ -162,8 +162,9 @@ What stands at this commit:
   verify` passed: bench 16 of 16 with a request latency of 8 cycles, both
   flit rates at 4.000 cycles and 0.798 requests a cycle on header-only
   traffic, 100% of lines and 99.3% of branches, 29 of 30 mutants and 20 of
-  20 in control logic. Synthesis gives 42,882 standard cells in the flow's
-  summary, against 46,643 for the sources at `99bc203`.
+  20 in control logic. Synthesis gave 42,882 standard cells in the flow's
+  summary at that change, against 46,643 for the sources at `99bc203`;
+  sign-off counts 43,145 synthesized cells in the release.
 - The AXI divider's select is the kit cell `u_clock_divider.u_select`, and
   `constraints/func.sdc` creates `axi_clk` on its output without walking
   the netlist (R27).
@@ -206,8 +207,7 @@ Liberty (fixed since, not re-run under sign-off), and the recorded figures
 are still 1.0's. `make checks-final` failed the clock tree: core insertion
 352.0 ps at SS against 350, and core skew 99.7 ps at SS (88.6 at TT, 83.1
 at FF) against 80, between a register file's read clock and a spare flop
-on a small leaf of its own. **Release 2.0 is not signed off;** 1.1 stays
-the signed-off release.
+on a small leaf of its own. That build was not signed off.
 
 Run record [27](runs/27-release-2-0-power.rst) reads that build's power and
 clock tree and makes three changes, each from a report:
@@ -275,11 +275,24 @@ build's views. The before-and-after table of 1.1 and 2.0, with the figures
 that got worse and why, is in [doc/release.rst](doc/release.rst).
 
 The layout picture `doc/images/routed.png` is the sixth build's, with the
-spare cells in magenta. The release run from a clean clone with an empty
-`build/` and `HOME` (`make signoff THREADS=12 SIGNOFF_FLAGS=--record`,
-then `signoff run signoff/sigatoka.toml --release`), which records 2.0's
-figures, is not complete at this commit. **Release 2.0 is not signed
-off,** and 1.1 stays the signed-off release.
+spare cells in magenta.
+
+The release run, from a clean clone of `f0b496c` with an empty `build/`
+and `HOME` (run [28](runs/28-release-2-0-slew.rst)), built every stage
+again; its final database, DEF and netlist are equal byte for byte to the
+sixth build's. `make signoff THREADS=12 SIGNOFF_FLAGS=--record` ended
+`SIGNOFF PASS sigatoka: 31 passed; not applicable: antenna, levels,
+record` and `signoff: PASS, the sign-off and every check`, and `signoff
+run signoff/sigatoka.toml --release` ended `SIGNOFF PASS sigatoka: 32
+passed; not applicable: antenna, levels`. **Release 2.0 is signed off**
+at `f0b496c`; the figures of this README's target table come from that
+run. To rebuild it:
+
+```sh
+git clone REPOSITORY sigatoka && cd sigatoka && git checkout f0b496c
+make signoff THREADS=12 SIGNOFF_FLAGS=--record
+signoff run signoff/sigatoka.toml --release -j 12 --out build/signoff/release-2.0
+```
 
 ## Rebuilding releases 1.0 and 1.1
 
@@ -362,15 +375,18 @@ at `cab5cc8` rebuilt release 1.0 to SIGNOFF PASS with run 21's figures
 
 ## Open items
 
-Nothing stands in `signoff/pending`. Release 2.0 is not signed off: its
-sixth build passed every check but `rebuilt` and `record`, for the
-reasons that Release 2.0 above gives, and its release run from a clean
-clone is not complete ([doc/release.rst](doc/release.rst),
-[doc/design_review.rst](doc/design_review.rst) R23, R28 to R32). Mutant
-97 survives the locked bench ([doc/verification.rst](doc/verification.rst)).
-The starting utilization of 2.0 is 47.42% against 48%, since the die is
-1.1's and the netlist is smaller. The limitations of release
-1.1:
+Nothing stands in `signoff/pending`. Release 2.0 is signed off; what
+stays open with it ([doc/release.rst](doc/release.rst)):
+
+- Mutant 97 (a header-flag write enable) survives the locked bench, since
+  only a full queue for one LD shows it
+  ([doc/verification.rst](doc/verification.rst)).
+- The starting utilization is 47.42% against 48%, since the die is 1.1's
+  and the netlist is smaller.
+- The worst slew is 0.3116 ns at SS against 0.32; the last slew pass's
+  route is not followed by a repair.
+
+The limitations of release 1.1, which 2.0 shares unless marked:
 
 - Two findings of the NDR change's review stay open: the interface's DRS
   rule when a beat 0 waits behind a held beat, and two credit-pool
@@ -379,11 +395,12 @@ The starting utilization of 2.0 is 47.42% against 48%, since the die is
 - One mutant (a clock gate's clock inverted on one staging entry) survives
   every zero-delay run; [doc/verification.rst](doc/verification.rst) gives
   the reason and the check that would see it.
-- Setup at SS has 2.4 ps of margin at the head register's clock-gate
-  enables from `mc_req_ready`, as in 1.0; every cell left on those paths
-  is SLVT ([21](runs/21-vt-swap.rst)). The ECO kept it by leaving those
-  nets, the clock trunks and their neighbours as they were
-  ([23](runs/23-release-1-1.rst)).
+- (1.1 only) Setup at SS has 2.4 ps of margin at the head register's
+  clock-gate enables from `mc_req_ready`, as in 1.0; every cell left on
+  those paths is SLVT ([21](runs/21-vt-swap.rst)). The ECO kept it by
+  leaving those nets, the clock trunks and their neighbours as they were
+  ([23](runs/23-release-1-1.rst)). Release 2.0 has no head register, and
+  +21.7 ps at SS.
 - The project's clock-path slew check (`scripts/clock_slew.py`)
   reports not applicable, since no SDC sets a clock-path transition
   limit; clock-pin slew is judged by sign-off's `clocks` check.
