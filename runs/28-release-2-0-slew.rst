@@ -292,3 +292,7 @@ Not checked
   pass's route is not followed by a further repair, and only the final
   stage's report and sign-off read it. The worst slew is 0.3116 ns at SS
   against 0.32.
+- The final stage's slew report, now with its SPEF read back, named no pin
+  in the sixth build and the release run, as sign-off found none; it was
+  not run on the fifth build's database, where it would have to name the
+  eight pins that sign-off found. It only reports, and gates nothing.
