@@ -2,12 +2,13 @@
 
 SHELL := /bin/bash
 CONFIG := signoff/sigatoka.toml
+ECO_CONFIG := signoff/sigatoka_eco2.toml
 THREADS ?= 8
 # Extra flags of the full sign-off run, such as --record. A --release run
 # compares its figures with the record, so it runs alone afterwards.
 SIGNOFF_FLAGS ?=
 
-.PHONY: all bench verify model ci signoff compare clean
+.PHONY: all bench verify verify-eco model ci signoff compare clean
 
 all: signoff
 
@@ -16,6 +17,7 @@ include flow/flow.mk
 -include flow/views.mk
 include scripts/checks.mk
 include scripts/power.mk
+include eco/eco.mk
 
 # Check the RTL and the testbench
 bench:
@@ -25,6 +27,10 @@ bench:
 verify:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/verify
 
+# The same on release 2.1's patched RTL, model and bench (eco/status_bits.patch)
+verify-eco: eco-source
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/verify-eco
+
 # Check the protocol models (outside CI)
 model:
 	$(MAKE) -f model/model.mk model
@@ -32,6 +38,7 @@ model:
 # Run everything that CI runs
 ci:
 	$(MAKE) verify
+	$(MAKE) verify-eco
 	$(MAKE) ci-flow
 
 # Rebuild every result to GDS and the views, run the full sign-off and the
