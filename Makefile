@@ -41,20 +41,27 @@ ci:
 	$(MAKE) verify-eco
 	$(MAKE) ci-flow
 
-# Rebuild every result to GDS and the views, run the full sign-off and the
-# project's checks on the final database. A failed build stops the target;
-# a failed check does not, since every check is run, and the target fails
-# at the end if any of them did.
+# Rebuild every result to GDS and the views, release 2.0 and then the ECO of
+# release 2.1 on its final database, and run the full sign-off of each and
+# the project's checks on each final database. A failed build stops the
+# target; a failed check does not, since every check is run, and the target
+# fails at the end if any of them did.
 signoff: backend-gds backend-views views
 	@failed=""; \
 	$(MAKE) --no-print-directory $(BACKEND_REPORTS)/6_final_timing_compare.txt || failed="$$failed final-timing"; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
-	mkdir -p build/checks; \
+	mkdir -p build/checks build/eco2/checks; \
 	$(MAKE) --no-print-directory checks-final 2>&1 | tee build/checks/checks-final.log; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed checks-final"; \
 	$(MAKE) --no-print-directory compare || failed="$$failed compare"; \
+	$(MAKE) --no-print-directory eco || { echo "signoff: FAIL the ECO build stopped"; exit 1; }; \
+	$(MAKE) --no-print-directory eco-timing-compare || failed="$$failed eco-final-timing"; \
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed eco-signoff"; \
+	$(MAKE) --no-print-directory checks-eco 2>&1 | tee build/eco2/checks/checks.log; \
+	[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed checks-eco"; \
+	$(MAKE) --no-print-directory eco-compare || failed="$$failed eco-compare"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
-	echo "signoff: PASS, the sign-off and every check"
+	echo "signoff: PASS, both sign-offs and every check"
 
 # Before-and-after table of release 1.1 (runs/release-1.1) and this build,
 # from the sign-off report and the checks log that make signoff writes

@@ -295,7 +295,30 @@ def on_core_clock(net):
     return False
 
 
-def check_spares(block):
+# Spares that a metal-only ECO used, from its list (eco/stage_map.py): the
+# name, master and function, then PIN=NET for the output and each used input
+def read_used_spares(path):
+    used = {}
+    if path is None:
+        return used
+    try:
+        with open(path) as handle:
+            for line in handle:
+                words = line.split("#")[0].split()
+                if not words:
+                    continue
+                pins = dict(word.split("=", 1) for word in words[3:] if "=" in word)
+                if len(words) < 4 or len(pins) != len(words) - 3:
+                    report("spares", False, f"cannot read the ECO list line '{line.strip()}' of {path}")
+                    continue
+                used[words[0]] = {"master": words[1], "function": words[2], "pins": pins}
+    except OSError:
+        report("spares", False, f"cannot read the ECO list {path}")
+    return used
+
+
+def check_spares(block, used=None):
+    used = used or {}
     spares = [inst for inst in block.getInsts() if inst.getName().startswith("spare_")]
     misnamed = [inst.getName() for inst in spares if not SPARE_NAME.match(inst.getName())]
     clusters = {}
@@ -388,7 +411,8 @@ def check_spares(block):
     flops = [inst for inst in spares if inst.getMaster().isSequential()]
     enables = {inst.getName(): inst.findITerm("SE").getNet() for inst in flops}
     loose_enable = [name for name, net in enables.items() if net is None or net.getName() not in enable_nets]
-    loose_data = [inst.getName() for inst in flops if not tie_driven(inst.findITerm("D").getNet())]
+    loose_data = [inst.getName() for inst in flops
+                  if inst.getName() not in used and not tie_driven(inst.findITerm("D").getNet())]
     loose_clock = [inst.getName() for inst in flops if not on_core_clock(inst.findITerm("CLK").getNet())]
     plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("SDFH")]
     report("spares", flops and not plain, f"{len(flops)} spare flops, {len(plain)} not SDFH"
@@ -399,10 +423,32 @@ def check_spares(block):
            + (f", first {loose_data[0]}" if loose_data else ""))
     report("spares", not loose_clock, f"{len(loose_clock)} of {len(flops)} spare flops with CLK off the core clock"
            + (f", first {loose_clock[0]}" if loose_clock else ""))
+    # Check each used spare against the ECO list: same master, each listed
+    # pin on its net, every other input still tied
+    miswired = []
+    for name, entry in sorted(used.items()):
+        inst = block.findInst(name)
+        if inst is None or inst.getMaster().getName() != entry["master"]:
+            miswired.append(f"{name} missing or not {entry['master']}")
+            continue
+        for pin, net_name in entry["pins"].items():
+            iterm = inst.findITerm(pin)
+            if iterm is None or iterm.getNet() is None or iterm.getNet().getName() != net_name:
+                miswired.append(f"{name}/{pin} not on {net_name}")
+        for iterm in inst.getITerms():
+            pin = iterm.getMTerm().getName()
+            if iterm.isInputSignal() and pin not in entry["pins"] and pin not in ("CLK", "SE", "SI") \
+                    and not tie_driven(iterm.getNet()):
+                miswired.append(f"{name}/{pin} neither listed nor tied")
+    if used:
+        report("spares", not miswired, f"{len(used)} spares used by the ECO list, {len(miswired)} miswired"
+               + (f", first {miswired[0]}" if miswired else ""))
+
     untied = []
     driving = []
     for inst in spares:
-        if inst.getMaster().isSequential() or inst.getMaster().getName().startswith("TIE"):
+        if inst.getMaster().isSequential() or inst.getMaster().getName().startswith("TIE") \
+                or inst.getName() in used:
             continue
         for iterm in inst.getITerms():
             if iterm.isInputSignal() and not tie_driven(iterm.getNet()):
@@ -410,8 +456,9 @@ def check_spares(block):
             elif iterm.isOutputSignal() and iterm.getNet() is not None and \
                     (len(iterm.getNet().getITerms()) > 1 or iterm.getNet().getBTerms()):
                 driving.append(inst.getName())
-    gates = len(spares) - len(flops) - len(clusters)
-    report("spares", not untied and not driving, f"{gates} spare gates, {len(untied)} inputs not tied, "
+    used_gates = [name for name in used if SPARE_NAME.match(name) and SPARE_NAME.match(name).group(2) != "sdfh"]
+    gates = len(spares) - len(flops) - len(clusters) - len(used_gates)
+    report("spares", not untied and not driving, f"{gates} unused spare gates, {len(untied)} inputs not tied, "
            f"{len(driving)} outputs in use" + (f", first {(untied + driving)[0]}" if untied or driving else ""))
 
 
@@ -426,6 +473,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="database after the floorplan stage")
     parser.add_argument("--odb", required=True, help="placed database")
     parser.add_argument("--settings", required=True, help="flow settings (config.mk)")
+    parser.add_argument("--used-spares", help="list of the spares that a metal-only ECO used")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -437,7 +485,7 @@ def main():
     check_pins(block)
     check_scan(block)
     check_placement(block)
-    check_spares(block)
+    check_spares(block, read_used_spares(arguments.used_spares))
     check_layers(settings)
 
     if failures:

@@ -90,6 +90,7 @@ checks:
 
 # Each check must fail on its bad case, for the reason that the case was made for
 CHECK_CASES := $(CHECKS_ROOT)/tests/cases
+COMMA := ,
 CHECK_CASES_BUILD := $(CHECKS_BUILD)/cases
 
 define check_expect_fail
@@ -127,8 +128,9 @@ check-faults:
 		--netlist $(CHECK_CASES_BUILD)/scan_flush/netlist.v \
 		--chains $(CHECK_CASES_BUILD)/scan_flush/chains_wrong_inversion.txt \
 		--out $(CHECK_CASES_BUILD)/scan_flush/inversion,flush: 1 of 16 chains failed)
-	@for fault in enable fence; do \
-		CASE_IN=$(CHECK_PLACED_DB) CASE_FAULT=$$fault CASE_OUT=$(CHECK_CASES_BUILD)/spares_$$fault.odb $(CHECKS_RUN) \
+	@for fault in enable fence used used_open used_enable; do \
+		CASE_IN=$(CHECK_PLACED_DB) CASE_FAULT=$$fault CASE_OUT=$(CHECK_CASES_BUILD)/spares_$$fault.odb \
+			CASE_LIST=$(CHECK_CASES_BUILD)/spares_$$fault.txt $(CHECKS_RUN) \
 			openroad -no_init -no_splash -exit $(CHECK_CASES)/spares_broken.tcl > $(CHECK_CASES_BUILD)/spares_$$fault.log 2>&1 \
 			|| { echo "check-faults: FAIL the spare $$fault case could not be written"; exit 1; }; \
 	done
@@ -138,4 +140,62 @@ check-faults:
 	$(call check_expect_fail,check_placed_spare_fence,$(CHECKS_ODB_PYTHON) $(CHECKS_SCRIPTS)/check_placed.py \
 		--floorplan $(CHECK_FLOORPLAN_DB) --odb $(CHECK_CASES_BUILD)/spares_fence.odb \
 		--settings $(CHECKS_ROOT)/flow/config.mk,FAIL spares: 1 inside a macro halo or fence)
+	@echo "check-faults: check_placed_spare_used (must pass)"
+	@$(CHECKS_ODB_PYTHON) $(CHECKS_SCRIPTS)/check_placed.py --floorplan $(CHECK_FLOORPLAN_DB) \
+		--odb $(CHECK_CASES_BUILD)/spares_used.odb --settings $(CHECKS_ROOT)/flow/config.mk \
+		--used-spares $(CHECK_CASES_BUILD)/spares_used.txt > $(CHECK_CASES_BUILD)/check_placed_spare_used.log 2>&1 \
+		|| { grep FAIL $(CHECK_CASES_BUILD)/check_placed_spare_used.log; echo "check-faults: FAIL check_placed failed two spares used as listed"; exit 1; }
+	@grep 'spares used by the ECO list' $(CHECK_CASES_BUILD)/check_placed_spare_used.log
+	$(call check_expect_fail,check_placed_spare_used_open,$(CHECKS_ODB_PYTHON) $(CHECKS_SCRIPTS)/check_placed.py \
+		--floorplan $(CHECK_FLOORPLAN_DB) --odb $(CHECK_CASES_BUILD)/spares_used_open.odb \
+		--settings $(CHECKS_ROOT)/flow/config.mk --used-spares $(CHECK_CASES_BUILD)/spares_used_open.txt,FAIL spares: [0-9]* unused spare gates$(COMMA) 1 inputs not tied)
+	$(call check_expect_fail,check_placed_spare_used_enable,$(CHECKS_ODB_PYTHON) $(CHECKS_SCRIPTS)/check_placed.py \
+		--floorplan $(CHECK_FLOORPLAN_DB) --odb $(CHECK_CASES_BUILD)/spares_used_enable.odb \
+		--settings $(CHECKS_ROOT)/flow/config.mk --used-spares $(CHECK_CASES_BUILD)/spares_used_enable.txt,FAIL spares: 1 of [0-9]* spare flops with SE off scan_en)
 	@echo "check-faults: PASS every check failed on its bad case"
+
+# GDS layers of a metal-only change against the release it was made on
+CHECK_GDS_PYTHON ?= $(or $(PYTHON_EXE),$(CHECKS_PYTHON))
+CHECK_GDS_BEFORE ?=
+CHECK_GDS_AFTER ?= $(CHECK_FINAL_RESULTS)/6_final.gds
+
+# KLayout's DEF reader numbers the fence regions 31/0 itself, because the
+# kit's layer map has no REGIONS entry, so the layer is named here
+CHECK_GDS_LAYERS := --layer 31/0=REGIONS
+CHECK_GDS_COMPARE = $(CHECKS_RUN) $(CHECK_GDS_PYTHON) $(CHECKS_SCRIPTS)/compare_gds_layers.py $(CHECK_GDS_LAYERS)
+
+.PHONY: check-gds-layers check-gds-layers-case
+
+check-gds-layers:
+	@test -n "$(CHECK_GDS_BEFORE)" || { echo "compare_gds_layers: FAIL no CHECK_GDS_BEFORE given"; exit 1; }
+	$(CHECK_GDS_COMPARE) --before $(CHECK_GDS_BEFORE) --after $(CHECK_GDS_AFTER) --out $(CHECKS_BUILD)/gds_layers.rst
+
+# The comparison must fail on a base shape and a moved cell, and pass on wires
+CHECK_GDS_CASE_IN ?= $(CHECK_GDS_AFTER)
+CHECK_GDS_CASES := $(CHECK_CASES_BUILD)/gds_layers
+
+define check_expect_pass
+	@echo "check-gds-layers-case: $(1)"
+	@if ! $(2) > $(CHECK_CASES_BUILD)/$(1).log 2>&1; then \
+		tail -5 $(CHECK_CASES_BUILD)/$(1).log; echo "check-gds-layers-case: FAIL $(1) failed its good case"; exit 1; \
+	elif ! grep -q -- '$(3)' $(CHECK_CASES_BUILD)/$(1).log; then \
+		tail -5 $(CHECK_CASES_BUILD)/$(1).log; echo "check-gds-layers-case: FAIL $(1) passed without the line '$(3)'"; exit 1; \
+	else \
+		grep -- '$(3)' $(CHECK_CASES_BUILD)/$(1).log | head -3; \
+	fi
+endef
+
+check-gds-layers-case:
+	@mkdir -p $(CHECK_GDS_CASES)
+	@$(CHECKS_RUN) $(CHECK_GDS_PYTHON) $(CHECK_CASES)/gds_base_layer_change.py --gds $(CHECK_GDS_CASE_IN) \
+		--out $(CHECK_GDS_CASES) > $(CHECK_GDS_CASES)/cases.log 2>&1 \
+		|| { tail -5 $(CHECK_GDS_CASES)/cases.log; echo "check-gds-layers-case: FAIL the cases could not be written"; exit 1; }
+	$(call check_expect_fail,gds_layers_base_shape,$(CHECK_GDS_COMPARE) --before $(CHECK_GDS_CASE_IN) \
+		--after $(CHECK_GDS_CASES)/base_shape.gds,compare_gds_layers: FAIL base layers differ: Gate drawing 7/0 .[0-9])
+	$(call check_expect_fail,gds_layers_moved_cell,$(CHECK_GDS_COMPARE) --before $(CHECK_GDS_CASE_IN) \
+		--after $(CHECK_GDS_CASES)/moved_cell.gds,2 top instances of placed cells differ)
+	$(call check_expect_pass,gds_layers_metal_shape,$(CHECK_GDS_COMPARE) --before $(CHECK_GDS_CASE_IN) \
+		--after $(CHECK_GDS_CASES)/metal_shape.gds,compare_gds_layers: PASS only metal and via layers differ: M3 drawing 30/0 .[0-9])
+	$(call check_expect_pass,gds_layers_via_instance,$(CHECK_GDS_COMPARE) --before $(CHECK_GDS_CASE_IN) \
+		--after $(CHECK_GDS_CASES)/via_instance.gds,compare_gds_layers: PASS only metal and via layers differ: M1 drawing 19/0)
+	@echo "check-gds-layers-case: PASS"

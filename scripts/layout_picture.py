@@ -16,6 +16,7 @@ parser.add_argument("--layers", default="OUTLINE,REGIONS,M4,M4.PIN,M5.PIN,M6.PIN
 parser.add_argument("--bumps", help="bumps.txt of scripts/bumps.tcl, drawn as footprints")
 parser.add_argument("--footprint", type=float, default=20.0, help="bump footprint in um")
 parser.add_argument("--mark-prefix", help="draw a frame round each instance whose name starts with this prefix")
+parser.add_argument("--mark-names", help="file of instance names (first word of each line), framed larger in green")
 args = parser.parse_args()
 
 # Read the DEF with the kit's technology, cell and macro LEFs
@@ -95,8 +96,24 @@ if args.mark_prefix:
         raise SystemExit(f"picture: no instance named {args.mark_prefix}*")
     print(f"picture: {marked} instances named {args.mark_prefix}* framed")
     extra += ["MARKED"]
+if args.mark_names:
+    with open(args.mark_names) as names_file:
+        wanted = {line.split()[0] for line in names_file if line.strip() and not line.startswith("#")}
+    used_layer = layout.layer(db.LayerInfo(1005, 0, "USED"))
+    found = set()
+    for instance in top.each_inst():
+        name = str(instance.property(1) or "")
+        if name in wanted:
+            origin = instance.trans.disp
+            frame(used_layer, db.Box(origin.x - int(2.5 / dbu), origin.y - int(2.5 / dbu),
+                                     origin.x + int(2.5 / dbu), origin.y + int(2.5 / dbu)))
+            found.add(name)
+    if found != wanted:
+        raise SystemExit(f"picture: {len(wanted - found)} listed instances not found, first {sorted(wanted - found)[0]}")
+    print(f"picture: {len(found)} listed instances framed in green")
+    extra += ["USED"]
 view.add_missing_layers()
-colours = {"MACROS": 0xffa000, "BUMPS_VDD": 0xd02020, "BUMPS_VSS": 0x2040d0, "MARKED": 0xff00ff}
+colours = {"MACROS": 0xffa000, "BUMPS_VDD": 0xd02020, "BUMPS_VSS": 0x2040d0, "MARKED": 0xff00ff, "USED": 0x00c000}
 
 # Show only the named layers and the drawn frames
 shown = set(args.layers.split(",")) | set(extra)
