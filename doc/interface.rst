@@ -540,6 +540,18 @@ since it became quiet and is now high, ``mc_idle`` is high, and every queue
 of the block is empty. It then grants the initial credits. Old responses can
 therefore never reach a restarted host, and credits are never granted twice.
 
+You can read the link state in ``STATUS`` (Registers). Bit 0 is high while
+the core is active. Bit 2 is high while the core is quiet and ``link_up`` has
+been sampled low since it became quiet, and bit 3 is ``mc_idle`` as last
+sampled. Bits 1 to 3 therefore show every condition for leaving the quiet
+state but the empty queues. A core that stays quiet with bits 1 and 2 high
+and bit 3 low is waiting for the controller, and one with bit 2 low is
+waiting for a low ``link_up``. After ``rst_n`` the core is quiet with bit 2 low, and bit 2
+rises once ``link_up`` is sampled low after the release. At a fall of
+``link_up`` bit 2 rises in the sample in which bit 0 falls, and bit 1 may
+fall one sample earlier. At the exit bit 2 falls in the sample in which bit 0
+rises. Bits 2 and 3 are from release 2.1; release 2.0 reads 0.
+
 Errors
 ------
 
@@ -600,7 +612,10 @@ ignored, and every write writes the whole register.
      - ``STATUS``
      - RO
      - 0
-     - 0 core active (not quiet), 1 ``link_up`` as last sampled
+     - 0 core active (not quiet), 1 ``link_up`` as last sampled, 2
+       ``link_up`` has been low since the core became quiet, 3 ``mc_idle``
+       as last sampled. Bits 2 and 3 are from release 2.1; release 2.0
+       reads 0.
    * - 0x010 + 4k
      - ``WEIGHT[k]``
      - RW
@@ -639,8 +654,10 @@ ignored, and every write writes the whole register.
 
 The weight and limit registers are in the AXI domain and reset by
 ``axi_rst_n``. ``STATUS``, ``INFLIGHT`` and the counters are in the core
-domain and reset by ``rst_n``. A read of a weight or limit returns its value
-at the ``axi_clk`` edge that takes the read address. A read of a core-domain
+domain and reset by ``rst_n``. The four bits of ``STATUS`` are sampled at
+the same core edge, so one read returns all four from one edge. A read of a
+weight or limit returns its value at the ``axi_clk`` edge that takes the
+read address. A read of a core-domain
 register returns either its value after the core edge that coincides with
 that ``axi_clk`` edge or its value one core edge earlier, so it may miss the
 changes of the last core cycle. RTL simulation gives the later value, because

@@ -317,9 +317,10 @@ also writes LD 2's flag at LD 2's next entry of the second bank. That entry
 is written again before the reader reaches it, unless LD 2's queue is full,
 when the next entry is the oldest one still waiting. So only a full queue
 for one LD, with writes to two LDs in one cycle, can show the mutant, and
-no run of the locked bench fills an LD's queue that way. The bench cannot
-be changed in this release, so the survivor stays listed; a run that fills
-one LD's 64 entries while the other bank writes another LD would catch it.
+no run of the locked bench fills an LD's queue that way. The bench could
+not be changed in release 2.0, so the survivor stayed listed. Release 2.1
+shows that the bench's host cannot reach the case (Release 2.1 checks,
+below).
 A first version of the change wrote the flags of all LDs into one array,
 from which Yosys inferred a memory; sign-off then could not prove the
 control draw's mutant 109 equivalent and listed it as a survivor. The flags
@@ -333,6 +334,123 @@ scratch configuration from ``signoff/sigatoka_eco1.toml`` with 1.0's
 22 of 24 items, both with the first error above, from all four starts),
 and passes 24 of 24 on release 1.1's patched and final netlists in the
 release run (:doc:`../runs/23-release-1-1`).
+
+Release 2.1 checks
+------------------
+
+Release 2.1 adds bits 2 and 3 of ``STATUS`` (:doc:`interface`, Link state).
+Its RTL, model and bench changes are ``eco/status_bits.patch``, and ``make
+verify-eco`` runs the bench, coverage and mutants on the patched copy in
+``build/eco2/source/``.
+
+The model follows both bits from the pins at every core edge. Bit 2 is set
+while the model's core is quiet and ``link_up`` is low, from the fourth edge
+after ``rst_n`` rises, and is cleared by ``rst_n`` and by the initial grant.
+Bit 3 is ``mc_idle``, and both are 0 while ``rst_n`` is low. The bench keeps
+the model's two bits from the edge that takes each ``STATUS`` read, and
+every read compares them along with the bits 1:0 that the run expects. A bit
+that changed in the six core edges before the read may read either value,
+and so may bit 2 from the edge at which the pins allow the exit until the
+initial grant arrives, because the core may leave the quiet state before
+its grant is seen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - ``STATUS`` checks of release 2.1
+   * - every run
+     - 0xB at the end (active, ``link_up`` high, ``mc_idle`` high)
+   * - ``axi``
+     - 0xB after the grant and after a write to ``STATUS``
+   * - ``resets``
+     - 0xA after ``rst_n`` with ``link_up`` high, 0 under ``rst_n``, a read
+       at each core cycle of a 3-cycle ``rst_n``, and with ``link_up`` low:
+       0xC before ``rst_n``, 0 under it, 0xC after the release and 0xB after
+       the grant
+   * - ``link``
+     - 0 under ``rst_n`` with ``link_up`` and ``mc_idle`` high, 0xA after
+       ``rst_n`` without a ``link_up`` cycle, 0xC while quiet with
+       ``link_up`` low, 0x4 and then 0x6 while the controller holds reads
+       across a fall and rise of ``link_up``, reads back to back across the
+       exit as the held reads drain, 0x3 while active with reads held and
+       0xB after them, a read at each of eight core cycles around a fall of
+       ``link_up`` in operation, and a read at each of eight core cycles
+       around the exit, which the bench starts by raising ``mc_idle``
+   * - ``testmode``
+     - 0xA after one ``scan_clk`` cycle of ``rst_n``
+
+The reads around a fall and around the exit require bit 0 and bit 2 to
+differ, since they change at one sample. Bit 1 may fall one sample before
+them at a fall. In the ``link`` run the reads around the fall return 0xB,
+0x9 and 0xC, and those around the exit 0x6, 0xE and 0xB.
+
+``make verify-eco`` passed 16 of 16 bench items, 100% of lines (818 of 818)
+and 99.3% of branches (296 of 298, ``rtl/credit_pool.sv`` lines 190 and 191
+as before), and 29 of 30 mutants and 19 of 20 in control logic, with the
+two survivors of release 2.0 (7 and 97). No mutant of the draw lies in the
+new logic. The runs whose figures the goals read did not move. Both
+``make verify`` on release 2.0 and ``make verify-eco`` report 0.798
+requests a cycle and 10.024 cycles a flit for ``headers8``, and 4.000 inbound
+and 4.000 outbound cycles a flit in the ``workload`` window from 1,580 to
+2,780 ns.
+
+The new bench fails where it must.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Design
+     - Result
+     - Failing line, for example
+   * - Release 2.0 RTL (``signoff run --only design,bench``, scratch
+       ``design.json``)
+     - 0 of 12 runs
+     - ``ERROR [200] STATUS after rst_n reads 00000002, expected bits 1:0
+       10, bit 2 (link_up low since quiet) 0 and bit 3 (mc_idle) 1``
+       (``resets``). Every run fails at least ``STATUS at the end``.
+   * - Release 2.0 synthesized and final netlists (``signoff run --only
+       design,gatesim``, scratch configuration)
+     - 0 of 24 items
+     - The same error lines as on the RTL, from all four starts
+   * - Release 2.1 RTL with bit 2 sampled one edge late
+     - ``link`` fails
+     - ``ERROR [1624] STATUS read with link_up falling at offset 3
+       answered 00 with 00000008``
+   * - Release 2.1 RTL with bit 2 showing a low ``link_up`` now, not since
+       the core became quiet
+     - ``link`` fails
+     - ``ERROR [1280] STATUS while the controller holds reads reads
+       00000002``
+
+The last two are copies of the patched RTL changed by hand, built with the
+same bench. Release 2.1's netlists were not simulated.
+
+Mutant 97 shows only when LD 2 holds 63 waiting headers, 32 of them in one
+bank, and its 64th header is written in the same cycle as another LD's
+header X goes into that bank. The two are then the oldest entries of the
+staging FIFO, so all 63 waiting headers are older than X. When X enters the
+FIFO, the credits held by the host or in flight can therefore only be X's
+own, since 63 + 2 is more than the LD's 64 entries, and the credit for the
+64th header is granted after X has entered. The block grants it 4 cycles
+later at the earliest. With the bench's host, which spends a credit 26
+cycles after the outbound beat 0 that carried it, the 64th header enters
+the FIFO 34 cycles after X (measured in a scratch copy of the bench with
+LD 2 held at limit 1). The FIFO writes its oldest header in every cycle
+and holds 32, so X has been written by then. No run with this host can
+catch the mutant, and it stays listed.
+
+A faster host leaves room in this count. Let ``d`` be the time from a grant
+to the entry of the header that spends it (30 cycles with the bench's
+host). X has to wait ``4 + d + 1`` cycles, and the staging limit, applied
+``d`` cycles before X enters, allows at most ``31 - d`` headers ahead of
+it, so ``d`` must be 13 or less, which is a host that answers within about
+9 cycles of the outbound beat 0. Hosts that answer in 0 to 10 cycles were
+tried in a scratch copy of the bench, with LD 2 held at limit 1 and about
+7,000 generated traffic patterns, and none reached the case. This does not
+prove that no such host can.
 
 Planted faults
 --------------
