@@ -41,6 +41,7 @@ start = time.time()
 PIN_LAYERS = {"M1", "V1", "M2", "V2", "M3"}
 PIN_MARGIN_UM = 0.3
 ATTEMPTS = 3
+ACCESS_ATTEMPTS = 15
 
 
 def progress(message):
@@ -118,7 +119,7 @@ def nets_over_new_cells(block, listed):
             break
         if net.isSpecial() or net.getName() in listed or net.getWire() is None:
             continue
-        # Skip a net whose pins lie far outside the new cells' region
+        # Skip a net whose pins lie far outside the used spares' region
         pins = [iterm.getBBox() for iterm in net.getITerms()] + [bterm.getBBox() for bterm in net.getBTerms()]
         if pins and (max(pin.xMax() for pin in pins) + slack < region[0]
                      or region[2] < min(pin.xMin() for pin in pins) - slack
@@ -291,7 +292,7 @@ def marker_nets(path):
 # detailed route, whose guides then keep the routed nets away; the global
 # router's region adjustment changed no capacity here, and an obstruction
 # left for the detailed router would lie over the kept wires. M2 stays
-# open, since the new cells' pins beside those nets are reached on it.
+# open, since the used spares' pins beside those nets are reached on it.
 KEEP_CLEAR_LAYERS = {"M3", "M4", "M5", "M6", "M7"}
 
 
@@ -316,22 +317,9 @@ def keep_clear(block):
     return obstructions
 
 
-# Take the fill out of the routing session. Release 2.0 was routed before
-# its fill was placed, and with the fill in place the router found no
-# access point at a flop's D pin away from the change (DRT-1231, in a
-# trial). The output is a fresh read of the input, so it keeps the fill.
-def remove_fill(block):
-    masters = set(os.environ["FILL_CELLS"].split())
-    fill = [inst for inst in block.getInsts() if inst.getMaster().getName() in masters]
-    for inst in fill:
-        odb.dbInst_destroy(inst)
-    return len(fill)
-
-
 def route(names, end_iter, attempt):
     design = load()
     block = design.getBlock()
-    progress(f"attempt {attempt}: {remove_fill(block)} fill cells taken out of the routing session")
     listed = {}
     for name in names:
         net = block.findNet(name)
@@ -406,14 +394,34 @@ def route(names, end_iter, attempt):
     # Route the listed nets in detail
     if os.path.exists(drc_report):
         os.remove(drc_report)
-    design.evalTclString(f"detailed_route -output_drc {drc_report} -drc_report_iter_step 5"
-                         f" -droute_end_iter {end_iter} -verbose 1")
+    message = design.evalTclString(f"if {{[catch {{detailed_route -output_drc {drc_report} -drc_report_iter_step 5"
+                                   f" -droute_end_iter {end_iter} -verbose 1}} message]}} {{set message}}")
     if not os.path.exists(drc_report):
-        fail("the router wrote no DRC report")
+        # A held pin whose access point the router can't place beside the
+        # held wires stops it (DRT-1231); its net is routed again with the
+        # listed ones in the next attempt
+        # The router reports the error and returns, so the session's log
+        # is read as well as the caught message
+        log_path = os.path.join(os.environ.get("LOG_DIR", ""), os.environ.get("RUN_LOG_NAME_STEM", "") + ".log")
+        text = message or ""
+        if os.path.exists(log_path):
+            with open(log_path) as handle:
+                text += handle.read()
+        matches = re.findall(r"Pin (\S+) does not have access point", text)
+        if matches:
+            name = matches[-1]
+            instance, pin = name.rsplit("/", 1)
+            inst = block.findInst(instance) or block.findInst(instance.replace("\\", ""))
+            net = inst.findITerm(pin).getNet() if inst is not None and inst.findITerm(pin) is not None else None
+            if net is None:
+                fail(f"no access point at {name}, whose net was not found")
+            progress(f"attempt {attempt}: no access point at {name}; its net {net.getName()} is routed again")
+            return design, listed, held, None, net.getName()
+        fail(f"the router wrote no DRC report: {message}")
     with open(drc_report) as handle:
         markers = sum(1 for line in handle if line.startswith("violation type:"))
     progress(f"attempt {attempt}: detailed route, {markers} violations left")
-    return design, listed, held, markers
+    return design, listed, held, markers, None
 
 
 # Check the other nets' wires against the input. The detailed router, which
@@ -482,7 +490,7 @@ progress(f"{len(keep)} near-critical setup nets and {len(hold - keep)} hold nets
          f" {len(kept - protected - clocks)} nets beside those and beside the {len(trunk)} clock trunk nets,"
          f" stay as they are")
 
-# Route the held nets whose wires cross the new cells' pins again too, since
+# Route the held nets whose wires cross the used spares' pins again too, since
 # the router rarely moves a held wire off a pin that it must reach: without
 # that, 351 nets still had 25 markers after 30 passes in a trial of release
 # 1.1's ECO (runs/23-release-1-1.rst). The nets
@@ -513,7 +521,7 @@ def port_input_nets(block):
 ports = port_input_nets(design.getBlock())
 cells, crossing = nets_over_new_cells(design.getBlock(), set(names))
 released = sorted(crossing - clocks - kept - ports)
-progress(f"{len(released)} held nets cross the pins of {cells} new or moved cells and are routed again;"
+progress(f"{len(released)} held nets cross the pins of {cells} used spare cells and are routed again;"
          f" {len(crossing & clocks)} clock nets, {len((crossing - clocks) & kept)} near-critical ones and"
          f" {len((crossing - clocks - kept) & ports)} port-input nets among them stay held")
 del design
@@ -522,13 +530,23 @@ del design
 # those beside the near-critical nets too, but never a clock net or a
 # near-critical net itself
 final_iterations = int(os.environ["BACKEND_ROUTE_ITERATIONS"])
-for attempt in range(1, ATTEMPTS + 1):
-    design, listed, held, markers = route(names + released, final_iterations, attempt)
+attempt = 0
+access_attempts = 0
+while True:
+    attempt += 1
+    design, listed, held, markers, blocked = route(names + released, final_iterations, attempt)
+    if blocked is not None:
+        access_attempts += 1
+        if blocked in clocks or blocked in protected or access_attempts > ACCESS_ATTEMPTS:
+            fail(f"no access point on {blocked}, which is a clock or near-critical net or one too many")
+        released = sorted(set(released) | {blocked})
+        del design
+        continue
     if not markers:
         break
     blocking = sorted(name for name in marker_nets(drc_report) - set(listed) - clocks - protected
                       if design.getBlock().findNet(name) is not None and name not in specials)
-    if attempt == ATTEMPTS or not blocking:
+    if attempt - access_attempts == ATTEMPTS or not blocking:
         fail(f"{markers} violations left, see {drc_report}")
     progress(f"attempt {attempt}: {len(blocking)} held nets in the markers are routed again")
     released = sorted(set(released) | set(blocking))
