@@ -11,7 +11,9 @@ review of release 1.1's change to the NDR fetch and count
 and rows R22 to R25 from the review of the plan for release 2.0. Rows R26
 and R27 are the base-layer fixes of release 2.0, rows R28 to R30 its
 power and clock-tree fixes and rows R31 and R32 its slew and clock-divider
-fixes, each found in a report. The status of each test or run
+fixes, each found in a report. Rows R33 to R37 come from the review of the
+plan for release 2.1, a metal-only ECO that adds two ``STATUS`` bits from
+spare cells, and row R38 is a fault of its route found in a run. The status of each test or run
 is in :doc:`verification` and in ``runs/``.
 
 .. list-table::
@@ -355,3 +357,68 @@ is in :doc:`verification` and in ``runs/``.
        :doc:`../runs/28-release-2-0-slew`: AXI clock pins at 262.4 to
        268.1 ps at SS, against 303.3 to 309.0 ps in the fourth build
        (1.1: up to 262.1); its power stage's log lists the three cells
+   * - R33
+     - A used spare flop's ``QN`` also drives the next flop's ``SI``; scan
+       inputs had 5 ps of hold margin and the spares are LVT, so that net
+       can be on 2.0's near-critical hold list, whose wires the route
+       stage keeps.
+     - serious
+     - The map (``eco/stage_map.py``) counts a near-critical net as 500 um
+       of wire when it picks clusters, lists every changed net that is on
+       a list, and the route stage routes only those again and reports
+       them.
+     - the map of :doc:`../runs/29-release-2-1-eco`: 0 of 23 changed nets
+       near-critical (67 setup and 41 hold nets of 2.0); sign-off
+       ``slack`` of 2.1 with hold +4.9 ps at FF in both modes, as 2.0
+   * - R34
+     - 2.0's router could run wires over a spare's open output, and 1.1's
+       route stage routed again only the held nets over new or moved
+       cells' pins, of which a metal-only ECO has none.
+     - serious
+     - The route stage takes the used spares from the map's list as its
+       new cells.
+     - route of :doc:`../runs/29-release-2-1-eco`: 49 held nets over the
+       12 used spares' pins routed again, 0 markers after the last pass;
+       sign-off ``drc`` and ``routing`` of 2.1
+   * - R35
+     - A run that fills one LD to 64 headers does not reach mutant 97 (a
+       header-flag write enable), which shows only when another LD's
+       header goes into the bank in which one LD holds 32 waiting headers,
+       in the cycle of that LD's last write.
+     - serious
+     - The bench was tried on that case. With its host the 64th header's
+       credit returns 34 cycles after the other LD's header entered the
+       32-entry staging FIFO, which has written it by then, so the mutant
+       stays listed with the reason.
+     - ``make verify-eco``: mutants 29 of 30, survivors 7 and 97, and the
+       count in :doc:`verification` (Release 2.1 checks)
+   * - R36
+     - ``design.json`` lists twelve runs, the most that sign-off allows,
+       and checks folded into ``workload`` or ``headers8`` could move the
+       figures that the goals read.
+     - serious
+     - The new ``STATUS`` checks go into ``resets``, ``link``, ``axi`` and
+       ``testmode``.
+     - ``make verify-eco``: bench 16 of 16, 2.66 s of simulation in all;
+       ``bench_headers8_requests_per_cycle`` 0.798 and the ``workload``
+       figures equal to 2.0's (:doc:`verification`)
+   * - R37
+     - A spare flop that stores the complement of the RTL register (set
+       under reset, so that ``QN`` gives the true bit) might not be
+       matched by the equivalence checks, which handle renamed and
+       recoded registers.
+     - open question
+     - The spare flops store the RTL register's own value, cleared by the
+       core reset; the read terms take ``QN`` through NOR gates, so no
+       inverter is needed on ``QN``.
+     - sign-off ``equiv`` and ``rtl`` of 2.1
+       (:doc:`../runs/29-release-2-1-eco`)
+   * - R38
+     - The ECO's detailed route stopped with DRT-1231 (a pin without an
+       access point) at held pins far from the change, three of them in
+       turn, each about four minutes into the attempt.
+     - serious (route)
+     - The route stage routes the net of such a pin again in a further
+       attempt, at most 15 times, but never a clock or near-critical net.
+     - route of :doc:`../runs/29-release-2-1-eco`: three nets released in
+       four attempts, 75 nets routed in all

@@ -7,7 +7,7 @@ and the chip connects to it through bumps on M9. The ports and registers are
 specified in :doc:`interface`. This page gives what you must provide around
 the block and what its views show.
 
-The views in ``views/`` are release 2.0's (``f0b496c``), built from the
+Release 2.1's views are in ``views/2.1/`` (Release 2.1 below). The views in ``views/`` are release 2.0's (``f0b496c``), built from the
 final database of its sixth build (``runs/28-release-2-0-slew.rst``); the
 release run's sign-off found them equal to the views that it built
 (``rebuilt``, 6 of 6), and its final database is equal to the sixth
@@ -50,6 +50,60 @@ placement and routing differ, so each stands as that run's figure only.
 ``make views-commit`` copies the reviewed views into ``views/``, each headed
 with the target that made it, and sign-off compares them with the last build
 (``[[rebuilt]]``).
+
+Release 2.1
+-----------
+
+Release 2.1 is a metal-only change of release 2.0. Every cell, its place and
+the fill are 2.0's, and only the wires of 75 nets on M2 to M7 differ, so the
+outline, pins, pin order, power grid, bumps and LEF are 2.0's. Its views are
+in ``views/2.1/``, and ``views/2.1/sigatoka.lef`` equals
+``views/sigatoka.lef`` but for its first line. Its timing is 2.0's in every
+class (below), so the clock arrivals and port budgets of Release 2.0 hold
+for 2.1 too.
+
+The register change is in ``STATUS`` (:doc:`interface`, Registers and Link
+state):
+
+.. list-table:: ``STATUS`` (0x004, read only, reset by ``rst_n``)
+   :header-rows: 1
+
+   * - Bit
+     - Meaning
+     - 2.0
+     - 2.1
+   * - 0
+     - core active (not quiet)
+     - yes
+     - yes
+   * - 1
+     - ``link_up`` as last sampled
+     - yes
+     - yes
+   * - 2
+     - ``link_up`` has been low since the core became quiet
+     - reads 0
+     - yes
+   * - 3
+     - ``mc_idle`` as last sampled
+     - reads 0
+     - yes
+
+All four bits are sampled at one core edge, so a read returns them from the
+same edge. Firmware that finds the core quiet after a link retrain can tell
+from bits 1 to 3 which exit condition holds it. Firmware written for 2.0
+that masks bits 31:2 works unchanged. Firmware that compares the whole word
+with 0x3 or 0x1 must mask it first, because bit 3 reads 1 whenever
+``mc_idle`` was sampled high.
+
+The two status bits are held in two spare scan flops of cluster 11, which
+keep their names (``spare_11_sdfh_0`` holds bit 2 and ``spare_11_sdfh_1``
+bit 3), their places in the scan chains and ``SE`` on ``scan_en``. Ten
+spare gates of clusters 5 and 11 make their data and the read terms. The
+list of used spares, with their functions and nets, is in
+:doc:`release` (Release 2.1). The scan chains keep their order and length,
+but these two flops now capture the status bits, so test patterns must be
+generated again from 2.1's netlist.
 
 Release 2.0
 -----------

@@ -12,12 +12,13 @@ gds = "build/eco2/backend/results/asap7/sigatoka/base/6_final.gds"
 # that 2.0 already holds and routes their nets again, so every cell keeps its
 # master and place, the fill stays, and the ports, pin shapes and order, the
 # outline and the clock tree come through as they were. The router works on
-# M2 to M7: the power grid's M8 and M9 with the vias to and between them,
-# and M1 with V0 below the router, keep every shape.
+# M2 to M7 and reaches the pins with V1 vias, whose lower enclosures lie on
+# M1, so the power grid's M8 and M9 with the vias to and between them and
+# V0 below the router keep every shape.
 [frozen]
 start = "build/backend/db/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["V0", "M1", "V7", "M8", "V8", "M9"]
+layers = ["V0", "V7", "M8", "V8", "M9"]
 reason = "a metal-only ECO on release 2.0's base layers, which adds the STATUS exit bits from spare cells alone"
 
 # A metal-only change adds, removes, moves and resizes no cell
@@ -71,11 +72,11 @@ min = 0.798
 [[fault]]
 patch = "tests/cases/spares_used_open.patch"
 command = "sh tests/cases/spares_used.sh"
-says = "inputs not tied"
+says = "1 inputs not tied"
 needs = ["build/flow/db/3_place.odb", "build/flow/db/2_taps.odb"]
 
 [[fault]]
 patch = "tests/cases/spares_used_enable.patch"
 command = "sh tests/cases/spares_used.sh"
-says = "spare flops with SE off scan_en"
+says = "1 of 96 spare flops with SE off scan_en"
 needs = ["build/flow/db/3_place.odb", "build/flow/db/2_taps.odb"]
