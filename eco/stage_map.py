@@ -235,8 +235,12 @@ def wire_cost(points):
 
 
 # Cost of a placement: for each existing signal the growth of its net's
-# bounding box, over the copy that grows least, and the bounding box of
-# each new net; a near-critical net counts as far
+# bounding box, over the copy that costs least, and the bounding box of
+# each new net; a near-critical net counts as far. A changed net is routed
+# again over its whole length, so a copy also counts its own bounding box:
+# in a first build the map took the core reset's widest copies (net10604
+# and net9765, 60 um across), whose new routes moved the coupling of two
+# clock trunk nets (runs/29-release-2-1-eco.rst).
 PROTECTED_PENALTY_UM = 500
 
 
@@ -260,6 +264,8 @@ def assess(placed):
             for net in signals[signal]["choices"]:
                 before = net_points(net)
                 growth = wire_cost(before + points) - wire_cost(before)
+                if len(signals[signal]["choices"]) > 1:
+                    growth += wire_cost(before)
                 if net.getName() in protected:
                     growth += PROTECTED_PENALTY_UM * units
                 if best is None or growth < best[0]:

@@ -532,6 +532,7 @@ del design
 final_iterations = int(os.environ["BACKEND_ROUTE_ITERATIONS"])
 attempt = 0
 access_attempts = 0
+access_nets = set()
 while True:
     attempt += 1
     design, listed, held, markers, blocked = route(names + released, final_iterations, attempt)
@@ -540,6 +541,7 @@ while True:
         if blocked in clocks or blocked in protected or access_attempts > ACCESS_ATTEMPTS:
             fail(f"no access point on {blocked}, which is a clock or near-critical net or one too many")
         released = sorted(set(released) | {blocked})
+        access_nets.add(blocked)
         del design
         continue
     if not markers:
@@ -558,11 +560,44 @@ odb.read_db(output_db, input_path)
 output_block = output_db.getChip().getBlock()
 rewired = check_kept(held, output_block, clocks | protected)
 copied = 0
+
+
+# A net routed again only for a pin without an access point keeps its old
+# wire where no new wire comes within KEEP_DISTANCE_UM of it on a layer.
+# In a first build such a scan-enable net, routed again, coupled 0.06 fF
+# onto a level-2 clock net and moved the worst setup path by 0.02 ps
+# (runs/29-release-2-1-eco.rst).
+def near_new_wires(net, new_nets, output_block):
+    margin = int(KEEP_DISTANCE_UM * output_block.getDbUnitsPerMicron())
+    old = [(layer, box) for layer, box in wires.wire_boxes(output_block.findNet(net).getWire())] \
+        if output_block.findNet(net).getWire() is not None else []
+    for other in new_nets:
+        if other.getWire() is None:
+            continue
+        for layer, shape in wires.wire_boxes(other.getWire()):
+            for old_layer, box in old:
+                if layer == old_layer and shape[0] < box[2] + margin and box[0] - margin < shape[2] \
+                        and shape[1] < box[3] + margin and box[1] - margin < shape[3]:
+                    return True
+    return False
+
+
+restored = set()
+for name in sorted(access_nets):
+    others = [net for other, net in listed.items() if other not in access_nets]
+    if near_new_wires(name, others, output_block):
+        progress(f"{name} was routed again for a pin without an access point and keeps its new wire, which"
+                 f" lies beside another new wire")
+    else:
+        restored.add(name)
+        progress(f"{name} was routed again for a pin without an access point and keeps its old wire")
 for net in rewired:
     wires.copy_wire(net, output_block.findNet(net.getName()))
     if wires.describe_net(net) != wires.describe_net(output_block.findNet(net.getName())):
         fail(f"the copy of {net.getName()} differs from its route")
 for name, net in listed.items():
+    if name in restored:
+        continue
     target = output_block.findNet(name)
     if net.getWire() is None:
         if net.getITermCount() + net.getBTermCount() > 1:
@@ -582,12 +617,15 @@ with open(os.path.join(reports, f"{stage}_routed.txt"), "w") as handle:
     handle.write(f"# Nets routed by {stage} (eco/stage_route.py): listed, held nets routed again (released),"
                  f" and unlisted nets that the router rewired\n")
     for name in sorted(listed):
-        handle.write(f"{'listed' if name in names else 'released'} {name}\n")
+        if name not in restored:
+            handle.write(f"{'listed' if name in names else 'released'} {name}\n")
+    for name in sorted(restored):
+        handle.write(f"restored {name}\n")
     for name in sorted(net.getName() for net in rewired):
         handle.write(f"rewired {name}\n")
 
 odb.write_db(output_db, output_path + ".tmp")
 os.replace(output_path + ".tmp", output_path)
-print(f"eco_route: {len(names)} listed nets, {len(listed) - len(names)} released nets and {len(rewired)} rewired"
+print(f"eco_route: {len(names)} listed nets, {len(listed) - len(names) - len(restored)} released nets and {len(rewired)} rewired"
       f" nets routed, {len(held) - len(rewired)} kept,"
       f" 0 violations; wrote {output_path}")
