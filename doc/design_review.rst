@@ -367,9 +367,10 @@ is in :doc:`verification` and in ``runs/``.
        of wire when it picks clusters, lists every changed net that is on
        a list, and the route stage routes only those again and reports
        them.
-     - the map of :doc:`../runs/29-release-2-1-eco`: 0 of 23 changed nets
+     - the map of :doc:`../runs/29-release-2-1-eco`: 0 of 21 changed nets
        near-critical (67 setup and 41 hold nets of 2.0); sign-off
-       ``slack`` of 2.1 with hold +4.9 ps at FF in both modes, as 2.0
+       ``slack`` of the third build: hold 0.004865 ns at FF in both
+       modes, 2.0's figure
    * - R34
      - 2.0's router could run wires over a spare's open output, and 1.1's
        route stage routed again only the held nets over new or moved
@@ -377,9 +378,10 @@ is in :doc:`verification` and in ``runs/``.
      - serious
      - The route stage takes the used spares from the map's list as its
        new cells.
-     - route of :doc:`../runs/29-release-2-1-eco`: 49 held nets over the
-       12 used spares' pins routed again, 0 markers after the last pass;
-       sign-off ``drc`` and ``routing`` of 2.1
+     - route of :doc:`../runs/29-release-2-1-eco`: 44 held nets over the
+       11 used spares' pins routed again, 0 markers after the last pass;
+       sign-off ``drc`` (3 of 3) and ``routing`` (5 of 5) of the third
+       build
    * - R35
      - A run that fills one LD to 64 headers does not reach mutant 97 (a
        header-flag write enable), which shows only when another LD's
@@ -411,14 +413,18 @@ is in :doc:`verification` and in ``runs/``.
      - The spare flops store the RTL register's own value, cleared by the
        core reset; the read terms take ``QN`` through NOR gates, so no
        inverter is needed on ``QN``.
-     - sign-off ``equiv`` and ``rtl`` of 2.1
-       (:doc:`../runs/29-release-2-1-eco`)
+     - sign-off ``equiv`` (6 of 6) and ``rtl`` (7 of 7) of the third
+       build of 2.1 (:doc:`../runs/29-release-2-1-eco`)
    * - R38
      - The ECO's detailed route stopped with DRT-1231 (a pin without an
        access point) at held pins far from the change, three of them in
        turn, each about four minutes into the attempt.
      - serious (route)
      - The route stage routes the net of such a pin again in a further
-       attempt, at most 15 times, but never a clock or near-critical net.
+       attempt, at most 15 times, but never a clock or near-critical net,
+       and keeps its old wire where no new wire lies within 1 um, since
+       one such net moved a clock net's coupling in the first build.
      - route of :doc:`../runs/29-release-2-1-eco`: three nets released in
-       four attempts, 75 nets routed in all
+       four attempts, two of them with their old wires kept; 65 nets
+       routed in the third build; sign-off ``goals`` with setup and hold
+       at 2.0's figures

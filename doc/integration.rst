@@ -55,7 +55,7 @@ Release 2.1
 -----------
 
 Release 2.1 is a metal-only change of release 2.0. Every cell, its place and
-the fill are 2.0's, and only the wires of 75 nets on M2 to M7 differ, so the
+the fill are 2.0's, and only the wires of 65 nets on M2 to M7 differ, so the
 outline, pins, pin order, power grid, bumps and LEF are 2.0's. Its views are
 in ``views/2.1/``, and ``views/2.1/sigatoka.lef`` equals
 ``views/sigatoka.lef`` but for its first line. Its timing is 2.0's in every
@@ -98,7 +98,7 @@ with 0x3 or 0x1 must mask it first, because bit 3 reads 1 whenever
 
 The two status bits are held in two spare scan flops of cluster 11, which
 keep their names (``spare_11_sdfh_0`` holds bit 2 and ``spare_11_sdfh_1``
-bit 3), their places in the scan chains and ``SE`` on ``scan_en``. Ten
+bit 3), their places in the scan chains and ``SE`` on ``scan_en``. Nine
 spare gates of clusters 5 and 11 make their data and the read terms. The
 list of used spares, with their functions and nets, is in
 :doc:`release` (Release 2.1). The scan chains keep their order and length,

@@ -2,10 +2,121 @@ Releases
 ========
 
 The signed-off release is 2.0, built from a clean clone of ``f0b496c``
-(:doc:`../runs/28-release-2-0-slew`). Release 1.1 stays available from its
+(:doc:`../runs/28-release-2-0-slew`). Release 2.1, a metal-only change of
+2.0, is built and signed off on a copy of 2.0's release build, and its
+release run is still to be made (Release 2.1 below). Release 1.1 stays available from its
 commit. Since main carries 1.1's function in its sources and no longer
 holds the ECO build of 1.1, releases 1.0 and 1.1 are rebuilt from their
 own commits, each in a clone that stands in a folder of its own, as below.
+
+Release 2.1 (built, release run not yet made)
+---------------------------------------------
+
+Release 2.1 adds bits 2 and 3 of ``STATUS`` (``link_up`` low since the core
+became quiet, and ``mc_idle`` as last sampled) to release 2.0 as a
+metal-only change on 2.0's final database: every cell, its place and the
+fill stay, and the function is made from 11 of the 720 spare cells and the
+wires of 65 nets. Its sources are ``eco/status_bits.patch`` on 2.0's
+``rtl/``, ``model/`` and ``tb/``, its flow ``eco/eco.mk`` and its sign-off
+configuration ``signoff/sigatoka_eco2.toml``, whose goals allow no cell to
+be added, removed, moved or resized, at most 300 nets routed again, and
+setup and hold at least 2.0's (0.0217 and 0.00486 ns), with 2.0's goals on
+power, area and the header-only rate. The builds are in
+:doc:`../runs/29-release-2-1-eco`. The release run from a clean clone, in
+which ``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` builds 2.0 and
+then 2.1 and signs off both, has not been made, so 2.1 is not a release
+yet and 2.0 stays the signed-off release.
+
+ECO list
+~~~~~~~~
+
+``eco/stage_map.py`` writes the list to ``build/eco2/backend/reports/eco_list.txt``.
+Each used spare keeps its name, master and place, and each input that the
+function does not use stays on its cluster's tie net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Master
+     - Function
+     - Output
+     - Inputs
+   * - ``spare_11_nor2_0``
+     - ``NOR2x1``
+     - bit 2's data: ``low_seen`` and not the core reset
+     - ``eco21_sample2_d``
+     - A ``_00209_`` (``low_seen``'s ``QN``), B ``net9011`` (core reset)
+   * - ``spare_11_nor2_1``
+     - ``NOR2x1``
+     - bit 3's data: ``mc_idle_seen`` and not the core reset
+     - ``eco21_sample3_d``
+     - A ``_12614_`` (``mc_idle_seen``'s ``QN``), B ``net9011``
+   * - ``spare_11_sdfh_0``
+     - ``SDFHx1``
+     - ``status_sample[2]``, its own value, on ``core_clock_leaf_57_net``, the leaf of ``low_seen`` and ``status_sample[1]``
+     - ``spare_11_sdfh_0_scan_qn`` (also the next flop's ``SI``)
+     - D ``eco21_sample2_d``; SE, SI and CLK unchanged
+   * - ``spare_11_sdfh_1``
+     - ``SDFHx1``
+     - ``status_sample[3]``
+     - ``spare_11_sdfh_1_scan_qn``
+     - D ``eco21_sample3_d``; SE, SI and CLK unchanged
+   * - ``spare_5_nor2_0``
+     - ``NOR2x1``
+     - ``STATUS`` address without ``read_address[4]``
+     - ``eco21_status_address``
+     - A ``_33844_``, B ``_33870_``
+   * - ``spare_5_nor2_1``
+     - ``NOR2x1``
+     - bit 2 set and ``read_address[4]`` low
+     - ``eco21_status_bit2``
+     - A ``spare_11_sdfh_0_scan_qn``, B ``_33867_``
+   * - ``spare_5_aoi22_0``
+     - ``AOI22x1``
+     - bit 3 set and ``read_address[4]`` low (a NOR of two pairs)
+     - ``eco21_status_bit3``
+     - A1, A2 ``spare_11_sdfh_1_scan_qn``, B1, B2 ``_33867_``
+   * - ``spare_5_nand2_0``
+     - ``NAND2x1``
+     - not (``STATUS`` read and bit 2 set)
+     - ``eco21_read2_keep``
+     - A ``eco21_status_address``, B ``eco21_status_bit2``
+   * - ``spare_5_ao22_0``
+     - ``AO22x1``
+     - complement of read value bit 2 with the status bit
+     - ``eco21_read_value2_new_n``, into ``_63049_/B``
+     - A1 ``net12667``, A2 ``eco21_read2_keep``
+   * - ``spare_5_inv_0``
+     - ``INVx2``
+     - read value bit 3
+     - ``eco21_read_value3``
+     - A ``net13563``
+   * - ``spare_5_aoi21_0``
+     - ``AOI21x1``
+     - complement of read value bit 3 with the status bit
+     - ``eco21_read_value3_new_n``, into ``_63019_/B``
+     - A1 ``eco21_status_address``, A2 ``eco21_status_bit3``, B ``eco21_read_value3``
+
+Cluster 5 lies at (72.7, 13.5) um beside the AXI read registers, cluster
+11 at (74.5, 34.6) um beside the credit pool.
+
+Building release 2.1
+~~~~~~~~~~~~~~~~~~~~
+
+From a clean clone of main, with an empty ``build/`` and ``HOME`` and the
+tools of the README installed:
+
+.. code-block:: sh
+
+   make signoff THREADS=12 SIGNOFF_FLAGS=--record
+   signoff run signoff/sigatoka_eco2.toml --release -j 12 --out build/signoff/release-2.1
+   signoff run signoff/sigatoka.toml --release -j 12 --out build/signoff/release-2.0
+
+The first builds 2.0 and 2.1 and records both sign-offs in
+``runs/signoff.csv``, which the ``--release`` runs' ``record`` checks read.
+Release 2.0's rows stay as recorded at ``f0b496c`` unless a recorded run
+writes them again.
 
 Release 2.0
 -----------

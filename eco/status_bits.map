@@ -15,12 +15,12 @@
 # Each group goes into one cluster. Register outputs are QN, so the flops
 # store the RTL value and the gates take the complement.
 
-# Sources in the credit pool and the core reset (the inputs of the AND3 that
-# gates status_sample[1])
+# Sources in the credit pool, and the core reset in its true polarity (the
+# NAND of the two reset terms that gate the synchronous-reset registers,
+# whose buffered copies run through the logic)
 signal low_seen_n        _00209_   {u_credit_pool.low_seen$_SDFF_PP0_/QN}
 signal mc_idle_seen_n    _12614_   {u_credit_pool.mc_idle_seen$_SDFF_PP0_/QN}
-signal core_run_a        net10604  place10606/Y  equal
-signal core_run_b        net9765   place9767/Y   equal
+signal core_reset        _23992_   _50650_/Y     equal
 
 # Read address terms that select STATUS for bits 0 and 1 (the OR4 at
 # status_sample[0]): above is high unless read_address[9:5] and [3:2] are
@@ -35,7 +35,6 @@ signal read_value2_n     net12667  hold12669/Y
 signal read_value3_n     net13563  hold13565/Y
 
 # Status sample bits 2 and 3, cleared by the core reset
-cell sample nand2 core_reset A=core_run_a B=core_run_b
 cell sample nor2 sample2_d A=low_seen_n B=core_reset
 cell sample nor2 sample3_d A=mc_idle_seen_n B=core_reset
 flop sample {u_axi_registers.status_sample[2]$_SDFF_PP0_} sample2_d sample2_n

@@ -351,6 +351,27 @@ named. A dash means that the stage does not give the figure.
      - 0
      - 0; DRC, LVS and routing passed
      - 8,940.5
+   * - :doc:`29-release-2-1-eco`, first build of release 2.1
+     - ``/work/main`` at ``6a634c2``, on a copy of run 28's release build
+     - ECO map, route (four attempts, 75 nets), final stage, views, sign-off (FAIL: frozen, goals on setup and hold, faults, record), own checks (PASS)
+     - +21.681 (sign-off)
+     - 0
+     - +4.857 (sign-off, FF, both modes)
+     - 0
+     - 0; DRC, LVS and routing passed
+     - 8,940.5
+   * - :doc:`29-release-2-1-eco`, second build of release 2.1
+     - ``/work/main`` at ``cb41b9f``, on the same copy
+     - ECO map, route (four attempts, 73 nets), final stage, views, sign-off
+     - see the record
+     - see the record
+     - see the record
+     - 0
+     - see the record
+     - 8,940.5
+
+Read-only records: :doc:`30-vdd-worst-point` (release 2.0's worst VDD
+point).
 
 Records of runs that checked the function are :doc:`02-first-bench`,
 :doc:`03-mutants` and :doc:`06-reset-xcheck`.

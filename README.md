@@ -37,6 +37,16 @@ passed; not applicable: antenna, levels`. The commits after `f0b496c`
 add the recorded figures (`runs/signoff.csv`), the power page and its
 scripts' fix, and documents.
 
+Release **2.1** adds bits 2 and 3 of `STATUS` (`link_up` low since the
+core became quiet, and `mc_idle` as last sampled) to release 2.0 as a
+metal-only change made from 11 spare cells and the wires of 65 nets
+(Release 2.1 below). It is built and signed off on a copy of 2.0's
+release build (run [29](runs/29-release-2-1-eco.rst), third build:
+`SIGNOFF PASS` with every goal met, setup and hold equal to 2.0's), but
+its release run from a clean clone has not been made, so 2.0 stays the
+signed-off release. Its layout picture is
+`doc/images/routed_2_1.png`, with the 11 used spares framed in green.
+
 Release 1.1, commit `a720f92`, is release 1.0 with the NDR packing fix
 carried into 1.0's routed database as a functional ECO; its release run
 (run [24](runs/24-release-1-1-empty-build.rst)) ended SIGNOFF PASS. How to
@@ -92,12 +102,15 @@ also needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants` on the sources (`make verify`), the flow through global placement, `signoff run --early` on the placed database, and `scripts/check_placed.py` |
+| `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants` on the sources (`make verify`) and on release 2.1's patched copy (`make verify-eco`), the flow through global placement, `signoff run --early` on the placed database, and `scripts/check_placed.py` |
 | `make bench` | The testbench under `signoff` |
 | `make model` | The two Murphi models (outside CI) |
 | `make flow-place` | Synthesis through global placement, with the pins placed where release 1.1 has them (`flow/footprint_1_1.def`) |
 | `make backend` | Scan chains, clock trees (functional and shift), global and detailed routing, the timing ECO and two further ECO rounds on routed parasitics, each routing only the nets it changed, a threshold-voltage swap for setup and one for power on the last routed database, which change no wire, a last slew repair that routes the nets it changed, fill, GDS and views (`flow/backend.mk`), about two hours on 12 threads; each ECO stage and the final one are timed in both modes at slow and fast and stop the build if a met class regresses |
-| `make signoff` | The back end to GDS and views, the final timing comparison, the full `signoff run signoff/sigatoka.toml` with `SIGNOFF_FLAGS` (for example `--record`) and `make checks-final`. Every check runs, and the target fails at the end if one of them failed |
+| `make signoff` | Release 2.0's back end to GDS and views, its final timing comparison, the full `signoff run signoff/sigatoka.toml` with `SIGNOFF_FLAGS` (for example `--record`), `make checks-final` and `make compare`; then release 2.1's ECO on 2.0's final database (`make eco`), its timing comparison with 2.0, `signoff run signoff/sigatoka_eco2.toml`, `make checks-eco` and `make eco-compare`. Every check runs, and the target fails at the end if one of them failed |
+| `make verify-eco` | Bench, coverage and mutants on release 2.1's sources, a copy of `rtl/`, `model/` and `tb/` with `eco/status_bits.patch` applied in `build/eco2/source/` |
+| `make eco` | Release 2.1 on 2.0's final database (`eco/eco.mk`): the difference of the patched RTL's synthesis (`eco/find_changed_endpoints.py`), 2.0's near-critical nets, the map onto spare cells (`eco/stage_map.py`, `eco/status_bits.map`), the route of the changed nets (`eco/stage_route.py`), the final stage, GDS and views; `make eco-views-commit` copies the views into `views/2.1/` |
+| `make checks-eco` | The project's checks on 2.1's final database, `check_placed.py` with the ECO's list of used spares, and the GDS layers against 2.0's (`scripts/compare_gds_layers.py`) |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF with setup, hold and clock-to-output arcs at the AXI ports related to `clk` (`flow/stage_views.tcl`, `constraints/views_axi.sdc`), netlist, SPEF and the SDC of both modes, with headed copies for review; `make views-commit` copies those into `views/`, which sign-off's `rebuilt` check compares |
 | `make layout-picture` | The layout picture (`doc/images/routed.png`), from the final DEF |
 | `make checks` | The project's own checks: SLVT share, utilization, four-state reset, clock tree, clock slew, scan flush |
@@ -119,7 +132,7 @@ committed files.
 - [doc/floorplan.rst](doc/floorplan.rst): outline, pins, macros, power grid and bumps
 - [doc/power.rst](doc/power.rst): peak-workload power, static IR drop and bump currents (generated)
 - [doc/integration.rst](doc/integration.rst): what the integrator must provide
-- [doc/release.rst](doc/release.rst): releases 1.1 and 1.0, what is signed off and what is not
+- [doc/release.rst](doc/release.rst): releases 2.1, 2.0, 1.1 and 1.0, what is signed off and what is not
 - [doc/design_review.rst](doc/design_review.rst): the review table
 - [doc/verification.rst](doc/verification.rst) and [doc/models.rst](doc/models.rst): bench and protocol models
 - [runs/](runs/index.rst): the run table and the records of the runs that decided something
@@ -138,6 +151,38 @@ registers alone, since their gate enables followed `mc_req_ready` and
 missed setup by 4.2 ps at SS ([20](runs/20-read-enable.rst)). The bench
 passed 16 of 16 runs after each. Coverage (90% of lines and branches) and
 the mutants stay in CI.
+
+## Release 2.1
+
+Release 2.1 is release 2.0 with two read-only bits in `STATUS`, made on
+2.0's final database from spare cells and wires alone: every cell, its
+place and the fill are 2.0's. Its sources are `eco/status_bits.patch` on
+2.0's `rtl/`, `model/` and `tb/`, which stay 2.0's; `make verify-eco`
+runs the bench, coverage and mutants on the patched copy, and `make eco`
+builds it on 2.0's final database. The register change is in
+[doc/interface.rst](doc/interface.rst) and
+[doc/integration.rst](doc/integration.rst), the ECO list and build steps
+in [doc/release.rst](doc/release.rst), and its builds in run
+[29](runs/29-release-2-1-eco.rst). Its views are in `views/2.1/`, whose LEF
+equals 2.0's.
+
+| Goal of `signoff/sigatoka_eco2.toml` | Bound | Third build of run 29 |
+|---|---|---|
+| Cells added, removed, moved, resized | at most 0 each | 0 each |
+| Nets routed again | at most 300 | see run 29 (65 by the route stage's own list) |
+| Setup at SS | at least 0.0217 ns (2.0's) | 0.021701 ns |
+| Hold at FF | at least 0.00486 ns (2.0's) | 0.004865 ns |
+| Power at the workload | at most 64.0 mW | 63.69 mW |
+| Cell area | at most 9,400 um2 | 8,940.5 um2 |
+| Header-only rate | at least 0.798 | 0.798 |
+
+The third build's sign-off passed every check but `record`, which had no
+row for `sigatoka-eco2`. The GDS of 2.1 differs from 2.0's on M1 to M7
+and V1 to V6 alone (`scripts/compare_gds_layers.py`, in `make
+checks-eco`), M1 only by the V1 vias' enclosures. What remains for 2.1 is
+its release run from a clean clone: `make signoff THREADS=12
+SIGNOFF_FLAGS=--record`, then `--release` on both configurations
+([doc/release.rst](doc/release.rst)).
 
 ## Release 2.0
 
@@ -375,8 +420,15 @@ at `cab5cc8` rebuilt release 1.0 to SIGNOFF PASS with run 21's figures
 
 ## Open items
 
-Nothing stands in `signoff/pending`. Release 2.0 is signed off; what
-stays open with it ([doc/release.rst](doc/release.rst)):
+Nothing stands in `signoff/pending`. Release 2.1's release run from a
+clean clone has not been made; its builds so far are in run
+[29](runs/29-release-2-1-eco.rst). In 2.1 as in 2.0, mutant 97 stays
+listed: the bench's host returns the last credit 34 cycles after the
+other LD's header has entered the staging FIFO, which has written it by
+then, and hosts that answer within 10 cycles were tried in about 7,000
+generated patterns without reaching the case
+([doc/verification.rst](doc/verification.rst)). Release 2.0 is signed
+off; what stays open with it ([doc/release.rst](doc/release.rst)):
 
 - Mutant 97 (a header-flag write enable) survives the locked bench, since
   only a full queue for one LD shows it
