@@ -426,7 +426,9 @@ The new bench fails where it must.
        00000002``
 
 The last two are copies of the patched RTL changed by hand, built with the
-same bench. Release 2.1's netlists were not simulated.
+same bench. On release 2.1's synthesized and final netlists (the third
+build of :doc:`../runs/29-release-2-1-eco`), sign-off's ``gatesim`` passed
+24 of 24 items.
 
 Mutant 97 shows only when LD 2 holds 63 waiting headers, 32 of them in one
 bank, and its 64th header is written in the same cycle as another LD's

@@ -220,14 +220,31 @@ M1 changes only by the V1 vias' lower enclosures.
    * - Wire length (um)
      - 602,260
      - 602,413
+   * - Worst slew, SS (ns)
+     - 0.3116 at ``_66985_/A1``
+     - 0.3116 at ``_66985_/A1``
    * - Nets routed again
      - \-
-     - 65 (21 changed, 44 over the used spares' pins), and two more
-       routed in the session that kept their old wires
+     - 58 by sign-off's ``frozen`` figure; the route stage's list holds
+       65 (21 changed, 44 over the used spares' pins), and two more
+       routed in the session kept their old wires
    * - Spares used / left
      - 0 / 672 gates and flops
      - 11 / 661 (cluster 5: 7 of 14, cluster 11: 4 of 14, 46 others
        untouched)
+
+The recorded run of the same configuration on the same build
+(``signoff run signoff/sigatoka_eco2.toml -j 12 --record``) ended
+``SIGNOFF PASS sigatoka-eco2: 31 passed; not applicable: antenna, levels,
+record`` and wrote 2.1's rows of ``runs/signoff.csv``. ``frozen`` gave 0
+cells added, removed, moved or resized, 0 changes of ports, pins, pin
+order, outline, placement, base layers, clock tree and the frozen layers,
+and 58 nets routed again.
+
+The full table of ``make eco-compare``, every slack class by mode and
+corner, follows, with the spare clusters' use (``eco/spare_use.py``).
+
+.. include:: 29-release-2-1-compare.inc
 
 What was not checked: the release run from a clean clone, which builds 2.0
 and 2.1 and records both, was not made in this session. The third

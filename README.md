@@ -41,8 +41,9 @@ Release **2.1** adds bits 2 and 3 of `STATUS` (`link_up` low since the
 core became quiet, and `mc_idle` as last sampled) to release 2.0 as a
 metal-only change made from 11 spare cells and the wires of 65 nets
 (Release 2.1 below). It is built and signed off on a copy of 2.0's
-release build (run [29](runs/29-release-2-1-eco.rst), third build:
-`SIGNOFF PASS` with every goal met, setup and hold equal to 2.0's), but
+release build (run [29](runs/29-release-2-1-eco.rst), third build: the
+recorded run ended `SIGNOFF PASS sigatoka-eco2: 31 passed` with every
+goal met and setup and hold equal to 2.0's), but
 its release run from a clean clone has not been made, so 2.0 stays the
 signed-off release. Its layout picture is
 `doc/images/routed_2_1.png`, with the 11 used spares framed in green.
@@ -169,15 +170,17 @@ equals 2.0's.
 | Goal of `signoff/sigatoka_eco2.toml` | Bound | Third build of run 29 |
 |---|---|---|
 | Cells added, removed, moved, resized | at most 0 each | 0 each |
-| Nets routed again | at most 300 | see run 29 (65 by the route stage's own list) |
+| Nets routed again | at most 300 | 58 (sign-off `frozen`) |
 | Setup at SS | at least 0.0217 ns (2.0's) | 0.021701 ns |
 | Hold at FF | at least 0.00486 ns (2.0's) | 0.004865 ns |
 | Power at the workload | at most 64.0 mW | 63.69 mW |
 | Cell area | at most 9,400 um2 | 8,940.5 um2 |
 | Header-only rate | at least 0.798 | 0.798 |
 
-The third build's sign-off passed every check but `record`, which had no
-row for `sigatoka-eco2`. The GDS of 2.1 differs from 2.0's on M1 to M7
+The third build's first sign-off passed every check but `record`, which
+had no row for `sigatoka-eco2`; the recorded run that followed on the same
+build passed (31 passed; not applicable: antenna, levels, record) and
+wrote 2.1's rows of `runs/signoff.csv`. The GDS of 2.1 differs from 2.0's on M1 to M7
 and V1 to V6 alone (`scripts/compare_gds_layers.py`, in `make
 checks-eco`), M1 only by the V1 vias' enclosures. What remains for 2.1 is
 its release run from a clean clone: `make signoff THREADS=12
