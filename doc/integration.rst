@@ -55,7 +55,7 @@ Release 2.1
 -----------
 
 Release 2.1 is a metal-only change of release 2.0. Every cell, its place and
-the fill are 2.0's, and only the wires of 65 nets on M2 to M7 differ, so the
+the fill are 2.0's, and only the wires of 58 nets on M1 to M7 differ, so the
 outline, pins, pin order, power grid, bumps and LEF are 2.0's. Its views are
 in ``views/2.1/``, and ``views/2.1/sigatoka.lef`` equals
 ``views/sigatoka.lef`` but for its first line. Its timing is 2.0's in every

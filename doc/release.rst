@@ -16,7 +16,7 @@ Release 2.1 adds bits 2 and 3 of ``STATUS`` (``link_up`` low since the core
 became quiet, and ``mc_idle`` as last sampled) to release 2.0 as a
 metal-only change on 2.0's final database: every cell, its place and the
 fill stay, and the function is made from 11 of the 720 spare cells and the
-wires of 65 nets. Its sources are ``eco/status_bits.patch`` on 2.0's
+wires of 58 nets (sign-off's count of nets routed again). Its sources are ``eco/status_bits.patch`` on 2.0's
 ``rtl/``, ``model/`` and ``tb/``, its flow ``eco/eco.mk`` and its sign-off
 configuration ``signoff/sigatoka_eco2.toml``, whose goals allow no cell to
 be added, removed, moved or resized, at most 300 nets routed again, and
@@ -100,6 +100,18 @@ function does not use stays on its cluster's tie net.
 
 Cluster 5 lies at (72.7, 13.5) um beside the AXI read registers, cluster
 11 at (74.5, 34.6) um beside the credit pool.
+
+Masks
+~~~~~
+
+``scripts/compare_gds_layers.py`` (in ``make checks-eco``) compared 2.0's
+and 2.1's GDS layer by layer on the third build of
+:doc:`../runs/29-release-2-1-eco`. Every cell definition and every placed
+instance of the top cell is 2.0's; only the top cell's wiring on M1 to M7
+and V1 to V6 differs, M1 only by the lower enclosures of the new V1 vias.
+The base layers, V0, M8, M9, V7 and V8 are unchanged, so 2.1 needs new
+masks for M1 to M7 and V1 to V6 alone. The script fails on a changed base
+layer or a moved cell (``make check-gds-layers-case``).
 
 Building release 2.1
 ~~~~~~~~~~~~~~~~~~~~

@@ -7,8 +7,8 @@ sign-off's slew limit at one net at SS. Its power stage had also swapped
 the AXI divider's cells to RVT, which made the AXI clock later at SS with
 every check passing. This record traces the slew to its cause, gives the
 two changes, the builds that tried them, each on the fourth build's
-database from the power stage on (``/work/run28``, its ``build/`` a link
-to a folder under ``/var/cache``, 12 threads on cores 0 to 11), and the
+database from the power stage on (a clone of ``0ae2fbc`` with its
+``build/``, 12 threads on cores 0 to 11), and the
 release run from a clean clone, which ended SIGNOFF PASS with
 ``--release``.
 
@@ -138,9 +138,9 @@ database unchanged and routes nothing.
 Sixth build: the second version (``f0b496c``)
 ---------------------------------------------
 
-On the same ``5_eco_power`` database (``make signoff THREADS=12`` in
-``/work/run28`` with the flow files of ``f0b496c``, which reused every
-stage up to ``5_eco_power``):
+On the same ``5_eco_power`` database (``make signoff THREADS=12`` in the
+same clone with the flow files of ``f0b496c``, which reused every stage
+up to ``5_eco_power``):
 
 .. code-block:: text
 
@@ -237,10 +237,10 @@ Release run
 
 Set-up:
 
-* ``git clone /work/main /work/rel20`` at ``f0b496c``, whose design,
+* a clone of main at ``f0b496c`` in a folder of its own, whose design,
   flow, constraints, views and sign-off files are the sixth build's (the
   views were copied from that build's review folder).
-* ``build`` a link to a new, empty folder under ``/var/cache``; ``HOME`` a
+* ``build`` a link to a new, empty folder outside the clone; ``HOME`` a
   new, empty folder; the rest of the environment as the machine gives it.
 * 15 cores, 47 GB. For its first 25 minutes the sixth build's sign-off
   and checks ran beside it, and a CI run of ``.ci/run`` (10 min 42 s) ran

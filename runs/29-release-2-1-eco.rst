@@ -5,9 +5,10 @@ Release 2.1 adds bits 2 and 3 of ``STATUS`` (``low_seen`` and
 ``mc_idle_seen`` of the credit pool, sampled with bits 0 and 1) to release
 2.0 as a metal-only change: every cell, its place and the fill stay, and
 the function is made from spare cells and wires alone. This record gives
-the builds of the ECO on 2.0's final database, each in ``/work/main`` with
-``build/`` a link to a copy of release 2.0's release build (run 28, equal
-to it byte for byte in every database), 12 threads on cores 0 to 11.
+the builds of the ECO on 2.0's final database, each in this repository's
+work tree at the commit named, with ``build/`` a copy of release 2.0's
+release build (run 28, equal to it byte for byte in every database) and
+the ECO's results in ``build/eco2/``, 12 threads on cores 0 to 11.
 
 Difference and map
 ------------------
@@ -240,6 +241,14 @@ record`` and wrote 2.1's rows of ``runs/signoff.csv``. ``frozen`` gave 0
 cells added, removed, moved or resized, 0 changes of ports, pins, pin
 order, outline, placement, base layers, clock tree and the frozen layers,
 and 58 nets routed again.
+
+On the same build, ``signoff run signoff/sigatoka_eco2.toml --release
+-j 6`` ended ``SIGNOFF PASS sigatoka-eco2: 32 passed; not applicable:
+antenna, levels`` (record 22 of 22 against the rows just written), and
+``signoff run signoff/sigatoka.toml --release -j 6``, run beside it, ended
+``SIGNOFF PASS sigatoka: 32 passed; not applicable: antenna, levels``, so
+release 2.0 still signs off from the build that holds 2.1. Both ran in
+output folders of their own.
 
 The full table of ``make eco-compare``, every slack class by mode and
 corner, follows, with the spare clusters' use (``eco/spare_use.py``).

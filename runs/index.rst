@@ -352,7 +352,7 @@ named. A dash means that the stage does not give the figure.
      - 0; DRC, LVS and routing passed
      - 8,940.5
    * - :doc:`29-release-2-1-eco`, first build of release 2.1
-     - ``/work/main`` at ``6a634c2``, on a copy of run 28's release build
+     - work tree at ``6a634c2``, on a copy of run 28's release build
      - ECO map, route (four attempts, 75 nets), final stage, views, sign-off (FAIL: frozen, goals on setup and hold, faults, record), own checks (PASS)
      - +21.681 (sign-off)
      - 0
@@ -361,13 +361,22 @@ named. A dash means that the stage does not give the figure.
      - 0; DRC, LVS and routing passed
      - 8,940.5
    * - :doc:`29-release-2-1-eco`, second build of release 2.1
-     - ``/work/main`` at ``cb41b9f``, on the same copy
-     - ECO map, route (four attempts, 73 nets), final stage, views, sign-off
-     - see the record
-     - see the record
-     - see the record
+     - work tree at ``cb41b9f``, on the same copy
+     - ECO map, route (four attempts, 73 nets), final stage, views; stage timing only (sign-off stopped)
+     - +5.2 (flow, SS)
      - 0
-     - see the record
+     - +4.9 (flow, FF)
+     - 0
+     - 0 router violations
+     - 8,940.5
+   * - :doc:`29-release-2-1-eco`, third build of release 2.1
+     - work tree with the map of ``acc101d``, on the same copy
+     - ECO map, route (four attempts, 65 nets), final stage, views, sign-off (FAIL: record only), recorded sign-off (PASS, 31 passed), own checks (PASS)
+     - +21.701 (sign-off)
+     - 0
+     - +4.865 (sign-off, FF, both modes)
+     - 0
+     - 0; DRC, LVS and routing passed
      - 8,940.5
 
 Read-only records: :doc:`30-vdd-worst-point` (release 2.0's worst VDD

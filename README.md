@@ -39,7 +39,7 @@ scripts' fix, and documents.
 
 Release **2.1** adds bits 2 and 3 of `STATUS` (`link_up` low since the
 core became quiet, and `mc_idle` as last sampled) to release 2.0 as a
-metal-only change made from 11 spare cells and the wires of 65 nets
+metal-only change made from 11 spare cells and the wires of 58 nets
 (Release 2.1 below). It is built and signed off on a copy of 2.0's
 release build (run [29](runs/29-release-2-1-eco.rst), third build: the
 recorded run ended `SIGNOFF PASS sigatoka-eco2: 31 passed` with every
@@ -180,7 +180,9 @@ equals 2.0's.
 The third build's first sign-off passed every check but `record`, which
 had no row for `sigatoka-eco2`; the recorded run that followed on the same
 build passed (31 passed; not applicable: antenna, levels, record) and
-wrote 2.1's rows of `runs/signoff.csv`. The GDS of 2.1 differs from 2.0's on M1 to M7
+wrote 2.1's rows of `runs/signoff.csv`. On that build, `--release` then
+ended `SIGNOFF PASS sigatoka-eco2: 32 passed` and, for release 2.0 from
+the same build, `SIGNOFF PASS sigatoka: 32 passed`. The GDS of 2.1 differs from 2.0's on M1 to M7
 and V1 to V6 alone (`scripts/compare_gds_layers.py`, in `make
 checks-eco`), M1 only by the V1 vias' enclosures. What remains for 2.1 is
 its release run from a clean clone: `make signoff THREADS=12
