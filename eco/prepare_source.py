@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Patched copy of the design's sources for the ECO."""
+"""Patched copy of the design's sources: rtl/, model/ and tb/ with the
+release's patches applied in the order given."""
 import argparse
 import json
 import os
@@ -11,7 +12,7 @@ import sys
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--patch", required=True)
+    parser.add_argument("--patch", required=True, action="append", help="a patch, applied in the order given")
     parser.add_argument("--out", required=True, help="folder below the project root")
     arguments = parser.parse_args()
 
@@ -23,11 +24,14 @@ def main():
         design = json.load(channel)
 
     # Copy the RTL, the bench, the model and the specification, and the
-    # files that the patch touches
-    with open(arguments.patch) as channel:
-        patched = re.findall(r"^\+\+\+ b/(\S+)", channel.read(), flags=re.M)
-    if not patched:
-        sys.exit(f"prepare_source: FAIL {arguments.patch} changes no file")
+    # files that the patches touch
+    patched = []
+    for patch in arguments.patch:
+        with open(patch) as channel:
+            touched = re.findall(r"^\+\+\+ b/(\S+)", channel.read(), flags=re.M)
+        if not touched:
+            sys.exit(f"prepare_source: FAIL {patch} changes no file")
+        patched += [path for path in touched if path not in patched]
     copied = set(design["files"]) | set(design["bench"]["files"]) | {design["spec"], design["model"]} | set(patched)
     copied = {path for path in copied if not path.startswith("macros/")}
     shutil.rmtree(out, ignore_errors=True)
@@ -37,12 +41,13 @@ def main():
         shutil.copyfile(path, target)
     print(f"prepare_source: {len(copied)} files copied to {out}")
 
-    # Apply the patch to the copy
-    result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch", "-d", out,
-                             "-i", os.path.abspath(arguments.patch)], capture_output=True, text=True)
-    print(result.stdout, end="")
-    if result.returncode != 0 or "offset" in result.stdout or "fuzz" in result.stdout:
-        sys.exit(f"prepare_source: FAIL {arguments.patch} does not apply exactly\n{result.stderr}")
+    # Apply the patches to the copy, each exactly
+    for patch in arguments.patch:
+        result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch", "-d", out,
+                                 "-i", os.path.abspath(patch)], capture_output=True, text=True)
+        print(result.stdout, end="")
+        if result.returncode != 0 or "offset" in result.stdout or "fuzz" in result.stdout:
+            sys.exit(f"prepare_source: FAIL {patch} does not apply exactly\n{result.stderr}")
 
     # Point the design description at the copy
     def moved(path):

@@ -62,7 +62,10 @@ flow-libs: $(FLOW_MACRO_LIBS)
 # Synthesis
 FLOW_RTL = $(addprefix $(FLOW_ROOT)/,$(or $(SIGATOKA_RTL),$(shell $(FLOW_PYTHON) -c "import json; print(' '.join(json.load(open('$(FLOW_ROOT)/design.json'))['files']))")))
 
-$(FLOW_STAMPS)/synth.inputs: $(FLOW_MACRO_LIBS) FORCE_FLOW
+# A target that writes the RTL first, where the RTL is a generated copy
+FLOW_SOURCE_TARGET ?=
+
+$(FLOW_STAMPS)/synth.inputs: $(FLOW_MACRO_LIBS) $(FLOW_SOURCE_TARGET) FORCE_FLOW
 	$(call flow_stamp,$(FLOW_RTL) $(FLOW_ROOT)/constraints/func.sdc $(FLOW_MACRO_LIBS) $(FLOW_SETTINGS),$(FLOW_DONT_USE))
 
 $(FLOW_RESULTS)/1_synth.v: $(FLOW_STAMPS)/synth.inputs

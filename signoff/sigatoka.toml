@@ -1,5 +1,5 @@
 include = ["signoff/sigatoka.limits.toml", "signoff/bumps.toml", "signoff/common.toml", "signoff/rebuilt.toml"]
-design = "design.json"
+design = "build/source/design.json"
 
 [files]
 synth = "build/flow/results/asap7/sigatoka/base/1_synth.v"
