@@ -75,7 +75,7 @@ signoff: backend-gds backend-views views
 # Before-and-after table of release 1.1 (runs/release-1.1) and this build,
 # from the sign-off report and the checks log that make signoff writes
 compare:
-	python3 scripts/compare_releases.py --labels 1.1 2.0 \
+	python3 scripts/compare_releases.py --labels 1.1 3.0 \
 		--before runs/release-1.1/report.json --before-checks runs/release-1.1/checks.log \
 		--after build/signoff/sigatoka/report.json --after-checks build/checks/checks-final.log \
 		--out build/compare.rst

@@ -164,6 +164,12 @@ picks going at one a cycle. Entries and lines are released at their macro
 read, one cycle after the pick, so the data of a freed entry has always been
 read before its credit can return.
 
+The scheduler's idle flag is set at the edge of the last handshake, while
+the registered ``mc_idle`` still shows the controller as it was before
+that edge. The quiet state's exit therefore needs the flag at this edge
+and at the one before, so that the ``mc_idle`` sample that it reads was
+taken after the controller took the request.
+
 The DRS staging holds four lines: three for the flit being sent, whose codes
 are all in beat 0, and one being taken. A line frees as its last slot leaves,
 in beats 1, 2 and 3, so the next flit again finds three complete lines. The
@@ -173,10 +179,15 @@ flit being sent until its beat 3. From release 1.1 on, the fetch refills it
 at two entries a cycle from the cycle in which they shift out, and at beat 0
 a flit counts the entries held for it and up to four still in the queue,
 which all reach the window before beat 3. A beat 0 that waits in the
-outbound skid behind a held beat has not been seen by the link, so its count
-is topped up in every cycle that it waits. Release 1.0 counted only the
-entries already in the window and freed their room a cycle late, so a flit
-after a stall could carry two NDR while more had waited (:doc:`release`).
+outbound skid behind a held beat has not been seen by the link, so it is
+formed again in every cycle that it waits. Its NDR count is topped up, and
+lines that complete during the wait take the DRS places that it left empty,
+while it keeps the credits that it took when it was first formed. The
+packer's line selects hold the plan, so beats 1 to 3 follow it unchanged,
+and ``link_tx_ready`` still reaches only the skid. Release 1.0 counted only
+the entries already in the window and freed their room a cycle late, so a
+flit after a stall could carry two NDR while more had waited
+(:doc:`release`).
 
 Timing budgets
 --------------

@@ -6,14 +6,15 @@ synth = "build/flow/results/asap7/sigatoka/base/1_synth.v"
 odb = "build/backend/db/6_final.odb"
 gds = "build/backend/results/asap7/sigatoka/base/6_final.gds"
 
-# Release 2.0 is a new base layer of release 1.1 in 1.1's footprint: the
-# die, the core rows, the pins in their shapes and order and the register
-# files' places come from 1.1's final DEF (flow/footprint_1_1.def), which
-# holds no other cell, so placement here compares the register files alone
+# The block is built from the release's patched sources (build/source) in
+# release 1.1's footprint: the die, the core rows, the pins in their shapes
+# and order and the register files' places come from 1.1's final DEF
+# (flow/footprint_1_1.def), which holds no other cell, so placement here
+# compares the register files alone
 [frozen]
 start = "flow/footprint_1_1.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "release 2.0 keeps release 1.1's outline, pins and register-file places, so that a chip built around 1.1 takes it unchanged"
+reason = "the block keeps release 1.1's outline, pins and register-file places, so that a chip built around 1.1 takes it unchanged"
 
 # Power at the workload 4% below release 1.1's 66.75 mW, which is about 7%
 # of the 40.3 mW that the cells draw beside the register files' fixed figure
