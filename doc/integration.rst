@@ -569,9 +569,10 @@ it resets this block with ``rst_n``. A flit that was on its way in either
 direction when ``link_up`` fell must not be delivered after the next rise.
 
 Drive ``mc_idle`` high only when the memory controller holds no request from
-this block and has no response left to send. After a reset or a fall of
-``link_up`` the block discards responses and grants no credit until
-``mc_idle`` is high and its own queues are empty.
+this block and has no response left to send. It may be low at other times,
+and a quiet core then stays quiet. After a reset or a fall of ``link_up`` the
+block discards responses and grants no credit until ``mc_idle`` is high and
+its own queues are empty.
 
 Both inputs are timed like the other inputs of their edge. The full write
 rate needs the credit loop to close within 42 cycles, of which about 12 are

@@ -102,6 +102,9 @@ through at most one level of logic, except the ``ready`` inputs, which feed
 the skid or output queue of their port only.
 Input and output delays are in the plan.
 
+Once offered, an outbound beat or a request stays on its port, unchanged,
+until it is taken. Only a core reset withdraws it.
+
 .. list-table:: West edge, link layer (``core_clk``)
    :header-rows: 1
 
@@ -240,8 +243,9 @@ Input and output delays are in the plan.
    * - ``mc_idle``
      - in
      - 1
-     - High when the controller holds no request from this block and has
-       no response left to send.
+     - High only when the controller holds no request from this block and
+       has no response left to send. It may be low at other times, and a
+       quiet core then stays quiet.
 
 .. list-table:: South edge
    :header-rows: 1
@@ -414,7 +418,9 @@ for one address from two LDs may reach the controller in either order.
    * - Several LDs have a visible request in one cycle
      - The scheduler picks one (see Scheduling). The others wait.
    * - A pick and a response for the same LD in one cycle
-     - The in-flight count goes up by one and down by one.
+     - The in-flight count goes up by one and down by one. A response that
+       finds the count at zero is unexpected (see Scheduling), and the pick
+       still raises the count.
    * - An NDR and a DRS for the same LD in one cycle
      - Both count, the NDR first.
    * - A counter clear and a core increment of that counter at one edge
@@ -436,7 +442,8 @@ The pick follows weighted round robin. The scheduler keeps a current LD and
 the number of picks it has made in its turn. If the current LD is eligible
 and has made fewer picks than its weight, it is picked again. Otherwise the
 first eligible LD after it in increasing LD-ID order (wrapping) is picked and
-becomes current with one pick made.
+becomes current with one pick made. After ``rst_n`` the current LD is 0, with
+no picks made.
 
 Each pick raises the LD's in-flight count by one. An NDR or DRS with LD-ID
 ``k`` lowers LD ``k``'s count by one. A response for an LD whose count is zero,
@@ -447,8 +454,9 @@ Latency
 -------
 
 Cycle 0 is the edge that takes the last beat of a flit. Without contention
-a request in it is valid on ``mc_req_`` after edge 8 and no later than edge
-10.
+a request is valid on ``mc_req_`` from the eighth edge after the edge that
+takes the beat that commits it, so every request of the flit is valid by
+edge 8.
 
 Outbound flits
 --------------
@@ -513,27 +521,36 @@ Headers fill a slot from header 0 upwards, and an unused header is zero.
      - zero
 
 Responses leave in the order in which they were taken, DRS among DRS and NDR
-among NDR. A flit takes every DRS whose line is complete when its beat 0
-leaves, up to three, and the NDRs that are waiting, up to six. An NDR is
-waiting from the second edge after the one at which it was taken, so a flit
-carries every NDR taken two or more edges before its beat 0 is first
-offered, up to six. Release 1.0 does not meet the NDR rule after a stall
-of the link (:doc:`release`).
-``mc_drs_ready`` is high while one of the four DRS staging lines is free, and a
-line frees as its last slot leaves. ``mc_ndr_ready`` is high while the NDR queue
-of 128 entries has room. A flit is always four beats, and beats of one flit
-are offered on consecutive cycles unless ``link_tx_ready`` holds them back.
+among NDR. A flit carries every DRS taken two or more edges before its
+beat 0 is first offered, up to three, and may carry one taken an edge
+before. It carries the NDRs that are waiting, up to six. An NDR is waiting
+from the second edge after the one at which it was taken, so a flit carries
+every NDR taken two or more edges before its beat 0 is first offered.
+Release 1.0 does not meet the NDR rule after a stall of the link
+(:doc:`release`).
+``mc_drs_ready`` is high while one of the four DRS staging lines is free. A
+line frees in the cycle in which the beat that carries its last slot is
+written into the outbound skid, which can be before the link takes that
+beat. ``mc_ndr_ready`` is high while the NDR queue of 128 entries has room.
+A flit is always four beats, and beats of one flit are offered on
+consecutive cycles unless ``link_tx_ready`` holds them back.
 
 Link state
 ----------
 
 The core is quiet after reset and after every fall of ``link_up``. While
-quiet, it ignores inbound beats, sends no new flit, grants no credit, and
-takes NDR and DRS at full rate and discards them. Those responses still
-lower the in-flight counts and are not counted as errors. A fall of
-``link_up`` also discards the responses waiting in the NDR queue and the DRS
-staging, and ends a flit that is being sent after its current beat.
-Requests already queued are still issued to the memory controller.
+quiet, it ignores inbound beats and counts no error for them. It sends no
+new flit, grants no credit, and takes NDR and DRS at full rate and discards
+them. Those responses still lower the in-flight counts and are not counted
+as errors. Requests already queued are still issued to the memory
+controller.
+
+A fall of ``link_up`` also discards the responses waiting in the NDR queue
+and the DRS staging. The outbound beat on offer when the fall makes the core
+quiet stays on offer until the link layer takes it, even after ``link_up``
+rises again, and the beats behind it are dropped. An inbound flit cut by the
+fall counts no error, and the first start of flit after the exit is not a
+truncation.
 
 The core leaves the quiet state when ``link_up`` has been low at some time
 since it became quiet and is now high, ``mc_idle`` is high, and every queue
@@ -582,6 +599,11 @@ Errors
      - Forwarded to the host.
      - ``ERR_UNEXPECTED``
 
+A malformed flit that is also cut short counts in ``ERR_MALFORMED`` and
+``ERR_TRUNCATED``, and its credits are returned once. A header with an
+out-of-range LD-ID counts in ``ERR_LD_RANGE`` when its beat is taken, also
+when the flit is then cut.
+
 Beats of a flit need not come on consecutive cycles. Returned credits are
 counted as freed, so they appear in a later outbound flit header. Where
 errors would return more credits than the host held, the count owed to the
@@ -592,7 +614,8 @@ Registers
 
 The AXI4-Lite slave decodes address bits 11:2. Writes take effect at the
 ``axi_clk`` edge that completes them. A write or read of an address that is
-not listed gets ``SLVERR`` (``2'b10``) and reads zero. ``s_axi_wstrb`` is
+not listed gets ``SLVERR`` (``2'b10``) and reads zero. A write to a
+read-only register gets ``OKAY`` and changes nothing. ``s_axi_wstrb`` is
 ignored, and every write writes the whole register.
 
 .. list-table:: Register map (``k`` is the LD-ID, 0 to 3)
@@ -633,22 +656,23 @@ ignored, and every write writes the whole register.
      - 7:0 in-flight count of LD ``k``
    * - 0x040
      - ``ERR_MALFORMED``
-     - RC
+     - WC
      - 0
-     - 15:0 saturating count. Any write clears it.
+     - 15:0 saturating count. Any write clears it, and a read leaves it
+       unchanged.
    * - 0x044
      - ``ERR_TRUNCATED``
-     - RC
+     - WC
      - 0
      - 15:0 as above
    * - 0x048
      - ``ERR_LD_RANGE``
-     - RC
+     - WC
      - 0
      - 15:0 as above
    * - 0x04C
      - ``ERR_UNEXPECTED``
-     - RC
+     - WC
      - 0
      - 15:0 as above
 
