@@ -90,8 +90,9 @@ extraction.
 | DRC, LVS, routing | no violation beyond a stock block's | DRC, LVS and routing pass, 0 router violations | sign-off |
 | Footprint (2.0) | release 1.1's outline, pins, pin order and register-file places | 0 changes each | sign-off `frozen` |
 
-No figure misses its limit. The IR figure uses the specification's
-macro power, since the macros carry no power data of their own.
+Every figure meets its limit except the starting utilization in the
+outline row, 47.42% against 48%, which the open items list. The IR figure uses the specification's macro
+power, since the macros carry no power data of their own.
 
 ## Using the repository
 
