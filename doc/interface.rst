@@ -99,7 +99,9 @@ Every output is driven from a register, except the ``mc_req_`` request
 fields, which are selected from the output queue's entries by a registered
 head pointer. Every input that is not a clock or reset goes to a register
 through at most one level of logic, except the ``ready`` inputs, which feed
-the skid or output queue of their port only.
+the skid or output queue of their port only, and ``s_axi_awvalid``,
+``s_axi_wvalid`` and ``s_axi_arvalid``, which also enable the register
+writes and responses at the edge that completes a transfer.
 Input and output delays are in the plan.
 
 Once offered, an outbound beat or a request stays on its port, unchanged,
@@ -446,7 +448,8 @@ becomes current with one pick made. After ``rst_n`` the current LD is 0, with
 no picks made.
 
 Each pick raises the LD's in-flight count by one. An NDR or DRS with LD-ID
-``k`` lowers LD ``k``'s count by one. A response for an LD whose count is zero,
+``k`` lowers LD ``k``'s count by one at the second edge after its
+handshake. A response for an LD whose count is zero,
 or whose LD-ID is not below ``LD_COUNT``, leaves the counts alone, is still
 forwarded to the host and counts in ``ERR_UNEXPECTED``.
 
@@ -528,10 +531,15 @@ from the second edge after the one at which it was taken, so a flit carries
 every NDR taken two or more edges before its beat 0 is first offered.
 Release 1.0 does not meet the NDR rule after a stall of the link
 (:doc:`release`).
-``mc_drs_ready`` is high while one of the four DRS staging lines is free. A
+``mc_drs_ready`` is high while a DRS staging line is free, except in the
+cycle after one in which it was high with a single line free and no line
+freed. In that cycle it is low whether or not a DRS was taken. A
 line frees in the cycle in which the beat that carries its last slot is
 written into the outbound skid, which can be before the link takes that
-beat. ``mc_ndr_ready`` is high while the NDR queue of 128 entries has room.
+beat. ``mc_ndr_ready`` is high while the NDR queue of 128 entries has room,
+except in the cycle after one in which it was high with 127 entries in use
+and no entry freed. In that cycle it is low whether or not an NDR was
+taken.
 A flit is always four beats, and beats of one flit are offered on
 consecutive cycles unless ``link_tx_ready`` holds them back.
 
@@ -553,8 +561,8 @@ fall counts no error, and the first start of flit after the exit is not a
 truncation.
 
 The core leaves the quiet state when ``link_up`` has been low at some time
-since it became quiet and is now high, ``mc_idle`` is high, and every queue
-of the block is empty. It then grants the initial credits. Old responses can
+since it became quiet and is now high, ``mc_idle`` is high at an edge after
+the last ``mc_req_`` handshake, and every queue of the block is empty. It then grants the initial credits. Old responses can
 therefore never reach a restarted host, and credits are never granted twice.
 
 You can read the link state in ``STATUS`` (Registers). Bit 0 is high while
@@ -613,7 +621,11 @@ Registers
 ---------
 
 The AXI4-Lite slave decodes address bits 11:2. Writes take effect at the
-``axi_clk`` edge that completes them. A write or read of an address that is
+``axi_clk`` edge that completes them. The slave raises ``s_axi_awready``
+and ``s_axi_wready`` together for one cycle once it sees both valids, and
+``s_axi_arready`` for one cycle once it sees ``s_axi_arvalid``. A transfer
+whose valids are low again at that edge, as those of a master in reset
+are, is not performed and gets no response. A write or read of an address that is
 not listed gets ``SLVERR`` (``2'b10``) and reads zero. A write to a
 read-only register gets ``OKAY`` and changes nothing. ``s_axi_wstrb`` is
 ignored, and every write writes the whole register.

@@ -171,8 +171,9 @@ and at the one before, so that the ``mc_idle`` sample that it reads was
 taken after the controller took the request.
 
 The DRS staging holds four lines: three for the flit being sent, whose codes
-are all in beat 0, and one being taken. A line frees as its last slot leaves,
-in beats 1, 2 and 3, so the next flit again finds three complete lines. The
+are all in beat 0, and one being taken. A line frees as the beat that
+carries its last slot is written into the outbound skid, in beats 1, 2 and
+3, so the next flit again finds three complete lines. The
 NDR queue has 128 entries in two banks and feeds a window of eight entries in
 flops, from which a flit takes up to six NDR. The window holds the NDRs of the
 flit being sent until its beat 3. From release 1.1 on, the fetch refills it
