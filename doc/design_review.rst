@@ -13,7 +13,9 @@ and R27 are the base-layer fixes of release 2.0, rows R28 to R30 its
 power and clock-tree fixes and rows R31 and R32 its slew and clock-divider
 fixes, each found in a report. Rows R33 to R37 come from the review of the
 plan for release 2.1, a metal-only ECO that adds two ``STATUS`` bits from
-spare cells, and row R38 is a fault of its route found in a run. The status of each test or run
+spare cells, and row R38 is a fault of its route found in a run. Rows R39
+and R40, with R20, are faults at the ports of release 2.1's sources, mended
+in release 3.0. The status of each test or run
 is in :doc:`verification` and in ``runs/``.
 
 .. list-table::
@@ -189,16 +191,17 @@ is in :doc:`verification` and in ``runs/``.
      - bench ``backpressure`` of release 1.1 (:doc:`verification`); the
        weakened merger itself is not a planted fault
    * - R20
-     - The interface says that a flit takes every DRS whose line is
-       complete when its beat 0 leaves. A beat 0 formed while the link
-       holds the previous flit's beat 3 keeps its DRS plan, so a DRS that
-       completes during the hold waits for the next flit, in release 1.0
-       and in 1.1. Release 1.1 tops up the NDR count in the same wait, so
-       the two sets are now fixed at different times.
+     - A beat 0 formed while the link holds the previous flit's beat 3
+       waited in the outbound spare with its DRS plan fixed, so a DRS that
+       completed during the hold went to a later flit while the NDR count
+       was topped up.
      - minor
-     - Open. The interface sentence and the DRS plan are unchanged, and the
-       bench checks DRS order and content but not when a DRS leaves.
-     - none yet; listed in :doc:`release`
+     - A waiting beat 0 is formed again in every cycle, and lines that
+       complete take the DRS places that it left empty
+       (``eco/port_faults.patch``). The interface states when a DRS must
+       be carried.
+     - bench DRS-packing check in every run and its directed cases in
+       ``backpressure`` (:doc:`verification`); :doc:`../runs/31-release-3-0`
    * - R21
      - With release 1.1's flit timing no run reaches the arms of
        ``rtl/credit_pool.sv`` lines 190 and 191 that hold the owed credits
@@ -428,3 +431,30 @@ is in :doc:`verification` and in ``runs/``.
        four attempts, two of them with their old wires kept; 65 nets
        routed in the third build; sign-off ``goals`` with setup and hold
        at 2.0's figures
+   * - R39
+     - The quiet state's exit read the registered ``mc_idle``, which shows
+       the controller before the last request handshake, beside the
+       scheduler's idle flag, which already counts it. With a request
+       taken within a few edges of the rise of ``link_up``, the core left
+       the quiet state while the controller held the request, and its
+       response reached the restarted host.
+     - serious
+     - The exit also needs the scheduler's idle flag one edge earlier
+       (``eco/port_faults.patch``, ``rtl/credit_pool.sv``), so the
+       ``mc_idle`` sample follows the last handshake. The other exit terms
+       (free counts, merger empty, link samples) count nothing that the
+       sample misses.
+     - bench quiet-exit check in every run and the handover sweep in
+       ``link``; :doc:`../runs/31-release-3-0`
+   * - R40
+     - The AXI slave performed and answered a write, and answered a read,
+       one cycle after it had seen the valids, whether or not they were
+       still high at the edge of its readies. A master whose reset falls in
+       between drops them, so a clear, ``WEIGHT`` or ``LIMIT`` write took
+       place without a handshake.
+     - minor
+     - The register writes, the counter clear toggle and both responses
+       take the valids at the completing edge (``eco/port_faults.patch``,
+       ``rtl/axi_registers.sv``).
+     - bench handshake check in every run and the abandoned accesses in
+       ``axi``; :doc:`../runs/31-release-3-0`

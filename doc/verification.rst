@@ -3,15 +3,20 @@ Verification
 
 The testbench (``tb/sigatoka_tb.sv``) drives the block at its ports only and
 checks it against the reference model (``model/sigatoka_reference.sv``). Both
-were written from :doc:`interface`. The bench's host holds the credits that
+were written from :doc:`interface`. The files in ``rtl/``, ``model/`` and
+``tb/`` are release 2.0's. The release is built and checked from a copy in
+``build/source/`` with ``eco/status_bits.patch`` and
+``eco/port_faults.patch`` applied, which change the RTL, the model and the
+bench (Release 2.1 checks and Quiet exit, AXI handshakes and DRS packing,
+below). The bench's host holds the credits that
 the outbound flit headers return and makes them usable 26 cycles after the
 outbound beat 0 that carried them. Its memory-controller model answers reads
 with DRS and writes with NDR from its own memory, and drives ``mc_idle``. Its
 AXI master is clocked by its own divider, which follows ``axi_phase`` as the
 integration notes require.
 
-You run the bench with ``make bench``, which calls
-``signoff run signoff/sigatoka.toml --only lock,design,bench``. Each run is
+You run the bench with ``make bench``, which writes ``build/source/`` and
+calls ``signoff run signoff/sigatoka.toml --only lock,design,bench``. Each run is
 selected by ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
 Runs
@@ -161,13 +166,17 @@ host that sends beyond its credits.
 Coverage and mutants
 --------------------
 
-``make verify`` adds line and branch coverage and the drawn mutants. The
-runs cover 100% of the lines and 99.7% of the branches (295 of 296). The one
-branch not reached is the saturating arm of the NDR count in
-``response_merger`` (more than six NDR unclaimed in the window).
+``make verify`` adds line and branch coverage and the drawn mutants, on
+the release's sources in ``build/source/``. The runs cover 100% of the
+lines (831 of 831) and 99.4% of the branches (317 of 319). The two branches
+not reached are the arms of ``credit_pool`` that floor the owed header and
+data credits at zero (``rtl/credit_pool.sv`` lines 203 and 204 of the
+patched copy, R21). The mutant check caught 29 of 30 mutants over all
+modules and 19 of 20 in control logic. The survivors are mutant 7 and
+mutant 97, below.
 
-The mutant check caught 29 of 30 mutants over all modules and 20 of 20 in
-control logic (``runs/03-mutants.rst``, and the release runs
+On release 1.x's RTL the mutant check caught 29 of 30 mutants over all
+modules and 20 of 20 in control logic (``runs/03-mutants.rst``, and the release runs
 ``runs/19-tree-balance.rst``, ``runs/20-read-enable.rst`` and
 ``runs/21-vt-swap.rst``, the last two on the RTL with the line buffer's
 read at every pick and the scheduler's tail entry loaded at every read). Run 18d caught 28 of 30 (below). The
@@ -339,9 +348,10 @@ Release 2.1 checks
 ------------------
 
 Release 2.1 adds bits 2 and 3 of ``STATUS`` (:doc:`interface`, Link state).
-Its RTL, model and bench changes are ``eco/status_bits.patch``, and ``make
-verify-eco`` runs the bench, coverage and mutants on the patched copy in
-``build/eco2/source/``.
+Its RTL, model and bench changes are ``eco/status_bits.patch``. At
+``e428a76``, ``make verify-eco`` ran the bench, coverage and mutants on
+that patch alone, in ``build/eco2/source/``, and its figures are given
+below.
 
 The model follows both bits from the pins at every core edge. Bit 2 is set
 while the model's core is quiet and ``link_up`` is low, from the fourth edge
@@ -453,6 +463,92 @@ it, so ``d`` must be 13 or less, which is a host that answers within about
 tried in a scratch copy of the bench, with LD 2 held at limit 1 and about
 7,000 generated traffic patterns, and none reached the case. This does not
 prove that no such host can.
+
+Quiet exit, AXI handshakes and DRS packing
+------------------------------------------
+
+``eco/port_faults.patch`` adds three rules to the model and the bench, each
+checked in every run, and a directed case for each in an existing run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 36
+
+   * - Rule
+     - Check in every run
+     - Directed case
+   * - Quiet exit (:doc:`interface`, Link state)
+     - At the first offer of the initial grant after a quiet period,
+       ``mc_idle`` was sampled high at an edge after the last ``mc_req_``
+       handshake and before the offer, with ``link_up`` high after a low.
+       A response taken before that sample is discarded, and the model
+       names one that reaches the host.
+     - ``link``: one Req of LD 2 waits in the output queue while
+       ``link_up`` is low for two edges. The controller takes it from one
+       edge before to six edges after the first edge that samples
+       ``link_up`` high, lowers ``mc_idle`` from the next cycle and answers
+       with a DRS 1 to 4 edges later (32 cases).
+   * - AXI handshakes (:doc:`interface`, Registers)
+     - ``s_axi_bvalid`` and ``s_axi_rvalid`` rise only for a write or read
+       whose handshake took place.
+     - ``axi``: the master enters its reset with ``axi_rst_n`` 0 to 3 core
+       cycles after the slave sees its valids, and drops them at once. A
+       clear of ``ERR_MALFORMED`` that did not complete leaves the count,
+       and abandoned writes of ``WEIGHT`` and ``LIMIT`` must not change the
+       scheduler's order between LD 0 and LD 1.
+   * - DRS packing (:doc:`interface`, Outbound flits)
+     - At the first offer of each beat 0, the flit carries every DRS taken
+       two or more edges earlier, up to three, and none taken later than an
+       edge earlier.
+     - ``backpressure``, at its start: beat 3 of a flit with one DRS is
+       held for 2 to 40 edges while DRS arrive in 11 patterns, so that the
+       next beat 0 waits behind it.
+
+The rules fail on release 2.1's RTL (``eco/status_bits.patch`` alone) and
+pass on the release's, both under ``signoff run --only design,bench``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Run
+     - Release 2.1 RTL
+     - First failing line
+   * - ``link``
+     - FAIL
+     - ``ERROR [2576] initial grant first offered after edge 2576, but
+       mc_idle was not sampled high with link_up high between the last
+       request handshake at edge 2573 and that edge``, then the DRS taken
+       at edge 2575 named as one that had to be discarded
+   * - ``axi``
+     - FAIL
+     - ``ERROR [2380] BVALID rose before AXI edge 1190, but no write
+       handshake waits for a response``, and ``ERR_MALFORMED after a clear
+       with the AXI reset 0 core cycles after its valids were seen reads
+       00000000, expected 00000002``
+   * - ``backpressure``
+     - FAIL
+     - ``ERROR [53] flit first offered after edge 49 carried 1 DRS, but 2
+       had been taken two or more edges before``, in 10 of the 11 patterns
+   * - ``random``
+     - FAIL
+     - ``ERROR [136] flit first offered after edge 130 carried 2 DRS, but 3
+       had been taken two or more edges before``
+
+The other eight runs pass on both. A handover one edge before the rise of
+``link_up`` does not show the fault of release 2.1, and neither does a DRS
+latency of 1, since ``mc_idle`` is high again before the grant. The cases
+run 165,343 core cycles in all, 1.8% more than release 2.1's bench. The
+master drops its valids in a reset only in the directed cases, and the
+``WEIGHT`` and ``LIMIT`` writes are seen only through the scheduler's order.
+
+The ``workload`` run stops with ``read backlog not issued`` when it is
+given ``+seed=3`` or ``+seed=4`` (a scratch run of the bench binary), on
+release 2.1's RTL and on the release's alike. Its 960 held reads are spread
+over the LDs at random, and one LD then holds more than its in-flight limit
+of 255, which the held reads never return. Sign-off runs it with its
+default seed, which keeps every LD below the limit. This reading was not
+checked by counting the reads of each LD.
 
 Planted faults
 --------------

@@ -104,15 +104,14 @@ also needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants` on the sources (`make verify`) and on release 2.1's patched copy (`make verify-eco`), the flow through global placement, `signoff run --early` on the placed database, and `scripts/check_placed.py` |
+| `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants` on the release's sources (`make verify`), the flow through global placement, `signoff run --early` on the placed database, and `scripts/check_placed.py` |
+| `make source` | The release's sources in `build/source/`: `rtl/`, `model/` and `tb/` with `eco/status_bits.patch` and `eco/port_faults.patch` applied (`eco/prepare_source.py`), with their own `design.json`; every target that reads the sources makes it first |
 | `make bench` | The testbench under `signoff` |
+| `make verify` | Bench, coverage and mutants on the release's sources |
 | `make model` | The two Murphi models (outside CI) |
-| `make flow-place` | Synthesis through global placement, with the pins placed where release 1.1 has them (`flow/footprint_1_1.def`) |
+| `make flow-place` | Synthesis of the release's sources through global placement, with the pins placed where release 1.1 has them (`flow/footprint_1_1.def`) |
 | `make backend` | Scan chains, clock trees (functional and shift), global and detailed routing, the timing ECO and two further ECO rounds on routed parasitics, each routing only the nets it changed, a threshold-voltage swap for setup and one for power on the last routed database, which change no wire, a last slew repair that routes the nets it changed, fill, GDS and views (`flow/backend.mk`), about two hours on 12 threads; each ECO stage and the final one are timed in both modes at slow and fast and stop the build if a met class regresses |
-| `make signoff` | Release 2.0's back end to GDS and views, its final timing comparison, the full `signoff run signoff/sigatoka.toml` with `SIGNOFF_FLAGS` (for example `--record`), `make checks-final` and `make compare`; then release 2.1's ECO on 2.0's final database (`make eco`), its timing comparison with 2.0, `signoff run signoff/sigatoka_eco2.toml`, `make checks-eco` and `make eco-compare`. Every check runs, and the target fails at the end if one of them failed |
-| `make verify-eco` | Bench, coverage and mutants on release 2.1's sources, a copy of `rtl/`, `model/` and `tb/` with `eco/status_bits.patch` applied in `build/eco2/source/` |
-| `make eco` | Release 2.1 on 2.0's final database (`eco/eco.mk`): the difference of the patched RTL's synthesis (`eco/find_changed_endpoints.py`), 2.0's near-critical nets, the map onto spare cells (`eco/stage_map.py`, `eco/status_bits.map`), the route of the changed nets (`eco/stage_route.py`), the final stage, GDS and views; `make eco-views-commit` copies the views into `views/2.1/` |
-| `make checks-eco` | The project's checks on 2.1's final database, `check_placed.py` with the ECO's list of used spares, and the GDS layers against 2.0's (`scripts/compare_gds_layers.py`) |
+| `make signoff` | The back end to GDS and views, the final timing comparison, the full `signoff run signoff/sigatoka.toml` with `SIGNOFF_FLAGS` (for example `--record`), `make checks-final` and `make compare`. Every check runs, and the target fails at the end if one of them failed |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF with setup, hold and clock-to-output arcs at the AXI ports related to `clk` (`flow/stage_views.tcl`, `constraints/views_axi.sdc`), netlist, SPEF and the SDC of both modes, with headed copies for review; `make views-commit` copies those into `views/`, which sign-off's `rebuilt` check compares |
 | `make layout-picture` | The layout picture (`doc/images/routed.png`), from the final DEF |
 | `make checks` | The project's own checks: SLVT share, utilization, four-state reset, clock tree, clock slew, scan flush |
