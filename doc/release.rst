@@ -9,8 +9,8 @@ commit. Since main carries 1.1's function in its sources and no longer
 holds the ECO build of 1.1, releases 1.0 and 1.1 are rebuilt from their
 own commits, each in a clone that stands in a folder of its own, as below.
 
-Release 2.1 (built, release run not yet made)
----------------------------------------------
+Release 2.1 (built on a copy of 2.0's release build, no release run)
+--------------------------------------------------------------------
 
 Release 2.1 adds bits 2 and 3 of ``STATUS`` (``link_up`` low since the core
 became quiet, and ``mc_idle`` as last sampled) to release 2.0 as a
@@ -116,8 +116,13 @@ layer or a moved cell (``make check-gds-layers-case``).
 Building release 2.1
 ~~~~~~~~~~~~~~~~~~~~
 
-From a clean clone of main, with an empty ``build/`` and ``HOME`` and the
-tools of the README installed:
+Release 2.1's ECO flow (``eco/eco.mk``, ``eco/stage_map.py``,
+``eco/status_bits.map``, ``eco/stage_route.py``, ``eco/stage_final.tcl``
+and the scripts beside them, with ``signoff/sigatoka_eco2.toml``) stays in
+the tree but is no longer part of the build or of CI. It runs at commit
+``e428a76``, whose ``make signoff`` builds 2.0 and then 2.1. From a clean
+clone of that commit, with an empty ``build/`` and ``HOME`` and the tools
+of the README installed:
 
 .. code-block:: sh
 
@@ -127,8 +132,7 @@ tools of the README installed:
 
 The first builds 2.0 and 2.1 and records both sign-offs in
 ``runs/signoff.csv``, which the ``--release`` runs' ``record`` checks read.
-Release 2.0's rows stay as recorded at ``f0b496c`` unless a recorded run
-writes them again.
+This release run has not been made.
 
 Release 2.0
 -----------
@@ -292,8 +296,9 @@ What stays open
 Building release 2.0
 ~~~~~~~~~~~~~~~~~~~~
 
-From a clean clone of main, with an empty ``build/`` and ``HOME`` and the
-tools of the README installed:
+From a clean clone of ``f0b496c`` (or of ``e428a76``, whose ``make
+signoff`` builds 2.1 after it), with an empty ``build/`` and ``HOME`` and
+the tools of the README installed:
 
 .. code-block:: sh
 

@@ -294,3 +294,47 @@ proc repair_clock_pin_slew {threshold min_distance master_name prefix} {
     }
     return $added
 }
+
+# Copy a SPEF without the nets named in a dict, so that those nets keep
+# the parasitics that the timer had before it was read
+proc write_spef_without {source target names} {
+    set input [open $source r]
+    set output [open $target.tmp w]
+    set index [dict create]
+    set dropped 0
+    set skipping 0
+    set in_map 0
+    while {[gets $input line] >= 0} {
+        if {$skipping} {
+            if {[string match "\*END*" $line]} {
+                set skipping 0
+            }
+            continue
+        }
+        if {[string match "\*NAME_MAP*" $line]} {
+            set in_map 1
+        } elseif {$in_map && [string match "\*D_NET *" $line]} {
+            set in_map 0
+        }
+        if {$in_map && [regexp {^\*([0-9]+) (.+)$} $line -> number name]} {
+            regsub -all {\\(.)} $name {\1} name
+            if {[dict exists $names $name]} {
+                dict set index "*$number" 1
+            }
+        } elseif {[regexp {^\*D_NET (\S+) } $line -> key]} {
+            set plain $key
+            regsub -all {\\(.)} $plain {\1} plain
+            if {[dict exists $index $key] || [dict exists $names $plain]} {
+                set skipping 1
+                incr dropped
+                continue
+            }
+        }
+        puts $output $line
+    }
+    close $input
+    close $output
+    file rename -force $target.tmp $target
+    puts "write_spef_without: $dropped of [dict size $names] nets left out of [file tail $target]"
+    return $dropped
+}

@@ -18,8 +18,21 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set reports $::env(BACKEND_REPORTS)
 set routed $::env(BACKEND_ECO_ROUTED)
 set output $::env(BACKEND_ECO_OUTPUT)
+
+# Time the nets that this round routes again on the placement estimate,
+# not on their old wires. A flop sized for slew took a 23 fF detour to a
+# 6 fF route, and the endpoints behind it lost 65 ps of hold at FF
+# (runs/31-release-3-0.rst). The other nets keep their routed parasitics.
+set record [file join $reports ${routed}_netlist.txt]
+set routed_again [dict create]
+foreach net [nets_changed_since $record] {
+    dict set routed_again [$net getName] 1
+}
+set kept_spef [file join $reports ${output}_kept.spef]
+write_spef_without [file join $reports $routed.spef] $kept_spef $routed_again
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner [file join $reports $routed.spef]
+    read_spef -corner $corner $kept_spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -59,7 +72,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 foreach {layer adjustment} $::env(BACKEND_LAYER_ADJUSTMENT) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-set rerouted [route_changed_nets [file join $reports ${routed}_netlist.txt] [file join $reports ${output}_congestion.rpt]]
+set rerouted [route_changed_nets $record [file join $reports ${output}_congestion.rpt]]
 puts "eco_round: $rerouted nets routed again"
 detailed_route -output_drc [file join $reports ${output}_drc.rpt] -drc_report_iter_step 5 \
     -droute_end_iter $::env(BACKEND_ROUTE_ITERATIONS) -verbose 1
