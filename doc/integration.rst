@@ -7,20 +7,22 @@ and the chip connects to it through bumps on M9. The ports and registers are
 specified in :doc:`interface`. This page gives what you must provide around
 the block and what its views show.
 
-Release 2.1's views are in ``views/2.1/`` (Release 2.1 below). The views in ``views/`` are release 2.0's (``f0b496c``), built from the
-final database of its sixth build (``runs/28-release-2-0-slew.rst``); the
-release run's sign-off found them equal to the views that it built
-(``rebuilt``, 6 of 6), and its final database is equal to the sixth
-build's byte for byte. Release 1.1's views are in
-``views/1.1/``, and release 1.0's are ``views/`` at ``d2b94c7``. Release
-2.0 keeps 1.1's outline, pins, pin order, layers, bumps and power pins.
-What changes for the chip is in Release 2.0 below, with 2.0's figures;
-every other figure on this page is release 1.0's or 1.1's, as marked. A
-figure marked "run 21" comes from that run's sign-off, own checks or
-views. A figure marked "run 19" was read on the build of
-``runs/19-tree-balance.rst`` and not read again for run 21, and a figure
-marked "final run" on the final database of ``runs/17-closure.rst``;
-placement and routing differ, so each stands as that run's figure only.
+The views in ``views/`` are release 3.0's, built from the final database of
+``runs/31-release-3-0.rst``, whose sign-off found them equal to the views
+that it built (``rebuilt``, 6 of 6). Release 3.0 is not signed off: it
+misses the power goal (:doc:`release`). The signed-off release 2.0's views
+are ``views/`` at ``f0b496c``, release 2.1's are in ``views/2.1/``,
+release 1.1's in ``views/1.1/``, and release 1.0's are ``views/`` at
+``d2b94c7``. Every release keeps 1.1's outline, pins, pin order, layers,
+bumps and power pins, and ``views/sigatoka.lef`` is unchanged since 2.0.
+What changes for the chip is in Release 3.0 below, with 3.0's figures;
+the sections on releases 2.1 and 2.0 keep theirs, and every other figure
+on this page is release 1.0's or 1.1's, as marked. A figure marked "run
+21" comes from that run's sign-off, own checks or views. A figure marked
+"run 19" was read on the build of ``runs/19-tree-balance.rst`` and not
+read again for run 21, and a figure marked "final run" on the final
+database of ``runs/17-closure.rst``; placement and routing differ, so
+each stands as that run's figure only.
 
 .. list-table:: Views
    :header-rows: 1
@@ -50,6 +52,64 @@ placement and routing differ, so each stands as that run's figure only.
 ``make views-commit`` copies the reviewed views into ``views/``, each headed
 with the target that made it, and sign-off compares them with the last build
 (``[[rebuilt]]``).
+
+Release 3.0
+-----------
+
+Release 3.0 has release 2.1's ``STATUS`` bits (Release 2.1 below) and
+mends three behaviours at the ports (:doc:`interface`): the quiet state's
+exit waits for an ``mc_idle`` sample taken after the last request
+handshake, an AXI transfer whose valids are low at the edge of the
+readies is neither performed nor answered, and a flit carries every DRS
+taken two or more edges before its beat 0 is first offered, up to three.
+It is a new base layer, so every cell and wire differs from 2.0's and
+2.1's, and its figures are those of the sign-off and ``make
+checks-final`` of ``runs/31-release-3-0.rst``:
+
+- Clock arrival after the ``clk`` pin, with the port budgets counted from
+  the means. The block's own port registers sit within 24.5 ps of the
+  mean at SS (6,221 registers; 50 ps allowed), the AXI port registers
+  within 2.3 ps (104 registers).
+
+  .. list-table:: Clock arrival after the block's clock pin, ps (3.0)
+     :header-rows: 1
+
+     * - Corner
+       - Liberty ``min_clock_tree_path``, rise
+       - Liberty ``max_clock_tree_path``, rise
+       - ``core_clk`` mean
+       - ``axi_clk`` mean
+       - ``scan_clk`` mean after ``scan_clk``, shift
+     * - SS
+       - 50.8
+       - 307.8
+       - 271.7
+       - 259.0
+       - 347.6
+     * - TT
+       - 38.8
+       - 252.9
+       - 218.8
+       - 185.3
+       - 268.5
+     * - FF
+       - 32.5
+       - 224.6
+       - 191.0
+       - 144.8
+       - 226.1
+
+  The falling-edge figures of ``max_clock_tree_path`` are 334.6, 274.6
+  and 243.2 ps. The core clock pins, register files included, run from
+  253.6 to 314.9 ps at SS (61.3 ps of skew), the AXI clock pins from
+  265.7 to 270.5 ps.
+- Power at the workload is 64.3 mW (TT, functional mode): 8.93 mW in the
+  clock network, 11.64 mW in registers, 17.05 mW in logic and 26.68 mW in
+  the register files' fixed figure. Static IR drop at 1.25 times that
+  power is 1.69% on VDD and 2.13% on VSS, against 3%.
+- 720 spare cells stand in the logic area, all unused (Spare cells
+  below). The scan chains are 16 chains of 857 or 858 flops of 3.0's
+  netlist, so test patterns must be generated from it.
 
 Release 2.1
 -----------

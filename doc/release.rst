@@ -2,12 +2,99 @@ Releases
 ========
 
 The signed-off release is 2.0, built from a clean clone of ``f0b496c``
-(:doc:`../runs/28-release-2-0-slew`). Release 2.1, a metal-only change of
-2.0, is built and signed off on a copy of 2.0's release build, and its
-release run is still to be made (Release 2.1 below). Release 1.1 stays available from its
-commit. Since main carries 1.1's function in its sources and no longer
-holds the ECO build of 1.1, releases 1.0 and 1.1 are rebuilt from their
-own commits, each in a clone that stands in a folder of its own, as below.
+(:doc:`../runs/28-release-2-0-slew`). Main builds release 3.0, whose
+sign-off misses the power goal and which is not signed off (Release 3.0
+below). Release 2.1, a metal-only change of 2.0, is built and signed off
+on a copy of 2.0's release build, and no release run of it was made.
+Releases 2.1, 2.0, 1.1 and 1.0 are rebuilt from their own commits, each in
+a clone that stands in a folder of its own, as below.
+
+Release 3.0
+-----------
+
+Release 3.0 is release 2.1's function with three faults at the ports
+mended (:doc:`design_review`, R39, R40 and R20), built as a new base layer
+from the patched sources in release 1.1's footprint. The mends need more
+logic than the spare cells hold, so 3.0 is a new run of the whole flow,
+not a metal-only change of 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Change
+     - What the block does now
+   * - Quiet state's exit (R39)
+     - The core leaves the quiet state only on an ``mc_idle`` sample
+       taken after the last ``mc_req_`` handshake, so a response to a
+       request taken around the rise of ``link_up`` is discarded and
+       never reaches the restarted host.
+   * - AXI handshakes (R40)
+     - A write or read whose valids are low at the edge of the slave's
+       readies, as a master's are in its reset, is not performed and gets
+       no response.
+   * - DRS plan of a waiting beat 0 (R20)
+     - A flit carries every DRS taken two or more edges before its beat 0
+       is first offered, up to three, also when beat 0 waits behind a held
+       beat 3.
+
+Every port, pin, register and figure of the interface is release 2.1's
+otherwise. The sources are ``rtl/``, ``model/`` and ``tb/`` with
+``eco/status_bits.patch`` and ``eco/port_faults.patch``, and the sign-off
+configuration is ``signoff/sigatoka.toml`` with release 2.0's goals. The
+build is in :doc:`../runs/31-release-3-0`.
+
+What is built
+~~~~~~~~~~~~~
+
+In :doc:`../runs/31-release-3-0`, ``make signoff THREADS=12
+SIGNOFF_FLAGS=--record`` reached GDS and views with every stage's timing
+guard passed, and its recorded sign-off ended::
+
+    SIGNOFF FAIL sigatoka (not signed off): 30 passed; failed: goals; not applicable: antenna, levels, record
+
+``goals`` failed on power alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - Bound
+     - Release 3.0
+     - Release 2.0
+   * - ``power_mw``
+     - at most 64.0
+     - 64.307 (missed)
+     - 63.689
+   * - ``cell_area_um2``
+     - at most 9,400
+     - 9,061.0
+     - 8,940.5
+   * - ``setup_slack_ns``
+     - at least 0.0025
+     - 0.021944
+     - 0.021701
+   * - ``hold_slack_ns``
+     - at least 0.00229
+     - 0.004494
+     - 0.004865
+   * - ``bench_headers8_requests_per_cycle``
+     - at least 0.798
+     - 0.798
+     - 0.798
+
+The row stands in ``signoff/pending`` with its cause, so a sign-off of
+that build ends SIGNOFF OPEN. ``make checks-final`` and ``make compare``
+passed. The views in ``views/`` are 3.0's, and ``views/sigatoka.lef`` is
+2.0's unchanged, so the outline, pins and power pins are 2.0's.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- The power goal, 64.31 mW against at most 64.0 (README, Open items).
+- No ``--release`` run and no release run from a clean clone of 3.0.
+- Mutants 7 and 97 survive, R21's two branches are not reached, and the
+  starting utilization is 47.39% against 48% (:doc:`verification`).
 
 Release 2.1 (built on a copy of 2.0's release build, no release run)
 --------------------------------------------------------------------

@@ -378,6 +378,24 @@ named. A dash means that the stage does not give the figure.
      - 0
      - 0; DRC, LVS and routing passed
      - 8,940.5
+   * - :doc:`31-release-3-0`, first build of release 3.0
+     - work tree at ``479698d``
+     - synthesis to ``5_eco3``; stopped by the guard of ``5_eco2_route`` (hold at FF)
+     - +15.8 (flow, SS)
+     - 0
+     - -1.2 (flow, FF, 5 endpoints)
+     - 0
+     - 0 router violations
+     - 8,823.0 (``5_grt``)
+   * - :doc:`31-release-3-0`, second build of release 3.0
+     - work tree at ``d331adf``, from ``5_eco2``
+     - ECO rounds, slew passes, GDS, views, recorded sign-off (FAIL: goals, power 64.31 mW), own checks (PASS)
+     - +21.944 (sign-off)
+     - 0
+     - +4.494 (sign-off, FF, both modes)
+     - 0
+     - 0; DRC, LVS and routing passed
+     - 9,061.0
 
 Read-only records: :doc:`30-vdd-worst-point` (release 2.0's worst VDD
 point).
