@@ -31,8 +31,9 @@ Main builds release **3.0**: release 2.1's function (`STATUS` bits 2 and
 limit and every goal but power: the recorded sign-off ended `SIGNOFF FAIL
 sigatoka (not signed off): 30 passed; failed: goals` on 64.31 mW at the
 workload against the goal of at most 64.0 mW. That row stands in
-`signoff/pending`, so sign-off of that build ends SIGNOFF OPEN, and **3.0
-is not signed off**. No `--release` run and no clean-clone release run of
+`signoff/pending`, and a sign-off of that build with it ended `SIGNOFF
+OPEN sigatoka (not signed off): 31 passed; open: goals`, with `record` 22
+of 22. **3.0 is not signed off.** No `--release` run and no clean-clone release run of
 3.0 have been made.
 
 ## Targets
