@@ -41,6 +41,12 @@ BACKEND_ECO_SCAN_IN_HOLD_MARGIN ?= 40
 # (runs/18-guided-eco.rst).
 BACKEND_ECO_ROUND_SLEW_MARGIN ?= 20
 BACKEND_ECO_ROUND_SETUP_MARGIN ?= 25
+# Hold slack (ps at FF) that a round's route stage checks on its own new
+# route; endpoints under it take delay cells and their nets are routed once
+# more. Sign-off's goal is 2.29 ps, the power stage may give 0.5 ps of the
+# worst hold slack, and the further 1.2 ps is the miss that a net's new
+# route left in run 31's first build (runs/31-release-3-0.rst)
+BACKEND_ECO_ROUTE_HOLD_FLOOR ?= 4
 # Core clock-tree targets at SS (ps), which bound the useful skew that the
 # ECO gives register files and clock gates (scripts/clock_tree.py checks them)
 BACKEND_CORE_INSERTION_TARGET ?= 350
@@ -194,7 +200,7 @@ backend_extra_$(1) := $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/eco_round_procs.tcl
 backend_input_$(1)_route := $(BACKEND_DB)/$(1).odb
 backend_script_$(1)_route := $(FLOW_DIR)/stage_eco_round_route.tcl
 backend_vars_$(1)_route := $(backend_round_vars) BACKEND_ECO_INPUT=$(1) BACKEND_ECO_ROUTED=$(backend_routed_$(1)) \
-	BACKEND_ECO_OUTPUT=$(1)_route
+	BACKEND_ECO_OUTPUT=$(1)_route BACKEND_ECO_ROUTE_HOLD_FLOOR=$(BACKEND_ECO_ROUTE_HOLD_FLOOR)
 backend_extra_$(1)_route := $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/eco_round_procs.tcl
 endef
 $(foreach round,5_eco2 5_eco3,$(eval $(call backend_round,$(round))))

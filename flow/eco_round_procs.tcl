@@ -295,46 +295,69 @@ proc repair_clock_pin_slew {threshold min_distance master_name prefix} {
     return $added
 }
 
-# Copy a SPEF without the nets named in a dict, so that those nets keep
-# the parasitics that the timer had before it was read
-proc write_spef_without {source target names} {
-    set input [open $source r]
-    set output [open $target.tmp w]
-    set index [dict create]
-    set dropped 0
-    set skipping 0
-    set in_map 0
-    while {[gets $input line] >= 0} {
-        if {$skipping} {
-            if {[string match "\*END*" $line]} {
-                set skipping 0
-            }
+# Number of violations in a detailed router's report
+proc count_route_markers {report} {
+    set markers 0
+    set channel [open $report r]
+    foreach line [split [read $channel] "\n"] {
+        if {[string match "violation type:*" $line]} {
+            incr markers
+        }
+    }
+    close $channel
+    return $markers
+}
+
+# Check hold at the fast corner on a route just made, from its own
+# extraction, and put delay cells ahead of each core_clk endpoint under
+# floor (ps) until it reaches margin (scan_margin at a scan input), as the
+# repair before the route does. The database must be saved before: the
+# extraction drops the detailed router's patches from the database in
+# memory (flow/extract_spef.tcl), and a caller that adds cells routes every
+# net again. The record of the routed netlist is written for that route.
+# Returns the number of delay cells added.
+proc repair_routed_hold {output floor margin scan_margin} {
+    set reports $::env(BACKEND_REPORTS)
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef [file join $reports ${output}_check.spef]
+    write_spef $spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+    set ends {}
+    set ports 0
+    foreach path_end [find_timing_paths -path_group core_clk -corner fast -path_delay min -slack_max $floor \
+            -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set endpoint [get_property $path_end endpoint]
+        set slack [get_property $path_end slack]
+        set pin [sta::sta_to_db_pin $endpoint]
+        if {$pin == "NULL"} {
+            puts [format "repair_routed_hold: port %s %.1f ps, left alone" [get_full_name $endpoint] $slack]
+            incr ports
             continue
         }
-        if {[string match "\*NAME_MAP*" $line]} {
-            set in_map 1
-        } elseif {$in_map && [string match "\*D_NET *" $line]} {
-            set in_map 0
-        }
-        if {$in_map && [regexp {^\*([0-9]+) (.+)$} $line -> number name]} {
-            regsub -all {\\(.)} $name {\1} name
-            if {[dict exists $names $name]} {
-                dict set index "*$number" 1
-            }
-        } elseif {[regexp {^\*D_NET (\S+) } $line -> key]} {
-            set plain $key
-            regsub -all {\\(.)} $plain {\1} plain
-            if {[dict exists $index $key] || [dict exists $names $plain]} {
-                set skipping 1
-                incr dropped
-                continue
-            }
-        }
-        puts $output $line
+        lappend ends [$pin getName]
+        puts [format "repair_routed_hold: %s %.1f ps" [$pin getName] $slack]
     }
-    close $input
-    close $output
-    file rename -force $target.tmp $target
-    puts "write_spef_without: $dropped of [dict size $names] nets left out of [file tail $target]"
-    return $dropped
+    set ends [lsort -unique $ends]
+    puts "repair_routed_hold: [llength $ends] core_clk endpoints and $ports ports under $floor ps of hold at the fast corner on the new route"
+    if {![llength $ends]} {
+        return 0
+    }
+    write_netlist_record [file join $reports ${output}_routed_netlist.txt]
+    set before [instance_masters]
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    set added 0
+    foreach endpoint $ends {
+        set endpoint_margin [expr {[string match */SI $endpoint] ? $scan_margin : $margin}]
+        incr added [delay_data_pin_for_hold $endpoint $endpoint_margin ${output}_route_hold_delay]
+    }
+    set_dont_use $::env(DONT_USE_CELLS)
+    lassign [clock_slack core_clk fast min] wns tns
+    puts [format "summary: %s, %d delay cells after the route, core_clk_hold_fast %.1f/%.1f" $output $added $wns $tns]
+    if {$added > 0} {
+        legalize_new_cells $before
+    }
+    return $added
 }

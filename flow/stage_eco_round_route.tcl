@@ -8,6 +8,8 @@
 # latency at the fast corner too (runs/16-signoff.rst). The delay cells go
 # ahead of the endpoint's pin, where the new net is short and the old net
 # keeps its wire, so that the repair is timed on figures that routing keeps.
+# The stage then extracts its new route and checks hold on it
+# (repair_routed_hold in flow/eco_round_procs.tcl).
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/backend_procs.tcl
 source $::env(FLOW_DIR)/eco_procs.tcl
@@ -19,20 +21,17 @@ set reports $::env(BACKEND_REPORTS)
 set routed $::env(BACKEND_ECO_ROUTED)
 set output $::env(BACKEND_ECO_OUTPUT)
 
-# Time the nets that this round routes again on the placement estimate,
-# not on their old wires. A flop sized for slew took a 23 fF detour to a
-# 6 fF route, and the endpoints behind it lost 65 ps of hold at FF
-# (runs/31-release-3-0.rst). The other nets keep their routed parasitics.
+# Time the repair on the routed parasitics of the stage before. A net that
+# this round routes again keeps its old wire's figures, and a new net has
+# none. In run 31 the placement estimate of the nets routed again gave
+# 1.1 fF to a flop's QN net whose old wire had 30.4 fF and whose new route
+# had 25.0 fF; timed so, the repair added 1,330 delay cells where the old
+# wires asked for 87. A new route can still lose a detour (23.3 fF to
+# 6.4 fF at another such net, -1.2 ps of hold): the check after the route
+# below repairs that case on the route itself (runs/31-release-3-0.rst).
 set record [file join $reports ${routed}_netlist.txt]
-set routed_again [dict create]
-foreach net [nets_changed_since $record] {
-    dict set routed_again [$net getName] 1
-}
-set kept_spef [file join $reports ${output}_kept.spef]
-write_spef_without [file join $reports $routed.spef] $kept_spef $routed_again
-estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $kept_spef
+    read_spef -corner $corner [file join $reports $routed.spef]
 }
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -76,13 +75,18 @@ set rerouted [route_changed_nets $record [file join $reports ${output}_congestio
 puts "eco_round: $rerouted nets routed again"
 detailed_route -output_drc [file join $reports ${output}_drc.rpt] -drc_report_iter_step 5 \
     -droute_end_iter $::env(BACKEND_ROUTE_ITERATIONS) -verbose 1
-set markers 0
-set channel [open [file join $reports ${output}_drc.rpt] r]
-foreach line [split [read $channel] "\n"] {
-    if {[string match "violation type:*" $line]} {
-        incr markers
-    }
-}
-close $channel
-puts "eco_round: $markers violations left"
+puts "eco_round: [count_route_markers [file join $reports ${output}_drc.rpt]] violations left"
 save_stage $output
+
+# Hold at the fast corner on the new route, and a second route where
+# endpoints are under the floor
+set floor $::env(BACKEND_ECO_ROUTE_HOLD_FLOOR)
+set route_delays [repair_routed_hold $output $floor $margin $::env(BACKEND_ECO_SCAN_HOLD_MARGIN)]
+if {$route_delays > 0} {
+    set rerouted [route_changed_nets [file join $reports ${output}_routed_netlist.txt] [file join $reports ${output}_congestion2.rpt]]
+    puts "eco_round: $rerouted nets routed again after the hold check"
+    detailed_route -output_drc [file join $reports ${output}_drc.rpt] -drc_report_iter_step 5 \
+        -droute_end_iter $::env(BACKEND_ROUTE_ITERATIONS) -verbose 1
+    puts "eco_round: [count_route_markers [file join $reports ${output}_drc.rpt]] violations left"
+    save_stage $output
+}
