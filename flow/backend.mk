@@ -211,7 +211,7 @@ backend_script_5_eco_vt := $(FLOW_DIR)/stage_eco_vt.tcl
 backend_vars_5_eco_vt := BACKEND_ECO_INPUT=5_eco3_route BACKEND_ECO_OUTPUT=5_eco_vt \
 	BACKEND_ECO_VT_SETUP_MARGIN=$(BACKEND_ECO_VT_SETUP_MARGIN) BACKEND_ECO_VT_HOLD_GUARD=$(BACKEND_ECO_VT_HOLD_GUARD) \
 	BACKEND_ECO_VT_SPEF=$(BACKEND_REPORTS)/5_eco3_route.spef
-# Power recovery on the same routed database: LVT cells with setup slack to
+# Power recovery on the same routed database: LVT and SLVT cells with setup slack to
 # spare at SS take their RVT twin, which keeps every wire
 # (flow/stage_eco_power.tcl, runs/27-release-2-0-power.rst)
 backend_input_5_eco_power := $(BACKEND_DB)/5_eco_vt.odb

@@ -1,22 +1,28 @@
-# Power recovery on the routed database (BACKEND_ECO_INPUT): LVT logic cells
-# and registers whose paths keep setup slack to spare at the slow corner take
-# their RVT twin, which draws less internal power (the kit's TT tables give
-# an RVT SDFHx1 about 14% less than the LVT one). As in
-# flow/stage_eco_vt.tcl, ASAP7's LVT, RVT and SLVT cells of one name share
-# their outline and every metal shape, so the swap keeps every wire and needs
-# neither legalization nor a new route.
+# Power recovery on the routed database (BACKEND_ECO_INPUT): LVT and SLVT
+# logic cells and registers whose paths keep setup slack to spare at the slow
+# corner take their RVT twin, which draws less internal power (the kit's TT
+# tables give an RVT SDFHx1 about 14% less than the LVT one, and an RVT
+# NAND2xp5 about a third of the SLVT one's table average). In release 3.0's
+# second build the SLVT cells outside the clock tree drew 4.4 mW of the
+# standard cells' 37.9 mW in sign-off's instance power, and this stage left
+# them alone; on that build's database 1,854 of them found slack to spare,
+# for 0.23 mW less on its final netlist with the workload's activity
+# (runs/31-release-3-0.rst). As in flow/stage_eco_vt.tcl, ASAP7's LVT, RVT
+# and SLVT cells of one name share their outline and every metal shape, so
+# the swap keeps every wire and needs neither legalization nor a new route.
 #
 # Left as they are: clock gates and clock-tree buffers, every cell that drives
 # a clock net or makes a generated clock, the registers beside the port
-# budgets' reference pins, the spare cells, and SLVT cells (which the setup swap chose). Cells are swapped
-# in tiers of falling slack. After each tier, every endpoint under the setup
-# floor at the slow corner, and every endpoint under the hold floor at the
-# fast corner, has the swapped cells that can move its worst path put back
-# (an RVT flop's hold time is up to 7 ps longer at FF in the kit's tables),
-# and so has every swapped cell whose output slew passes the slew guard.
-# The session loads both corners, as flow/stage_eco_vt.tcl does; the divided
-# AXI clock then takes the slow latency at the fast corner too, which can
-# only make the hold floor stricter there.
+# budgets' reference pins, and the spare cells. The cells that the setup
+# swap made SLVT sit on paths under its 15 ps margin, below every tier. Cells
+# are swapped in tiers of falling slack. After each tier, every endpoint under
+# the setup floor at the slow corner, and every endpoint under the hold floor
+# at the fast corner, has the swapped cells that can move its worst path put
+# back (an RVT flop's hold time is up to 7 ps longer at FF in the kit's
+# tables), and so has every swapped cell whose output slew passes the slew
+# guard. The session loads both corners, as flow/stage_eco_vt.tcl does; the
+# divided AXI clock then takes the slow latency at the fast corner too, which
+# can only make the hold floor stricter there.
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/backend_procs.tcl
 
@@ -183,13 +189,13 @@ if {![dict size $generator_cells]} {
 }
 puts "eco_power: [dict size $generator_cells] cells make the generated clocks: [lsort [dict keys $generator_cells]]"
 
-# Candidates: LVT cells with an RVT twin, each {name cell old_master twin}
+# Candidates: LVT and SLVT cells with an RVT twin, each {name cell old_master twin}
 set candidates {}
 set left 0
 foreach cell [get_cells *] {
     set name [get_full_name $cell]
     set master [get_property $cell ref_name]
-    if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} {
+    if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base flavour]} {
         continue
     }
     if {[regexp {^(ICG|TAP|FILL|DECAP|TIE)} $base] || [string match spare_* $name] \
@@ -205,7 +211,7 @@ foreach cell [get_cells *] {
     }
     lappend candidates [list $name $cell [lindex [get_lib_cells */$master] 0] [lindex $twin 0] $master]
 }
-puts "eco_power: [llength $candidates] LVT cells are candidates, $left LVT cells stay"
+puts "eco_power: [llength $candidates] LVT and SLVT cells are candidates, $left stay"
 
 set setup_before [worst_slack slow max]
 set hold_before [worst_slack fast min]
