@@ -91,8 +91,8 @@ route took two clock gate enables from +15.0 to -2.0 ps.
 Release run
 -----------
 
-The release run was made from a clean clone of commit ``97f6d4d`` in
-``/var/cache/sigatoka/release``, with an empty ``build/`` and an empty
+The release run was made from a clean clone of commit ``97f6d4d`` in a
+folder of its own, with an empty ``build/`` and an empty
 ``HOME``: ``make signoff THREADS=12 SIGNOFF_FLAGS="--release --record"``.
 Synthesis, the floorplan and placement took 10 minutes, the back end to
 GDS and views two hours at 12 threads. Its clock tree stage and global

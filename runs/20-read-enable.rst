@@ -108,7 +108,7 @@ Release run, first build
 ------------------------
 
 A clean clone of ``d61af04`` (the two RTL changes and the ECO changes
-above) in ``/work/release20``, with ``build/`` a link to an empty folder
+above) in a folder of its own, with ``build/`` a link to an empty folder
 and an empty ``HOME``: ``make signoff THREADS=12 SIGNOFF_FLAGS=--record``
 started at 21:04 UTC and reached the sign-off at about 22:50 (synthesis to
 placement about 9 minutes, the back end about 1 h 40 min; detailed route

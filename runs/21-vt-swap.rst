@@ -72,7 +72,7 @@ final stage loads its database.
 First trial
 -----------
 
-The run 20 clone (``/work/release20``) was fast-forwarded to ``df730b3``
+The clone of run 20 was fast-forwarded to ``df730b3``
 and ``make backend-gds backend-views views`` rebuilt ``5_eco_vt``,
 ``6_final``, the GDS and the views (nothing before them). The stage read
 as the probe had (-8.0 to +2.2 ps at SS, hold +2.3 ps at FF unchanged,
@@ -127,7 +127,7 @@ Release run
 -----------
 
 A clean clone of ``d2b94c7`` (the swap stage, its extraction session,
-the committed views and the empty pending list) in ``/work/release21``,
+the committed views and the empty pending list) in a folder of its own,
 with ``build/`` a link to an empty folder and an empty ``HOME``: ``make
 signoff THREADS=12 SIGNOFF_FLAGS=--record`` started at 02:44 UTC. Every
 back-end database up to ``5_eco3`` was compared with run 20's as it was

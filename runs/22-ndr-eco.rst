@@ -217,7 +217,7 @@ routed net's neighbours on both sides), time the first route without
 markers, and then let the repair stages size the ECO's own cells, whose
 read-pointer paths missed by 18.3 ps in the third trial.
 
-All trials ran on a copy of run 21's build (``/var/cache`` dev build, not
+All trials ran on a copy of run 21's build in the work tree (not
 a clean clone), whose 1.0 databases equal the clean rebuild's. ``make ci``
 (``.ci/run`` with an empty ``HOME``, on a clean clone of ``2305c9b``)
 passed, with ``make verify-eco`` among its steps.

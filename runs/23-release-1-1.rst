@@ -148,8 +148,8 @@ slack item's text was replaced, it failed as it should::
 Release run
 -----------
 
-In ``/work/rel11``, a clean clone whose ``build/`` (a link to a folder
-under ``/var/cache``) had been started empty at 08:49 UTC for the clean
+In a clean clone of its own, whose ``build/`` (a link to a folder
+outside the clone) had been started empty at 08:49 UTC for the clean
 rebuild of release 1.0 at ``eef90f8``/``cab5cc8`` (:doc:`22-ndr-eco`), the
 clone was fast-forwarded to ``e8721bc`` and the ECO's synthesis and
 endpoint search were built there at 18:30
@@ -187,7 +187,7 @@ checks ran in full. The run ended at 20:07::
     figures: ... cell_area_um2=9568.6 wire_length_um=6.0589e+05 power_mw=66.747 period_ns=1 setup_slack_ns=0.002505 hold_slack_ns=0.002292 ...
     SIGNOFF PASS sigatoka-eco1: 31 passed; not applicable: antenna, levels, record
     checks: PASS
-    compare_releases: wrote /work/rel11/build/eco/compare.rst, 36 slack rows, 39 figures
+    compare_releases: wrote .../build/eco/compare.rst, 36 slack rows, 39 figures
     signoff: PASS, both sign-offs and every check
 
 The route ran in two attempts (3 markers after the first, 0 after the

@@ -9,11 +9,11 @@ nothing reused: a fresh clone, an empty ``build/`` and an empty ``HOME``.
 Set-up
 ------
 
-* ``git clone /work/main /work/rel11c`` at ``a720f92``, whose design, flow,
+* a clone of the repository at ``a720f92``, whose design, flow,
   constraints, views and sign-off files are those of ``f4489fd`` (the
   commits between them change ``README.md``, ``doc/`` and ``runs/`` only,
   and ``runs/signoff.csv`` is not among them).
-* ``build`` a link to a new, empty folder under ``/var/cache``;
+* ``build`` a link to a new, empty folder outside the clone;
   ``HOME`` a new, empty folder; the rest of the environment as the
   machine gives it.
 * 15 cores, 47 GB; no other build or run used the machine during the
@@ -61,7 +61,7 @@ seconds)::
     figures: ... cell_area_um2=9568.6 wire_length_um=6.0589e+05 power_mw=66.747 period_ns=1 setup_slack_ns=0.002505 hold_slack_ns=0.002292 ...
     SIGNOFF PASS sigatoka-eco1: 31 passed; not applicable: antenna, levels, record
     checks: PASS
-    compare_releases: wrote /work/rel11c/build/eco/compare.rst, 36 slack rows, 39 figures
+    compare_releases: wrote .../build/eco/compare.rst, 36 slack rows, 39 figures
     signoff: PASS, both sign-offs and every check
 
 It ended at 00:29 UTC, 3 h 36 min after the start. The ECO's route ran in
@@ -92,8 +92,8 @@ at 00:49 UTC, with no check failed and nothing in ``signoff/pending``.
 Equal results
 -------------
 
-The results were compared with run 23's build (``/work/rel11``, from
-:doc:`23-release-1-1`) with ``cmp``:
+The results were compared with run 23's build (:doc:`23-release-1-1`)
+with ``cmp``:
 
 * release 1.0: ``5_route.odb``, ``6_final.odb``, ``6_final.def`` and
   ``6_final.v`` equal byte for byte;

@@ -242,4 +242,3 @@ out, and to read the hold margin again after the route.
 - The project's clock-path slew check (`scripts/clock_slew.py`) reports
   not applicable, since no SDC sets a clock-path transition limit;
   clock-pin slew is judged by sign-off's `clocks` check.
-- Runs 19 to 24 name this machine's folders.
