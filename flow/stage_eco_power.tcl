@@ -142,6 +142,22 @@ foreach pin [get_pins -hierarchical *] {
     }
 }
 
+# Drivers of the database's clock nets too. The timer does not mark the AXI
+# tree's buffers as clock pins in this session, and the SLVT swap took the
+# tree 41 ps later at SS, so that shift-mode hold from s_axi_awaddr[11]
+# fell from +20.6 to -1.0 ps (runs/32-release-3-0-power.rst)
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] != "CLOCK"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            dict set clock_cells [string map {\\ {}} [[$iterm getInst] getName]] 1
+        }
+    }
+}
+puts "eco_power: [dict size $clock_cells] cells drive a clock net"
+
 # The port budgets count from one register's clock pin each (the SDC's
 # at_mean_arrival), and an RVT flop's clock pin has less capacitance, so a
 # swap beside that register would move every port budget: the cells on the
