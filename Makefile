@@ -15,10 +15,11 @@ all: signoff
 # lock compares, and the release's patches are applied in order to a copy in
 # build/source/ with its own design.json, which the flow synthesizes and the
 # sign-off configuration names. eco/status_bits.patch adds STATUS bits 2 and 3
-# (release 2.1's function), and eco/port_faults.patch mends the quiet state's
-# exit, the AXI handshakes and the DRS plan of a waiting beat 0.
+# (release 2.1's function), eco/port_faults.patch mends the quiet state's
+# exit, the AXI handshakes and the DRS plan of a waiting beat 0, and
+# eco/bench_cases.patch adds directed bench cases and changes no RTL.
 SOURCE := build/source
-SOURCE_PATCHES := eco/status_bits.patch eco/port_faults.patch
+SOURCE_PATCHES := eco/status_bits.patch eco/port_faults.patch eco/bench_cases.patch
 SOURCE_FILES = $(shell python3 -c "import json; d = json.load(open('design.json')); \
 	print(' '.join(d['files'] + d['bench']['files'] + [d['spec'], d['model']]))")
 SIGATOKA_RTL := $(shell python3 -c "import json; print(' '.join('$(SOURCE)/' + f for f in json.load(open('design.json'))['files']))")

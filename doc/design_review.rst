@@ -207,8 +207,14 @@ is in :doc:`verification` and in ``runs/``.
        ``rtl/credit_pool.sv`` lines 190 and 191 that hold the owed credits
        at zero; in 1.0 only the ``link`` run did, twice.
      - minor
-     - Open. Coverage stays above its bar (99.3% of branches).
-     - coverage of release 1.1 (:doc:`verification`)
+     - Reachable with a legal host: a beat taken in the cycle before
+       ``link_up`` is first sampled low has its allocations counted after
+       the fall has cleared the owed counts. ``eco/bench_cases.patch`` adds
+       falls behind a whole and a cut inbound flit to the ``link`` run,
+       which reach both arms and need the initial grant of 32 and 32
+       afterwards.
+     - ``link`` run and coverage of the release's sources, Owed credits at
+       a fall of link_up (:doc:`verification`)
    * - R22
      - With release 1.1's bench in the sources, a clone of ``d2b94c7`` or
        ``a720f92`` that is compared with the sources' bench fails

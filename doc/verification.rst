@@ -8,8 +8,10 @@ were written from :doc:`interface`. The files in ``rtl/``, ``model/`` and
 ``build/source/`` with ``eco/status_bits.patch`` and
 ``eco/port_faults.patch`` applied, which change the RTL, the model and the
 bench (Release 2.1 checks and Quiet exit, AXI handshakes and DRS packing,
-below). The bench's host holds the credits that
-the outbound flit headers return and makes them usable 26 cycles after the
+below), and ``eco/bench_cases.patch``, which adds directed cases to the
+bench and leaves the RTL as it is (Owed credits at a fall of link_up,
+below). The bench's host holds the credits that the outbound flit headers
+return and makes them usable 26 cycles after the
 outbound beat 0 that carried them. Its memory-controller model answers reads
 with DRS and writes with NDR from its own memory, and drives ``mc_idle``. Its
 AXI master is clocked by its own divider, which follows ``axi_phase`` as the
@@ -77,9 +79,10 @@ Runs
      - R7, R17, R18
    * - ``link``
      - ``rst_n`` with and without a ``link_up`` cycle, a fall of ``link_up``
-       with 31 reads held at the controller, reused tags, and a fall in the
-       middle of an outbound flit.
-     - R6, R16
+       with 31 reads held at the controller, reused tags, falls 0 to 2 edges
+       behind the last beat of an inbound flit, whole or cut, and a fall in
+       the middle of an outbound flit.
+     - R6, R16, R21
    * - ``random``
      - Two mixes in one seeded run, each with its own random weights, limits,
        ready patterns and latencies, and a few errors.
@@ -168,10 +171,12 @@ Coverage and mutants
 
 ``make verify`` adds line and branch coverage and the drawn mutants, on
 the release's sources in ``build/source/``. The runs cover 100% of the
-lines (831 of 831) and 99.4% of the branches (317 of 319). The two branches
-not reached are the arms of ``credit_pool`` that floor the owed header and
+lines (831 of 831) and 100% of the branches (319 of 319). Before
+``eco/bench_cases.patch`` they covered 317 of 319 branches, and the two
+not reached were the arms of ``credit_pool`` that floor the owed header and
 data credits at zero (``rtl/credit_pool.sv`` lines 203 and 204 of the
-patched copy, R21). The mutant check caught 29 of 30 mutants over all
+patched copy, R21), which the ``link`` run now reaches (Owed credits at a
+fall of link_up, below). The mutant check caught 29 of 30 mutants over all
 modules and 19 of 20 in control logic. The survivors are mutant 7 and
 mutant 97, below.
 
@@ -541,6 +546,45 @@ latency of 1, since ``mc_idle`` is high again before the grant. The cases
 run 165,343 core cycles in all, 1.8% more than release 2.1's bench. The
 master drops its valids in a reset only in the directed cases, and the
 ``WEIGHT`` and ``LIMIT`` writes are seen only through the scheduler's order.
+
+Owed credits at a fall of link_up
+---------------------------------
+
+The credit pool counts the header and data credits that the host holds or
+has in flight. A grant raises the counts, and each allocation and each
+returned credit lowers them. A fall of ``link_up`` sets both to zero. With a
+host that keeps to its credits, only one case can take a count below zero,
+and the arms of ``rtl/credit_pool.sv`` at lines 203 and 204 of the patched
+copy hold it at zero there (R21). The case is a beat taken just before the
+core turns quiet, whose allocations reach the pool after the fall has
+cleared the counts. :doc:`interface` allows it, since ``link_up`` may fall
+behind any beat and a flit cut by the fall keeps the messages that have
+committed.
+
+When the beat is taken at edge ``e`` and ``link_up`` is first sampled low
+at edge ``e + 1``, the fall clears the counts at ``e + 2`` and the beat's
+allocations lower them at ``e + 3``. The bench's host drops ``link_up`` in
+the cycle after its last beat, which gives exactly that timing. When the
+fall comes one edge later or more, it clears the counts at the edge of the
+allocations or after it, and they stay at zero without the arms.
+
+``eco/bench_cases.patch`` adds the case to the ``link`` run. The host sends
+one flit and drops ``link_up`` 0, 1 or 2 edges after its last beat, with two
+flits at each offset. The whole flit has seven Req in slots 1 to 7 and a RwD
+in slot 11, so that beat 3 completes the write. The other flit is cut after
+beat 1, with a RwD in slot 1 and Req in slots 6 to 10, so that beat 1
+completes the write and commits two Req. After each fall the core must grant
+32 header and 32 data credits again, and the requests that committed must
+reach the controller and drain. A scratch copy of the RTL that prints every
+floored sum showed both arms reached at offset 0 only, by 1 header and 1
+line with the whole flit and by 3 headers and 1 line with the cut one.
+
+With either arm removed in a scratch copy of the patched RTL, so that the
+count takes the low eight bits of the sum, the ``link`` run fails at the
+first case. Without the header arm it reports ``ERROR [3764] initial grant
+of 0 header and 32 data credits, expected 32 and 32``, and without the data
+arm ``ERROR [3764] initial grant of 32 header and 0 data credits, expected
+32 and 32``. Both runs then stop on the drain of that case and the watchdog.
 
 The ``workload`` run stops with ``read backlog not issued`` when it is
 given ``+seed=3`` or ``+seed=4`` (a scratch run of the bench binary), on

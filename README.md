@@ -89,7 +89,7 @@ also needs Debian's `rumur`.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants` on the release's sources (`make verify`), the flow through global placement, `signoff run --early` on the placed database, and `scripts/check_placed.py` |
-| `make source` | The release's sources in `build/source/`: `rtl/`, `model/` and `tb/` with `eco/status_bits.patch` and `eco/port_faults.patch` applied (`eco/prepare_source.py`), with their own `design.json`; every target that reads the sources makes it first |
+| `make source` | The release's sources in `build/source/`: `rtl/`, `model/` and `tb/` with `eco/status_bits.patch`, `eco/port_faults.patch` and `eco/bench_cases.patch` applied (`eco/prepare_source.py`), with their own `design.json`; every target that reads the sources makes it first |
 | `make bench` | The testbench under `signoff` |
 | `make verify` | Bench, coverage and mutants on the release's sources |
 | `make model` | The two Murphi models (outside CI) |
@@ -140,9 +140,10 @@ the mutants stay in CI.
 Later function changes are patches over those files, because `rtl/`,
 `model/` and `tb/` stay release 2.0's, whose bench and model the lock
 compares. The release's sources are `build/source/`, written by `make
-source` from `eco/status_bits.patch` (`STATUS` bits 2 and 3) and
+source` from `eco/status_bits.patch` (`STATUS` bits 2 and 3),
 `eco/port_faults.patch` (the quiet state's exit, the AXI handshakes and
-the DRS plan of a waiting beat 0, review rows R39, R40 and R20).
+the DRS plan of a waiting beat 0, review rows R39, R40 and R20) and
+`eco/bench_cases.patch` (directed bench cases only, review row R21).
 
 ## Release 3.0
 
