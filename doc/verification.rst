@@ -586,13 +586,85 @@ of 0 header and 32 data credits, expected 32 and 32``, and without the data
 arm ``ERROR [3764] initial grant of 32 header and 0 data credits, expected
 32 and 32``. Both runs then stop on the drain of that case and the watchdog.
 
-The ``workload`` run stops with ``read backlog not issued`` when it is
-given ``+seed=3`` or ``+seed=4`` (a scratch run of the bench binary), on
-release 2.1's RTL and on the release's alike. Its 960 held reads are spread
-over the LDs at random, and one LD then holds more than its in-flight limit
-of 255, which the held reads never return. Sign-off runs it with its
-default seed, which keeps every LD below the limit. This reading was not
-checked by counting the reads of each LD.
+Workload seeds
+--------------
+
+The ``workload`` run stops with ``read backlog not issued`` when it is given
+``+seed=3`` or ``+seed=4`` in a scratch run of the bench binary, and also
+with ``+seed=7`` and ``+seed=8``. Its 960 held reads are spread over the
+LDs at random. A scratch copy of the bench counted them for seeds 1 to 8 and
+printed the block's state when the run stopped at cycle 8,001.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 12 12 12 42
+
+   * - Seed
+     - LD 0
+     - LD 1
+     - LD 2
+     - LD 3
+     - Result
+   * - 1
+     - 234
+     - 249
+     - 240
+     - 237
+     - passes
+   * - 2
+     - 237
+     - 222
+     - 249
+     - 252
+     - passes
+   * - 3
+     - 231
+     - 242
+     - 258
+     - 229
+     - stops, 957 issued, 3 reads of LD 2 waiting
+   * - 4
+     - 247
+     - 257
+     - 232
+     - 224
+     - stops, 958 issued, 2 reads of LD 1 waiting
+   * - 5
+     - 245
+     - 245
+     - 241
+     - 229
+     - passes
+   * - 6
+     - 249
+     - 232
+     - 237
+     - 242
+     - passes
+   * - 7
+     - 218
+     - 243
+     - 237
+     - 262
+     - stops, 953 issued, 7 reads of LD 3 waiting
+   * - 8
+     - 266
+     - 224
+     - 221
+     - 249
+     - stops, 949 issued, 11 reads of LD 0 waiting
+
+Each seed that stops gives one LD more than 255 reads, its in-flight limit,
+and the largest count in a seed that passes is 252. When the run stops, that
+LD's count in ``u_ld_scheduler`` is 255 with its below-limit flag low, and
+the reads still waiting are exactly those over 255. Every other LD has
+nothing waiting, the host holds its 32 header and 32 data credits, and the
+staging FIFO is empty. The controller releases no read until all 960 have
+been issued, so the run cannot go on. This is a fault of the bench's
+stimulus, and the RTL keeps the limit as :doc:`interface` requires.
+Sign-off runs the default seed 1, whose largest count is 249, and the
+stimulus of that run is left unchanged because its activity sets the power
+figures.
 
 Planted faults
 --------------
