@@ -399,10 +399,12 @@ is in :doc:`verification` and in ``runs/``.
      - serious
      - The bench was tried on that case. With its host the 64th header's
        credit returns 34 cycles after the other LD's header entered the
-       32-entry staging FIFO, which has written it by then, so the mutant
-       stays listed with the reason.
-     - ``make verify-eco``: mutants 29 of 30, survivors 7 and 97, and the
-       count in :doc:`verification` (Release 2.1 checks)
+       32-entry staging FIFO, which has written it by then. A host that
+       spends credits at the next edge reaches it, and
+       ``eco/bench_cases.patch`` adds such rounds to the ``staging`` run.
+     - ``make verify`` on the release's sources: mutant 97 caught by
+       ``staging``, 29 of 30 and 20 of 20 (Mutant 97 with a fast host in
+       :doc:`verification`)
    * - R36
      - ``design.json`` lists twelve runs, the most that sign-off allows,
        and checks folded into ``workload`` or ``headers8`` could move the

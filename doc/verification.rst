@@ -48,9 +48,10 @@ Runs
      - R5
    * - ``staging``
      - The worst staging pair (slots 8 to 15, then 1 to 8), LDs whose bank
-       alternation collides, and the bank-drift pattern with one LD at limit
-       1 and 58 headers queued.
-     - R2, R13
+       alternation collides, the bank-drift pattern with one LD at limit 1
+       and 58 headers queued, and LD 2's 64 entries filled behind a deep
+       staging FIFO by a host that answers at the next edge.
+     - R2, R13, mutant 97
    * - ``errors``
      - Each malformed-flit rule, truncation after beats 0, 1 and 2, beats
        without a flit, out-of-range LD-IDs (four in one beat), unexpected
@@ -177,8 +178,9 @@ not reached were the arms of ``credit_pool`` that floor the owed header and
 data credits at zero (``rtl/credit_pool.sv`` lines 203 and 204 of the
 patched copy, R21), which the ``link`` run now reaches (Owed credits at a
 fall of link_up, below). The mutant check caught 29 of 30 mutants over all
-modules and 19 of 20 in control logic. The survivors are mutant 7 and
-mutant 97, below.
+modules and 20 of 20 in control logic. The one survivor is mutant 7, below.
+Mutant 97 survived until ``eco/bench_cases.patch`` added a case for it to
+the ``staging`` run (Mutant 97 with a fast host, below).
 
 On release 1.x's RTL the mutant check caught 29 of 30 mutants over all
 modules and 20 of 20 in control logic (``runs/03-mutants.rst``, and the release runs
@@ -457,7 +459,7 @@ cycles after the outbound beat 0 that carried it, the 64th header enters
 the FIFO 34 cycles after X (measured in a scratch copy of the bench with
 LD 2 held at limit 1). The FIFO writes its oldest header in every cycle
 and holds 32, so X has been written by then. No run with this host can
-catch the mutant, and it stays listed.
+catch the mutant.
 
 A faster host leaves room in this count. Let ``d`` be the time from a grant
 to the entry of the header that spends it (30 cycles with the bench's
@@ -468,6 +470,44 @@ it, so ``d`` must be 13 or less, which is a host that answers within about
 tried in a scratch copy of the bench, with LD 2 held at limit 1 and about
 7,000 generated traffic patterns, and none reached the case. This does not
 prove that no such host can.
+
+Mutant 97 with a fast host
+--------------------------
+
+:doc:`interface` bounds the credit loop from above only, so a host that
+spends a credit at the edge after the outbound beat 0 that carries it keeps
+to the rules. With such a host the case is reached, and
+``eco/bench_cases.patch`` adds it to the ``staging`` run after the bank
+drift. The bench's host then makes returned credits usable one edge after
+the beat 0 instead of 26, and takes up the default again for the drain.
+
+Each round holds LD 2 at limit 1 with its first request held at the
+controller. LD 2's first waiting header is a RwD, whose flag the mutant
+would clear. The host fills the staging FIFO with runs of headers that name
+one bank, one header of each LD in a run and LD 2 first, until LD 2 has
+room for a set number of headers. The model counts each LD's headers since
+the core reset, which gives the bank of each LD's next header. The FIFO
+then stays about 18 deep, and a run of four takes three cycles to drain
+instead of two. The host next sends LD 2 alone up to its 63rd waiting
+header, which fills LD 2's share of one bank, and puts a Req X of another
+LD that names the same bank behind it in the same flit. LD 2's 64th header
+is queued at once, so that the host sends it at the edge after its credit
+arrives. When it was sent only after the credit had been seen, it entered
+the FIFO one edge after X had left. The run takes rooms of 12 to 18
+headers, one round each.
+
+A scratch copy of the bench that watched the header queue found the two
+writes in one cycle with 32 waiting LD 2 entries in X's bank for rooms 15
+and 16 (edges 3,877 and 4,196). X left the FIFO 1 to 3 edges too early in
+the other rounds. The bench cannot see the coincidence at the ports, so the
+mutant check is what shows that the case does its work. On a scratch copy
+of the patched RTL with the mutation applied by hand (the flag write of
+``g_flags[2]`` taken for either bank whatever its LD), the ``staging`` run
+fails first with ``ERROR [3906] LD 2 request out of order or corrupted``
+and ``LD 2 write data differs``, since LD 2's first RwD leaves without
+reading its line. On the patched RTL the run passes. ``make verify``
+caught mutant 97 in the ``staging`` run, with 29 of 30 mutants over all
+modules and 20 of 20 in control logic.
 
 Quiet exit, AXI handshakes and DRS packing
 ------------------------------------------

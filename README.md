@@ -230,16 +230,14 @@ out, and to read the hold margin again after the route.
 
 - Release 3.0 is not signed off, and no `--release` run of it was made.
   Release 2.0 stays the signed-off release.
-- Mutant 97 (a header-flag write enable) and mutant 7 (a clock gate's
-  clock inverted on one staging entry) survive the bench
+- Mutant 7 (a clock gate's clock inverted on one staging entry) survives
+  the bench, as a timing-only change
   ([doc/verification.rst](doc/verification.rst)).
 - The `workload` run stops with `read backlog not issued` with `+seed=3`,
   `+seed=4`, `+seed=7` or `+seed=8`, because one LD then gets more than
   its 255 in-flight reads held at the controller. The RTL keeps the limit,
   and sign-off runs the default seed
   ([doc/verification.rst](doc/verification.rst), Workload seeds).
-- Two arms of the credit pool that floor the owed credits at zero are
-  reached by no run (R21).
 - The starting utilization is 47.39% against 48%, since the die is 1.1's
   and the netlist is smaller.
 - The project's clock-path slew check (`scripts/clock_slew.py`) reports
