@@ -143,7 +143,8 @@ compares. The release's sources are `build/source/`, written by `make
 source` from `eco/status_bits.patch` (`STATUS` bits 2 and 3),
 `eco/port_faults.patch` (the quiet state's exit, the AXI handshakes and
 the DRS plan of a waiting beat 0, review rows R39, R40 and R20) and
-`eco/bench_cases.patch` (directed bench cases only, review row R21).
+`eco/bench_cases.patch` (directed bench cases and a per-LD count in the
+model, review row R21 and mutant 97).
 
 ## Release 3.0
 
