@@ -15,7 +15,8 @@ fixes, each found in a report. Rows R33 to R37 come from the review of the
 plan for release 2.1, a metal-only ECO that adds two ``STATUS`` bits from
 spare cells, and row R38 is a fault of its route found in a run. Rows R39
 and R40, with R20, are faults at the ports of release 2.1's sources, mended
-in release 3.0. The status of each test or run
+in release 3.0, and rows R41 and R42 are faults of release 3.0's flow found
+in its builds. The status of each test or run
 is in :doc:`verification` and in ``runs/``.
 
 .. list-table::
@@ -466,3 +467,30 @@ is in :doc:`verification` and in ``runs/``.
        ``rtl/axi_registers.sv``).
      - bench handshake check in every run and the abandoned accesses in
        ``axi``; :doc:`../runs/31-release-3-0`
+   * - R41
+     - An ECO round's hold repair timed the nets that it routes again on the
+       placement estimate, which gave a sized read-line flop's ``QN`` net
+       1.1 fF where its old wire had 30.4 fF and its new route 25.0 fF. The
+       repair added 1,330 delay cells where the old wires asked for 87, and
+       power reached 64.31 mW against the goal of 64.0.
+     - serious (power goal)
+     - The repair times changed nets on their old wires. The route stage
+       then extracts its new route and repairs every endpoint under 4 ps at
+       FF, routing again only where it added cells. The power stage also
+       gives SLVT cells outside the clock tree their RVT twins.
+     - second round of the third and fourth builds: 87 and 20 delay cells,
+       and the first build's -1.2 ps endpoint mended after the route;
+       sign-off 63.74 mW (:doc:`../runs/32-release-3-0-power`)
+   * - R42
+     - With SLVT candidates, the power stage swapped the AXI clock tree's
+       buffers to RVT, because the timer in its session marks no pin of
+       the generated AXI clock's tree as a clock pin. The AXI registers'
+       clock came 41 ps later at SS, and shift-mode hold from
+       ``s_axi_awaddr[11]`` fell to -1.0 ps in the flow's check (+2.8 ps
+       in sign-off).
+     - serious
+     - Every driver of a net of type ``CLOCK`` in the database stays as it
+       is.
+     - fourth build: AXI clock pins 266.0 to 270.5 ps at SS, shift-mode
+       hold +26.2 ps at SS in the flow's final check
+       (:doc:`../runs/32-release-3-0-power`)

@@ -8,9 +8,10 @@ specified in :doc:`interface`. This page gives what you must provide around
 the block and what its views show.
 
 The views in ``views/`` are release 3.0's, built from the final database of
-``runs/31-release-3-0.rst``, whose sign-off found them equal to the views
-that it built (``rebuilt``, 6 of 6). Release 3.0 is not signed off: it
-misses the power goal (:doc:`release`). The signed-off release 2.0's views
+the fourth build in ``runs/32-release-3-0-power.rst``, whose sign-off found
+them equal to the views that it built (``rebuilt``, 6 of 6). Release 3.0
+passes sign-off on that build, and its release run from a clean clone has
+not been made (:doc:`release`). The signed-off release 2.0's views
 are ``views/`` at ``f0b496c``, release 2.1's are in ``views/2.1/``,
 release 1.1's in ``views/1.1/``, and release 1.0's are ``views/`` at
 ``d2b94c7``. Every release keeps 1.1's outline, pins, pin order, layers,
@@ -64,10 +65,10 @@ readies is neither performed nor answered, and a flit carries every DRS
 taken two or more edges before its beat 0 is first offered, up to three.
 It is a new base layer, so every cell and wire differs from 2.0's and
 2.1's, and its figures are those of the sign-off and ``make
-checks-final`` of ``runs/31-release-3-0.rst``:
+checks-final`` of the fourth build in ``runs/32-release-3-0-power.rst``:
 
 - Clock arrival after the ``clk`` pin, with the port budgets counted from
-  the means. The block's own port registers sit within 24.5 ps of the
+  the means. The block's own port registers sit within 25.5 ps of the
   mean at SS (6,221 registers; 50 ps allowed), the AXI port registers
   within 2.3 ps (104 registers).
 
@@ -82,31 +83,31 @@ checks-final`` of ``runs/31-release-3-0.rst``:
        - ``scan_clk`` mean after ``scan_clk``, shift
      * - SS
        - 50.8
-       - 307.8
-       - 271.7
+       - 310.2
+       - 272.6
        - 259.0
-       - 347.6
+       - 336.9
      * - TT
        - 38.8
-       - 252.9
-       - 218.8
+       - 255.0
+       - 219.6
        - 185.3
-       - 268.5
+       - 262.8
      * - FF
        - 32.5
-       - 224.6
-       - 191.0
-       - 144.8
-       - 226.1
+       - 226.5
+       - 191.7
+       - 144.7
+       - 223.3
 
-  The falling-edge figures of ``max_clock_tree_path`` are 334.6, 274.6
-  and 243.2 ps. The core clock pins, register files included, run from
-  253.6 to 314.9 ps at SS (61.3 ps of skew), the AXI clock pins from
-  265.7 to 270.5 ps.
-- Power at the workload is 64.3 mW (TT, functional mode): 8.93 mW in the
-  clock network, 11.64 mW in registers, 17.05 mW in logic and 26.68 mW in
+  The falling-edge figures of ``max_clock_tree_path`` are 337.4, 277.1
+  and 245.6 ps. The core clock pins, register files included, run from
+  254.3 to 317.9 ps at SS (63.6 ps of skew), the AXI clock pins from
+  266.0 to 270.5 ps.
+- Power at the workload is 63.7 mW (TT, functional mode): 8.93 mW in the
+  clock network, 11.64 mW in registers, 16.49 mW in logic and 26.68 mW in
   the register files' fixed figure. Static IR drop at 1.25 times that
-  power is 1.69% on VDD and 2.13% on VSS, against 3%.
+  power is 1.68% on VDD and 2.12% on VSS, against 3%.
 - 720 spare cells stand in the logic area, all unused (Spare cells
   below). The scan chains are 16 chains of 857 or 858 flops of 3.0's
   netlist, so test patterns must be generated from it.

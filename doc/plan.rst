@@ -215,7 +215,8 @@ SLVT cells stay at or below 28% of all cells. Synthesis maps registers to
 LVT; the tree buffers and clock gates are SLVT. From release 2.0, a stage
 after the setup swap gives the LVT cells with setup slack to spare, most
 registers among them, their RVT twins for power
-(``flow/stage_eco_power.tcl``), and the stage before the final one repairs
+(``flow/stage_eco_power.tcl``). From release 3.0 it does the same for the
+SLVT cells outside the clock tree, and the stage before the final one repairs
 the nets over 272 ps of slew at SS on the routed parasitics and routes
 them again (``flow/stage_eco_slew.tcl``).
 

@@ -1,10 +1,11 @@
 Releases
 ========
 
-The signed-off release is 2.0, built from a clean clone of ``f0b496c``
-(:doc:`../runs/28-release-2-0-slew`). Main builds release 3.0, whose
-sign-off misses the power goal and which is not signed off (Release 3.0
-below). Release 2.1, a metal-only change of 2.0, is built and signed off
+Main builds release 3.0, which passes sign-off on its build in the work
+tree and has had no release run from a clean clone (Release 3.0 below).
+Release 2.0, built from a clean clone of ``f0b496c``
+(:doc:`../runs/28-release-2-0-slew`), is the last release with such a
+run. Release 2.1, a metal-only change of 2.0, is built and signed off
 on a copy of 2.0's release build, and no release run of it was made.
 Releases 2.1, 2.0, 1.1 and 1.0 are rebuilt from their own commits, each in
 a clone that stands in a folder of its own, as below.
@@ -42,18 +43,21 @@ Every port, pin, register and figure of the interface is release 2.1's
 otherwise. The sources are ``rtl/``, ``model/`` and ``tb/`` with
 ``eco/status_bits.patch`` and ``eco/port_faults.patch``, and the sign-off
 configuration is ``signoff/sigatoka.toml`` with release 2.0's goals. The
-build is in :doc:`../runs/31-release-3-0`.
+builds are in :doc:`../runs/31-release-3-0` and
+:doc:`../runs/32-release-3-0-power`.
 
 What is built
 ~~~~~~~~~~~~~
 
-In :doc:`../runs/31-release-3-0`, ``make signoff THREADS=12
-SIGNOFF_FLAGS=--record`` reached GDS and views with every stage's timing
-guard passed, and its recorded sign-off ended::
+In :doc:`../runs/32-release-3-0-power`, ``make signoff THREADS=12
+SIGNOFF_FLAGS=--record`` at ``5758936`` rebuilt the fourth build from
+``5_eco_power`` in the work tree, with every stage's timing guard passed.
+Its recorded sign-off failed only ``goals``, on the power row that still
+stood in ``signoff/pending`` while nothing failed under it. With the row
+removed, ``signoff run signoff/sigatoka.toml --release`` on that build
+ended::
 
-    SIGNOFF FAIL sigatoka (not signed off): 30 passed; failed: goals; not applicable: antenna, levels, record
-
-``goals`` failed on power alone:
+    SIGNOFF PASS sigatoka: 32 passed; not applicable: antenna, levels
 
 .. list-table::
    :header-rows: 1
@@ -64,37 +68,43 @@ guard passed, and its recorded sign-off ended::
      - Release 2.0
    * - ``power_mw``
      - at most 64.0
-     - 64.307 (missed)
+     - 63.736
      - 63.689
    * - ``cell_area_um2``
      - at most 9,400
-     - 9,061.0
+     - 8,969.4
      - 8,940.5
    * - ``setup_slack_ns``
      - at least 0.0025
-     - 0.021944
+     - 0.016620
      - 0.021701
    * - ``hold_slack_ns``
      - at least 0.00229
-     - 0.004494
+     - 0.004443
      - 0.004865
    * - ``bench_headers8_requests_per_cycle``
      - at least 0.798
      - 0.798
      - 0.798
 
-The row stands in ``signoff/pending`` with its cause, so a sign-off of
-that build ends SIGNOFF OPEN. ``make checks-final`` and ``make compare``
-passed. The views in ``views/`` are 3.0's, and ``views/sigatoka.lef`` is
-2.0's unchanged, so the outline, pins and power pins are 2.0's.
+``make checks-final`` and ``make compare`` passed. The views in
+``views/`` are 3.0's, and ``views/sigatoka.lef`` is 2.0's unchanged, so
+the outline, pins and power pins are 2.0's. The sources include
+``eco/bench_cases.patch``, which adds bench cases and changes no RTL.
+
+To rebuild 3.0, run ``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` in
+a clean clone of main with an empty ``build/`` and ``HOME``, then
+``signoff run signoff/sigatoka.toml --release``. This takes about four
+hours on 12 threads.
 
 What stays open
 ~~~~~~~~~~~~~~~
 
-- The power goal, 64.31 mW against at most 64.0 (README, Open items).
-- No ``--release`` run and no release run from a clean clone of 3.0.
-- Mutants 7 and 97 survive, R21's two branches are not reached, and the
-  starting utilization is 47.39% against 48% (:doc:`verification`).
+- No release run of 3.0 from a clean clone.
+- Setup at SS is +16.6 ps, 5.1 ps less than 2.0's, because the power
+  stage may spend setup slack down to its 20 ps floor.
+- Mutant 7 survives, and the starting utilization is 47.39% against 48%
+  (:doc:`verification`).
 
 Release 2.1 (built on a copy of 2.0's release build, no release run)
 --------------------------------------------------------------------

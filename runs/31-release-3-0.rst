@@ -221,3 +221,5 @@ it ended::
 ``make -j3 power-report`` then wrote :doc:`../doc/power` from this
 build's final database and its recorded sign-off. Not run: ``signoff run
 --release`` and a release run from a clean clone.
+
+The power miss is removed in :doc:`32-release-3-0-power`.

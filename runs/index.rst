@@ -396,6 +396,24 @@ named. A dash means that the stage does not give the figure.
      - 0
      - 0; DRC, LVS and routing passed
      - 9,061.0
+   * - :doc:`32-release-3-0-power`, third build of release 3.0
+     - work tree at ``46ffcb8``, from ``5_eco2``
+     - ECO rounds with the hold check after each route, slew passes, GDS, views, recorded sign-off (FAIL: goals, the pending power row at 63.72 mW); stopped by the flow's final timing check (shift hold at SS -1.0 ps, the AXI tree swapped to RVT)
+     - +16.620 (sign-off)
+     - 0
+     - +2.821 (sign-off, shift at SS)
+     - 0
+     - 0; DRC, LVS and routing passed
+     - 8,969.4
+   * - :doc:`32-release-3-0-power`, fourth build of release 3.0
+     - work tree at ``5758936``, from ``5_eco_power``
+     - power stage, slew passes, GDS, views, recorded sign-off (FAIL only on the pending power row, which was then removed; 63.74 mW), own checks (PASS)
+     - +16.620 (sign-off)
+     - 0
+     - +4.443 (sign-off, FF, both modes)
+     - 0
+     - 0; DRC, LVS and routing passed
+     - 8,969.4
 
 Read-only records: :doc:`30-vdd-worst-point` (release 2.0's worst VDD
 point).

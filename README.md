@@ -6,40 +6,39 @@ the link layer on the west edge, sorts their requests and write lines into
 per-LD queues in SRAM, issues them to the memory controller on the east edge
 under weighted round robin and per-LD in-flight limits, and packs the
 controller's NDR and DRS responses into S2M flits that return M2S credits. It
-is one flat block of about 54,000 cells and 14 register-file macros in ASAP7,
+is one flat block of about 52,000 cells and 14 register-file macros in ASAP7,
 clocked at 1.0 GHz, with four LDs (`LD_COUNT` = 4).
 
 <img src="doc/images/routed.png" width="240" alt="Routed layout of release 3.0: register files (orange), read channels (hatched green), VDD bumps (red) and VSS bumps (blue) over the M7 wiring and the pins on the edges, and the spare cells (magenta)">
 
 The picture is the routed design of release 3.0, drawn by `make
 layout-picture` (`scripts/layout_picture.py`) from the final DEF of run
-[31](runs/31-release-3-0.rst). It shows the register files in orange,
+[32](runs/32-release-3-0-power.rst). It shows the register files in orange,
 their fenced read channels hatched green, the VDD and VSS bump footprints
 in red and blue, M7 with the pins on the west, east and south edges, and a
 magenta frame at each of the 720 spare cells. The pictures of releases 2.1
 and 1.1 are `doc/images/routed_2_1.png` and `doc/images/routed_1_1.png`.
 
-The signed-off release is still **2.0**, commit `f0b496c`
-([doc/release.rst](doc/release.rst)): release run
-[28](runs/28-release-2-0-slew.rst), `SIGNOFF PASS sigatoka: 32 passed`
-with `--release`.
-
 Main builds release **3.0**: release 2.1's function (`STATUS` bits 2 and
 3) with three faults at the ports mended, as a new base layer in release
-1.1's footprint (Release 3.0 below). Its build in run
-[31](runs/31-release-3-0.rst), in the work tree at `d331adf`, met every
-limit and every goal but power: the recorded sign-off ended `SIGNOFF FAIL
-sigatoka (not signed off): 30 passed; failed: goals` on 64.31 mW at the
-workload against the goal of at most 64.0 mW. That row stands in
-`signoff/pending`, and a sign-off of that build with it ended `SIGNOFF
-OPEN sigatoka (not signed off): 31 passed; open: goals`, with `record` 22
-of 22. **3.0 is not signed off.** No `--release` run and no clean-clone release run of
-3.0 have been made.
+1.1's footprint (Release 3.0 below). Its fourth build (runs
+[31](runs/31-release-3-0.rst) and [32](runs/32-release-3-0-power.rst)), in
+the work tree at `5758936`, met every goal, with 63.74 mW at the
+workload against at most 64.0. Its recorded sign-off failed only `goals`,
+because the power row of the second build still stood in `signoff/pending`
+and nothing failed under it. With the row removed, `signoff run
+signoff/sigatoka.toml --release` on the same build ended `SIGNOFF PASS sigatoka: 32 passed; not applicable: antenna, levels`,
+with `record` 22 of 22. No release run of 3.0 from a clean clone has been made.
+
+Release 2.0, commit `f0b496c` ([doc/release.rst](doc/release.rst)), is the
+last release with such a run: release run
+[28](runs/28-release-2-0-slew.rst), `SIGNOFF PASS sigatoka: 32 passed`
+with `--release`.
 
 ## Targets
 
 Figures are those of release 3.0's recorded sign-off (run
-[31](runs/31-release-3-0.rst), `signoff run signoff/sigatoka.toml
+[32](runs/32-release-3-0-power.rst), fourth build, `signoff run signoff/sigatoka.toml
 --record` in `make signoff`) and of `make checks-final` on the same build,
 unless a row names another source. Release 2.0's are in
 [doc/release.rst](doc/release.rst). Slacks are sign-off's, on its own
@@ -51,30 +50,29 @@ extraction.
 | Outbound rate (`bench_tx_cycles_per_flit`) | at most 4.0 | 4.000 | sign-off `bench` |
 | Request latency, uncontended (`bench_request_latency_cycles`) | at most 10 | 8 | sign-off `bench` |
 | Header-only rate (`bench_headers8_requests_per_cycle`, goal) | at least 0.798 | 0.798 | sign-off `bench`, `goals` |
-| Core clock 1.0 GHz, setup at SS, TT, FF, 5% OCV | slack at least 0 (goal: +2.5 ps) | +21.9 ps at SS (`u_ld_scheduler.head_select[5]` to `mc_req_data[161]`), +121.9 ps at TT, +174.5 ps at FF | sign-off `slack`, `goals` |
-| Hold, functional mode | slack at least 0 (goal: +2.29 ps) | +25.8 ps at SS, +13.2 ps at TT, +4.5 ps at FF | sign-off `slack`, `goals` |
-| Scan shift 100 MHz, shift mode | setup and hold at least 0 | setup met; hold +25.8 ps at SS, +13.2 ps at TT, +4.5 ps at FF | sign-off `slack` |
+| Core clock 1.0 GHz, setup at SS, TT, FF, 5% OCV | slack at least 0 (goal: +2.5 ps) | +16.6 ps at SS (`u_ld_scheduler.head_select[9]` to `mc_req_data[135]`), +126.5 ps at TT, +179.2 ps at FF | sign-off `slack`, `goals` |
+| Hold, functional mode | slack at least 0 (goal: +2.29 ps) | +26.2 ps at SS, +13.1 ps at TT, +4.4 ps at FF | sign-off `slack`, `goals` |
+| Scan shift 100 MHz, shift mode | setup and hold at least 0 | setup met; hold +26.2 ps at SS, +13.1 ps at TT, +4.4 ps at FF | sign-off `slack` |
 | AXI clock 500 MHz, synchronous | setup and hold at least 0 | met at SS, TT and FF | sign-off `slack` |
-| Insertion delay, core / AXI | 350 / 420 ps | 314.9 / 270.5 ps at SS | `make checks-final` (`scripts/clock_tree.py`, routed parasitics) |
-| Clock skew | at most 80 ps | core 61.3 ps at SS, 55.6 at TT, 52.9 at FF; AXI 4.8 ps | `make checks-final` |
-| Clock-pin slew at TT | at most 60 ps (sign-off) | 36.8 ps | sign-off `clocks` |
-| Port-register skew | 50 ps | 24.5 ps at SS, 22.4 ps at TT, 21.7 ps at FF | sign-off `clocks` |
-| Outline | 1.5 times as tall as wide, 48%, die at most 24,200 um2 | die 127.008 x 190.080 um (24,141.7 um2), release 1.1's; 47.39% with taps at the floorplan, 57.30% final | `make checks-final`, sign-off `goals`, `frozen` |
+| Insertion delay, core / AXI | 350 / 420 ps | 317.9 / 270.5 ps at SS | `make checks-final` (`scripts/clock_tree.py`, routed parasitics) |
+| Clock skew | at most 80 ps | core 63.6 ps at SS, 57.7 at TT, 54.8 at FF; AXI 4.6 ps | `make checks-final` |
+| Clock-pin slew at TT | at most 60 ps (sign-off) | 38.6 ps | sign-off `clocks` |
+| Port-register skew | 50 ps | 25.5 ps at SS, 23.5 ps at TT, 22.8 ps at FF | sign-off `clocks` |
+| Outline | 1.5 times as tall as wide, 48%, die at most 24,200 um2 | die 127.008 x 190.080 um (24,141.7 um2), release 1.1's; 47.39% with taps at the floorplan, 56.90% final | `make checks-final`, sign-off `goals`, `frozen` |
 | Signal layers | M1 to M7 | M2 to M7, clock nets M4 to M7 | `flow/config.mk`, `flow/backend.mk` |
-| SLVT share | at most 28% | 10.17% synthesized, 7.75% final | `make checks-final` |
-| Static IR drop | 3% per rail at 1.25 times the workload power (2.4% at it) | VDD 1.69%, VSS 2.13% at 64.3 mW | sign-off `ir` |
-| Power at the workload (goal) | at most 64.0 mW | **64.31 mW, missed** | sign-off `power`, `goals` |
-| Cell area (goal) | at most 9,400 um2 | 9,061.0 um2 | sign-off `goals` |
-| Slew, capacitance, fanout | Liberty and SDC limits | met at every corner (slew at most 0.2739 ns against 0.32) | sign-off `electrical` |
-| Cells | about 48,000 (ceiling 96,000) | 43,445 synthesized, 53,708 placed at the end, 720 of them spare cells | sign-off `size`, `make checks-final` |
-| Coverage | 90% of lines and branches | 100% lines, 99.4% branches | sign-off `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 | 96.7% (29 of 30), 95% (19 of 20) | sign-off `mutants` |
+| SLVT share | at most 28% | 10.17% synthesized, 4.44% final | `make checks-final` |
+| Static IR drop | 3% per rail at 1.25 times the workload power (2.4% at it) | VDD 1.68%, VSS 2.12% at 63.7 mW | sign-off `ir` |
+| Power at the workload (goal) | at most 64.0 mW | 63.74 mW | sign-off `power`, `goals` |
+| Cell area (goal) | at most 9,400 um2 | 8,969.4 um2 | sign-off `goals` |
+| Slew, capacitance, fanout | Liberty and SDC limits | met at every corner (slew at most 0.3001 ns against 0.32) | sign-off `electrical` |
+| Cells | about 48,000 (ceiling 96,000) | 43,445 synthesized, 52,464 placed at the end, 720 of them spare cells | sign-off `size`, `make checks-final` |
+| Coverage | 90% of lines and branches | 100% lines and branches | sign-off `coverage` |
+| Mutants caught | 85% of 30, 70% of 20 | 96.7% (29 of 30), 100% (20 of 20) | sign-off `mutants` |
 | DRC, LVS, routing | no violation beyond a stock block's | DRC, LVS and routing pass, 0 router violations | sign-off |
 | Footprint | release 1.1's outline, pins, pin order and register-file places | 0 changes each | sign-off `frozen` |
 
-Two rows miss their limit: power at the workload (64.31 mW against the
-goal of 64.0, in `signoff/pending`) and the starting utilization in the
-outline row (47.39% against 48%). Both are listed under Open items. The
+One row misses its limit: the starting utilization in the outline row
+(47.39% against 48%), listed under Open items. The
 IR figure uses the specification's macro power, since the macros carry no
 power data of their own.
 
@@ -170,27 +168,30 @@ the patched sources, with release 2.0's goals in `signoff/sigatoka.toml`.
 
 The build of run [31](runs/31-release-3-0.rst) first stopped at the second
 ECO round, whose route took a detour off a flop that the round had sized
-for slew and lost 65 ps of hold behind it (-1.2 ps at FF). The round's
-hold repair now times the nets that it routes again on the placement
-estimate (`flow/stage_eco_round_route.tcl`). The build then reached GDS
-and views with every stage's timing guard passed:
+for slew and lost 65 ps of hold behind it (-1.2 ps at FF). Timing the
+round's changed nets on the placement estimate mended that but added 1,330
+delay cells, and power missed its goal at 64.31 mW. Run
+[32](runs/32-release-3-0-power.rst) changed two stages:
 
-| Figure | Goal or limit | Release 3.0 (run 31) | Release 2.0 (run 28) |
+- The round's hold repair times changed nets on their old wires, then
+  extracts its new route and mends every endpoint under 4 ps at FF, routing
+  again only where it added cells (`flow/stage_eco_round_route.tcl`).
+- The power stage gives SLVT cells outside the clock tree their RVT twins
+  too, and leaves every driver of a clock net as it is
+  (`flow/stage_eco_power.tcl`).
+
+| Figure | Goal or limit | Release 3.0 (run 32) | Release 2.0 (run 28) |
 |---|---|---|---|
-| Setup at SS | at least +2.5 ps | +21.9 ps | +21.7 ps |
-| Hold at FF | at least +2.29 ps | +4.5 ps | +4.9 ps |
-| Power at the workload | at most 64.0 mW | **64.31 mW** | 63.69 mW |
-| Cell area | at most 9,400 um2 | 9,061.0 um2 | 8,940.5 um2 |
+| Setup at SS | at least +2.5 ps | +16.6 ps | +21.7 ps |
+| Hold at FF | at least +2.29 ps | +4.4 ps | +4.9 ps |
+| Power at the workload | at most 64.0 mW | 63.74 mW | 63.69 mW |
+| Cell area | at most 9,400 um2 | 8,969.4 um2 | 8,940.5 um2 |
 | Header-only rate | at least 0.798 | 0.798 | 0.798 |
-| Worst slew at SS | at most 0.32 ns | 0.2739 ns | 0.3116 ns |
+| Worst slew at SS | at most 0.32 ns | 0.3001 ns | 0.3116 ns |
 
-Power misses its goal by 0.31 mW. The 1,330 delay cells that the second
-round's hold repair added draw 0.35 mW (sign-off's `power/instances.tsv`),
-where the first build's same stage, on the old wires, added 87. The
-combinational power is 17.05 mW against 16.42 in 2.0, the clock network's
-8.93 against 8.98. `make checks-final` and `make compare` passed. The views
-in `views/` are this build's, and sign-off's `rebuilt` check found them
-equal to the ones that it built.
+`make checks-final` and `make compare` passed. The views in `views/` are
+this build's, and sign-off's `rebuilt` check found them equal to the ones
+that it built.
 
 ## Earlier releases
 
@@ -223,14 +224,10 @@ signoff/sigatoka.toml --release`.
 
 ## Open items
 
-`signoff/pending` holds one row: release 3.0's power goal (64.31 mW
-against at most 64.0), with its cause. One attempt was made; the next is
-to keep the hold repair's placement estimate to the nets whose driver the
-round sized or moved, which would have kept most of the 1,330 delay cells
-out, and to read the hold margin again after the route.
+`signoff/pending` is empty.
 
-- Release 3.0 is not signed off, and no `--release` run of it was made.
-  Release 2.0 stays the signed-off release.
+- No release run of 3.0 from a clean clone has been made. Its `--release`
+  verdict is that of the fourth build in the work tree.
 - Mutant 7 (a clock gate's clock inverted on one staging entry) survives
   the bench, as a timing-only change
   ([doc/verification.rst](doc/verification.rst)).
