@@ -19,7 +19,7 @@ all: signoff
 # exit, the AXI handshakes and the DRS plan of a waiting beat 0, and
 # eco/bench_cases.patch adds directed bench cases and changes no RTL.
 SOURCE := build/source
-SOURCE_PATCHES := eco/status_bits.patch eco/port_faults.patch eco/bench_cases.patch
+SOURCE_PATCHES := eco/status_bits.patch eco/port_faults.patch eco/bench_cases.patch eco/quiet_exit.patch
 SOURCE_FILES = $(shell python3 -c "import json; d = json.load(open('design.json')); \
 	print(' '.join(d['files'] + d['bench']['files'] + [d['spec'], d['model']]))")
 SIGATOKA_RTL := $(shell python3 -c "import json; print(' '.join('$(SOURCE)/' + f for f in json.load(open('design.json'))['files']))")
