@@ -16,8 +16,9 @@ all: signoff
 # build/source/ with its own design.json, which the flow synthesizes and the
 # sign-off configuration names. eco/status_bits.patch adds STATUS bits 2 and 3
 # (release 2.1's function), eco/port_faults.patch mends the quiet state's
-# exit, the AXI handshakes and the DRS plan of a waiting beat 0, and
-# eco/bench_cases.patch adds directed bench cases and changes no RTL.
+# exit, the AXI handshakes and the DRS plan of a waiting beat 0,
+# eco/bench_cases.patch adds directed bench cases and changes no RTL, and
+# eco/quiet_exit.patch adds the decoded lanes to the quiet state's exit.
 SOURCE := build/source
 SOURCE_PATCHES := eco/status_bits.patch eco/port_faults.patch eco/bench_cases.patch eco/quiet_exit.patch
 SOURCE_FILES = $(shell python3 -c "import json; d = json.load(open('design.json')); \

@@ -446,15 +446,21 @@ is in :doc:`verification` and in ``runs/``.
        scheduler's idle flag, which already counts it. With a request
        taken within a few edges of the rise of ``link_up``, the core left
        the quiet state while the controller held the request, and its
-       response reached the restarted host.
+       response reached the restarted host. With ``link_up`` low for one
+       cycle, the headers of the beat taken at the edge that sampled it
+       low were still in the unpacker's decoded lanes, counted by no exit
+       term, when the exit was decided. Their requests were issued after
+       the exit, which granted 29 header credits.
      - serious
      - The exit also needs the scheduler's idle flag one edge earlier
-       (``eco/port_faults.patch``, ``rtl/credit_pool.sv``), so the
-       ``mc_idle`` sample follows the last handshake. The other exit terms
-       (free counts, merger empty, link samples) count nothing that the
-       sample misses.
-     - bench quiet-exit check in every run and the handover sweep in
-       ``link``; :doc:`../runs/31-release-3-0`
+       (``eco/port_faults.patch``), so the ``mc_idle`` sample follows the
+       last handshake, and the decoded lanes to be empty
+       (``eco/quiet_exit.patch``), both in ``rtl/credit_pool.sv``. Every
+       header and line that the block has taken is then in the decoded
+       lanes, the staging FIFO or the free counts.
+     - bench quiet-exit check in every run, the handover sweep and the
+       one-cycle drops of ``link_up`` in ``link``;
+       :doc:`../runs/31-release-3-0`, :doc:`../runs/33-release-3-0-quiet-exit`
    * - R40
      - The AXI slave performed and answered a write, and answered a read,
        one cycle after it had seen the valids, whether or not they were

@@ -562,8 +562,16 @@ truncation.
 
 The core leaves the quiet state when ``link_up`` has been low at some time
 since it became quiet and is now high, ``mc_idle`` is high at an edge after
-the last ``mc_req_`` handshake, and every queue of the block is empty. It then grants the initial credits. Old responses can
-therefore never reach a restarted host, and credits are never granted twice.
+the last ``mc_req_`` handshake, and every queue of the block is empty. It
+then grants the initial credits. Old responses can therefore never reach a
+restarted host, and credits are never granted twice.
+
+The empty queues include every header and write line of the beats that the
+core took before it became quiet, the beat taken at the edge that first
+samples ``link_up`` low among them. Their requests are issued to the
+controller while the core is quiet, and their responses are discarded. This
+holds for a ``link_up`` that is low for a single cycle, since no least low
+time is required.
 
 You can read the link state in ``STATUS`` (Registers). Bit 0 is high while
 the core is active. Bit 2 is high while the core is quiet and ``link_up`` has

@@ -170,6 +170,14 @@ that edge. The quiet state's exit therefore needs the flag at this edge
 and at the one before, so that the ``mc_idle`` sample that it reads was
 taken after the controller took the request.
 
+The unpacker takes a beat while the core is active, the beat at the edge
+that first samples ``link_up`` low included. The core is quiet from the next
+edge and can leave at the one after, while that beat's headers are still in
+the unpacker's decoded lanes. The staging FIFO and the free counts take them
+only at that edge, so the exit also needs the decoded lanes to be empty. A
+write's line needs no term of its own, because the finish of a write sets
+the decoded lane of its header at the same edge.
+
 The DRS staging holds four lines: three for the flit being sent, whose codes
 are all in beat 0, and one being taken. A line frees as the beat that
 carries its last slot is written into the outbound skid, in beats 1, 2 and

@@ -81,8 +81,9 @@ Runs
    * - ``link``
      - ``rst_n`` with and without a ``link_up`` cycle, a fall of ``link_up``
        with 31 reads held at the controller, reused tags, falls 0 to 2 edges
-       behind the last beat of an inbound flit, whole or cut, and a fall in
-       the middle of an outbound flit.
+       behind the last beat of an inbound flit, whole or cut, falls for one
+       and two cycles at the edge that takes a beat with requests, and a
+       fall in the middle of an outbound flit.
      - R6, R16, R21
    * - ``random``
      - Two mixes in one seeded run, each with its own random weights, limits,
@@ -532,7 +533,9 @@ checked in every run, and a directed case for each in an existing run.
        ``link_up`` is low for two edges. The controller takes it from one
        edge before to six edges after the first edge that samples
        ``link_up`` high, lowers ``mc_idle`` from the next cycle and answers
-       with a DRS 1 to 4 edges later (32 cases).
+       with a DRS 1 to 4 edges later (32 cases). Then ``link_up`` is low
+       for one cycle, and for two, at the edge that takes a beat with
+       requests (Requests taken at the fall of link_up, below).
    * - AXI handshakes (:doc:`interface`, Registers)
      - ``s_axi_bvalid`` and ``s_axi_rvalid`` rise only for a write or read
        whose handshake took place.
@@ -625,6 +628,48 @@ first case. Without the header arm it reports ``ERROR [3764] initial grant
 of 0 header and 32 data credits, expected 32 and 32``, and without the data
 arm ``ERROR [3764] initial grant of 32 header and 0 data credits, expected
 32 and 32``. Both runs then stop on the drain of that case and the watchdog.
+
+Requests taken at the fall of link_up
+-------------------------------------
+
+An active core takes the beat at the edge that first samples ``link_up``
+low, and becomes quiet at the next edge. With ``link_up`` high again from
+that next edge, the exit can be decided one edge later, while the beat's
+headers are still in the unpacker's decoded lanes. The ``link`` run covers
+this case with two flits, each with ``link_up`` low for one cycle and for
+two:
+
+- beat 0 with Req of LDs 0, 1 and 2 in slots 1 to 3, dropped at the edge
+  that takes beat 0;
+- a RwD of LD 0 in slot 1, dropped at the edge that takes beat 1, which
+  holds the write's last data slot.
+
+Both flits also carry a Req in slot 9, which is never sent. The controller
+is always ready. The bench checks that the beat was taken at the edge that
+first sampled ``link_up`` low and that every request of the cut beat reaches
+the controller before the initial grant is first offered. Each of their
+answers must be taken while the core is quiet, and none may reach the host.
+The grant must be 32 and 32, and the next flit must count no truncation and
+leave every ``INFLIGHT`` count at 0. The model closes the cut flit at that
+edge.
+
+With only the RTL hunks of ``eco/quiet_exit.patch`` reversed in a scratch
+copy of the sources, ``signoff run --only design,bench`` passed 15 of the 16
+items and failed ``link``::
+
+    ERROR [4044] initial grant of 29 header and 32 data credits, expected 32 and 32
+    ERROR [4056] DRS for LD 0 tag 6bd4 reached the host after the exit, but it answers a request of the flit cut at the fall of link_up at edge 4038
+    ERROR [4165] initial grant of 31 header and 31 data credits, expected 32 and 32
+
+The two-cycle cases pass on that copy too. With the mend, the run reports::
+
+    [4061] link: link_up low from edge 4038, 3 requests handed over by edge 4049, 3 answers discarded, initial grant 32 and 32 offered after edge 4057
+    [4195] link: link_up low from edge 4173, 1 requests handed over by edge 4182, 1 answers discarded, initial grant 32 and 32 offered after edge 4191
+
+The handover check catches the unmended RTL only because its exit (edge
+4043) comes before the first handover (edge 4047). The grant check does not
+depend on that order. Answers are matched to the cut requests by LD and tag
+alone, which is safe here because the block is drained before each case.
 
 Workload seeds
 --------------
