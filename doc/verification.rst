@@ -176,7 +176,7 @@ the release's sources in ``build/source/``. The runs cover 100% of the
 lines (831 of 831) and 100% of the branches (319 of 319). Before
 ``eco/bench_cases.patch`` they covered 317 of 319 branches, and the two
 not reached were the arms of ``credit_pool`` that floor the owed header and
-data credits at zero (``rtl/credit_pool.sv`` lines 203 and 204 of the
+data credits at zero (``rtl/credit_pool.sv`` lines 208 and 209 of the
 patched copy, R21), which the ``link`` run now reaches (Owed credits at a
 fall of link_up, below). The mutant check caught 29 of 30 mutants over all
 modules and 20 of 20 in control logic. The one survivor is mutant 7, below.
@@ -597,7 +597,7 @@ The credit pool counts the header and data credits that the host holds or
 has in flight. A grant raises the counts, and each allocation and each
 returned credit lowers them. A fall of ``link_up`` sets both to zero. With a
 host that keeps to its credits, only one case can take a count below zero,
-and the arms of ``rtl/credit_pool.sv`` at lines 203 and 204 of the patched
+and the arms of ``rtl/credit_pool.sv`` at lines 208 and 209 of the patched
 copy hold it at zero there (R21). The case is a beat taken just before the
 core turns quiet, whose allocations reach the pool after the fall has
 cleared the counts. :doc:`interface` allows it, since ``link_up`` may fall
