@@ -153,7 +153,7 @@ $(BACKEND_DB)/3_place.odb: $(BACKEND_STAMPS)/3_place.inputs
 	cp $(BACKEND_PLACED) $@.tmp && mv $@.tmp $@
 
 # Stages, each an openroad session on the previous database
-BACKEND_STAGES := 3_chains 4_cts 4_cts_shift 5_grt 5_route 5_eco 5_eco_hold 5_eco_shift 5_eco2 5_eco2_route 5_eco3 5_eco3_route 5_eco_vt 5_eco_power 5_eco_slew 5_eco_slew2 6_final
+BACKEND_STAGES := 3_chains 4_cts 4_cts_shift 5_grt 5_route 5_eco 5_eco_hold 5_eco_shift 5_eco2 5_eco2_route 5_eco3 5_eco3_route 5_eco_vt 5_eco_power 5_eco_slew 5_eco_slew2 5_eco_repeat 6_final
 
 backend_input_3_chains := $(BACKEND_DB)/3_place.odb
 backend_script_3_chains := $(FLOW_DIR)/stage_chains.tcl
@@ -236,9 +236,23 @@ backend_script_5_eco_slew2 := $(FLOW_DIR)/stage_eco_slew.tcl
 backend_vars_5_eco_slew2 := BACKEND_ECO_INPUT=5_eco_slew BACKEND_ECO_OUTPUT=5_eco_slew2 $(slew_vars) \
 	BACKEND_ECO_SLEW_SPEF=$(BACKEND_REPORTS)/5_eco_slew.spef BACKEND_ECO_DRC_INPUT=5_eco_slew_drc.rpt
 backend_extra_5_eco_slew2 := $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/eco_round_procs.tcl
-backend_input_6_final := $(BACKEND_DB)/5_eco_slew2.odb
+# Last repair on the routed database: a repeater halfway along each net
+# that the slew passes left over BACKEND_ECO_REPEAT_SLEW, and a new global
+# route for the nets named in the router's markers, with the usual route of
+# the changed nets (flow/stage_eco_repeat.tcl,
+# runs/33-release-3-0-quiet-exit.rst). With neither, the database is saved
+# unchanged and nothing is routed.
+BACKEND_ECO_REPEAT_SLEW ?= 300
+backend_input_5_eco_repeat := $(BACKEND_DB)/5_eco_slew2.odb
+backend_script_5_eco_repeat := $(FLOW_DIR)/stage_eco_repeat.tcl
+backend_vars_5_eco_repeat := BACKEND_ECO_INPUT=5_eco_slew2 BACKEND_ECO_OUTPUT=5_eco_repeat $(slew_vars) \
+	BACKEND_ECO_REPEAT_SLEW=$(BACKEND_ECO_REPEAT_SLEW) \
+	BACKEND_ECO_SLEW_SPEF=$(BACKEND_REPORTS)/5_eco_slew2.spef BACKEND_ECO_DRC_INPUT=5_eco_slew2_drc.rpt
+backend_extra_5_eco_repeat := $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/eco_round_procs.tcl
+backend_input_6_final := $(BACKEND_DB)/5_eco_repeat.odb
 backend_script_6_final := $(FLOW_DIR)/stage_final.tcl
-backend_vars_6_final := BACKEND_ECO_INPUT=5_eco_slew2 BACKEND_ECO_SLEW_LIMIT=$(BACKEND_ECO_SLEW_LIMIT)
+backend_vars_6_final := BACKEND_ECO_INPUT=5_eco_repeat BACKEND_ECO_SLEW_LIMIT=$(BACKEND_ECO_SLEW_LIMIT) \
+	BACKEND_ECO_DRC_INPUT=5_eco_repeat_drc.rpt
 
 BACKEND_STAGE_VARS = FLOW_DIR=$(FLOW_DIR) FLOW_DB=$(BACKEND_DB) FLOW_SDC=$(FLOW_ROOT)/constraints/func.sdc \
 	FLOW_MACRO_LIBS="$(FLOW_MACRO_LIBS)" BACKEND_REPORTS=$(BACKEND_REPORTS) BACKEND_RESULTS=$(BACKEND_RESULTS) \
@@ -349,11 +363,19 @@ $(BACKEND_REPORTS)/5_eco_slew.spef: $(BACKEND_DB)/5_eco_slew.odb $(FLOW_DIR)/ext
 		|| { tail -30 $(BACKEND_LOGS)/5_eco_slew_extract.log; echo "backend: FAIL extraction of 5_eco_slew"; exit 1; }
 	@tail -1 $(BACKEND_LOGS)/5_eco_slew_extract.log
 
+$(BACKEND_REPORTS)/5_eco_slew2.spef: $(BACKEND_DB)/5_eco_slew2.odb $(FLOW_DIR)/extract_spef.tcl
+	@echo "backend: extracting 5_eco_slew2"
+	@$(BACKEND_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/extract_spef.tcl RUN_LOG_NAME_STEM=5_eco_slew2_extract \
+		$(BACKEND_STAGE_VARS) SPEF_STAGE=5_eco_slew2 SPEF_PATH=$@ > $(BACKEND_LOGS)/5_eco_slew2_extract.log 2>&1 \
+		|| { tail -30 $(BACKEND_LOGS)/5_eco_slew2_extract.log; echo "backend: FAIL extraction of 5_eco_slew2"; exit 1; }
+	@tail -1 $(BACKEND_LOGS)/5_eco_slew2_extract.log
+
 # No ECO stage starts on a stage that lost a met class
 $(BACKEND_STAMPS)/5_eco_vt.inputs: | $(BACKEND_REPORTS)/5_eco3_route.spef
 $(BACKEND_STAMPS)/5_eco_power.inputs: | $(BACKEND_REPORTS)/5_eco3_route.spef
 $(BACKEND_STAMPS)/5_eco_slew.inputs: | $(BACKEND_REPORTS)/5_eco3_route.spef
 $(BACKEND_STAMPS)/5_eco_slew2.inputs: | $(BACKEND_REPORTS)/5_eco_slew.spef
+$(BACKEND_STAMPS)/5_eco_repeat.inputs: | $(BACKEND_REPORTS)/5_eco_slew2.spef
 $(BACKEND_STAMPS)/5_eco_hold.inputs: | $(BACKEND_REPORTS)/5_eco_timing_compare.txt
 $(BACKEND_STAMPS)/5_eco_shift.inputs: | $(BACKEND_REPORTS)/5_eco_hold_timing_compare.txt
 $(BACKEND_STAMPS)/5_eco2_route.inputs: | $(BACKEND_REPORTS)/5_eco2_timing_compare.txt
@@ -373,7 +395,7 @@ backend-chains: $(BACKEND_DB)/3_chains.odb
 backend-cts: $(BACKEND_DB)/4_cts.odb
 backend-grt: $(BACKEND_DB)/5_grt.odb
 backend-route: $(BACKEND_DB)/5_route.odb
-backend-eco: $(BACKEND_DB)/5_eco_slew2.odb
+backend-eco: $(BACKEND_DB)/5_eco_repeat.odb
 backend-final: $(BACKEND_DB)/6_final.odb
 
 # GDS, streamed by the platform's def2stream from the final DEF in the results folder

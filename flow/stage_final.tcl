@@ -18,11 +18,11 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# Count the router's markers of the last route (the last slew pass's
-# report, which is the route's before it when that pass routed nothing)
+# Count the router's markers of the last route (the report of the stage
+# before, which is the route's before it when that stage routed nothing)
 # again on the final database
 set markers 0
-set channel [open [file join $reports 5_eco_slew2_drc.rpt] r]
+set channel [open [file join $reports $::env(BACKEND_ECO_DRC_INPUT)] r]
 foreach line [split [read $channel] "\n"] {
     if {[string match "violation type:*" $line]} {
         incr markers
