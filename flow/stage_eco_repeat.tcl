@@ -105,13 +105,17 @@ foreach line [split [read $channel] "\n"] {
         continue
     }
     foreach source [regexp -all -inline {net:\S+} $line] {
-        set name [string map {"\\" ""} [string range $source 4 end]]
+        # The report escapes brackets as the database names do
+        set name [string range $source 4 end]
         set net [[ord::get_db_block] findNet $name]
+        if {$net == "NULL"} {
+            set net [[ord::get_db_block] findNet [string map {"\\" ""} $name]]
+        }
         if {$net == "NULL"} {
             error "eco_repeat: marker net $name not in the design"
         }
         if {![$net isSpecial] && [$net getSigType] == "SIGNAL"} {
-            dict set marked $name 1
+            dict set marked [$net getName] 1
         }
     }
 }
