@@ -8,10 +8,10 @@ specified in :doc:`interface`. This page gives what you must provide around
 the block and what its views show.
 
 The views in ``views/`` are release 3.0's, built from the final database of
-the fourth build in ``runs/32-release-3-0-power.rst``, whose sign-off found
-them equal to the views that it built (``rebuilt``, 6 of 6). Release 3.0
-passes sign-off on that build, and its release run from a clean clone has
-not been made (:doc:`release`). The signed-off release 2.0's views
+the build in ``runs/33-release-3-0-quiet-exit.rst``, whose ``--release``
+sign-off found them equal to the views that it built (``rebuilt``, 6 of
+6). Release 3.0 passes sign-off on that build, and its release run from a clean
+clone has not been made (:doc:`release`). The signed-off release 2.0's views
 are ``views/`` at ``f0b496c``, release 2.1's are in ``views/2.1/``,
 release 1.1's in ``views/1.1/``, and release 1.0's are ``views/`` at
 ``d2b94c7``. Every release keeps 1.1's outline, pins, pin order, layers,
@@ -59,18 +59,19 @@ Release 3.0
 
 Release 3.0 has release 2.1's ``STATUS`` bits (Release 2.1 below) and
 mends three behaviours at the ports (:doc:`interface`): the quiet state's
-exit waits for an ``mc_idle`` sample taken after the last request
-handshake, an AXI transfer whose valids are low at the edge of the
+exit waits until every request that the core took before it became quiet
+has been issued and for an ``mc_idle`` sample taken after the last request
+handshake, for any low time of ``link_up``, an AXI transfer whose valids are low at the edge of the
 readies is neither performed nor answered, and a flit carries every DRS
 taken two or more edges before its beat 0 is first offered, up to three.
 It is a new base layer, so every cell and wire differs from 2.0's and
 2.1's, and its figures are those of the sign-off and ``make
-checks-final`` of the fourth build in ``runs/32-release-3-0-power.rst``:
+checks-final`` of the build in ``runs/33-release-3-0-quiet-exit.rst``:
 
 - Clock arrival after the ``clk`` pin, with the port budgets counted from
-  the means. The block's own port registers sit within 25.5 ps of the
+  the means. The block's own port registers sit within 24.2 ps of the
   mean at SS (6,221 registers; 50 ps allowed), the AXI port registers
-  within 2.3 ps (104 registers).
+  within 3.1 ps (104 registers).
 
   .. list-table:: Clock arrival after the block's clock pin, ps (3.0)
      :header-rows: 1
@@ -82,34 +83,32 @@ checks-final`` of the fourth build in ``runs/32-release-3-0-power.rst``:
        - ``axi_clk`` mean
        - ``scan_clk`` mean after ``scan_clk``, shift
      * - SS
-       - 50.8
-       - 310.2
-       - 272.6
-       - 259.0
-       - 336.9
+       - 49.9
+       - 302.1
+       - 268.9
+       - 250.6
+       - 327.5
      * - TT
-       - 38.8
-       - 255.0
-       - 219.6
-       - 185.3
-       - 262.8
+       - 38.2
+       - 246.7
+       - 216.5
+       - 179.1
+       - 256.1
      * - FF
-       - 32.5
-       - 226.5
-       - 191.7
-       - 144.7
-       - 223.3
+       - 31.9
+       - 218.1
+       - 189.1
+       - 139.9
+       - 218.2
 
-  The falling-edge figures of ``max_clock_tree_path`` are 337.4, 277.1
-  and 245.6 ps. The core clock pins, register files included, run from
-  254.3 to 317.9 ps at SS (63.6 ps of skew), the AXI clock pins from
-  266.0 to 270.5 ps.
-- Power at the workload is 63.7 mW (TT, functional mode): 8.93 mW in the
-  clock network, 11.64 mW in registers, 16.49 mW in logic and 26.68 mW in
-  the register files' fixed figure. Static IR drop at 1.25 times that
-  power is 1.68% on VDD and 2.12% on VSS, against 3%.
+  The falling-edge figures of ``max_clock_tree_path`` are 327.5, 267.2
+  and 235.5 ps. The core clock pins, register files included, run from
+  242.6 to 309.5 ps at SS (66.9 ps of skew), the AXI clock pins from
+  257.5 to 263.4 ps.
+- Power at the workload is 63.66 mW (TT, functional mode). Static IR drop
+  at 1.25 times that power is 1.65% on VDD and 2.11% on VSS, against 3%.
 - 720 spare cells stand in the logic area, all unused (Spare cells
-  below). The scan chains are 16 chains of 857 or 858 flops of 3.0's
+  below). The scan chains are 16 chains of 103 to 858 flops of 3.0's
   netlist, so test patterns must be generated from it.
 
 Release 2.1

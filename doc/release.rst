@@ -26,10 +26,12 @@ not a metal-only change of 2.1.
    * - Change
      - What the block does now
    * - Quiet state's exit (R39)
-     - The core leaves the quiet state only on an ``mc_idle`` sample
-       taken after the last ``mc_req_`` handshake, so a response to a
-       request taken around the rise of ``link_up`` is discarded and
-       never reaches the restarted host.
+     - The core leaves the quiet state only once every header and write
+       line that it took before it became quiet has been issued, and on an
+       ``mc_idle`` sample taken after the last ``mc_req_`` handshake. This
+       holds for any low time of ``link_up``, one cycle included. Responses
+       to those requests are discarded and never reach the restarted host,
+       and the exit grants 32 and 32.
    * - AXI handshakes (R40)
      - A write or read whose valids are low at the edge of the slave's
        readies, as a master's are in its reset, is not performed and gets
@@ -41,21 +43,19 @@ not a metal-only change of 2.1.
 
 Every port, pin, register and figure of the interface is release 2.1's
 otherwise. The sources are ``rtl/``, ``model/`` and ``tb/`` with
-``eco/status_bits.patch`` and ``eco/port_faults.patch``, and the sign-off
-configuration is ``signoff/sigatoka.toml`` with release 2.0's goals. The
-builds are in :doc:`../runs/31-release-3-0` and
-:doc:`../runs/32-release-3-0-power`.
+``eco/status_bits.patch``, ``eco/port_faults.patch``,
+``eco/bench_cases.patch`` and ``eco/quiet_exit.patch``, and the sign-off
+configuration is ``signoff/sigatoka.toml`` with release 2.0's goals.
 
 What is built
 ~~~~~~~~~~~~~
 
-In :doc:`../runs/32-release-3-0-power`, ``make signoff THREADS=12
-SIGNOFF_FLAGS=--record`` at ``5758936`` rebuilt the fourth build from
-``5_eco_power`` in the work tree, with every stage's timing guard passed.
-Its recorded sign-off failed only ``goals``, on the power row that still
-stood in ``signoff/pending`` while nothing failed under it. With the row
-removed, ``signoff run signoff/sigatoka.toml --release`` on that build
-ended::
+In :doc:`../runs/33-release-3-0-quiet-exit`, ``make signoff THREADS=12
+SIGNOFF_FLAGS=--record`` built 3.0 in the work tree, from synthesis at
+``6d52b47`` and from the flow's last repair stage at ``db72fb8``, with
+every stage's timing guard passed. ``make checks-final`` and ``make
+compare`` passed, and ``signoff run signoff/sigatoka.toml --release`` on
+that build ended::
 
     SIGNOFF PASS sigatoka: 32 passed; not applicable: antenna, levels
 
@@ -68,29 +68,29 @@ ended::
      - Release 2.0
    * - ``power_mw``
      - at most 64.0
-     - 63.736
+     - 63.659
      - 63.689
    * - ``cell_area_um2``
      - at most 9,400
-     - 8,969.4
+     - 8,981.3
      - 8,940.5
    * - ``setup_slack_ns``
      - at least 0.0025
-     - 0.016620
+     - 0.008638
      - 0.021701
    * - ``hold_slack_ns``
      - at least 0.00229
-     - 0.004443
+     - 0.005468
      - 0.004865
    * - ``bench_headers8_requests_per_cycle``
      - at least 0.798
      - 0.798
      - 0.798
 
-``make checks-final`` and ``make compare`` passed. The views in
-``views/`` are 3.0's, and ``views/sigatoka.lef`` is 2.0's unchanged, so
-the outline, pins and power pins are 2.0's. The sources include
-``eco/bench_cases.patch``, which adds bench cases and changes no RTL.
+The views in ``views/`` are 3.0's, and ``views/sigatoka.lef`` is 2.0's
+unchanged, so the outline, pins and power pins are 2.0's. The earlier
+build of 3.0, signed off in the work tree at ``142be4c``
+(:doc:`../runs/32-release-3-0-power`), lacks ``eco/quiet_exit.patch``.
 
 To rebuild 3.0, run ``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` in
 a clean clone of main with an empty ``build/`` and ``HOME``, then
@@ -101,9 +101,7 @@ What stays open
 ~~~~~~~~~~~~~~~
 
 - No release run of 3.0 from a clean clone.
-- Setup at SS is +16.6 ps, 5.1 ps less than 2.0's, because the power
-  stage may spend setup slack down to its 20 ps floor.
-- Mutant 7 survives, and the starting utilization is 47.39% against 48%
+- Mutant 7 survives, and the starting utilization is 47.35% against 48%
   (:doc:`verification`).
 
 Release 2.1 (built on a copy of 2.0's release build, no release run)

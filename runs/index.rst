@@ -414,6 +414,24 @@ named. A dash means that the stage does not give the figure.
      - 0
      - 0; DRC, LVS and routing passed
      - 8,969.4
+   * - :doc:`33-release-3-0-quiet-exit`, first build
+     - work tree at ``6d52b47``, bench cases from ``c25a95c``
+     - synthesis to GDS and views, recorded sign-off (FAIL: routing, 1 marker; electrical, 0.3315 ns at one pin), own checks (PASS)
+     - +5.193 (sign-off)
+     - 0
+     - +5.856 (sign-off, FF, both modes)
+     - 0
+     - 1 router marker (Lef58EolKeepOut, M4)
+     - 8,981.2
+   * - :doc:`33-release-3-0-quiet-exit`, repair stage
+     - work tree at ``db72fb8``, from ``5_eco_repeat``
+     - repair stage, GDS, views, recorded sign-off (FAIL: rebuilt, views copied late), own checks (PASS), ``--release`` (PASS, 32 passed)
+     - +8.638 (sign-off)
+     - 0
+     - +5.468 (sign-off, FF, both modes)
+     - 0
+     - 0; DRC, LVS and routing passed
+     - 8,981.3
 
 Read-only records: :doc:`30-vdd-worst-point` (release 2.0's worst VDD
 point).

@@ -6,19 +6,19 @@ sigatoka,bench_rx_cycles_per_flit,4
 sigatoka,bench_tx_cycles_per_flit,4
 sigatoka,bench_window_end_ns,2780
 sigatoka,bench_window_start_ns,1580
-sigatoka,cell_area_um2,8969.41
+sigatoka,cell_area_um2,8981.31
 sigatoka,core_area_um2,22790.5
 sigatoka,die_area_um2,24141.7
 sigatoka,excepted_endpoints,10
 sigatoka,exceptions,8
-sigatoka,hold_slack_ns,0.004443
+sigatoka,hold_slack_ns,0.005468
 sigatoka,max_delays_ns,3
 sigatoka,period_ns,1
-sigatoka,power_mw,63.7364
-sigatoka,setup_slack_ns,0.01662
-sigatoka,synth_cells,43445
-sigatoka,timed_endpoints,58419
-sigatoka,wire_length_um,612571
+sigatoka,power_mw,63.6593
+sigatoka,setup_slack_ns,0.008638
+sigatoka,synth_cells,43364
+sigatoka,timed_endpoints,58497
+sigatoka,wire_length_um,596934
 sigatoka-eco1,bench_headers8_cycles_per_flit,10.024
 sigatoka-eco1,bench_headers8_requests_per_cycle,0.798
 sigatoka-eco1,bench_request_latency_cycles,8

@@ -13,7 +13,7 @@ clocked at 1.0 GHz, with four LDs (`LD_COUNT` = 4).
 
 The picture is the routed design of release 3.0, drawn by `make
 layout-picture` (`scripts/layout_picture.py`) from the final DEF of run
-[32](runs/32-release-3-0-power.rst). It shows the register files in orange,
+[33](runs/33-release-3-0-quiet-exit.rst). It shows the register files in orange,
 their fenced read channels hatched green, the VDD and VSS bump footprints
 in red and blue, M7 with the pins on the west, east and south edges, and a
 magenta frame at each of the 720 spare cells. The pictures of releases 2.1
@@ -21,14 +21,10 @@ and 1.1 are `doc/images/routed_2_1.png` and `doc/images/routed_1_1.png`.
 
 Main builds release **3.0**: release 2.1's function (`STATUS` bits 2 and
 3) with three faults at the ports mended, as a new base layer in release
-1.1's footprint (Release 3.0 below). Its fourth build (runs
-[31](runs/31-release-3-0.rst) and [32](runs/32-release-3-0-power.rst)), in
-the work tree at `5758936`, met every goal, with 63.74 mW at the
-workload against at most 64.0. Its recorded sign-off failed only `goals`,
-because the power row of the second build still stood in `signoff/pending`
-and nothing failed under it. With the row removed, `signoff run
-signoff/sigatoka.toml --release` on the same build ended `SIGNOFF PASS sigatoka: 32 passed; not applicable: antenna, levels`,
-with `record` 22 of 22. No release run of 3.0 from a clean clone has been made.
+1.1's footprint (Release 3.0 below). Its build in the work tree (run
+[33](runs/33-release-3-0-quiet-exit.rst), `make signoff THREADS=12
+SIGNOFF_FLAGS=--record`, last at `db72fb8`) met every goal, and `signoff run
+signoff/sigatoka.toml --release` on it ended `SIGNOFF PASS sigatoka: 32 passed; not applicable: antenna, levels`. No release run of 3.0 from a clean clone has been made.
 
 Release 2.0, commit `f0b496c` ([doc/release.rst](doc/release.rst)), is the
 last release with such a run: release run
@@ -37,9 +33,9 @@ with `--release`.
 
 ## Targets
 
-Figures are those of release 3.0's recorded sign-off (run
-[32](runs/32-release-3-0-power.rst), fourth build, `signoff run signoff/sigatoka.toml
---record` in `make signoff`) and of `make checks-final` on the same build,
+Figures are those of release 3.0's `--release` sign-off (run
+[33](runs/33-release-3-0-quiet-exit.rst), `signoff run signoff/sigatoka.toml
+--release` on the build of `make signoff`) and of `make checks-final` on the same build,
 unless a row names another source. Release 2.0's are in
 [doc/release.rst](doc/release.rst). Slacks are sign-off's, on its own
 extraction.
@@ -50,29 +46,29 @@ extraction.
 | Outbound rate (`bench_tx_cycles_per_flit`) | at most 4.0 | 4.000 | sign-off `bench` |
 | Request latency, uncontended (`bench_request_latency_cycles`) | at most 10 | 8 | sign-off `bench` |
 | Header-only rate (`bench_headers8_requests_per_cycle`, goal) | at least 0.798 | 0.798 | sign-off `bench`, `goals` |
-| Core clock 1.0 GHz, setup at SS, TT, FF, 5% OCV | slack at least 0 (goal: +2.5 ps) | +16.6 ps at SS (`u_ld_scheduler.head_select[9]` to `mc_req_data[135]`), +126.5 ps at TT, +179.2 ps at FF | sign-off `slack`, `goals` |
-| Hold, functional mode | slack at least 0 (goal: +2.29 ps) | +26.2 ps at SS, +13.1 ps at TT, +4.4 ps at FF | sign-off `slack`, `goals` |
-| Scan shift 100 MHz, shift mode | setup and hold at least 0 | setup met; hold +26.2 ps at SS, +13.1 ps at TT, +4.4 ps at FF | sign-off `slack` |
+| Core clock 1.0 GHz, setup at SS, TT, FF, 5% OCV | slack at least 0 (goal: +2.5 ps) | +8.6 ps at SS (`mc_drs_data[82]` to `u_response_merger.g_line[0].data_q[82]`), +148.1 ps at TT, +203.2 ps at FF | sign-off `slack`, `goals` |
+| Hold, functional mode | slack at least 0 (goal: +2.29 ps) | +26.8 ps at SS, +14.8 ps at TT, +5.5 ps at FF | sign-off `slack`, `goals` |
+| Scan shift 100 MHz, shift mode | setup and hold at least 0 | setup met; hold +26.8 ps at SS, +14.8 ps at TT, +5.5 ps at FF | sign-off `slack` |
 | AXI clock 500 MHz, synchronous | setup and hold at least 0 | met at SS, TT and FF | sign-off `slack` |
-| Insertion delay, core / AXI | 350 / 420 ps | 317.9 / 270.5 ps at SS | `make checks-final` (`scripts/clock_tree.py`, routed parasitics) |
-| Clock skew | at most 80 ps | core 63.6 ps at SS, 57.7 at TT, 54.8 at FF; AXI 4.6 ps | `make checks-final` |
-| Clock-pin slew at TT | at most 60 ps (sign-off) | 38.6 ps | sign-off `clocks` |
-| Port-register skew | 50 ps | 25.5 ps at SS, 23.5 ps at TT, 22.8 ps at FF | sign-off `clocks` |
-| Outline | 1.5 times as tall as wide, 48%, die at most 24,200 um2 | die 127.008 x 190.080 um (24,141.7 um2), release 1.1's; 47.39% with taps at the floorplan, 56.90% final | `make checks-final`, sign-off `goals`, `frozen` |
+| Insertion delay, core / AXI | 350 / 420 ps | 309.5 / 263.4 ps at SS | `make checks-final` (`scripts/clock_tree.py`, routed parasitics) |
+| Clock skew | at most 80 ps | core 66.9 ps at SS, 58.4 at TT, 54.3 at FF; AXI 5.9 ps | `make checks-final` |
+| Clock-pin slew at TT | at most 60 ps (sign-off) | 37.2 ps | sign-off `clocks` |
+| Port-register skew | 50 ps | 24.2 ps at SS, 20.7 ps at TT, 19.2 ps at FF | sign-off `clocks` |
+| Outline | 1.5 times as tall as wide, 48%, die at most 24,200 um2 | die 127.008 x 190.080 um (24,141.7 um2), release 1.1's; 47.35% with taps at the floorplan, 56.95% final | `make checks-final`, sign-off `goals`, `frozen` |
 | Signal layers | M1 to M7 | M2 to M7, clock nets M4 to M7 | `flow/config.mk`, `flow/backend.mk` |
-| SLVT share | at most 28% | 10.17% synthesized, 4.44% final | `make checks-final` |
-| Static IR drop | 3% per rail at 1.25 times the workload power (2.4% at it) | VDD 1.68%, VSS 2.12% at 63.7 mW | sign-off `ir` |
-| Power at the workload (goal) | at most 64.0 mW | 63.74 mW | sign-off `power`, `goals` |
-| Cell area (goal) | at most 9,400 um2 | 8,969.4 um2 | sign-off `goals` |
-| Slew, capacitance, fanout | Liberty and SDC limits | met at every corner (slew at most 0.3001 ns against 0.32) | sign-off `electrical` |
-| Cells | about 48,000 (ceiling 96,000) | 43,445 synthesized, 52,464 placed at the end, 720 of them spare cells | sign-off `size`, `make checks-final` |
+| SLVT share | at most 28% | 9.52% synthesized, 4.62% final | `make checks-final` |
+| Static IR drop | 3% per rail at 1.25 times the workload power (2.4% at it) | VDD 1.65%, VSS 2.11% at 63.7 mW | sign-off `ir` |
+| Power at the workload (goal) | at most 64.0 mW | 63.66 mW | sign-off `power`, `goals` |
+| Cell area (goal) | at most 9,400 um2 | 8,981.3 um2 | sign-off `goals` |
+| Slew, capacitance, fanout | Liberty and SDC limits | met at every corner (slew at most 0.2842 ns against 0.32) | sign-off `electrical` |
+| Cells | about 48,000 (ceiling 96,000) | 43,364 synthesized, 52,394 placed at the end, 720 of them spare cells | sign-off `size`, `make checks-final` |
 | Coverage | 90% of lines and branches | 100% lines and branches | sign-off `coverage` |
 | Mutants caught | 85% of 30, 70% of 20 | 96.7% (29 of 30), 100% (20 of 20) | sign-off `mutants` |
 | DRC, LVS, routing | no violation beyond a stock block's | DRC, LVS and routing pass, 0 router violations | sign-off |
 | Footprint | release 1.1's outline, pins, pin order and register-file places | 0 changes each | sign-off `frozen` |
 
 One row misses its limit: the starting utilization in the outline row
-(47.39% against 48%), listed under Open items. The
+(47.35% against 48%), listed under Open items. The
 IR figure uses the specification's macro power, since the macros carry no
 power data of their own.
 
@@ -87,7 +83,7 @@ also needs Debian's `rumur`.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: `signoff run --only lock,design,bench,coverage,mutants` on the release's sources (`make verify`), the flow through global placement, `signoff run --early` on the placed database, and `scripts/check_placed.py` |
-| `make source` | The release's sources in `build/source/`: `rtl/`, `model/` and `tb/` with `eco/status_bits.patch`, `eco/port_faults.patch` and `eco/bench_cases.patch` applied (`eco/prepare_source.py`), with their own `design.json`; every target that reads the sources makes it first |
+| `make source` | The release's sources in `build/source/`: `rtl/`, `model/` and `tb/` with `eco/status_bits.patch`, `eco/port_faults.patch`, `eco/bench_cases.patch` and `eco/quiet_exit.patch` applied (`eco/prepare_source.py`), with their own `design.json`; every target that reads the sources makes it first |
 | `make bench` | The testbench under `signoff` |
 | `make verify` | Bench, coverage and mutants on the release's sources |
 | `make model` | The two Murphi models (outside CI) |
@@ -142,18 +138,23 @@ source` from `eco/status_bits.patch` (`STATUS` bits 2 and 3),
 `eco/port_faults.patch` (the quiet state's exit, the AXI handshakes and
 the DRS plan of a waiting beat 0, review rows R39, R40 and R20) and
 `eco/bench_cases.patch` (directed bench cases and a per-LD count in the
-model, review row R21 and mutant 97).
+model, review row R21 and mutant 97) and `eco/quiet_exit.patch` (the
+decoded lanes in the quiet state's exit and its bench cases, review row
+R39).
 
 ## Release 3.0
 
-Release 3.0 changes three things at the ports, each with its bench check
+Release 3.0 is release 2.1's function (`STATUS` bits 2 and 3) with three
+mends at the ports, built by the whole flow from the patched sources as a
+new base layer in release 1.1's footprint. Each mend has its bench check
 ([doc/verification.rst](doc/verification.rst)) and review row
 ([doc/design_review.rst](doc/design_review.rst)):
 
 - The core leaves the quiet state only on an `mc_idle` sample taken after
-  the last `mc_req_` handshake (R39). Before, a request taken within a few
-  edges of the rise of `link_up` let the core grant credits while the
-  controller held it, and its response reached the restarted host.
+  the last `mc_req_` handshake, and only once every header and write line
+  that it took before it became quiet has been issued, for any low time of
+  `link_up`, one cycle included. Responses to those requests are discarded
+  and never reach the restarted host, and the exit grants 32 and 32 (R39).
 - An AXI write or read whose valids are low at the edge of the slave's
   readies, as a master's are in its reset, is neither performed nor
   answered (R40).
@@ -162,36 +163,30 @@ Release 3.0 changes three things at the ports, each with its bench check
   is first offered, up to three (R20).
 
 The interface is release 2.1's otherwise, and the LEF and pins are 2.0's
-(`views/sigatoka.lef` is unchanged). The mends need more logic than the
-spare cells of 2.0's layout hold, so 3.0 is built by the whole flow from
-the patched sources, with release 2.0's goals in `signoff/sigatoka.toml`.
+(`views/sigatoka.lef` is unchanged). The sign-off configuration is
+`signoff/sigatoka.toml` with release 2.0's goals.
 
-The build of run [31](runs/31-release-3-0.rst) first stopped at the second
-ECO round, whose route took a detour off a flop that the round had sized
-for slew and lost 65 ps of hold behind it (-1.2 ps at FF). Timing the
-round's changed nets on the placement estimate mended that but added 1,330
-delay cells, and power missed its goal at 64.31 mW. Run
-[32](runs/32-release-3-0-power.rst) changed two stages:
+`make signoff THREADS=12 SIGNOFF_FLAGS=--record` built 3.0 in the work
+tree (run [33](runs/33-release-3-0-quiet-exit.rst)), from synthesis at
+`6d52b47` and from the last repair stage at `db72fb8`. The stages before
+it have the same inputs at both commits. After the
+two slew passes, the flow's last repair stage puts a repeater halfway along
+each net still over 300 ps at SS and routes the nets named in the router's
+markers again (`flow/stage_eco_repeat.tcl`). `make checks-final` and `make
+compare` passed, and `signoff run signoff/sigatoka.toml --release` on the
+build ended `SIGNOFF PASS sigatoka: 32 passed; not applicable: antenna, levels`, with `record` 22 of 22.
 
-- The round's hold repair times changed nets on their old wires, then
-  extracts its new route and mends every endpoint under 4 ps at FF, routing
-  again only where it added cells (`flow/stage_eco_round_route.tcl`).
-- The power stage gives SLVT cells outside the clock tree their RVT twins
-  too, and leaves every driver of a clock net as it is
-  (`flow/stage_eco_power.tcl`).
-
-| Figure | Goal or limit | Release 3.0 (run 32) | Release 2.0 (run 28) |
+| Figure | Goal or limit | Release 3.0 (run 33) | Release 2.0 (run 28) |
 |---|---|---|---|
-| Setup at SS | at least +2.5 ps | +16.6 ps | +21.7 ps |
-| Hold at FF | at least +2.29 ps | +4.4 ps | +4.9 ps |
-| Power at the workload | at most 64.0 mW | 63.74 mW | 63.69 mW |
-| Cell area | at most 9,400 um2 | 8,969.4 um2 | 8,940.5 um2 |
+| Setup at SS | at least +2.5 ps | +8.6 ps | +21.7 ps |
+| Hold at FF | at least +2.29 ps | +5.5 ps | +4.9 ps |
+| Power at the workload | at most 64.0 mW | 63.66 mW | 63.69 mW |
+| Cell area | at most 9,400 um2 | 8,981.3 um2 | 8,940.5 um2 |
 | Header-only rate | at least 0.798 | 0.798 | 0.798 |
-| Worst slew at SS | at most 0.32 ns | 0.3001 ns | 0.3116 ns |
+| Worst slew at SS | at most 0.32 ns | 0.2842 ns | 0.3116 ns |
 
-`make checks-final` and `make compare` passed. The views in `views/` are
-this build's, and sign-off's `rebuilt` check found them equal to the ones
-that it built.
+The views in `views/` are this build's. The power page
+([doc/power.rst](doc/power.rst)) is generated by `make -j3 power-report` from this build's final database and its `--release` sign-off.
 
 ## Earlier releases
 
@@ -227,7 +222,7 @@ signoff/sigatoka.toml --release`.
 `signoff/pending` is empty.
 
 - No release run of 3.0 from a clean clone has been made. Its `--release`
-  verdict is that of the fourth build in the work tree.
+  verdict is that of the build of run 33 in the work tree.
 - Mutant 7 (a clock gate's clock inverted on one staging entry) survives
   the bench, as a timing-only change
   ([doc/verification.rst](doc/verification.rst)).
@@ -236,7 +231,7 @@ signoff/sigatoka.toml --release`.
   its 255 in-flight reads held at the controller. The RTL keeps the limit,
   and sign-off runs the default seed
   ([doc/verification.rst](doc/verification.rst), Workload seeds).
-- The starting utilization is 47.39% against 48%, since the die is 1.1's
+- The starting utilization is 47.35% against 48%, since the die is 1.1's
   and the netlist is smaller.
 - The project's clock-path slew check (`scripts/clock_slew.py`) reports
   not applicable, since no SDC sets a clock-path transition limit;
