@@ -15,7 +15,8 @@ fixes, each found in a report. Rows R33 to R37 come from the review of the
 plan for release 2.1, a metal-only ECO that adds two ``STATUS`` bits from
 spare cells, and row R38 is a fault of its route found in a run. Rows R39
 and R40, with R20, are faults at the ports of release 2.1's sources, mended
-in release 3.0, and rows R41 and R42 are faults of release 3.0's flow found
+in release 3.0, where R39 also covers a case that the first mend left, and
+rows R41 and R42 are faults of release 3.0's flow found
 in its builds. The status of each test or run
 is in :doc:`verification` and in ``runs/``.
 
