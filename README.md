@@ -88,7 +88,7 @@ also needs Debian's `rumur`.
 | `make verify` | Bench, coverage and mutants on the release's sources |
 | `make model` | The two Murphi models (outside CI) |
 | `make flow-place` | Synthesis of the release's sources through global placement, with the pins placed where release 1.1 has them (`flow/footprint_1_1.def`) |
-| `make backend` | Scan chains, clock trees (functional and shift), global and detailed routing, the timing ECO and two further ECO rounds on routed parasitics, each routing only the nets it changed, a threshold-voltage swap for setup and one for power on the last routed database, which change no wire, a last slew repair that routes the nets it changed, fill, GDS and views (`flow/backend.mk`), about two hours on 12 threads; each ECO stage and the final one are timed in both modes at slow and fast and stop the build if a met class regresses |
+| `make backend` | Scan chains, clock trees (functional and shift), global and detailed routing, the timing ECO and two further ECO rounds on routed parasitics, each routing only the nets it changed, a threshold-voltage swap for setup and one for power on the last routed database, which change no wire, a last slew repair that routes the nets it changed, a repeater stage for nets still over 300 ps and for the nets of the router's markers, fill, GDS and views (`flow/backend.mk`), about two hours on 12 threads; each ECO stage and the final one are timed in both modes at slow and fast and stop the build if a met class regresses |
 | `make signoff` | The back end to GDS and views, the final timing comparison, the full `signoff run signoff/sigatoka.toml` with `SIGNOFF_FLAGS` (for example `--record`), `make checks-final` and `make compare`. Every check runs, and the target fails at the end if one of them failed |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF with setup, hold and clock-to-output arcs at the AXI ports related to `clk` (`flow/stage_views.tcl`, `constraints/views_axi.sdc`), netlist, SPEF and the SDC of both modes, with headed copies for review; `make views-commit` copies those into `views/`, which sign-off's `rebuilt` check compares |
 | `make layout-picture` | The layout picture (`doc/images/routed.png`), from the final DEF |
